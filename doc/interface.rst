@@ -361,7 +361,7 @@ message.
 -----------------
 
 The four functional clocks are asynchronous to one another. Data crosses
-between them only through the three receive and transmit FIFOs (8 words of
+between them only through the four receive and transmit FIFOs (8 words of
 32 bits, Gray-coded pointers) and bit synchronizers. In shift mode
 (test_mode = 1) scan_clk replaces all four clocks, and every regional clock
 gate is held open.

@@ -91,7 +91,11 @@ locked            1      Level: receiver state is LOCKED
 ================  =====  ============================================================
 
 pair_abort never comes in the cycle of a pair_last. After pair_abort the
-next pair with pair_valid is a pair_first.
+next pair with pair_valid is a pair_first. The receive unit also takes
+write_kept (section 3.2), so that it knows which codewords will get a
+verdict, and the free core clock (free_clk) for its FIFO's read side, whose
+synchronizers must not be gated. It reports lock_loss_pulse, one cycle for
+each return from LOCKED to HUNT.
 
 3.2 codeword_buffer slot allocation
 -----------------------------------
@@ -186,6 +190,9 @@ corrected_pulse   2      Symbols corrected in this cycle (0 to 2)
 uncorrect_pulse   1      Pulse: a forwarded codeword failed (counter, status pin)
 overflow_pulse    1      Pulse: a codeword was dropped for want of a slot
 ================  =====  ============================================================
+
+oam_config also takes each direction's locked level and lock_loss_pulse
+from the receive unit.
 
 3.8 oam_config to transmit_unit
 -------------------------------

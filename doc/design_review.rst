@@ -1,0 +1,167 @@
+..
+   ===========================================================================
+   design_review.rst: review findings, fixes and covering runs
+   ===========================================================================
+
+===========================
+repeater_pcs: Design Review
+===========================
+
+1. Findings
+===========
+
+The plan of ``repeater_pcs`` was checked against its requirements before
+any design work by working concrete cases through it and recomputing its
+budgets. Each fault that could be shown with a failing case is listed in
+the table below with its fix and the testbench run (``+test=``) or flow
+report that covers it. A finding stays open until that run passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 33 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A codeword with 20 symbol errors gives a locator of degree exactly 17
+       with probability 0.999, so the degree check almost never fires. The
+       root count is known only after position 359, when 21 to 28 of the 50
+       blocks have left with false corrections and valid parity.
+     - Serious
+     - A root scan at eight positions per cycle (45 cycles) decides every
+       codeword before any of its blocks is released. A failed codeword
+       leaves as 50 error blocks.
+     - +test=uncorrectable
+   * - R2
+     - With 17 errors in every codeword the syndromes are never zero, so a
+       lock on zero syndromes is never declared. At a mean of two errors per
+       codeword it takes about 63 ms.
+     - Serious
+     - Lock on decodability. Two good verdicts in a row declare lock, and
+       only a failing verdict slips the gearbox.
+     - +test=lock, +test=workload
+   * - R3
+     - Each discrepancy needs the previous update. With a two-cycle
+       discrepancy pass a solve takes 111 cycles at 18 multipliers and 107
+       at 36, and 154 at 18 with both directions waiting.
+     - Serious
+     - 36 multipliers in two halves. One direction runs its discrepancy
+       pass while the other runs its update pass, then they swap, and a
+       solve takes 83 cycles. The cell estimate is corrected to 62,000.
+     - +test=workload, placed run
+   * - R4
+     - A 2 us burst on port B loses six codewords from transmit B, and the
+       far end requests all six. With three slots busy in steady state the
+       codeword buffer would need 9 of its 8 slots.
+     - Serious
+     - At most five replays outstanding. A further request is refused and
+       counted, and the specification lists this as a limit of the replay
+       requirement.
+     - +test=replay
+   * - R5
+     - rxa_clk stops mid-packet. No codeword completes, lock stays asserted
+       and transmit B has nothing to send inside an open packet. A 100 ns
+       pulse on rxa_rst_n drops about 43 words and misaligns every later
+       codeword until the loss count runs out.
+     - Serious
+     - Lock is lost at once on a receive-domain reset, a FIFO flush or 16
+       core cycles without a PMA word, and the partial codeword is
+       discarded. The other transmitter closes an open packet with an error
+       block and sends idle blocks.
+     - +test=resets, +test=lock
+   * - R6
+     - The OAM and parity gap of a transmitted codeword is 350 bits
+       (31.1 ns), and a block can just miss its slot (5.8 ns), so the frame
+       phase row is 36.9 ns and not 30 ns.
+     - Moderate
+     - The latency table uses 36.9 ns.
+     - +test=workload, +test=ppm
+   * - R7
+     - The OAM symbol was used before the root count. A corrupted
+       configuration packet passes the CRC-6 once in 64 and writes a random
+       value, and a corrupted replay request costs a codeword time.
+     - Moderate
+     - The OAM bits of a failed codeword are discarded.
+     - +test=config
+   * - R8
+     - rxa_clk is held off through rxa_rst_n and restarts after release. The
+       core side ends its flush first, reads stale words and then sees the
+       write pointer move in several Gray bits at once.
+     - Moderate
+     - Each side releases its flush only after a synchronized
+       acknowledgement that the other side's pointer is at zero.
+     - +test=resets
+   * - R9
+     - Enable registers clocked from the trunk at the gate input see the
+       clock 100 to 130 ps before the gated leaves at the slow corner, so
+       core_clk skew exceeds 80 ps.
+     - Moderate
+     - Every sink, the enable registers included, is balanced with the
+       gated leaves. Only the short path from the enable register to the
+       gate is timed against the gate's earlier clock.
+     - clock tree report
+
+2. Second reading
+=================
+
+The corrected plan was read a second time in the same way, and the four
+cases in the table below were found and fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 33 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R10
+     - With replays outstanding, several decided codewords wait in the
+       codeword buffer. A single result register is overwritten by the next
+       codeword's locator before an earlier codeword is read out, so that
+       codeword is repaired at another codeword's error positions.
+     - Serious
+     - The locator, evaluator and verdict are stored per buffer slot.
+     - +test=replay
+   * - R11
+     - A packet ends with a terminate in the last lane (type 0xFF), followed
+       by one idle block. Deleting that block puts the next start directly
+       after the terminate, below the gap that a 10 Gb/s MAC relies on.
+     - Serious
+     - An idle block is deleted only when at least four idle characters have
+       been sent since the last terminate.
+     - +test=ppm, +test=replay
+   * - R12
+     - A codeword that fails in the middle of a configuration packet takes
+       one character with it. The parser joins the fragments on either side,
+       and the joined packet passes the CRC-6 once in 64.
+     - Moderate
+     - A failed codeword or a loss of lock abandons the open message, and the
+       parser waits for the next start character.
+     - +test=config
+   * - R13
+     - A verdict arrives after the next codeword has begun at the same
+       boundary. A slip at that point splits the codeword in flight across
+       two boundaries, its test fails and the gearbox slips again, so the
+       hunt can step past the right alignment.
+     - Serious
+     - The codeword in flight at a slip is ignored, the next whole codeword
+       is tested, and the boundary is held until its verdict. The
+       worst-case hunt grows to about 2.3 ms.
+     - +test=lock
+
+3. Estimates not shown as faults
+================================
+
+Insertion delay to the north-west and north-east corners (330 to 360 ps
+against 350 ps), the hold buffers on the shift paths and memory inputs, and
+the IR drop through M7 straps narrowed by the reserved tracks could not be
+shown as faults from the plan. Each is checked at the first placed run.
+Bank bandwidth, receive FIFO depth, the 24-codeword window against the
+request round trip of 7 to 17 codewords, the die outline, the row of twelve
+memories on the north edge, the pins per edge, the port budgets and the
+gated share of core flops were checked without a fault.
