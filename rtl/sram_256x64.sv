@@ -1,0 +1,23 @@
+// ============================================================================
+// sram_256x64.sv: wrapper for the 256 x 64 single-port memory
+// ============================================================================
+
+module sram_256x64 (
+  input  logic        clk,
+  input  logic        select,
+  input  logic        write,
+  input  logic [7:0]  address,
+  input  logic [63:0] write_data,
+  output logic [63:0] read_data
+);
+
+  fakeram_256x64 u_memory (
+    .clk     (clk),
+    .ce_in   (select),
+    .we_in   (write),
+    .addr_in (address),
+    .wd_in   (write_data),
+    .rd_out  (read_data)
+  );
+
+endmodule
