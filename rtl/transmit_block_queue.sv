@@ -1,0 +1,227 @@
+// ============================================================================
+// transmit_block_queue.sv: forwarded blocks with due and late flags
+// ============================================================================
+
+module transmit_block_queue (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // Block stream
+  input  logic        block_valid,
+  output logic        block_ready,
+  input  logic [64:0] block_data,
+  input  logic [11:0] block_stamp,
+
+  // Timing
+  input  logic [11:0] cycle,
+  input  logic [11:0] forward_delay,
+  input  logic [7:0]  delete_margin,
+
+  // Head of the queue
+  input  logic        pop,
+  output logic        arriving,
+  output logic        head_valid,
+  output logic [64:0] head_data,
+  output logic        head_due,
+  output logic        head_late,
+  output logic        head_idle,
+  output logic        head_error,
+  output logic        head_start,
+  output logic        head_terminate,
+  output logic        head_trailing_idle
+);
+
+  localparam logic [64:0] IDLE_BLOCK  = {56'd0, 8'h1E, 1'b1};
+  localparam logic [64:0] ERROR_BLOCK = {{8{7'h1E}}, 8'h1E, 1'b1};
+
+  // ==========================================================================
+  // Time limits of a block
+  // ==========================================================================
+
+  // A block is not yet due while the cycle lies in [stamp, due_at) and not
+  // yet late while it lies in [stamp, late_at), both taken modulo 4096. The
+  // wrap bits mark an interval that crosses zero, and never marks a lateness
+  // limit of 4096 cycles or more.
+  typedef struct packed {
+    logic [11:0] stamp;
+    logic [11:0] due_at;
+    logic        due_wrap;
+    logic [11:0] late_at;
+    logic        late_wrap;
+    logic        late_never;
+  } limits_t;
+
+  typedef struct packed {
+    logic        valid;
+    logic [64:0] data;
+    limits_t     limits;
+    logic        due;
+    logic        late;
+    logic        idle;
+    logic        error;
+    logic        start;
+    logic        terminate;
+    logic        trailing_idle;
+  } entry_t;
+
+  // Carry-select sum of two 12-bit values, carry out in bit 12
+  function automatic logic [12:0] add_split(input logic [11:0] a, input logic [11:0] b);
+    logic [6:0] low;
+    logic [6:0] high;
+    logic [6:0] high_carry;
+    low        = {1'b0, a[5:0]} + {1'b0, b[5:0]};
+    high       = {1'b0, a[11:6]} + {1'b0, b[11:6]};
+    high_carry = {1'b0, a[11:6]} + {1'b0, b[11:6]} + 7'd1;
+    return {low[6] ? high_carry : high, low[5:0]};
+  endfunction
+
+  // Flags for the cycle in which the time counter reads now
+  function automatic logic [1:0] timing_flags(input limits_t limits, input logic [11:0] now);
+    logic after_stamp;
+    logic before_due;
+    logic before_late;
+    logic early;
+    logic timely;
+    after_stamp = now >= limits.stamp;
+    before_due  = now < limits.due_at;
+    before_late = now < limits.late_at;
+    early       = limits.due_wrap ? (after_stamp || before_due) : (after_stamp && before_due);
+    timely      = limits.late_never || (limits.late_wrap ? (after_stamp || before_late) : (after_stamp && before_late));
+    return {!early, !timely};
+  endfunction
+
+  // Flags are registered, so they are worked out for the next cycle. These
+  // two follow their inputs through reset, because a block taken in the
+  // first cycle after reset already needs them.
+  logic [11:0] soon;
+  logic [12:0] late_offset;
+  logic [6:0]  late_low;
+
+  assign late_low = {1'b0, forward_delay[5:0]} + {1'b0, delete_margin[5:0]} + 7'd1;
+
+  always_ff @(posedge clk) begin
+    soon        <= cycle + 12'd2;
+    late_offset <= late_low[6] ? {{1'b0, forward_delay[11:6]} + {5'd0, delete_margin[7:6]} + 7'd1, late_low[5:0]}
+                               : {{1'b0, forward_delay[11:6]} + {5'd0, delete_margin[7:6]}, late_low[5:0]};
+  end
+
+  // ==========================================================================
+  // Arrival stage
+  // ==========================================================================
+
+  // A block spends one cycle here while its limits settle, so that every
+  // entry behind it carries exact flags.
+  logic        staged_valid;
+  logic [64:0] staged_data;
+  limits_t     staged_limits;
+  logic [7:0]  staged_type;
+  logic [12:0] due_sum;
+  logic [12:0] late_sum;
+  entry_t      arrival;
+
+  assign due_sum     = add_split(block_stamp, forward_delay);
+  assign late_sum    = add_split(block_stamp, late_offset[11:0]);
+  assign staged_type = staged_data[8:1];
+
+  always_comb begin
+    arrival.valid         = staged_valid;
+    arrival.data          = staged_data;
+    arrival.limits        = staged_limits;
+    {arrival.due, arrival.late} = timing_flags(staged_limits, soon);
+    arrival.idle          = staged_data == IDLE_BLOCK;
+    arrival.error         = staged_data == ERROR_BLOCK;
+    arrival.start         = staged_data[0] && (staged_type == 8'h78 || staged_type == 8'h33);
+    arrival.terminate     = staged_data[0] && (staged_type == 8'h87 || staged_type == 8'h99 ||
+                                               staged_type == 8'hAA || staged_type == 8'hB4 ||
+                                               staged_type == 8'hCC || staged_type == 8'hD2 ||
+                                               staged_type == 8'hE1 || staged_type == 8'hFF);
+    arrival.trailing_idle = staged_data[0] && (staged_type == 8'h87 || staged_type == 8'h99 ||
+                                               staged_type == 8'hAA || staged_type == 8'hB4);
+  end
+
+  // ==========================================================================
+  // Head and second entry
+  // ==========================================================================
+
+  entry_t head;
+  entry_t second;
+  entry_t head_kept;
+  entry_t second_kept;
+  entry_t next_head;
+  entry_t next_second;
+  logic   staged_moves;
+
+  // Flags of every candidate are worked out before pop selects among them
+  always_comb begin
+    head_kept   = head;
+    second_kept = second;
+    {head_kept.due, head_kept.late}     = timing_flags(head.limits, soon);
+    {second_kept.due, second_kept.late} = timing_flags(second.limits, soon);
+  end
+
+  always_comb begin
+    next_head    = '0;
+    next_second  = '0;
+    staged_moves = 1'b0;
+    if (head.valid && !pop) begin
+      next_head = head_kept;
+      if (second.valid) begin
+        next_second  = second_kept;
+      end else begin
+        next_second  = arrival;
+        staged_moves = staged_valid;
+      end
+    end else if (second.valid) begin
+      next_head    = second_kept;
+      next_second  = arrival;
+      staged_moves = staged_valid;
+    end else begin
+      next_head    = arrival;
+      staged_moves = staged_valid;
+    end
+  end
+
+  // Nothing is taken while the unit is held in reset
+  assign block_ready = rst_n && !(staged_valid && head.valid && second.valid);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      staged_valid  <= 1'b0;
+      staged_data   <= '0;
+      staged_limits <= '0;
+      head          <= '0;
+      second        <= '0;
+    end else begin
+      if (block_valid && block_ready) begin
+        staged_valid             <= 1'b1;
+        staged_data              <= block_data;
+        staged_limits.stamp      <= block_stamp;
+        staged_limits.due_at     <= due_sum[11:0];
+        staged_limits.due_wrap   <= due_sum[12];
+        staged_limits.late_at    <= late_sum[11:0];
+        staged_limits.late_wrap  <= late_sum[12];
+        staged_limits.late_never <= late_offset[12];
+      end else if (staged_moves) begin
+        staged_valid             <= 1'b0;
+      end
+      head   <= next_head;
+      second <= next_second;
+    end
+  end
+
+  // ==========================================================================
+  // Outputs
+  // ==========================================================================
+
+  assign arriving           = staged_valid;
+  assign head_valid         = head.valid;
+  assign head_data          = head.data;
+  assign head_due           = head.due;
+  assign head_late          = head.late;
+  assign head_idle          = head.idle;
+  assign head_error         = head.error;
+  assign head_start         = head.start;
+  assign head_terminate     = head.terminate;
+  assign head_trailing_idle = head.trailing_idle;
+
+endmodule

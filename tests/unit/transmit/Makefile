@@ -1,0 +1,63 @@
+# ============================================================================
+# Makefile: transmit_unit and retransmit_buffer unit testbenches
+# ============================================================================
+
+ROOT      := $(abspath ../../..)
+BUILD     := $(ROOT)/build/transmit
+PYTHON    ?= python3
+FLOW_HOME ?= /opt/orfs/flow
+LIB_DIR   := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SYNTH_LIB := SEQ_RVT_SS:asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+             SIMPLE_RVT_SS:asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz \
+             AO_RVT_SS:asap7sc7p5t_AO_RVT_SS_nldm_211120.lib.gz \
+             OA_RVT_SS:asap7sc7p5t_OA_RVT_SS_nldm_211120.lib.gz \
+             INVBUF_RVT_SS:asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+VERILATOR := verilator --binary --timing -j 2 -Wno-fatal
+
+ENCODER_RTL := $(addprefix $(ROOT)/rtl/,gf_pkg.sv transmit_encoder.sv)
+PATH_RTL    := $(addprefix $(ROOT)/rtl/,gf_pkg.sv bit_sync.sv async_fifo.sv sram_256x64.sv \
+               transmit_block_queue.sv transmit_block_select.sv transmit_replay_control.sv \
+               transmit_encoder.sv transmit_scrambler.sv transmit_gearbox.sv transmit_unit.sv \
+               retransmit_buffer.sv transmit_path.sv) $(ROOT)/tb/fakeram_256x64.sv
+
+TESTS := latency traffic rules underrun margin replay reset
+
+.PHONY: run encoder path pace synth clean
+
+run: encoder path pace
+
+encoder: $(BUILD)/tb_transmit_encoder/Vtb_transmit_encoder $(BUILD)/encoder_vectors.hex
+	$< +vectors=$(BUILD)/encoder_vectors.hex
+	$< +vectors=$(BUILD)/encoder_vectors.hex +gaps=40
+
+path: $(BUILD)/tb_transmit_path/Vtb_transmit_path
+	for test in $(TESTS); do $< +test=$$test || exit 1; done
+
+# Transmit clock 200 ppm either side of nominal
+pace: $(BUILD)/tb_transmit_path/Vtb_transmit_path
+	$< +test=traffic +ppm=200
+	$< +test=traffic +ppm=-200
+	$< +test=latency +ppm=-200
+
+$(BUILD)/encoder_vectors.hex: make_vectors.py $(ROOT)/model/rs_code.py
+	$(PYTHON) make_vectors.py $@
+
+$(BUILD)/tb_transmit_encoder/Vtb_transmit_encoder: tb_transmit_encoder.sv $(ENCODER_RTL)
+	$(VERILATOR) --top-module tb_transmit_encoder --Mdir $(@D) $(ENCODER_RTL) $<
+
+$(BUILD)/tb_transmit_path/Vtb_transmit_path: tb_transmit_path.sv $(PATH_RTL)
+	$(VERILATOR) --timescale 1ns/1fs --top-module tb_transmit_path --Mdir $(@D) $(PATH_RTL) $<
+
+synth: $(PATH_RTL)
+	@mkdir -p $(BUILD)/synth
+	@for entry in $(SYNTH_LIB); do \
+	  name=$${entry%%:*}; file=$(LIB_DIR)/$${entry#*:}; \
+	  test -s $(BUILD)/synth/$$name.lib || zcat -f $$file > $(BUILD)/synth/$$name.lib; \
+	done
+	BUILD=$(BUILD)/synth LIB_DIR=$(BUILD)/synth FLOW_HOME=$(FLOW_HOME) \
+	  yosys -q -l $(BUILD)/synth/yosys.log -c synth_transmit.tcl
+	@grep -H -E "Longest topological path" $(BUILD)/synth/*_depth.txt
+	@grep -H -E "cells$$|Chip area" $(BUILD)/synth/*_cells.txt
+
+clean:
+	rm -rf $(BUILD)/tb_transmit_encoder $(BUILD)/tb_transmit_path $(BUILD)/synth $(BUILD)/encoder_vectors.hex

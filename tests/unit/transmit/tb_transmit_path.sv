@@ -1,0 +1,1005 @@
+// ============================================================================
+// tb_transmit_path.sv: transmit unit and retransmit buffer at the line
+// ============================================================================
+
+`timescale 1ns/1fs
+
+module tb_transmit_path;
+
+  typedef logic [9:0]  symbol_t;
+  typedef logic [64:0] block_t;
+
+  localparam block_t     IDLE_BLOCK      = {56'd0, 8'h1E, 1'b1};
+  localparam block_t     ERROR_BLOCK     = {{8{7'h1E}}, 8'h1E, 1'b1};
+  localparam logic [7:0] TERMINATE_TYPES [8] = '{8'h87, 8'h99, 8'hAA, 8'hB4, 8'hCC, 8'hD2, 8'hE1, 8'hFF};
+  localparam int         CODEWORD_BITS   = 3600;
+
+  // ==========================================================================
+  // Reference code: field, syndromes, scrambler
+  // ==========================================================================
+
+  symbol_t         exp_table [0:2045];
+  int              log_table [0:1023];
+  logic [3599:0]   scramble_mask;
+
+  function automatic void build_reference();
+    int value;
+    value = 1;
+    for (int e = 0; e < 1023; e++) begin
+      exp_table[e]        = symbol_t'(value);
+      exp_table[e + 1023] = symbol_t'(value);
+      log_table[value]    = e;
+      value = value << 1;
+      if ((value & 1024) != 0) begin
+        value = value ^ 'h409;
+      end
+    end
+    for (int n = 0; n < CODEWORD_BITS; n++) begin
+      scramble_mask[n] = (n < 58) ? 1'b1 : scramble_mask[n - 39] ^ scramble_mask[n - 58];
+    end
+  endfunction
+
+  function automatic symbol_t multiply(symbol_t a, symbol_t b);
+    if (a == 0 || b == 0) begin
+      return '0;
+    end
+    return exp_table[log_table[a] + log_table[b]];
+  endfunction
+
+  // Descrambled codeword symbols give S_0 to S_33 of zero
+  function automatic bit syndromes_zero(logic [3599:0] bits);
+    symbol_t accumulator;
+    for (int i = 0; i < 34; i++) begin
+      accumulator = '0;
+      for (int k = 0; k < 360; k++) begin
+        accumulator = multiply(accumulator, exp_table[i]) ^ bits[10*k +: 10];
+      end
+      if (accumulator != 0) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic bit parity_zero(logic [3599:0] bits);
+    symbol_t total;
+    total = '0;
+    for (int k = 0; k < 360; k++) begin
+      total = total ^ bits[10*k +: 10];
+    end
+    return total == 0;
+  endfunction
+
+  // ==========================================================================
+  // Clocks, resets and checks
+  // ==========================================================================
+
+  logic clk      = 1'b0;
+  logic tx_clk   = 1'b0;
+  logic rst_n    = 1'b0;
+  logic tx_rst_n = 1'b0;
+  real  tx_period;
+  int   ppm;
+
+  always #0.5 clk = ~clk;
+
+  initial begin
+    if (!$value$plusargs("ppm=%d", ppm)) begin
+      ppm = 0;
+    end
+    tx_period = (1000.0 / 351.5625) * (1.0 - ppm * 1.0e-6);
+    #0.37;
+    forever begin
+      #(tx_period / 2.0);
+      tx_clk = ~tx_clk;
+    end
+  end
+
+  int passed = 0;
+  int failed = 0;
+
+  function automatic void check(input bit condition, input string name);
+    if (condition) begin
+      passed++;
+    end else begin
+      failed++;
+      if (failed < 20) begin
+        $display("FAIL %s at %0t", name, $time);
+      end
+    end
+  endfunction
+
+  // Core cycle count and the 12-bit arrival stamp clock
+  int          core_cycle = 0;
+  int          release_cycle = 0;
+  logic [11:0] cycle = '0;
+
+  always @(posedge clk) begin
+    core_cycle <= core_cycle + 1;
+    cycle      <= cycle + 12'd1;
+  end
+
+  task automatic wait_core(input int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  // ==========================================================================
+  // Device under test
+  // ==========================================================================
+
+  logic        block_valid   = 1'b0;
+  logic        block_ready;
+  block_t      block_data    = '0;
+  logic [11:0] block_stamp   = '0;
+  logic [11:0] forward_delay = 12'd0;
+  logic [7:0]  delete_margin = 8'd6;
+  logic        replay_valid  = 1'b0;
+  logic        replay_ready;
+  logic [4:0]  replay_seq    = '0;
+  logic        msg_valid     = 1'b0;
+  logic        msg_ready;
+  logic [4:0]  msg_char      = '0;
+  logic [31:0] tx_data;
+  logic        idle_inserted_pulse;
+  logic        idle_deleted_pulse;
+  logic        underrun_pulse;
+  logic        replay_accepted_pulse;
+  logic        replay_refused_pulse;
+  logic        replay_ignored_pulse;
+  logic [2:0]  outstanding;
+  logic        active;
+
+  transmit_path u_dut (
+    .clk                   (clk),
+    .rst_n                 (rst_n),
+    .tx_clk                (tx_clk),
+    .tx_rst_n              (tx_rst_n),
+    .tx_data               (tx_data),
+    .block_valid           (block_valid),
+    .block_ready           (block_ready),
+    .block_data            (block_data),
+    .block_stamp           (block_stamp),
+    .cycle                 (cycle),
+    .forward_delay         (forward_delay),
+    .delete_margin         (delete_margin),
+    .replay_valid          (replay_valid),
+    .replay_ready          (replay_ready),
+    .replay_seq            (replay_seq),
+    .msg_valid             (msg_valid),
+    .msg_ready             (msg_ready),
+    .msg_char              (msg_char),
+    .idle_inserted_pulse   (idle_inserted_pulse),
+    .idle_deleted_pulse    (idle_deleted_pulse),
+    .underrun_pulse        (underrun_pulse),
+    .replay_accepted_pulse (replay_accepted_pulse),
+    .replay_refused_pulse  (replay_refused_pulse),
+    .replay_ignored_pulse  (replay_ignored_pulse),
+    .outstanding           (outstanding),
+    .active                (active)
+  );
+
+  // ==========================================================================
+  // Block source
+  // ==========================================================================
+
+  // Each entry is offered from cycle not_before, stamped delta cycles from
+  // the cycle of its offer.
+  typedef struct {
+    block_t block;
+    int     delta;
+    int     not_before;
+  } source_entry_t;
+
+  source_entry_t source [$];
+  block_t        accepted_blocks [$];
+  realtime       accepted_time [block_t];
+  int            accepted_cycle_first = -1;
+  int            tag = 0;
+
+  function automatic block_t data_block();
+    tag++;
+    return {32'(tag), 32'($urandom()), 1'b0};
+  endfunction
+
+  function automatic block_t start_block();
+    tag++;
+    return {24'(tag), 32'($urandom()), 8'h78, 1'b1};
+  endfunction
+
+  function automatic block_t terminate_block(input int octets);
+    tag++;
+    return {24'(tag), 32'($urandom()), TERMINATE_TYPES[octets], 1'b1};
+  endfunction
+
+  function automatic void push(input block_t block, input int delta, input int not_before);
+    source_entry_t entry;
+    entry.block      = block;
+    entry.delta      = delta;
+    entry.not_before = not_before;
+    source.push_back(entry);
+  endfunction
+
+  function automatic void push_packet(input int data_blocks, input int octets, input int delta);
+    push(start_block(), delta, 0);
+    for (int i = 0; i < data_blocks; i++) begin
+      push(data_block(), delta, 0);
+    end
+    push(terminate_block(octets), delta, 0);
+  endfunction
+
+  function automatic void push_idles(input int count, input int delta);
+    for (int i = 0; i < count; i++) begin
+      push(IDLE_BLOCK, delta, 0);
+    end
+  endfunction
+
+  initial begin
+    bit taken;
+    forever begin
+      @(posedge clk);
+      taken = block_valid && block_ready;
+      if (taken) begin
+        accepted_blocks.push_back(block_data);
+        accepted_time[block_data] = $realtime;
+        if (accepted_cycle_first < 0) begin
+          accepted_cycle_first = core_cycle;
+        end
+      end
+      @(negedge clk);
+      if (taken || !block_valid) begin
+        block_valid = 1'b0;
+        if (source.size() > 0 && core_cycle >= source[0].not_before) begin
+          source_entry_t entry;
+          entry = source.pop_front();
+          block_valid = 1'b1;
+          block_data  = entry.block;
+          block_stamp = 12'(int'(cycle) + entry.delta);
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Replay requests
+  // ==========================================================================
+
+  localparam int ACCEPTED = 0;
+  localparam int REFUSED  = 1;
+  localparam int IGNORED  = 2;
+
+  int requested [$];
+  int outcomes [$];
+  int debt = 0;
+
+  task automatic offer_request(input int seq);
+    @(negedge clk);
+    replay_valid = 1'b1;
+    replay_seq   = 5'(seq);
+    do begin
+      @(posedge clk);
+    end while (!replay_ready);
+    requested.push_back(seq & 31);
+    @(negedge clk);
+    replay_valid = 1'b0;
+  endtask
+
+  task automatic wait_outcomes(input int count);
+    while (outcomes.size() < count) begin
+      @(negedge clk);
+    end
+  endtask
+
+  // Outcome pulses and the debt. An accepted pulse and its debt change
+  // come together, a deletion pulse reaches the debt one cycle later, and
+  // the outstanding count follows the debt by one cycle.
+  int expected_outstanding = 0;
+  int outstanding_peak = 0;
+  bit deletion_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      check(int'(outstanding) == expected_outstanding, "outstanding replays");
+      if (int'(outstanding) > outstanding_peak) begin
+        outstanding_peak = int'(outstanding);
+      end
+    end
+    if (replay_accepted_pulse) begin
+      outcomes.push_back(ACCEPTED);
+    end
+    if (replay_refused_pulse) begin
+      outcomes.push_back(REFUSED);
+    end
+    if (replay_ignored_pulse) begin
+      outcomes.push_back(IGNORED);
+    end
+    if (deletion_seen && debt > 0 && !replay_accepted_pulse) begin
+      debt = debt - 1;
+    end else if (replay_accepted_pulse) begin
+      debt = debt + 50 - int'(deletion_seen && debt > 0);
+    end
+    deletion_seen = idle_deleted_pulse;
+    expected_outstanding = (debt + 49) / 50;
+  end
+
+  // ==========================================================================
+  // Counter pulses and FIFO level
+  // ==========================================================================
+
+  int inserted_count = 0;
+  int deleted_count  = 0;
+  int underrun_count = 0;
+  int level_low      = 99;
+  int level_high     = 0;
+  bit level_watch    = 1'b0;
+
+  always @(posedge clk) begin
+    inserted_count <= inserted_count + int'(idle_inserted_pulse);
+    deleted_count  <= deleted_count + int'(idle_deleted_pulse);
+    underrun_count <= underrun_count + int'(underrun_pulse);
+    if (level_watch && line_started && core_cycle > release_cycle + 1000) begin
+      if (int'(u_dut.u_transmit.wr_level) < level_low) begin
+        level_low = int'(u_dut.u_transmit.wr_level);
+      end
+      if (int'(u_dut.u_transmit.wr_level) > level_high) begin
+        level_high = int'(u_dut.u_transmit.wr_level);
+      end
+    end
+  end
+
+  // Due and late flags of the head against the age of its block. A block
+  // keeps the limits it was given on arrival, so the check rests for a
+  // while after the register fields change.
+  int fields_changed = 0;
+
+  always @(forward_delay or delete_margin) begin
+    fields_changed = core_cycle;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && u_dut.u_transmit.head_valid && core_cycle > fields_changed + 200) begin
+      logic [11:0] elapsed;
+      int          age;
+      elapsed = cycle - u_dut.u_transmit.u_queue.head.limits.stamp;
+      age     = int'(elapsed);
+      check(u_dut.u_transmit.head_due == (age >= int'(forward_delay)), $sformatf("due flag at age %0d", age));
+      check(u_dut.u_transmit.head_late == (age > int'(forward_delay) + int'(delete_margin)),
+            $sformatf("late flag at age %0d", age));
+    end
+  end
+
+  // The character offered at each OAM field, zero when none is waiting
+  int msg_offered [$];
+
+  always @(posedge clk) begin
+    if (msg_ready) begin
+      msg_offered.push_back(msg_valid ? int'(msg_char) : 0);
+    end
+    if (msg_ready && msg_valid) begin
+      msg_char <= msg_char + 5'd3;
+    end
+  end
+
+  // ==========================================================================
+  // Line monitor
+  // ==========================================================================
+
+  // Words on tx_data are collected into codewords from the first word after
+  // a reset. A gap after that point is an underflow of the FIFO.
+  bit            line_pending = 1'b0;
+  bit            line_started = 1'b0;
+  bit            line_checked = 1'b1;
+  bit            line_align   = 1'b0;
+  bit            resync       = 1'b0;
+  realtime       line_edge;
+  int            line_gaps    = 0;
+  int            word_count   = 0;
+  realtime       word_time [int];
+  logic [3599:0] collecting;
+  int            collected    = 0;
+  logic [7199:0] search_bits;
+  int            search_count = 0;
+  int            search_first = 0;
+
+  logic [3599:0] history [32];
+  int            expected_seq = 0;
+  int            codeword_count = 0;
+  int            replay_count = 0;
+  int            replayed [$];
+  int            replay_previous [$];
+  int            previous_seq = -1;
+  int            new_msg [$];
+  block_t        sent_blocks [$];
+  realtime       sent_time [$];
+  int            bad_codewords = 0;
+  int            inserted_snapshot = 0;
+
+  // first_bit is the stream position of the codeword's bit 0
+  function automatic void take_codeword(input logic [3599:0] line_bits, input int first_bit);
+    logic [3599:0] bits;
+    int            seq;
+    bits = line_bits ^ scramble_mask;
+    codeword_count++;
+    if (!syndromes_zero(bits)) begin
+      bad_codewords++;
+      check(1'b0, $sformatf("codeword %0d syndromes", codeword_count));
+      return;
+    end
+    seq = int'(bits[3250 +: 5]);
+    if (resync) begin
+      expected_seq = seq;
+      resync = 1'b0;
+    end
+    if (seq == expected_seq) begin
+      history[seq] = bits;
+      expected_seq = (expected_seq + 1) % 32;
+      new_msg.push_back(int'(bits[3255 +: 5]));
+      for (int j = 0; j < 50; j++) begin
+        sent_blocks.push_back(bits[65*j +: 65]);
+        sent_time.push_back(word_time[(first_bit + 65 * j) / 32]);
+      end
+      inserted_snapshot = inserted_count;
+    end else begin
+      replay_count++;
+      replayed.push_back(seq);
+      replay_previous.push_back(previous_seq);
+      check(bits == history[seq], $sformatf("replay of SEQ %0d matches the original", seq));
+    end
+    previous_seq = seq;
+  endfunction
+
+  function automatic void feed_bit(input logic value, input int position);
+    collecting[collected] = value;
+    collected++;
+    if (collected == CODEWORD_BITS) begin
+      take_codeword(collecting, position + 1 - CODEWORD_BITS);
+      collected = 0;
+    end
+  endfunction
+
+  // Bit offset of a codeword boundary in a two-codeword window, or -1
+  function automatic int find_boundary(input logic [7199:0] bits);
+    for (int offset = 0; offset < CODEWORD_BITS; offset++) begin
+      if (parity_zero(bits[offset +: 3600] ^ scramble_mask) && syndromes_zero(bits[offset +: 3600] ^ scramble_mask)) begin
+        return offset;
+      end
+    end
+    return -1;
+  endfunction
+
+  always @(posedge tx_clk) begin
+    if (line_pending) begin
+      line_started = 1'b1;
+      word_time[word_count] = line_edge;
+      if (line_align) begin
+        if (search_count == 0) begin
+          search_first = word_count;
+        end
+        search_bits[32*search_count +: 32] = tx_data;
+        search_count++;
+        if (search_count == 225) begin
+          int offset;
+          offset = find_boundary(search_bits);
+          check(offset >= 0, "codeword boundary found after the flush");
+          line_align = 1'b0;
+          collected  = 0;
+          resync     = 1'b1;
+          if (offset >= 0) begin
+            for (int n = offset; n < 7200; n++) begin
+              feed_bit(search_bits[n], 32 * search_first + n);
+            end
+          end
+        end
+      end else if (line_checked) begin
+        for (int i = 0; i < 32; i++) begin
+          feed_bit(tx_data[i], 32 * word_count + i);
+        end
+      end
+      word_count++;
+    end else begin
+      check(tx_data == 32'd0, "tx_data is zero without a word");
+      if (line_started && line_checked) begin
+        line_gaps++;
+        check(1'b0, "no gap in the line once started");
+      end
+    end
+    line_pending <= u_dut.u_transmit.read_pop;
+    line_edge    = $realtime;
+  end
+
+  // ==========================================================================
+  // Block position reference for late, always present blocks
+  // ==========================================================================
+
+  function automatic bit is_start(input block_t block);
+    return block[0] && (block[8:1] == 8'h78 || block[8:1] == 8'h33);
+  endfunction
+
+  function automatic int trailing_idles(input block_t block);
+    for (int k = 0; k < 8; k++) begin
+      if (block[0] && block[8:1] == TERMINATE_TYPES[k]) begin
+        return 7 - k;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic void reference_rules(input block_t blocks [$], ref block_t expected [$], ref int deletions);
+    bit open;
+    bit enough;
+    int index;
+    open   = 1'b0;
+    enough = 1'b0;
+    index  = 0;
+    while (index < blocks.size()) begin
+      block_t block;
+      int     removed;
+      removed = 0;
+      if (!open) begin
+        while (removed < 2 && enough && index < blocks.size() - 1 && blocks[index] == IDLE_BLOCK) begin
+          index++;
+          removed++;
+          deletions++;
+        end
+      end
+      block = blocks[index];
+      index++;
+      expected.push_back(block);
+      if (block == IDLE_BLOCK) begin
+        enough = 1'b1;
+      end else if (block == ERROR_BLOCK) begin
+        open   = 1'b0;
+        enough = 1'b0;
+      end else if (is_start(block)) begin
+        open   = 1'b1;
+        enough = 1'b0;
+      end else if (trailing_idles(block) >= 0) begin
+        open   = 1'b0;
+        enough = trailing_idles(block) >= 4;
+      end
+    end
+  endfunction
+
+  // Packets never hold an idle block, and an error block closes them
+  function automatic void check_packets();
+    bit open;
+    open = 1'b0;
+    foreach (sent_blocks[i]) begin
+      if (is_start(sent_blocks[i])) begin
+        open = 1'b1;
+      end else if (trailing_idles(sent_blocks[i]) >= 0 || sent_blocks[i] == ERROR_BLOCK) begin
+        open = 1'b0;
+      end else if (sent_blocks[i] == IDLE_BLOCK) begin
+        check(!open, "no idle block inside a packet");
+      end
+    end
+  endfunction
+
+  function automatic int count_idles(input block_t blocks [$]);
+    int count;
+    count = 0;
+    foreach (blocks[i]) begin
+      count += int'(blocks[i] == IDLE_BLOCK);
+    end
+    return count;
+  endfunction
+
+  // Blocks other than idles leave in the order they came
+  function automatic int compare_without_idles();
+    block_t sent [$];
+    block_t taken [$];
+    int     compared;
+    foreach (sent_blocks[i]) begin
+      if (sent_blocks[i] != IDLE_BLOCK && sent_blocks[i] != ERROR_BLOCK) begin
+        sent.push_back(sent_blocks[i]);
+      end
+    end
+    foreach (accepted_blocks[i]) begin
+      if (accepted_blocks[i] != IDLE_BLOCK) begin
+        taken.push_back(accepted_blocks[i]);
+      end
+    end
+    compared = 0;
+    foreach (sent[i]) begin
+      if (i < taken.size()) begin
+        check(sent[i] == taken[i], $sformatf("block %0d in order", i));
+        compared++;
+      end
+    end
+    return compared;
+  endfunction
+
+  // ==========================================================================
+  // Waits
+  // ==========================================================================
+
+  task automatic wait_codewords(input int count);
+    while (codeword_count < count) begin
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic wait_source_empty();
+    while (source.size() != 0) begin
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic wait_debt_repaid();
+    while (debt != 0) begin
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic wait_commit_new();
+    do begin
+      @(posedge clk);
+    end while (!u_dut.u_transmit.commit_new);
+    @(negedge clk);
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  task automatic start();
+    fork
+      begin
+        wait_core(8);
+        rst_n = 1'b1;
+        release_cycle = core_cycle;
+      end
+      begin
+        repeat (4) @(negedge tx_clk);
+        tx_rst_n = 1'b1;
+      end
+    join
+  endtask
+
+  // ==========================================================================
+  // Tests
+  // ==========================================================================
+
+  // Isolated blocks, due at once: latency from acceptance to the first bit
+  task automatic test_latency();
+    int      next_cycle;
+    int      blocks;
+    realtime lowest;
+    realtime highest;
+    realtime total;
+    int      measured;
+    forward_delay = 12'd0;
+    next_cycle = 200;
+    blocks = 400;
+    for (int i = 0; i < blocks; i++) begin
+      next_cycle += $urandom_range(30, 700);
+      push(data_block(), 0, next_cycle);
+    end
+    start();
+    level_watch = 1'b1;
+    wait_source_empty();
+    wait_core(1500);
+
+    lowest   = 1.0e9;
+    highest  = 0.0;
+    total    = 0.0;
+    measured = 0;
+    foreach (sent_blocks[i]) begin
+      if (sent_blocks[i] != IDLE_BLOCK && accepted_time.exists(sent_blocks[i])) begin
+        realtime latency;
+        latency = sent_time[i] - accepted_time[sent_blocks[i]];
+        lowest  = latency < lowest ? latency : lowest;
+        highest = latency > highest ? latency : highest;
+        total  += latency;
+        measured++;
+      end
+    end
+    check(measured == blocks, $sformatf("all %0d blocks sent, %0d seen", blocks, measured));
+    check(compare_without_idles() == blocks, "blocks in order");
+    // Up to six positions of the next codeword are decided before the last
+    // bits of this one reach the line
+    check(inserted_snapshot - count_idles(sent_blocks) inside {[0:6]}, $sformatf("%0d idle blocks inserted, %0d counted",
+          count_idles(sent_blocks), inserted_snapshot));
+    check(deleted_count == 0, "no deletion");
+    $display("latency from acceptance to first bit at tx_data: %0.1f to %0.1f ns, mean %0.1f ns over %0d blocks",
+             lowest, highest, total / measured, measured);
+    // A block that just misses block 49 is chosen at most 474 line bits
+    // ahead of block 0 of the next codeword, behind the 176 bits that pacing
+    // keeps in the pipeline: 57.8 ns, and two cycles to reach the head.
+    check(lowest <= 19.0, "pipeline latency");
+    check(highest <= 60.0, "latency within the frame phase and pipeline");
+  endtask
+
+  // Packets at full load with message characters
+  bit msg_run = 1'b0;
+
+  initial begin
+    forever begin
+      @(negedge clk);
+      msg_valid = msg_run && (core_cycle / 3000) % 4 != 3;
+    end
+  end
+
+  task automatic test_traffic(input int codewords);
+    int compared;
+    forward_delay = 12'd40;
+    push_idles(2, 0);
+    while (source.size() < 50 * codewords + 200) begin
+      push_packet($urandom_range(1, 40), $urandom_range(0, 7), 0);
+      push_idles($urandom_range(0, 3), 0);
+    end
+    msg_run = 1'b1;
+    start();
+    level_watch = 1'b1;
+    wait_codewords(codewords);
+    msg_run = 1'b0;
+
+    check(accepted_cycle_first == release_cycle, "first block taken in the first cycle after reset");
+    compared = compare_without_idles();
+    check(compared > 40 * codewords, $sformatf("%0d blocks compared", compared));
+    check_packets();
+    check(underrun_count == 0, "no underrun");
+    for (int i = 0; i < new_msg.size(); i++) begin
+      check(i < msg_offered.size() && new_msg[i] == msg_offered[i], $sformatf("MSG of codeword %0d", i));
+    end
+    check(new_msg.size() >= codewords - 1, "message characters seen");
+  endtask
+
+  // Late blocks always present: the exact rules, including four idle characters
+  block_t marker = '0;
+  int     marker_inserted = -1;
+  int     marker_deleted = -1;
+
+  always @(posedge clk) begin
+    if (marker_inserted < 0 && marker != 0 && u_dut.u_transmit.u_select.send_head &&
+        u_dut.u_transmit.u_select.head_data == marker) begin
+      repeat (3) @(posedge clk);
+      marker_inserted = inserted_count;
+      marker_deleted  = deleted_count;
+    end
+  end
+
+  task automatic test_rules();
+    block_t fed [$];
+    block_t expected [$];
+    int     deletions;
+    int     leading;
+    int     late;
+    forward_delay = 12'd100;
+    delete_margin = 8'd6;
+    late = -(100 + 6 + 400);
+    for (int round = 0; round < 6; round++) begin
+      for (int octets = 0; octets < 8; octets++) begin
+        push_packet($urandom_range(0, 6), octets, late);
+        push_idles((octets + round) % 7, late);
+      end
+    end
+    marker = data_block();
+    push(marker, late, 0);
+    foreach (source[i]) begin
+      fed.push_back(source[i].block);
+    end
+    push_idles(200, late);
+    deletions = 0;
+    reference_rules(fed, expected, deletions);
+
+    start();
+    wait_codewords((expected.size() + deletions) / 50 + 3);
+
+    leading = 0;
+    while (leading < sent_blocks.size() && sent_blocks[leading] == IDLE_BLOCK) begin
+      leading++;
+    end
+    check(marker_inserted == leading, $sformatf("only the %0d leading idle blocks inserted, %0d counted", leading,
+          marker_inserted));
+    check(marker_deleted == deletions, $sformatf("%0d deletions expected, %0d counted", deletions, marker_deleted));
+    for (int i = 0; i < expected.size(); i++) begin
+      check(sent_blocks[leading + i] == expected[i], $sformatf("position %0d follows the rules", i));
+    end
+    $display("rules: %0d positions compared, %0d idle blocks deleted, %0d leading idle blocks", expected.size(),
+             deletions, leading);
+  endtask
+
+  // A packet whose blocks stop coming is closed by an error block
+  task automatic test_underrun();
+    int index;
+    forward_delay = 12'd0;
+    push_idles(30, 0);
+    push(start_block(), 0, 0);
+    for (int i = 0; i < 8; i++) begin
+      push(data_block(), 0, 0);
+    end
+    push(data_block(), 0, 3000);
+    push(terminate_block(2), 0, 0);
+    push_idles(10, 0);
+    push_packet(4, 5, 0);
+    push_idles(10, 0);
+    start();
+    wait_source_empty();
+    wait_core(1500);
+
+    check(underrun_count == 1, $sformatf("one underrun, %0d counted", underrun_count));
+    index = 0;
+    while (index < sent_blocks.size() && !is_start(sent_blocks[index])) begin
+      index++;
+    end
+    for (int i = 1; i <= 8; i++) begin
+      check(sent_blocks[index + i][0] == 1'b0, "packet data before the underrun");
+    end
+    check(sent_blocks[index + 9] == ERROR_BLOCK, "error block where the queue ran dry");
+    check(sent_blocks[index + 10] == IDLE_BLOCK, "idle blocks after the error block");
+    check(compare_without_idles() == 17, "blocks in order around the underrun");
+  endtask
+
+  // Idle blocks that are due but not late stay, until the margin drops
+  task automatic test_margin();
+    int deleted_before;
+    forward_delay = 12'd20;
+    delete_margin = 8'd200;
+    while (source.size() < 50 * 40) begin
+      push_packet($urandom_range(1, 10), $urandom_range(0, 7), 0);
+      push_idles($urandom_range(2, 6), 0);
+    end
+    start();
+    wait_codewords(15);
+    check(deleted_count == 0, $sformatf("no idle block deleted within the margin, %0d counted", deleted_count));
+    delete_margin = 8'd0;
+    deleted_before = deleted_count;
+    wait_codewords(30);
+    check(deleted_count > deleted_before, "idle blocks deleted once the margin is gone");
+    check(compare_without_idles() > 500, "blocks in order");
+    check_packets();
+  endtask
+
+  // Window edges, the newest codeword, six requests and the debt
+  task automatic test_replay();
+    int newest;
+    int accepted_list [$];
+    forward_delay = 12'd0;
+    delete_margin = 8'd6;
+    push_idles(50 * 400, 0);
+    start();
+
+    // A number not yet sent, the codeword still being written, and the
+    // first codeword after reset
+    while (u_dut.u_retransmit.newest_seq != 5'd3) begin
+      @(negedge clk);
+    end
+    offer_request(20);
+    wait_outcomes(1);
+    offer_request(3);
+    wait_outcomes(2);
+    offer_request(0);
+    wait_outcomes(3);
+    check(outcomes[0] == IGNORED, "request ahead of the window ignored");
+    check(outcomes[1] == ACCEPTED, "request for the codeword being written accepted");
+    check(outcomes[2] == ACCEPTED, "request for the first codeword accepted");
+
+    // Just after a commit, the slot being overwritten has left the window
+    while (u_dut.u_retransmit.newest_seq != 5'd30) begin
+      @(negedge clk);
+    end
+    wait_commit_new();
+    newest = int'(u_dut.u_retransmit.newest_seq);
+    offer_request(newest - 24);
+    wait_outcomes(4);
+    offer_request(newest - 23);
+    wait_outcomes(5);
+    check(outcomes[3] == IGNORED, "request for the slot being overwritten ignored");
+    check(outcomes[4] == ACCEPTED, "oldest codeword in the window accepted");
+
+    // Six back to back, while no idle block is late enough to be deleted
+    wait_debt_repaid();
+    delete_margin = 8'd255;
+    wait_commit_new();
+    newest = int'(u_dut.u_retransmit.newest_seq);
+    for (int i = 1; i <= 6; i++) begin
+      offer_request(newest - i);
+    end
+    wait_outcomes(11);
+    for (int i = 5; i < 10; i++) begin
+      check(outcomes[i] == ACCEPTED, $sformatf("request %0d of six accepted", i - 4));
+    end
+    check(outcomes[10] == REFUSED, "sixth request refused");
+    check(outstanding_peak == 5, $sformatf("five outstanding at most, peak %0d", outstanding_peak));
+
+    // Deleted idle blocks pay the debt back
+    delete_margin = 8'd6;
+    wait_debt_repaid();
+    wait_core(1000);
+    check(outstanding == 3'd0, "debt repaid");
+
+    foreach (outcomes[i]) begin
+      if (outcomes[i] == ACCEPTED) begin
+        accepted_list.push_back(requested[i]);
+      end
+    end
+    check(replayed.size() == accepted_list.size(), $sformatf("%0d replays sent for %0d accepted",
+          replayed.size(), accepted_list.size()));
+    foreach (replayed[i]) begin
+      if (i < accepted_list.size()) begin
+        check(replayed[i] == accepted_list[i], "replays in the order of acceptance");
+      end
+    end
+    check(replay_previous.size() > 0 && replay_previous[0] == 3, "newest codeword replayed right after itself");
+    $display("replay: %0d requests, %0d accepted, %0d sent, peak of %0d outstanding", requested.size(),
+             accepted_list.size(), replayed.size(), outstanding_peak);
+  endtask
+
+  // Transmit reset alone, then core reset, in mid-traffic
+  task automatic test_reset();
+    forward_delay = 12'd40;
+    while (source.size() < 50 * 60) begin
+      push_packet($urandom_range(1, 20), $urandom_range(0, 7), 0);
+      push_idles($urandom_range(0, 3), 0);
+    end
+    start();
+    wait_codewords(10);
+
+    // tx_rst_n: zero words, then the stream resumes at an unknown bit
+    @(negedge tx_clk);
+    tx_rst_n     = 1'b0;
+    line_checked = 1'b0;
+    repeat (40) @(negedge tx_clk);
+    tx_rst_n     = 1'b1;
+    line_started = 1'b0;
+    line_align   = 1'b1;
+    search_count = 0;
+    line_checked = 1'b1;
+    wait_codewords(20);
+
+    // rst_n: the stream restarts with SEQ 0 at the first word
+    line_checked = 1'b0;
+    @(negedge clk);
+    rst_n = 1'b0;
+    wait_core(20);
+    line_started = 1'b0;
+    collected    = 0;
+    expected_seq = 0;
+    line_checked = 1'b1;
+    rst_n = 1'b1;
+    wait_codewords(30);
+    check(previous_seq >= 0 && previous_seq < 12, "SEQ restarted after the core reset");
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  string test;
+
+  initial begin
+    build_reference();
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "traffic";
+    end
+    case (test)
+      "latency":  test_latency();
+      "traffic":  test_traffic(400);
+      "rules":    test_rules();
+      "underrun": test_underrun();
+      "replay":   test_replay();
+      "margin":   test_margin();
+      "reset":    test_reset();
+      default:    $fatal(1, "unknown test %s", test);
+    endcase
+
+    check(bad_codewords == 0, "every codeword decodes");
+    check(line_gaps == 0, "no gap in the line");
+    $display("%s: %0d codewords, %0d replays, ppm %0d", test, codeword_count, replay_count, ppm);
+    if (level_watch) begin
+      $display("%s: FIFO level %0d to %0d words as the write side sees it", test, level_low, level_high);
+    end
+    $display("%s: %0d checks passed, %0d failed", test, passed, failed);
+    if (failed != 0) begin
+      $fatal(1, "transmit path bench failed");
+    end
+    $display("BENCH PASS");
+    $finish;
+  end
+
+  initial begin
+    #5ms;
+    $fatal(1, "bench timeout");
+  end
+
+endmodule
