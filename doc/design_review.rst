@@ -50,8 +50,8 @@ report that covers it. A finding stays open until that run passes.
      - Serious
      - 36 multipliers in two halves. One direction runs its discrepancy
        pass while the other runs its update pass, then they swap, and a
-       solve takes 83 cycles. The cell estimate is corrected to 62,000.
-     - +test=workload, placed run
+       solve takes 83 cycles. The cell estimate is corrected (R14).
+     - +test=workload, solver unit testbench, placed run
    * - R4
      - A 2 us burst on port B loses six codewords from transmit B, and the
        far end requests all six. With three slots busy in steady state the
@@ -60,7 +60,7 @@ report that covers it. A finding stays open until that run passes.
      - At most five replays outstanding. A further request is refused and
        counted, and the specification lists this as a limit of the replay
        requirement.
-     - +test=replay
+     - +test=replay, +test=replay_window, Murphi models
    * - R5
      - rxa_clk stops mid-packet. No codeword completes, lock stays asserted
        and transmit B has nothing to send inside an open packet. A 100 ns
@@ -71,14 +71,14 @@ report that covers it. A finding stays open until that run passes.
        core cycles without a PMA word, and the partial codeword is
        discarded. The other transmitter closes an open packet with an error
        block and sends idle blocks.
-     - +test=resets, +test=lock
+     - +test=resets, +test=clock_stop
    * - R6
      - The OAM and parity gap of a transmitted codeword is 350 bits
        (31.1 ns), and a block can just miss its slot (5.8 ns), so the frame
        phase row is 36.9 ns and not 30 ns.
      - Moderate
      - The latency table uses 36.9 ns.
-     - +test=workload, +test=ppm
+     - +test=workload, +test=ppm_fast, +test=ppm_slow
    * - R7
      - The OAM symbol was used before the root count. A corrupted
        configuration packet passes the CRC-6 once in 64 and writes a random
@@ -93,7 +93,7 @@ report that covers it. A finding stays open until that run passes.
      - Moderate
      - Each side releases its flush only after a synchronized
        acknowledgement that the other side's pointer is at zero.
-     - +test=resets
+     - +test=clock_stop, +test=resets
    * - R9
      - Enable registers clocked from the trunk at the gate input see the
        clock 100 to 130 ps before the gated leaves at the slow corner, so
@@ -126,7 +126,7 @@ cases in the table below were found and fixed.
        codeword is repaired at another codeword's error positions.
      - Serious
      - The locator, evaluator and verdict are stored per buffer slot.
-     - +test=replay
+     - +test=replay, +test=replay_window
    * - R11
      - A packet ends with a terminate in the last lane (type 0xFF), followed
        by one idle block. Deleting that block puts the next start directly
@@ -134,7 +134,7 @@ cases in the table below were found and fixed.
      - Serious
      - An idle block is deleted only when at least four idle characters have
        been sent since the last terminate.
-     - +test=ppm, +test=replay
+     - +test=ppm_fast, +test=replay
    * - R12
      - A codeword that fails in the middle of a configuration packet takes
        one character with it. The parser joins the fragments on either side,
@@ -154,7 +154,35 @@ cases in the table below were found and fixed.
        worst-case hunt grows to about 2.3 ms.
      - +test=lock
 
-3. Estimates not shown as faults
+3. First synthesis
+==================
+
+The first synthesis of the full design was compared with the plan's size,
+and the case in the table below was found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 33 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R14
+     - The plan counted about 62,000 placed cells, and synthesis gives
+       121,363 (26,970 um2 with the memories). The correction unit alone is
+       about 22,900 cells per direction, mostly the eight per-slot copies of
+       Lambda and Omega that R10 needs and the eight evaluators of the root
+       scan that R1 needs. The planned die of 262 x 131 um would be over
+       80% full instead of 53%.
+     - Serious
+     - The planned size is corrected to about 121,000 cells, and the die is
+       sized from each synthesis at 53% utilization (a core of about
+       319 x 160 um). No function is cut to reach a size.
+     - synthesis report, floorplan report
+
+4. Estimates not shown as faults
 ================================
 
 Insertion delay to the north-west and north-east corners (330 to 360 ps
@@ -162,6 +190,6 @@ against 350 ps), the hold buffers on the shift paths and memory inputs, and
 the IR drop through M7 straps narrowed by the reserved tracks could not be
 shown as faults from the plan. Each is checked at the first placed run.
 Bank bandwidth, receive FIFO depth, the 24-codeword window against the
-request round trip of 7 to 17 codewords, the die outline, the row of twelve
-memories on the north edge, the pins per edge, the port budgets and the
-gated share of core flops were checked without a fault.
+request round trip of 7 to 17 codewords, the row of twelve memories on the
+north edge, the pins per edge, the port budgets and the gated share of core
+flops were checked without a fault.

@@ -23,8 +23,8 @@ carries direction A.
 The core clock runs at 1.0 GHz, and every unit handles two 10-bit symbols
 per cycle. A codeword therefore occupies each unit for 180 core cycles, and
 one arrives every 320 ns on each port. One Berlekamp-Massey solver is
-shared by the two directions. The block is one flat partition of an
-estimated 62,000 placed cells and 16 SRAM macros.
+shared by the two directions. The block is one flat partition of about
+121,000 cells and 16 SRAM macros (section 15).
 
 Direction A passes through the units in the order below, and direction B
 is its mirror.
@@ -37,14 +37,15 @@ is its mirror.
 3. After the last pair the syndromes are handed to the solver, which
    returns the locator and evaluator polynomials.
 4. The correction unit counts the roots of the locator over all 360
-   positions and so decides the codeword. It then reads the codeword back,
-   repairs it with Chien search and Forney, and releases its 50 blocks, or
-   50 error blocks if the codeword failed.
-5. The blocks cross the die through register slices to transmit B. It
+   positions and so decides the codeword. Meanwhile it reads the codeword
+   back and repairs it with Chien search and Forney. It releases the 50
+   blocks once the verdict is known, or 50 error blocks if the codeword
+   failed.
+5. The blocks cross the die through two register slices to transmit B. It
    holds each block until FORWARD_DELAY core cycles after its arrival,
    inserts or deletes idle blocks, encodes and scrambles the codeword and
-   sends it in tx_clk. Every codeword it sends is kept in its retransmit
-   buffer for replay.
+   sends it in tx_clk. Every new codeword it sends is kept in its
+   retransmit buffer for replay.
 
 The OAM field of port A carries replay requests for transmit A and
 configuration packets for the sixteen registers. Status responses return
@@ -147,9 +148,10 @@ Receive            receive_unit          receive      Input register, FIFO, 32-t
 Syndrome           syndrome_unit         receive      34 syndromes by Horner's rule, two symbols
                                                       per cycle, hand-off register
 Codeword buffer    codeword_buffer       receive      Two memories, eight slots, arbitration
-Correction         correction_unit       receive      Root scan, per-slot result store, Chien
+Correction         correction_unit       receive      Per-slot result store, root scan, Chien
                                                       search and Forney, block and OAM release
 Solver             key_solver            solver       Berlekamp-Massey for both directions
+Block crossing     block_crossing        free core    Two register slices per block stream
 Transmit           transmit_unit         transmit     Block queue, idle insertion and deletion,
                                                       encoder, scrambler, gearbox, FIFO
 Retransmit buffer  retransmit_buffer     transmit     Six memories, 24 slots, sequence window
@@ -162,27 +164,44 @@ Cycle counter      cycle_counter         free core    12-bit arrival stamp
 --------------------
 
 The scrambler restarts at every codeword, so frame lock needs no scrambler
-synchronization. Lock is found on decodability. A codeword whose verdict is
-good moves the receiver from HUNT to CHECK, and a second good one at the
-same boundary declares lock. A failing verdict slips the gearbox by one
-bit. After a slip the codeword in flight is ignored, the next whole
-codeword at the new boundary is tested, and the boundary is held until its
-verdict. Each boundary therefore costs two codeword times, and a hunt over
-all 3,600 boundaries takes about 2.3 ms.
+synchronization. Lock is found on decodability, with the states and rules
+of *repeater_pcs: Interface and Rules*, section 6.1. A verdict arrives
+while the next codeword is already being assembled. The receive unit
+therefore counts the codewords it has handed to the decoder and ignores the
+verdicts of those handed off before a restart. After a slip the pair count keeps
+running, which discards the codeword in flight and puts the next whole
+codeword on the new boundary. A loss of lock by failing verdicts restarts
+at the same boundary without a slip. A FIFO flush or a gap of 16 cycles
+empties the gearbox and restarts at bit 0 of the next word.
+
+The receive FIFO is read on the free core clock. A word is offered to the
+gated gearbox only after the FIFO has shown it for one cycle, so that the
+region's gate is open when the word is taken. The arrival stamp is the
+cycle count at which the first pair of a codeword leaves the gearbox, 6 to
+8 core cycles after its first word is written into the FIFO.
 
 6.3 Decision before release
 ---------------------------
 
 Every codeword is decided before any of its blocks leaves the correction
-unit. The locator and evaluator of each codeword are kept in a store
-indexed by its buffer slot, together with its verdict. Results of
-codewords that wait behind a replay backlog are therefore never overwritten
-by later ones. A failed codeword is released as 50 error blocks, and its
-OAM field is discarded.
+unit. The locator and evaluator of each codeword are kept in register
+copies indexed by its buffer slot, together with its verdict. Results of
+codewords that wait behind a replay backlog are therefore not overwritten
+by later ones. A failed codeword is released as 50 error blocks, and its OAM field
+is discarded. Section 9 gives the timing.
 
-The repair pass reads the codeword from the buffer at two symbols per cycle
-and starts before the root scan ends, so that its first repaired symbols
-reach the release point as the verdict is known.
+6.4 Hand-off limit
+------------------
+
+The syndrome unit has one hand-off register per direction. A codeword that
+completes while that register still holds the previous syndromes is not
+handed off. The receive unit still counts it, and its buffer slot waits for
+a result that does not come. The direction's release then stops until a
+core reset. This needs a hand-off that stays untaken for a whole codeword time
+(320 cycles). The solver takes syndromes within three cycles once the
+direction's previous result has been taken, and the correction unit takes
+a result within 48 cycles. The case therefore does not arise in operation,
+but no logic guards it.
 
 7. Memories
 ===========
@@ -198,18 +217,22 @@ layout is given in the table below.
 Memory             Per        Slots  Slot s is in         Writes                         Reads
                    direction
 =================  =========  =====  ===================  =============================  ==========================
-Codeword buffer    2          8      memory s mod 2,      Each received codeword, at     Each codeword in its
-                                     row s div 2          most one word per 3 cycles     read-out, at most one word
-                                                                                         per 3 cycles
-Retransmit buffer  6          24     memory s mod 6,      Each transmitted codeword, at  Replayed codewords only,
-                                     row s div 6          most one word per 3 cycles     in cycles without a write
+Codeword buffer    2          8      memory s mod 2,      Each received codeword, at     Each forwarded codeword in
+                                     row s div 2          most one word per 3 cycles     its read-out, at most one
+                                                                                         word per 3 cycles
+Retransmit buffer  6          24     memory s mod 6,      Each new transmitted           Replayed codewords only,
+                                     row s div 6          codeword, at most one word     in cycles without a write
+                                                          per 3 cycles
 =================  =========  =====  ===================  =============================  ==========================
 
 A memory in the codeword buffer therefore sees at most two accesses in
 three cycles. A write always takes its memory, and a read that meets it
 waits one cycle in a staging register. In the retransmit buffer a replay
 read goes ahead only in a cycle without a write, and consecutive slots lie
-in different memories.
+in different memories. The retransmit buffer stores each codeword after
+the encoder and before the scrambler. A replay passes the encoder unchanged
+and is scrambled again from the codeword start, which gives the same line
+bits.
 
 The kit's behavioral model ORs a write into the stored word, so the
 project uses its own model. The memory's Liberty view is typical only and
@@ -220,19 +243,21 @@ carries a 10% derate, so every figure that rests on it is an estimate.
 
 The solver runs the 34 Berlekamp-Massey iterations with inversion. Each
 iteration is a discrepancy pass and an update pass. The discrepancy pass
-forms Lambda_m S_(r-m) for m = 1 to 17 and XORs them with S_r. The update
-pass scales the auxiliary polynomial by the discrepancy times the stored
-inverse of the last length-changing discrepancy, and adds it to the
-locator. The iterations form a serial chain, so more multipliers cannot
-shorten them, and each pass must close in one cycle at the slow corner.
+forms Lambda_m S_(r-m) for m = 1 to 17 and adds S_r. The update pass scales
+the auxiliary polynomial by the discrepancy times the stored inverse of the
+last length-changing discrepancy, and adds it to the locator. The
+iterations form a serial chain, so more multipliers cannot shorten them,
+and each pass must close in one cycle at the slow corner.
 
-SOLVER_MULTIPLIERS is fixed at 36 by latency, as two halves of 18. In
-every cycle one direction runs its discrepancy pass on one half while the
-other direction runs its update pass on the other half, and the next cycle
-they swap. Neither direction waits for the other. In the RTL the
-discrepancy half uses 17 multipliers because Lambda_0 = 1, the update half
-uses 18 including the scaling, and the inverse (a^1022) takes four more in
-a two-stage pipeline.
+The multipliers form two halves. In every cycle one direction runs its
+discrepancy pass on one half while the other direction runs its update
+pass on the other half, and the next cycle they swap. Neither direction
+waits for the other. The discrepancy half has 17 general GF(2^10)
+multipliers, because Lambda_0 = 1, and the update half 18, including the
+scaling. The inverse (a^1022) takes four more in a two-stage pipeline, so
+the solver has 39 general multipliers. The plan's SOLVER_MULTIPLIERS = 36
+did not count the inverse, and the array of 35 lies within the
+requirement's range of 12 to 36.
 
 The solve count is derived in the table below, from the edge at which the
 syndromes are taken to the edge at which res_valid is raised.
@@ -244,31 +269,44 @@ syndromes are taken to the edge at which res_valid is raised.
    * - Step
      - Cycles
    * - 34 iterations, one discrepancy cycle and one update cycle each
+       (cycles 1 to 68)
      - 68
    * - 8 evaluator steps in the direction's discrepancy cycles, each giving
-       Omega_i and Omega_(17-i), the last ending in its own cycle
+       Omega_i and Omega_(17-i) (cycles 69 to 83)
      - 15
    * - Total
      - 83
 
-Omega_0 is S_0 and is taken at the end of the iterations. The syndromes are
-taken only at the end of the direction's update cycle, and an idle solver
-first opens its clock gate, so a hand-off waits at most three cycles. If
-the discrepancy pass cannot close in one cycle, each iteration takes three
-cycles, the solve takes about 117 cycles, and the latency margin of
-section 10 falls to about 9 ns.
+Omega_0 is S_0 and is set at the end of the iterations. The solver takes
+syndromes only in the direction's own phase, only after that direction's
+previous result has been taken, and only on an edge that its gate passes,
+so a hand-off waits up to three cycles. res_degree is exact only when
+res_overflow is 0. The solver's unit testbench checks the 83 cycles and the
+wait. If the discrepancy pass cannot close in one cycle, each iteration
+takes three cycles and a solve about 117, and the lower bound on
+FORWARD_DELAY in section 10.2 rises above its upper bound.
 
-9. Root scan
-============
+9. Root scan and repair
+=======================
 
 The root scan evaluates the locator at eight positions per cycle. Term j
 holds Lambda_j alpha^(-8cj) in chunk c, and position m of the chunk
 multiplies it by the constant alpha^(-mj), so the 45 chunks cover all 360
 positions. The verdict is good when the locator degree L is at most 17 and
-exactly L positions are roots. One cycle registers the root flags and one
-registers the count and verdict, so a scan takes 47 cycles from the start.
-The result transfer from the solver takes one more cycle, because
-res_ready is raised only in the cycle after res_valid is seen.
+exactly L positions are roots. res_ready rises in the cycle after
+res_valid, the scan starts at the transfer, and one cycle each registers
+the root flags and the count. The verdict therefore comes 48 cycles after
+res_valid.
+
+The read-out does not wait for the verdict. It loads the Chien registers
+from the slot's result copy and reads the codeword from the buffer at two
+symbols per cycle. The error value is Omega(x) / Lambda_odd(x), with the
+inverse in a four-stage pipeline, and the repaired pairs are packed into
+blocks behind a two-block queue. The first block leaves the unit in the
+cycle after the verdict, 49 cycles after res_valid. A failed codeword
+still runs through the repair pass, and each of its blocks is replaced by
+the error block as it is released. A codeword that is not forwarded is
+skipped by the read-out and freed when its verdict is out.
 
 10. Latency and forwarding delay
 ================================
@@ -277,8 +315,8 @@ res_ready is raised only in the cycle after res_valid is seen.
 ------------
 
 The latency of the first bit of a block, from the receiving port to the
-transmitting port, is derived in the table below for block 0, which has the
-longest wait for its codeword. Rows 2 to 6 run in the core clock from the
+transmitting port, is derived in the table below for block 0, which waits
+longest for its codeword. Rows 2 to 6 run in the core clock from the
 arrival stamp.
 
 .. list-table::
@@ -289,147 +327,89 @@ arrival stamp.
      - Step
      - ns
    * - 1
-     - Receive FIFO, gearbox and descrambler, as one rxa_clk cycle and eight
-       core cycles (two synchronizer stages, phase, FIFO read, two gearbox
-       stages, descrambler, pair register)
+     - Input register and FIFO write (one rxa_clk cycle), then
+       synchronizer, phase, word register, gearbox and pair register up to
+       the arrival stamp (at most eight core cycles)
      - 10.84
    * - 2
      - Rest of the codeword on the line
      - 320.00
    * - 3
-     - Last syndrome, hand-off register and solver input
-     - 3.00
+     - Hand-off register after the last pair (one cycle) and the wait for
+       the solver (up to three cycles)
+     - 4.00
    * - 4
      - Solve (section 8)
      - 83.00
    * - 5
-     - Root scan, 45 cycles and two pipeline cycles (section 9)
-     - 47.00
+     - Result transfer, root scan and first block (section 9)
+     - 49.00
    * - 6
-     - Crossing to the transmit unit through two register slices
+     - Two register slices across the die
      - 2.00
    * - 7
-     - Transmit frame phase, 350 bits of OAM and parity and one block slot of
-       65 bits at 320 ns per 3,600 bits
-     - 36.89
-   * - 8
-     - Encoder, scrambler and FIFO write (three core cycles), then two
-       tx_clk synchronizer stages, one of phase and the output register
-     - 14.38
+     - Transmit unit, from acceptance or due time to the first bit at
+       tx_data: two cycles to the queue head, a frame phase of up to 474
+       line bits (OAM, parity and one block slot), and the 176 bits that
+       pacing keeps in the encoder, gearbox, FIFO and tx_clk crossing, at
+       11.25 bits per ns
+     - 59.78
    * -
      - Total
-     - 517.11
+     - 528.62
 
-The total is 42.9 ns under the specification's limit of 560 ns. Rows 4 and
-5 rest on the RTL and the solver's unit testbench, which checks the
-83-cycle solve. The other rows are estimates until the testbench's
-workload run reports its latency figure. The limit applies
-without replay and without solver contention. The solver has no contention
-by construction, so the latency is the same with both directions loaded.
+The total is the latency with FORWARD_DELAY at its lower bound. The limit
+applies without replay and without solver contention. The solver has no
+contention by construction, so the latency is the same with both
+directions loaded. The transmit unit's testbench measures row 7 at 16.8 to
+55.7 ns over 400 isolated blocks.
 
 10.2 Forwarding delay
 ---------------------
 
 A block is due FORWARD_DELAY core cycles after its arrival stamp. Block 0
-must be in the transmit queue when it is due, which needs rows 2 to 6, so
-FORWARD_DELAY must be at least 455 cycles. The port-to-port latency is
-row 1, FORWARD_DELAY and rows 7 and 8, so FORWARD_DELAY must be at most
-497 cycles to stay within 560 ns.
+must reach the transmit unit by then, which takes rows 2 to 6, so
+FORWARD_DELAY must be at least 458 cycles. The port-to-port latency is
+row 1, FORWARD_DELAY and row 7, so FORWARD_DELAY must be at most 489
+cycles to stay within the specification's 560 ns.
 
-The reset value of FORWARD_DELAY is 476 cycles, the middle of that range.
-It leaves 21 cycles for the steps that the rows leave out (the result
-transfer, the release pipeline and the queue's due-time stage, about four
-cycles) and gives a worst-case latency of 538.1 ns. If the solve grows to
-117 cycles, the lower bound rises to 489 and the reset value must be
-derived again.
+The reset value of FORWARD_DELAY is 476 cycles. It leaves 18 cycles above
+the lower bound and gives a derived worst-case latency of 546.6 ns, which
+is 13.4 ns under the limit. The testbench's workload run (``+test=workload``)
+measures 544.0 ns on the current RTL, with 100% of the payload delivered.
+The figure is measured again after each RTL change.
 
 11. Message channel and registers
 =================================
 
-11.1 Configuration unit
------------------------
-
 The configuration unit runs on the free core clock. It holds one message
-parser per received direction, the CRC-6 check, the sixteen registers and
-their counters, the replay request registers of both transmit units and
-the status response of transmit A. A configuration write changes its
-register at the second clock edge after the oam_valid pulse of its last
-character, and the datapath uses the new value from then on.
+parser per received direction, the sixteen registers and their 22 counters,
+a replay request register for each transmit unit and the status response
+of transmit A. The parser and the response compute the CRC-6 with the same
+combinational four-bit step, one nibble per character, starting from zero
+with the type nibble. A status response holds a copy of the register taken
+at the read, and its CRC-6 is accumulated as its characters leave.
 
-The CRC-6 is computed serially with the input bit entering at the top of
-the register, as in the usual shift-register circuit, so the CRC is the
-remainder of M(x) x^6 divided by x^6 + x + 1. The parser and the response
-use the same four-bit step. Reference values are given in the table below.
-
-===================================================  ====
-Packet                                               CRC
-===================================================  ====
-Configuration write of 0x00000000 to address 0x0     0x2D
-Configuration read of address 0x0                    0x35
-Configuration write of 0x12345678 to address 0x1     0x29
-Status of 0xDEADBEEF from address 0x3                0x2D
-===================================================  ====
-
-No reading that covers the type bits gives CRC = 0x00 for the first
-packet, so the example in *repeater_pcs: Interface and Rules*, section
-4.2, is not used.
-
-11.2 Outcomes fixed by the design
----------------------------------
-
-The interface specification leaves the cases in the table below open. The
-outcomes are fixed here and checked by the testbench of the configuration
-unit.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 45 55
-
-   * - Case
-     - Outcome
-   * - A codeword forwarded before a loss of lock whose OAM field reaches
-       the parser after it
-     - Ignored. A parser takes characters only while its direction is
-       locked, so no message joins fragments from both sides of a loss of
-       lock.
-   * - A message abandoned by a failed codeword or a loss of lock
-     - Not counted as dropped.
-   * - A start character of an unknown type
-     - Abandons an open message, which is counted as dropped, and is itself
-       ignored.
-   * - A configuration write or read with a bad CRC-6 on port B
-     - Ignored, neither counted in CONFIG_ERRORS nor pulsed on
-       status_config_error.
-   * - A replay request while the previous request for the same transmit
-       unit still waits
-     - Dropped and counted as a dropped message. A transmit unit takes a
-       request within a few cycles and requests arrive at least two
-       codewords apart, so this needs a stalled transmit unit.
-   * - A read while a status response waits
-     - Dropped and counted as a dropped message. A response waits from its
-       read until transmit A takes its CRC_LO character. A read in the
-       cycle of that transfer is answered.
-   * - The data of a status response
-     - The register value in the cycle after the oam_valid pulse of the
-       read's last character.
-   * - A counter event in the cycle of the write that clears the counter
-     - Counted, so the counter reads the event's amount after the clear.
-
-LOCK_LOSS counts the receive unit's lock_loss_pulse, and the lock fields
-of STATUS and status_lock_a and status_lock_b follow its locked level one
-cycle later.
+The outcomes that *repeater_pcs: Interface and Rules* fixes for the message
+channel and the registers (sections 4.3, 8 and 10) are checked by the
+configuration unit's testbench. STATUS and the lock pins follow the
+receive unit's locked level one cycle later, and LOCK_LOSS counts its
+lock_loss_pulse.
 
 12. Replay and its limit
 ========================
 
-Each transmit unit numbers its new codewords modulo 32 and keeps the last
-24 in its retransmit buffer. A replay sends a codeword again in place of
-the next new codeword, so it delays forward traffic by one codeword time.
-The delayed codewords wait in the codeword buffer of the direction that
-the transmit unit carries. Eight slots hold about three codewords in
-steady state, so five slots are free for the backlog. Each accepted replay
-is recovered by deleting 50 idle blocks, which takes about 62 us at full
-load with 1,518-byte frames.
+12.1 Limit
+----------
+
+Each transmit unit keeps its last 24 committed codewords in its
+retransmit buffer. A replay sends a codeword again in place of the next new
+codeword, so it delays forward traffic by one codeword time. The delayed
+codewords wait in the codeword buffer of the direction that the transmit
+unit carries. Eight slots hold about three codewords in steady state, so
+five slots are free for the backlog. Each accepted replay is recovered by
+deleting 50 idle blocks, which takes about 62 us at full load with
+1,518-byte frames.
 
 The requirement to replay any of the last 24 codewords is therefore met
 with the limit in the table below.
@@ -442,51 +422,116 @@ Replay any of the last 24 codewords        At most five replays outstanding per
                                            refused and counted in REPLAY_REFUSED.
 =========================================  ==========================================
 
-The replay rules are also model-checked in Murphi at reduced sizes, in one
-model of the messages between the far end, the receive path and the
-transmit unit, and one of the transmit pipeline cycle by cycle.
+12.2 Model checking
+-------------------
+
+The replay rules were model-checked in Murphi before the retransmit RTL was
+written, in one model of the messages between the far end, the receive
+path and the transmit unit, and one of the transmit pipeline cycle by
+cycle. The models, their sizes, results and omissions are described in
+*repeater_pcs: Replay Protocol Models*. They gave the findings below.
+
+1. A request compared with the sequence table as it stood before the cycle,
+   in the cycle in which a new codeword takes the oldest slot, is accepted
+   for the number that the slot held, and the replay then sends the new
+   codeword under the old number. The window must therefore move before a
+   request of the same cycle is judged. The RTL moves the window at the
+   commit, four pair steps before the new codeword's first pair, and judges
+   no request in a commit cycle.
+2. With five outstanding replays the codeword buffer of the forwarded
+   direction reaches exactly eight slots. A sixth outstanding replay, or a
+   codeword that holds its slot for three codeword times, overflows it. A
+   slot is held for about FORWARD_DELAY, the transmit frame phase and one
+   codeword time. FORWARD_DELAY must therefore stay below about 600 cycles,
+   which its latency bound of 489 cycles already ensures.
+3. A far end that gives up an open number after a fixed time can take a new
+   codeword that reuses the number for the replay it waits for. A far end
+   must instead wait for a replay of SEQ s until it has received the new
+   codeword s + 24, and tell a new codeword from a replay by its number (1
+   to 8 ahead of the last new one is new). This holds while it loses fewer
+   than 8 new codewords between two good ones. The testbench takes a
+   codeword as new only when its SEQ is the next new number, and checks
+   every other codeword against those already sent.
+
+In writing the models, these rules of the transmit unit were chosen:
+
+1. The window contains the codeword being written from its first word.
+   The RTL adds it at its commit, four pair steps earlier, which keeps the
+   same order of events.
+2. A request is compared with the window first and the limit second.
+3. The codeword that starts at a boundary is chosen before a request of the
+   same cycle is taken, so that request waits for the following boundary.
+4. A replay reads its slot through the sequence table at the boundary. No
+   new codeword is committed while replays wait, so the slot cannot change
+   between acceptance and reading.
+
+The models also assume that the replay debt is counted in whole replays
+and recovered only after the replay has been sent, that a codeword buffer
+slot is taken before one is released in the same cycle, and that requests
+come at most once in two received codewords. The RTL differs in the first
+point. It counts the debt in blocks and pays it with any idle block deleted
+while the debt is above zero, also before the replay has been sent. An
+outstanding replay can therefore end sooner than the model allows.
+
+The replay and replay_window runs of the testbench cover the colliding
+cases, which are a request at either edge of the window, a request for the
+codeword still being written, the same number twice, five outstanding
+replays and a sixth request.
 
 13. Ordering
 ============
 
-Where two requests can meet on one resource, the outcome follows the
-interface specification, and the unit that enforces it is listed in the
-table below.
+Where two requests can meet on one resource, the outcome is given in
+*repeater_pcs: Interface and Rules*, section 10. The unit that enforces
+each case, and how, are listed in the table below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 40 20
+   :widths: 40 20 40
 
    * - Meeting
-     - Outcome
      - Enforced in
-   * - A write and a read on one codeword-buffer memory in one cycle
-     - The write goes first, and the read waits one cycle.
+     - How
+   * - A codeword-buffer write and read on one memory in one cycle
      - codeword_buffer
-   * - A replay request for the slot being overwritten
-     - The slot leaves the window at the new codeword's first word, and the
-       request is ignored.
-     - retransmit_buffer
-   * - A replay request for the codeword still being written
-     - Accepted. The replay starts at the next codeword boundary.
-     - retransmit_buffer
-   * - The same number requested twice within the window and the limit
-     - Both are accepted, and the codeword is sent twice in order.
-     - transmit_unit
-   * - A codeword that starts while all eight slots are busy
-     - Dropped and counted in OVERFLOW.
-     - codeword_buffer
-   * - A slip in HUNT while a codeword is in flight
-     - The codeword in flight is ignored, and the boundary is held until the
-       verdict of the next whole codeword.
-     - receive_unit
-   * - A head idle block that could be deleted just after a terminate
-     - Deleted only when at least four idle characters have been sent since
-       the terminate, so the gaps that a 10 Gb/s MAC relies on are kept.
-     - transmit_unit
-   * - A configuration write to a register in use by the datapath
-     - The new value applies from the cycle after the write.
+     - The write takes the memory, and the read waits in a staging register
+       while read_ready is low.
+   * - A replay request against the slot being overwritten
+     - transmit_replay_control, retransmit_buffer
+     - The window moves at the commit, and a request is measured one cycle
+       and judged the next, with a commit in either cycle forcing a new
+       measurement.
+   * - A replay request against a waiting replay
+     - transmit_replay_control
+     - Two accepted replays are held in a queue of two, and the held request
+       waits with replay_ready low.
+   * - A replay request against a waiting request in the configuration unit
      - oam_config
+     - One request register per transmit unit, and a request that finds it
+       full is dropped.
+   * - A codeword that starts while all eight slots are busy
+     - codeword_buffer
+     - The next slot in ring order is checked at pair_first, and a busy slot
+       drops the codeword with overflow_pulse.
+   * - A slip while a codeword is in flight
+     - receive_unit
+     - The codeword in flight is aborted, the pair count keeps running, and
+       verdicts of codewords handed off earlier are counted off.
+   * - A head idle block that could be deleted just after a terminate
+     - transmit_block_select
+     - A flag of at least four idle characters since the terminate gates the
+       deletion.
+   * - A configuration write to a register in use by the datapath
+     - oam_config, transmit_block_queue
+     - Registers change on one edge, and the queue fixes each block's due and
+       late limits when it accepts the block.
+   * - A counter event in the cycle of its clearing write
+     - config_counter
+     - The clear loads the event's amount.
+   * - A reset of one domain while the other side of its FIFO is active
+     - async_fifo
+     - Each side holds its flush until the other side acknowledges a zero
+       pointer.
 
 14. Clock structure
 ===================
@@ -507,27 +552,67 @@ Skew, every domain                          80 ps
 Share of core_clk flops behind the gates    at least 70%
 ==========================================  ==========
 
-A gate's enable is the OR of its units' active outputs, the reset and the
-region's force bit in CONTROL. It is computed one cycle early and
-registered in an ungated flop placed beside the gate. That flop's clock pin
-is balanced with the gated leaves like every other sink, so a far region
-has a whole cycle to reach it, and only the short path from the flop to
-the gate is timed against the gate's earlier clock. In shift the gate's
-test enable (scan_en) holds it open.
+A gate's enable is the OR of its units' active outputs and the region's
+force bit in CONTROL. It is computed one cycle early and registered in an
+ungated flop placed beside the gate, which resets to 1 so that the region
+sees its reset. That flop's clock pin is balanced with the gated leaves
+like every other sink, so a far region has a whole cycle to reach it, and
+only the short path from the flop to the gate is timed against the gate's
+earlier clock. In shift the gate's test enable (scan_en) holds it open.
 
-The configuration unit (527 flops at its first unit synthesis), the cycle
-counter, the gate enable registers, the reset synchronizers and the
-crossing synchronizers stay on the free clock. The gated share is
-estimated at about 95%. Insertion delay to the north-west and north-east
-corners is estimated at 330 to 360 ps, which is the main clock risk.
+The flops of the later synthesis (section 15) are listed by clock in the
+table below.
 
-15. Floorplan
+==============================  ======  =================================================
+Clock                           Flops   Content
+==============================  ======  =================================================
+Receive A, receive B (gated)    5,560   Receive, syndrome, buffer and correction units,
+                                        each region
+Solver (gated)                  1,610   Key solver
+Transmit A, transmit B (gated)  1,609   Transmit unit and retransmit buffer, each region
+Free core                       1,216   Configuration unit, block crossings, receive FIFO
+                                        read sides, cycle counter, gate enables
+rxa_clk, rxb_clk                312     Input register and FIFO write side, each port
+tx_clk                          116     Transmit FIFO read sides and output registers
+==============================  ======  =================================================
+
+Of the 17,164 core_clk flops, 92.9% are behind the gates. The transmit
+units hold their gates open at all times, because the FIFO write side and
+the pacing run on the gated clock and step in most cycles. Only 74.2% of
+the core flops are therefore behind gates that close. Insertion delay to the
+north-west and north-east corners is estimated at 330 to 360 ps, which is
+the main clock risk.
+
+15. Size
+========
+
+The plan estimated about 62,000 placed cells. The first synthesis of the
+full design gave the figures in the table below, and a later synthesis of a
+revised RTL is listed beside it.
+
+==================  ========  =============================  ============
+Synthesis           Cells     Area, um2 (memories included)  Flops
+==================  ========  =============================  ============
+First               121,363   26,970                         17,135
+Later               115,173   26,586                         17,904
+==================  ========  =============================  ============
+
+The 16 memories take 11,236 um2 of the area. The planned size is corrected
+to about 121,000 cells, and no function is cut to reach a size. The
+correction unit alone is about 22,900 cells per direction at its unit
+synthesis, mostly the eight per-slot copies of Lambda and Omega (section
+6.3) and the eight evaluators of the root scan (section 9).
+
+16. Floorplan
 =============
 
-The die is a rectangle twice as wide east to west as it is high. It is
-sized for 53% utilization at the start, counting cells and macros over the
-core, and is recomputed from each synthesis. It is estimated at about
-262 x 131 um.
+The die is a rectangle whose core is twice as wide east to west as it is
+high. It is sized for 53% utilization at the start, counting cells and
+macros over the core. At the first synthesis's area the core needs about
+50,900 um2, which is about 319 x 160 um. The flow computes the exact
+outline from each synthesized area (flow/floorplan.py), with a margin of
+2.16 um from core to die edge. For the later synthesis it gives a core of
+317.52 x 158.76 um and a die of 321.84 x 163.08 um at 53.2%.
 
 Direction A enters at the south-west and leaves at the north-east, and
 direction B is its mirror. The receive units, syndrome units and correction
@@ -548,7 +633,7 @@ Routing uses M1 to M7. Every third M7 track is reserved for the chip's
 PHY-to-PHY routes across the block, and the flow obstructs those tracks so
 that no wire of the block lies on them.
 
-16. Power grid
+17. Power grid
 ==============
 
 The grid has M1 and M2 rails, M5 and M6 straps, and M7 straps that are the

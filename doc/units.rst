@@ -11,39 +11,54 @@ repeater_pcs: Unit Signals
 ============
 
 The top module ``repeater_pcs`` holds the instances below. Each direction
-has its own receive path, and the solver and configuration are shared.
+has its own receive path and transmit path, and the solver and the
+configuration unit are shared. Instances inside a path are given by their
+path, with ``_a`` shown for direction A and transmit A.
 
-===================  ===================  ============  ==========================================
-Instance             Module               Clock         Job
-===================  ===================  ============  ==========================================
-u_core_mux           clock_mux            core_clk      scan_clk in shift, core_clk otherwise
-u_rxa_mux            clock_mux            rxa_clk       as above for rxa_clk
-u_rxb_mux            clock_mux            rxb_clk       as above for rxb_clk
-u_tx_mux             clock_mux            tx_clk        as above for tx_clk
-u_core_reset         reset_sync           core          rst_n into core_clk
-u_rxa_reset          reset_sync           rxa           rxa_rst_n into rxa_clk
-u_rxb_reset          reset_sync           rxb           rxb_rst_n into rxb_clk
-u_tx_reset           reset_sync           tx            tx_rst_n into tx_clk
-u_gate_rxa           region_gate          core          regional clock gate, receive A
-u_gate_rxb           region_gate          core          receive B
-u_gate_solver        region_gate          core          solver
-u_gate_txa           region_gate          core          transmit A
-u_gate_txb           region_gate          core          transmit B
-u_cycle              cycle_counter        core (free)   12-bit arrival stamp clock
-u_receive_a          receive_unit         rxa + rxA     input register, FIFO, gearbox, lock, descrambler
-u_syndrome_a         syndrome_unit        rxA           34 syndromes, hand-off register
-u_buffer_a           codeword_buffer      rxA           two memories, eight slots, arbitration
-u_correction_a       correction_unit      rxA           root scan, Chien and Forney, blocks and OAM
-(same four for B)
-u_solver             key_solver           solver        Berlekamp-Massey, both directions
-u_transmit_a         transmit_unit        txA + tx      drives port A, carries direction B
-u_retransmit_a       retransmit_buffer    txA           six memories, 24 slots, sequence table
-(same two for B)
-u_config             oam_config           core (free)   message parser, CRC-6, registers, counters
-===================  ===================  ============  ==========================================
+===================================  ======================  ==============  ===========================================
+Instance                             Module                  Clock           Content
+===================================  ======================  ==============  ===========================================
+u_core_mux, u_rxa_mux, u_rxb_mux,    clock_mux               (clock roots)   scan_clk in shift, the functional clock
+u_tx_mux                                                                     otherwise
+u_core_reset, u_rxa_reset,           reset_sync              each domain     Reset into its domain
+u_rxb_reset, u_tx_reset
+u_gate_rxa, u_gate_rxb,              region_gate             free core       Regional clock gate and its enable register
+u_gate_solver, u_gate_txa,
+u_gate_txb
+u_cycle                              cycle_counter           free core       12-bit arrival stamp clock
+u_rx_path_a                          receive_path            rxA             Receive region of direction A
+u_rx_path_a.u_receive                receive_unit            rxa, free, rxA  Input register, FIFO, gearbox, lock,
+                                                                             descrambler
+u_rx_path_a.u_syndrome               syndrome_unit           rxA             34 syndromes, hand-off register
+u_rx_path_a.u_buffer                 codeword_buffer         rxA             Two memories, eight slots, arbitration
+u_rx_path_a.u_correction             correction_unit         rxA             Result store, root scan, repair, release
+u_solver                             key_solver              solver          Berlekamp-Massey for both directions
+u_cross_east, u_cross_west           block_crossing          free core       Two register slices for each block stream
+u_tx_path_a                          transmit_path           txA             Transmit region of transmit A
+u_tx_path_a.u_transmit               transmit_unit           txA, tx         Block queue, assembly, encoder, line output
+u_tx_path_a.u_retransmit             retransmit_buffer       txA             Six memories, 24 slots, sequence window
+u_config                             oam_config              free core       Message parsers, CRC-6, registers, counters
+===================================  ======================  ==============  ===========================================
 
-rxA, rxB, txA, txB and solver are the outputs of the regional clock gates.
-"core (free)" is the ungated core clock.
+rxA, rxB, txA, txB and solver are the outputs of the regional clock gates,
+and "free core" is the ungated core clock. u_cross_east carries direction A
+from u_rx_path_a to u_tx_path_b, and u_cross_west carries direction B to
+u_tx_path_a. The submodules of each unit are listed in the table below.
+
+====================  ==================================================================
+Unit                  Submodules
+====================  ==================================================================
+receive_unit          async_fifo
+correction_unit       correction_root_scan, correction_chien, correction_packer
+key_solver            solver_discrepancy, solver_update, solver_inverse
+block_crossing        register_slice (two)
+transmit_unit         transmit_block_queue, transmit_block_select,
+                      transmit_replay_control, transmit_encoder, transmit_scrambler,
+                      transmit_gearbox, async_fifo
+retransmit_buffer     sram_256x64 (six)
+codeword_buffer       sram_256x64 (two)
+oam_config            oam_parser (two), crc6, config_counter (22)
+====================  ==================================================================
 
 2. Conventions
 ==============
@@ -51,10 +66,10 @@ rxA, rxB, txA, txB and solver are the outputs of the regional clock gates.
 * Every module takes ``clk`` and ``rst_n``. ``rst_n`` is synchronous and
   active low, already synchronized to ``clk``. Only ``reset_sync`` has an
   asynchronous reset.
-* Symbol pairs are 20 bits: bits [9:0] are the earlier symbol and [19:10]
+* Symbol pairs are 20 bits. Bits [9:0] are the earlier symbol and [19:10]
   the later one.
 * Multi-symbol buses pack element i at bits [10i+9:10i].
-* Between units, data moves by ``valid``/``ready``: a transfer happens at a
+* Between units, data moves by ``valid``/``ready``. A transfer happens at a
   rising edge where both are high, and ``valid`` with its data is held until
   then. A one-cycle ``*_pulse`` output is used only for counters and status
   inside the core clock.
@@ -62,11 +77,20 @@ rxA, rxB, txA, txB and solver are the outputs of the regional clock gates.
   cycle after which one of the unit's registers may change at the next edge,
   including registers that hold a pulse or a ``valid`` not yet taken, and
   whenever one of its ``valid`` inputs from another region is high. The
-  region's gate enable is the OR of its units' ``active``, the reset and the
-  CONTROL force bit, registered one cycle ahead in an ungated flop beside the
-  gate.
-* Registers inside a gated region change only on the gated clock. Crossing
-  synchronizers and the reset synchronizers are never gated.
+  transmit unit drives ``active`` to 1 at all times, because its FIFO write
+  side and pacing run on its gated clock. The two transmit gates therefore
+  never close.
+* ``region_gate`` registers the OR of its region's ``active`` and the
+  CONTROL force bit one cycle ahead, in an ungated flop beside the gate.
+  That flop resets to 1 to let the region see its reset.
+* A unit that takes a handshake from another region raises its ``ready``
+  only on an edge that its own gate has been asked to pass. The solver does
+  this with a registered copy of its ``active``, and the correction unit by
+  raising ``res_ready`` in the cycle after ``res_valid``.
+* Registers inside a gated region change only on the gated clock. No
+  synchronizer sits behind a gate that can close. The receive FIFOs are
+  read on the free core clock, and the transmit FIFOs are written on the
+  transmit region clocks, whose gates never close.
 
 3. Signals between units
 ========================
@@ -74,8 +98,9 @@ rxA, rxB, txA, txB and solver are the outputs of the regional clock gates.
 3.1 receive_unit to syndrome_unit and codeword_buffer
 -----------------------------------------------------
 
-The descrambled codeword leaves the receive unit as symbol pairs. There is
-no back-pressure: both consumers accept a pair in every cycle.
+The descrambled codeword leaves the receive unit as symbol pairs, listed in
+the table below. There is no back-pressure, and both consumers accept a
+pair in every cycle.
 
 ================  =====  ============================================================
 Signal            Bits   Meaning
@@ -84,37 +109,65 @@ pair_valid        1      A symbol pair is present
 pair_data         20     Two symbols, earlier in [9:0]
 pair_first        1      With pair_valid: pair 0 of a codeword (symbols 0 and 1)
 pair_last         1      With pair_valid: pair 179 (symbols 358 and 359)
-pair_stamp        12     With pair_first: the cycle stamp of the codeword's arrival
+pair_stamp        12     With pair_first: the cycle count when the pair left the gearbox
 pair_forward      1      With pair_last: the codeword is forwarded (receiver LOCKED)
 pair_abort        1      Pulse: the partial codeword in progress is discarded
 locked            1      Level: receiver state is LOCKED
+lock_loss_pulse   1      Pulse: one return from LOCKED to HUNT
 ================  =====  ============================================================
 
-pair_abort never comes in the cycle of a pair_last. After pair_abort the
-next pair with pair_valid is a pair_first. The receive unit also takes
-write_kept (section 3.2), so that it knows which codewords will get a
-verdict, and the free core clock (free_clk) for its FIFO's read side, whose
-synchronizers must not be gated. It reports lock_loss_pulse, one cycle for
-each return from LOCKED to HUNT.
+pair_abort never comes in the cycle of a pair_last, and after pair_abort
+the next pair with pair_valid is a pair_first. pair_stamp is taken 6 to 8
+core cycles after the word that holds the pair's first bit is written into
+the FIFO.
+
+The receive unit also takes the inputs listed below.
+
+================  =====  ============================================================
+Signal            Bits   Meaning
+================  =====  ============================================================
+free_clk          1      Ungated core clock for the FIFO read side and its synchronizers
+verdict_valid     1      From the correction unit (section 3.6)
+verdict_good      1      From the correction unit (section 3.6)
+write_kept        1      From the codeword buffer, read with pair_last: the codeword
+                         will get a verdict
+loss_count        4      LOSS_COUNT register field
+cycle             12     Cycle count (section 3.10)
+================  =====  ============================================================
+
+The receive unit counts the codewords handed off with write_kept = 1 and
+ignores the verdicts of those handed off before a bit slip or restart. A
+slip or a loss of lock waits until the gearbox holds at least one bit, then
+raises pair_abort if a codeword is in progress. The pair count keeps
+running after a slip or a loss of lock, so that the next pair_first falls
+on the new boundary. A FIFO flush or a gap of 16 cycles without a word
+empties the gearbox and restarts the pair count at the next word.
 
 3.2 codeword_buffer slot allocation
 -----------------------------------
 
 The codeword buffer gives each codeword a slot at its pair_first and tells
 the syndrome unit which, so that the solver's result can be matched to it.
+The signals are listed below.
 
 ================  =====  ============================================================
 Signal            Bits   Meaning
 ================  =====  ============================================================
 write_slot        3      Slot of the codeword being written
 write_kept        1      The codeword being written has a slot (0: dropped, overflow)
+overflow_pulse    1      Pulse: a codeword was dropped for want of a slot
 ================  =====  ============================================================
 
-Both are valid from the cycle after pair_first until the cycle after
-pair_last.
+write_slot and write_kept are registered at pair_first and hold until the
+next pair_first, and pair_abort clears write_kept. A slot is committed at
+pair_last, so an aborted codeword leaves the ring position to the next one.
+overflow_pulse comes one cycle after the pair_first of the dropped
+codeword.
 
 3.3 syndrome_unit to key_solver (per direction)
 -----------------------------------------------
+
+The syndromes are handed to the solver through the signals below.
 
 ================  =====  ============================================================
 Signal            Bits   Meaning
@@ -125,10 +178,20 @@ syn_data          340    S_0 to S_33, S_i in [10i+9:10i]
 syn_slot          3      Codeword slot
 ================  =====  ============================================================
 
-A codeword with write_kept = 0 or an abort is not handed off.
+syn_valid rises in the cycle after pair_last. A codeword with
+write_kept = 0 or an abort is not handed off. A codeword that completes
+while the hand-off register is still full is not handed off either, and
+the receive unit and the correction unit are not told (see *repeater_pcs:
+Specification*, section 6.4).
+
+The solver raises syn_ready only in its direction's phase, only when it
+passes the coming edge, and only after the direction's previous result has
+been taken. A hand-off therefore waits up to three cycles.
 
 3.4 key_solver to correction_unit (per direction)
 -------------------------------------------------
+
+The solver's result is described in the table below.
 
 ================  =====  ============================================================
 Signal            Bits   Meaning
@@ -139,15 +202,51 @@ res_slot          3      Codeword slot
 res_lambda        180    Locator coefficients Lambda_0 to Lambda_17
 res_omega         170    Evaluator coefficients Omega_0 to Omega_16
 res_degree        6      Locator degree L (the Berlekamp-Massey length)
-res_overflow      1      L > 17: the codeword is uncorrectable
+res_overflow      1      L > 17, the codeword is uncorrectable
 ================  =====  ============================================================
 
+res_valid is raised 83 cycles after the syn_valid and syn_ready transfer.
 Lambda_0 = 1. Omega(x) = S(x) Lambda(x) mod x^34, with S(x) = sum S_i x^i.
 With syndromes at alpha^0 to alpha^33 the error value at a position with
-locator X is X Omega(X^-1) / Lambda'(X^-1).
+locator X is X Omega(X^-1) / Lambda'(X^-1). res_degree is exact only when
+res_overflow = 0, because the locator register holds 17 coefficients.
 
-3.5 correction_unit to receive_unit
+The correction unit raises res_ready in the cycle after it sees res_valid,
+and not while its root scan is busy. Each transfer therefore takes two
+cycles.
+
+3.5 codeword_buffer and correction_unit
+---------------------------------------
+
+The correction unit reads codewords back and frees slots through the
+signals below.
+
+================  =====  ============================================================
+Signal            Bits   Meaning
+================  =====  ============================================================
+slot_full         8      Level per slot: a complete codeword is stored
+slot_forward      8      Level per slot: that codeword is forwarded
+slot_stamp        96     pair_stamp of each slot, slot s in [12s+11:12s]
+free_valid        1      Pulse: slot free_slot is released
+free_slot         3      Slot to release
+read_valid        1      A word read is requested
+read_ready        1      The request is taken
+read_slot         3      Slot of the word
+read_word         6      Word 0 to 59 of the slot
+read_data_valid   1      Pulse: read_data holds the next requested word
+read_data         60     Six symbols, earliest in [9:0]
+================  =====  ============================================================
+
+Words return in request order. read_data_valid comes in the second cycle
+after the cycle in which the request is taken, or the third if the request
+met a write on its memory. read_ready is 0 while a request waits for that
+reason. Slot s occupies addresses {s[2:1], word} of memory
+s mod 2.
+
+3.6 correction_unit to receive_unit
 -----------------------------------
+
+The verdicts return to the receive unit through the signals below.
 
 ================  =====  ============================================================
 Signal            Bits   Meaning
@@ -156,14 +255,17 @@ verdict_valid     1      Pulse: a codeword's root scan is done
 verdict_good      1      With verdict_valid: L <= 17 and exactly L distinct roots
 ================  =====  ============================================================
 
-Verdicts come in codeword order, one for each codeword that was handed off.
+Verdicts come in codeword order, one for each codeword that was handed off,
+48 cycles after res_valid.
 
-3.6 correction_unit to transmit_unit (block stream)
+3.7 correction_unit to transmit_unit (block stream)
 ---------------------------------------------------
 
 The corrected blocks of direction A go to transmit B (east), and those of
-direction B to transmit A (west). The stream crosses the die through
-register slices with full handshake.
+direction B to transmit A (west). Each stream crosses the die through a
+block_crossing instance, two register slices with full handshake on the
+free core clock, which carries {block_stamp, block_data} as one 77-bit
+payload. The signals are listed below.
 
 ================  =====  ============================================================
 Signal            Bits   Meaning
@@ -174,11 +276,16 @@ block_data        65     b[0] in bit 0
 block_stamp       12     Arrival stamp of the block's first bit
 ================  =====  ============================================================
 
-block_stamp = codeword stamp + floor(185 j / 32) modulo 4096 for block j,
-which is the block's offset of 5.78 ns per block rounded down.
+block_stamp = codeword stamp + floor(185 j / 32) modulo 4096 for block j.
+The first block of a codeword leaves the correction unit 49 cycles after
+res_valid. Read-out and repair start before the verdict, and the blocks of
+a failed codeword are replaced by error blocks as they are released.
 
-3.7 correction_unit to oam_config
+3.8 correction_unit to oam_config
 ---------------------------------
+
+The correction unit reports each forwarded codeword through the signals
+below.
 
 ================  =====  ============================================================
 Signal            Bits   Meaning
@@ -188,14 +295,19 @@ oam_data          10     OAM[9:0]
 oam_abort         1      Pulse: a forwarded codeword failed
 corrected_pulse   2      Symbols corrected in this cycle (0 to 2)
 uncorrect_pulse   1      Pulse: a forwarded codeword failed (counter, status pin)
-overflow_pulse    1      Pulse: a codeword was dropped for want of a slot
 ================  =====  ============================================================
 
-oam_config also takes each direction's locked level and lock_loss_pulse
-from the receive unit.
+oam_valid, or oam_abort with uncorrect_pulse, comes in the cycle in which
+the codeword's 50th block is presented. For a forwarded codeword that
+decoded, corrected_pulse totals res_degree over the cycles after its first
+block. oam_config also takes each direction's locked,
+lock_loss_pulse and overflow_pulse.
 
-3.8 oam_config to transmit_unit
+3.9 oam_config to transmit_unit
 -------------------------------
+
+The configuration unit drives each transmit unit through the signals
+below.
 
 ================  =====  ============================================================
 Signal            Bits   Meaning
@@ -204,25 +316,61 @@ replay_valid      1      A replay request
 replay_ready      1      Taken by the transmit unit
 replay_seq        5      Requested SEQ
 msg_valid         1      Transmit A only: a message character is waiting
-msg_ready         1      Taken at the OAM field of the next new codeword
-msg_char          5      MSG[4:0]
-forward_delay     12     Register field, static
-delete_margin     8      Register field, static
+msg_ready         1      Pulse: the OAM field of a new codeword is loaded
+msg_char          5      MSG[4:0], taken when msg_valid and msg_ready are both 1
+forward_delay     12     FORWARD_DELAY register field
+delete_margin     8      DELETE_MARGIN register field
 ================  =====  ============================================================
+
+The transmit unit takes a request into a holding register and judges it two
+cycles later. A commit in either cycle restarts the two cycles, and two
+accepted replays that wait hold the request until one is served.
+replay_ready is low while a request is held.
 
 The transmit unit reports, as one-cycle pulses: idle_inserted_pulse,
 idle_deleted_pulse, underrun_pulse, replay_accepted_pulse,
 replay_refused_pulse and replay_ignored_pulse, and as a level its
-outstanding replay count (3 bits).
+outstanding replay count (outstanding, 3 bits).
 
-3.9 cycle_counter
------------------
+3.10 transmit_unit and retransmit_buffer
+----------------------------------------
 
-A 12-bit count of core_clk cycles from reset, wrapping at 4096, on the
-ungated clock. Ages are differences modulo 4096.
+The transmit unit stores every new codeword in its retransmit buffer and
+reads replays from it through the signals below.
 
-3.10 Shared wrappers
+================  =====  ============================================================
+Signal            Bits   Meaning
+================  =====  ============================================================
+commit_new        1      Pulse: a new codeword is committed and the window moves
+newest_seq        5      SEQ of the newest committed codeword
+lookup_distance   5      Distance of a requested SEQ back from newest_seq
+lookup_hit        1      The distance lies in the window (combinational)
+lookup_slot       5      Slot of that codeword (combinational)
+store_valid       1      An encoded pair of a new codeword, before scrambling
+store_first       1      With store_valid: pair 0
+store_data        20     The pair
+fetch_start       1      Pulse: start a replay read of fetch_slot
+fetch_slot        5      Slot to replay
+fetch_valid       1      fetch_data holds the next pair of the replay
+fetch_data        20     The pair
+fetch_take        1      The transmit unit takes fetch_data
+================  =====  ============================================================
+
+A codeword is committed at pair step 176 of the codeword before it. At
+that step either commit_new or fetch_start is given, never both. Slot s
+occupies addresses {s div 6, word} of memory s mod 6, and a replay read
+goes ahead only in a cycle without a write.
+
+3.11 cycle_counter
+------------------
+
+cycle_counter gives a 12-bit count of core_clk cycles from reset, wrapping
+at 4096, on the ungated clock. Ages are differences modulo 4096.
+
+3.12 Shared wrappers
 --------------------
+
+The wrappers and small shared modules are listed in the table below.
 
 =================  =====================================================================
 Module             Ports
@@ -232,14 +380,22 @@ clock_gate         clk, enable, test_enable, gated_clk
 clock_mux          clk_func, clk_test, select, clk_out
 reset_sync         clk, rst_async_n, test_mode, rst_sync_n
 bit_sync           clk, d, q (two stages, no reset)
-async_fifo         wr_clk, wr_rst_n, wr_valid, wr_data, wr_ready, wr_level, wr_flushing,
-                   rd_clk, rd_rst_n, rd_valid, rd_data, rd_pop, rd_flushing
+region_gate        clk, rst_n, active, force_open, scan_en, gated_clk
+register_slice     clk, rst_n, in_valid, in_ready, in_data, out_valid, out_ready,
+                   out_data (parameter WIDTH)
+async_fifo         wr_clk, wr_rst_n, wr_valid, wr_data, wr_ready, wr_level[3:0],
+                   wr_flushing, rd_clk, rd_rst_n, rd_valid, rd_data, rd_pop,
+                   rd_flushing (parameters WIDTH and DISCARD_WHEN_FLUSHED)
+crc6               remainder[5:0], nibble[3:0], next_remainder[5:0] (combinational)
+config_counter     clk, rst_n, clear, step, count (parameters WIDTH and STEP_WIDTH)
 =================  =====================================================================
 
 sram_256x64 returns the word read one cycle after a select with write = 0.
 async_fifo is 8 words of WIDTH bits with Gray pointers and the flush
 handshake of the interface specification. wr_ready is 0 while the FIFO is
-full or flushed; a write side that cannot wait drops the word. wr_level
-counts the words written and not yet read, as the write side sees it.
-While flushed, a FIFO whose write side is the core takes and discards words
-(wr_ready = 1).
+full. While it is flushed, wr_ready equals DISCARD_WHEN_FLUSHED, so the
+transmit FIFO (1) takes and discards words and the receive FIFO (0) refuses
+them, and a receive write side that cannot wait drops the word. wr_level
+counts the words written and not yet read, as the write side sees it, and
+is 0 while flushed. register_slice registers in_ready, so the timing of the
+ready path stops at each slice.
