@@ -129,6 +129,21 @@ module receive_unit (
     end
   end
 
+  // The first word after a timeout is dropped, because the input register held
+  // it through the clock stop and it ends the lost stream. A flush discards it
+  // anyway, and the free clock lets the mark see a flush while the gate is shut.
+  logic leftover;
+
+  always_ff @(posedge free_clk) begin
+    if (!rst_n || rd_flushing) begin
+      leftover <= 1'b0;
+    end else if (timeout) begin
+      leftover <= 1'b1;
+    end else if (rd_pop) begin
+      leftover <= 1'b0;
+    end
+  end
+
   // --------------------------------------------------------------------------
   // Word register
   // --------------------------------------------------------------------------
@@ -144,7 +159,7 @@ module receive_unit (
   always_ff @(posedge clk) begin
     if (!rst_n || drop) begin
       held_valid <= 1'b0;
-    end else if (rd_pop) begin
+    end else if (rd_pop && !leftover) begin
       held_valid <= 1'b1;
     end else if (take_word) begin
       held_valid <= 1'b0;

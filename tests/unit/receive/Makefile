@@ -30,6 +30,7 @@ receive: $(BUILD)/tb_receive_unit/Vtb_receive_unit
 	@$< +test=lock
 	@$< +test=loss
 	@$< +test=stop
+	@$< +test=resume
 	@$< +test=reset
 
 $(BUILD)/tb_async_fifo/Vtb_async_fifo: tb_async_fifo.sv $(FIFO_RTL)

@@ -17,9 +17,15 @@ package receive_bench_pkg;
   // Every line bit sent, by position. Before codeword_start (or while it is
   // negative) the line carries random bits.
   bit     history [HISTORY_BITS];
-  longint line_position  = 0;
-  longint codeword_start = -1;
+  longint line_position    = 0;
+  longint codeword_start   = -1;
+  longint restart_position = -1;
   bit     scrambler [CODEWORD_BITS];
+
+  // First word read from the FIFO after its last flush, and whether the first
+  // codeword after a restart must begin with it
+  logic [31:0] flush_word       = '0;
+  bit          check_flush_word = 1'b0;
 
   function automatic void make_scrambler();
     for (int n = 0; n < CODEWORD_BITS; n++) begin
@@ -171,6 +177,16 @@ module verdict_model #(
     if (position < 0) begin
       fail("codeword bits not found in the line");
       return;
+    end
+
+    // First candidate after a restart
+    if (!position_known[COPY] && restart_position >= 0 && position != restart_position) begin
+      fail($sformatf("first codeword after the restart %0d bits off the first new word",
+                     position - restart_position));
+    end
+    if (!position_known[COPY] && check_flush_word && raw_prefix()[31:0] != flush_word) begin
+      fail($sformatf("first codeword after the flush starts %h, not with the first word read %h",
+                     raw_prefix()[31:0], flush_word));
     end
 
     // The hunt moves by exactly one bit per failing test, never more.
@@ -502,6 +518,18 @@ module tb_receive_unit;
     end
   end
 
+  // First word read after each flush, from the free copy
+  bit flush_open = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (g_copy[1].dut.rd_flushing) begin
+      flush_open <= 1'b1;
+    end else if (flush_open && g_copy[1].dut.rd_pop) begin
+      flush_word <= g_copy[1].dut.rd_data;
+      flush_open <= 1'b0;
+    end
+  end
+
   // Gated edges, to see that the region goes quiet
   int gated_edges = 0;
 
@@ -524,9 +552,11 @@ module tb_receive_unit;
   // Random line from now on, then codewords from a boundary STEPS bits past
   // the receiver's first candidate
   task automatic restart_line();
-    codeword_start = -1;
-    anchor_request = 1'b1;
-    anchor_steps = STEPS;
+    codeword_start   = -1;
+    restart_position = -1;
+    check_flush_word = 1'b0;
+    anchor_request   = 1'b1;
+    anchor_steps     = STEPS;
     for (int c = 0; c < 2; c++) begin
       position_known[c] = 1'b0;
       slips[c]          = 0;
@@ -655,13 +685,42 @@ module tb_receive_unit;
       fail($sformatf("stop: %0d gated edges while idle", gated_edges - quiet_edges));
     end
 
+    // The word on the line at the stop is the first one taken after it.
     restart_line();
+    restart_position = line_position - 32;
     rx_clock_on = 1'b1;
     expect_lock("stop relock", STEPS, 4 * (STEPS + 4));
     expect_forwarding("stop relock");
   endtask
 
-  // Receive reset alone, receive reset with the clock stopped, core reset alone
+  // The clock stops mid-codeword, and the line resumes with a whole codeword
+  // in the word that the last edge put on the line.
+  task automatic test_resume();
+    power_up();
+    expect_lock("resume", STEPS, 4 * (STEPS + 4));
+
+    // Stop well inside a codeword, so that no old codeword ends on the new line
+    while (!(pair_valid[1] && pair_first[1])) begin
+      wait_cycles(1);
+    end
+    wait_cycles(20 + $urandom_range(200));
+    @(negedge rx_clk);
+    restart_line();
+    anchor_request   = 1'b0;
+    codeword_start   = line_position;
+    restart_position = line_position;
+    @(posedge rx_clk);
+    rx_clock_on = 1'b0;
+    expect_loss("resume", 1, $realtime, 40.0);
+
+    wait_cycles(400);
+    rx_clock_on = 1'b1;
+    expect_lock("resume relock", 0, 5);
+    expect_forwarding("resume relock");
+  endtask
+
+  // Receive resets with the clock running, stopped, and stopped past the
+  // timeout, then a core reset alone
   task automatic test_reset();
     realtime event_time;
     power_up();
@@ -669,6 +728,7 @@ module tb_receive_unit;
 
     wait_cycles($urandom_range(300));
     restart_line();
+    check_flush_word = 1'b1;
     rx_reset_in_n = 1'b0;
     event_time = $realtime;
     wait_cycles(10);
@@ -681,6 +741,7 @@ module tb_receive_unit;
     @(negedge rx_clk);
     rx_clock_on = 1'b0;
     restart_line();
+    check_flush_word = 1'b1;
     rx_reset_in_n = 1'b0;
     event_time = $realtime;
     wait_cycles(50);
@@ -691,8 +752,26 @@ module tb_receive_unit;
     expect_lock("stopped receive reset relock", STEPS, 4 * (STEPS + 4));
     expect_forwarding("stopped receive reset relock");
 
+    // Receive reset after the clock stop has timed out and the gate has shut
+    wait_cycles($urandom_range(300));
+    @(negedge rx_clk);
+    rx_clock_on = 1'b0;
+    event_time = $realtime;
+    expect_loss("late receive reset", 3, event_time, 40.0);
+    wait_cycles(400);
+    restart_line();
+    check_flush_word = 1'b1;
+    rx_reset_in_n = 1'b0;
+    wait_cycles(50);
+    rx_reset_in_n = 1'b1;
+    wait_cycles(200);
+    rx_clock_on = 1'b1;
+    expect_lock("late receive reset relock", STEPS, 4 * (STEPS + 4));
+    expect_forwarding("late receive reset relock");
+
     wait_cycles($urandom_range(300));
     restart_line();
+    check_flush_word = 1'b1;
     core_reset_in_n = 1'b0;
     wait_cycles(5);
     core_reset_in_n = 1'b1;
@@ -715,10 +794,11 @@ module tb_receive_unit;
     fork
       begin
         case (test)
-          "loss":  test_loss();
-          "stop":  test_stop();
-          "reset": test_reset();
-          default: test_lock();
+          "loss":   test_loss();
+          "stop":   test_stop();
+          "resume": test_resume();
+          "reset":  test_reset();
+          default:  test_lock();
         endcase
       end
       begin
