@@ -57,6 +57,7 @@ export ADDER_MAP_FILE     =
 # DIE_AREA and CORE_AREA come from flow/floorplan.py, sized on the synthesized area.
 -include $(FLOORPLAN_DIR)/floorplan.mk
 
+# pins.tcl places every pin, so the flow's own pin placer finds none left.
 export MACRO_PLACEMENT_TCL = $(FLOORPLAN_DIR)/macros.tcl
 export FOOTPRINT_TCL       = $(FLOORPLAN_DIR)/pins.tcl
 export MACRO_ROWS_HALO_X   = 2
@@ -76,3 +77,9 @@ export PLACE_DENSITY         = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/hooks/post_global_place.tcl
 export PRE_RESIZE_TCL        = $(FLOW_DIR)/hooks/pre_resize.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/hooks/post_detail_place.tcl
+
+# ============================================================================
+# Clock tree and routing
+# ============================================================================
+
+include $(FLOW_DIR)/stages.mk

@@ -17,7 +17,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ============================================================================
 
 # The M7 straps are the block's supply pins. Each sits alone in the gap
-# between two reserved tracks, centred between its two free tracks and at
+# between two reserved tracks, centered between its two free tracks and at
 # minimum width, since pdngen keeps more than the minimum space from the
 # obstructions and the width table allows nothing between 0.032 and 0.16 um.
 # VDD and VSS alternate every 15 gaps (2.88 um).

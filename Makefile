@@ -1,0 +1,116 @@
+# ============================================================================
+# Makefile: build, implementation and check targets for repeater_pcs
+# ============================================================================
+
+SHELL         := /bin/bash
+.SHELLFLAGS   := -o pipefail -c
+.DEFAULT_GOAL := help
+
+FLOW_HOME     ?= /opt/orfs/flow
+NUM_CORES     ?= 8
+
+.PHONY: help
+help:
+	@echo "synth          synthesize rtl/ with Yosys (1_synth.odb)"
+	@echo "floorplan      floorplan, scan swap, macros, pins and power grid"
+	@echo "global-place   global placement and scan stitching"
+	@echo "place          placement through detailed placement (3_place.odb)"
+	@echo "check-flow     CI check of the design through global placement"
+	@echo "early          signoff --early on the globally placed database"
+	@echo "place-report   slack by unit and a picture of the placed design"
+	@echo "clean-flow     remove build/flow"
+
+# ============================================================================
+# Implementation flow
+# ============================================================================
+
+FLOW_WORK ?= $(CURDIR)/build/flow
+RESULTS    = $(FLOW_WORK)/results/asap7/repeater_pcs/base
+REPORTS    = $(FLOW_WORK)/reports/asap7/repeater_pcs/base
+KEYS       = $(FLOW_WORK)/keys
+CHECKS     = $(FLOW_WORK)/checks
+
+# The platform assigns DONT_USE_CELLS after the design's settings are read, so
+# the list is given on the command line. DFFHQx4 is barred because it has no
+# scan twin.
+DONT_USE   = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS       = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
+             DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
+             NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
+
+# ----------------------------------------------------------------------------
+# Stage keys
+# ----------------------------------------------------------------------------
+
+# A key holds the hash of a stage's inputs and of the key before it. It is
+# rewritten only when the hash changes, so stages rerun on content, not dates.
+SYNTH_INPUTS        = $(wildcard rtl/*.sv) flow/config.mk flow/constraints/func.sdc
+FLOORPLAN_INPUTS    = $(KEYS)/synth flow/floorplan.py flow/pdn.tcl flow/scan/swap_flops.tcl \
+                      flow/hooks/post_floorplan.tcl flow/hooks/pre_tapcell.tcl flow/hooks/post_pdn.tcl
+GLOBAL_PLACE_INPUTS = $(KEYS)/floorplan flow/scan/stitch_chains.tcl flow/hooks/post_global_place.tcl
+PLACE_INPUTS        = $(KEYS)/global_place flow/hooks/pre_resize.tcl flow/hooks/post_detail_place.tcl
+
+$(KEYS)/synth:        $(SYNTH_INPUTS)
+$(KEYS)/floorplan:    $(FLOORPLAN_INPUTS)
+$(KEYS)/global_place: $(GLOBAL_PLACE_INPUTS)
+$(KEYS)/place:        $(PLACE_INPUTS)
+
+$(KEYS)/%: FORCE
+	@mkdir -p $(KEYS)
+	@{ echo '$(DONT_USE)'; cat $(filter-out FORCE,$^); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: FORCE
+FORCE:
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+.PHONY: synth floorplan global-place place
+synth:        $(RESULTS)/1_synth.odb
+floorplan:    $(RESULTS)/2_floorplan.odb
+global-place: $(RESULTS)/3_3_place_gp.odb
+place:        $(RESULTS)/3_place.odb
+
+$(RESULTS)/1_synth.odb: $(KEYS)/synth
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	@grep -E "Chip area|cells$$" $(REPORTS)/synth_stat.txt | tail -n 3
+
+$(RESULTS)/2_floorplan.odb: $(KEYS)/floorplan $(RESULTS)/1_synth.odb
+	openroad -python -exit flow/floorplan.py $(RESULTS)/1_synth.odb $(FLOW_WORK)/floorplan
+	$(ORFS) do-floorplan
+
+$(RESULTS)/3_3_place_gp.odb: $(KEYS)/global_place $(RESULTS)/2_floorplan.odb
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(RESULTS)/3_place.odb: $(KEYS)/place $(RESULTS)/3_3_place_gp.odb
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# ----------------------------------------------------------------------------
+# Checks and reports
+# ----------------------------------------------------------------------------
+
+.PHONY: check-flow early place-report clean-flow
+
+check-flow: $(RESULTS)/3_3_place_gp.odb
+	@mkdir -p $(CHECKS)
+	status=0; \
+	for mode in func shift; do \
+	  MODE=$$mode ODB_FILE=$< CHECK_DIR=$(CHECKS) $(ORFS) run \
+	    RUN_SCRIPT=$(CURDIR)/flow/check_place.tcl RUN_LOG_NAME_STEM=check_$$mode || status=1; \
+	done; \
+	openroad -python -exit scripts/check_floorplan.py $< $(RESULTS)/1_synth.odb \
+	  flow/config.mk signoff/repeater_pcs.limits.toml || status=1; \
+	exit $$status
+
+early: $(RESULTS)/3_3_place_gp.odb
+	signoff run signoff/repeater_pcs.toml --early $<
+
+place-report: $(RESULTS)/3_place.odb
+	ODB_FILE=$< REPORT_DIR=$(REPORTS) $(ORFS) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=report_place
+
+clean-flow:
+	rm -rf $(FLOW_WORK)
