@@ -12,3 +12,115 @@ model = ["tb/fakeram_256x64.sv"]
 
 [power]
 workload = "test=workload"
+
+# ============================================================================
+# Implementation results
+# ============================================================================
+
+[files]
+synth = "build/flow/results/asap7/repeater_pcs/base/1_2_yosys.v"
+odb   = "build/flow/results/asap7/repeater_pcs/base/6_final.odb"
+gds   = "build/flow/results/asap7/repeater_pcs/base/6_final.gds"
+
+# ============================================================================
+# Modes
+# ============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["flow/constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/constraints/shift.sdc"]
+
+# ============================================================================
+# Ports outside the specification's budgets
+# ============================================================================
+
+# Clock, reset and test inputs
+[[timing.port]]
+name    = "*_clk"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name    = "*_rst_n"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name    = "test_mode"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name    = "scan_en"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# Functional data ports as tester inputs and outputs in shift
+[[timing.port]]
+name      = "rxa_data*"
+input_ns  = [0.0, 3.000]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+modes     = ["shift"]
+
+[[timing.port]]
+name      = "rxb_data*"
+input_ns  = [0.0, 3.000]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+modes     = ["shift"]
+
+[[timing.port]]
+name      = "rst_n"
+input_ns  = [0.0, 3.000]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+modes     = ["shift"]
+
+[[timing.port]]
+name      = "txa_data*"
+output_ns = [0.0, 3.000]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+modes     = ["shift"]
+
+[[timing.port]]
+name      = "txb_data*"
+output_ns = [0.0, 3.000]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 15
+modes     = ["shift"]
+
+[[timing.port]]
+name      = "status_*"
+output_ns = [0.0, 3.000]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+modes     = ["shift"]
+
+# Scan ports in functional mode carry no data and keep a one-period bound
+[[timing.port]]
+name      = "scan_in*"
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+modes     = ["func"]
+
+[[timing.port]]
+name      = "scan_out*"
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+modes     = ["func"]
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and the sixteen chains stitched after placement"
