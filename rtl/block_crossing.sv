@@ -7,19 +7,19 @@ module block_crossing (
   input  logic        rst_n,
   input  logic        in_valid,
   output logic        in_ready,
-  input  logic [76:0] in_payload,
+  input  logic [82:0] in_payload,
   output logic        out_valid,
   input  logic        out_ready,
-  output logic [76:0] out_payload
+  output logic [82:0] out_payload
 );
 
   logic        middle_valid;
   logic        middle_ready;
-  logic [76:0] middle_payload;
+  logic [82:0] middle_payload;
 
   // One slice leaves the receive region and one enters the transmit region, so
   // no single cycle has to cross the whole die.
-  register_slice #(.WIDTH(77)) u_near (
+  register_slice #(.WIDTH(83)) u_near (
     .clk       (clk),
     .rst_n     (rst_n),
     .in_valid  (in_valid),
@@ -30,7 +30,7 @@ module block_crossing (
     .out_data  (middle_payload)
   );
 
-  register_slice #(.WIDTH(77)) u_far (
+  register_slice #(.WIDTH(83)) u_far (
     .clk       (clk),
     .rst_n     (rst_n),
     .in_valid  (middle_valid),

@@ -26,6 +26,7 @@ module correction_unit
   input  logic         block_ready,
   output logic [64:0]  block_data,
   output logic [11:0]  block_stamp,
+  output logic [5:0]   block_index,
 
   // OAM and counters
   output logic         oam_valid,
@@ -415,6 +416,7 @@ module correction_unit
     if (block_pop) begin
       block_data  <= release_good ? block_head : ERROR_BLOCK;
       block_stamp <= stamp_now[16:5];
+      block_index <= block_count;
     end
   end
 

@@ -36,6 +36,7 @@ module receive_path (
   input  logic         block_ready,
   output logic [64:0]  block_data,
   output logic [11:0]  block_stamp,
+  output logic [5:0]   block_index,
 
   // OAM, counters and status
   output logic         oam_valid,
@@ -158,6 +159,7 @@ module receive_path (
     .block_ready     (block_ready),
     .block_data      (block_data),
     .block_stamp     (block_stamp),
+    .block_index     (block_index),
     .oam_valid       (oam_valid),
     .oam_data        (oam_data),
     .oam_abort       (oam_abort),

@@ -161,6 +161,7 @@ module repeater_pcs (
   logic        block_ready_a;
   logic [64:0] block_data_a;
   logic [11:0] block_stamp_a;
+  logic [5:0]  block_index_a;
   logic        oam_valid_a;
   logic [9:0]  oam_data_a;
   logic        oam_abort_a;
@@ -186,6 +187,7 @@ module repeater_pcs (
   logic        block_ready_b;
   logic [64:0] block_data_b;
   logic [11:0] block_stamp_b;
+  logic [5:0]  block_index_b;
   logic        oam_valid_b;
   logic [9:0]  oam_data_b;
   logic        oam_abort_b;
@@ -219,6 +221,7 @@ module repeater_pcs (
     .block_ready       (block_ready_a),
     .block_data        (block_data_a),
     .block_stamp       (block_stamp_a),
+    .block_index       (block_index_a),
     .oam_valid         (oam_valid_a),
     .oam_data          (oam_data_a),
     .oam_abort         (oam_abort_a),
@@ -254,6 +257,7 @@ module repeater_pcs (
     .block_ready       (block_ready_b),
     .block_data        (block_data_b),
     .block_stamp       (block_stamp_b),
+    .block_index       (block_index_b),
     .oam_valid         (oam_valid_b),
     .oam_data          (oam_data_b),
     .oam_abort         (oam_abort_b),
@@ -302,17 +306,17 @@ module repeater_pcs (
   // Direction A runs west to east into transmit B, direction B the other way.
   logic        east_valid;
   logic        east_ready;
-  logic [76:0] east_payload;
+  logic [82:0] east_payload;
   logic        west_valid;
   logic        west_ready;
-  logic [76:0] west_payload;
+  logic [82:0] west_payload;
 
   block_crossing u_cross_east (
     .clk          (core_root),
     .rst_n        (core_rst_n),
     .in_valid     (block_valid_a),
     .in_ready     (block_ready_a),
-    .in_payload   ({block_stamp_a, block_data_a}),
+    .in_payload   ({block_index_a, block_stamp_a, block_data_a}),
     .out_valid    (east_valid),
     .out_ready    (east_ready),
     .out_payload  (east_payload)
@@ -323,7 +327,7 @@ module repeater_pcs (
     .rst_n        (core_rst_n),
     .in_valid     (block_valid_b),
     .in_ready     (block_ready_b),
-    .in_payload   ({block_stamp_b, block_data_b}),
+    .in_payload   ({block_index_b, block_stamp_b, block_data_b}),
     .out_valid    (west_valid),
     .out_ready    (west_ready),
     .out_payload  (west_payload)
@@ -368,6 +372,7 @@ module repeater_pcs (
     .block_ready           (west_ready),
     .block_data            (west_payload[64:0]),
     .block_stamp           (west_payload[76:65]),
+    .block_index           (west_payload[82:77]),
     .cycle                 (cycle),
     .forward_delay         (forward_delay),
     .delete_margin         (delete_margin),
@@ -398,6 +403,7 @@ module repeater_pcs (
     .block_ready           (east_ready),
     .block_data            (east_payload[64:0]),
     .block_stamp           (east_payload[76:65]),
+    .block_index           (east_payload[82:77]),
     .cycle                 (cycle),
     .forward_delay         (forward_delay),
     .delete_margin         (delete_margin),

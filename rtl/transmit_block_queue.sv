@@ -11,6 +11,7 @@ module transmit_block_queue (
   output logic        block_ready,
   input  logic [64:0] block_data,
   input  logic [11:0] block_stamp,
+  input  logic [5:0]  block_index,
 
   // Timing
   input  logic [11:0] cycle,
@@ -23,16 +24,19 @@ module transmit_block_queue (
   output logic        head_valid,
   output logic [64:0] head_data,
   output logic        head_due,
+  output logic        head_past_hold,
   output logic        head_late,
   output logic        head_idle,
   output logic        head_error,
   output logic        head_start,
   output logic        head_terminate,
-  output logic        head_trailing_idle
+  output logic        head_trailing_idle,
+  output logic [5:0]  head_index
 );
 
   localparam logic [64:0] IDLE_BLOCK  = {56'd0, 8'h1E, 1'b1};
   localparam logic [64:0] ERROR_BLOCK = {{8{7'h1E}}, 8'h1E, 1'b1};
+  localparam logic [11:0] HOLD_CYCLES = 12'd32;
 
   // ==========================================================================
   // Time limits of a block
@@ -54,8 +58,10 @@ module transmit_block_queue (
   typedef struct packed {
     logic        valid;
     logic [64:0] data;
+    logic [5:0]  index;
     limits_t     limits;
     logic        due;
+    logic        past_hold;
     logic        late;
     logic        idle;
     logic        error;
@@ -75,25 +81,41 @@ module transmit_block_queue (
     return {low[6] ? high_carry : high, low[5:0]};
   endfunction
 
-  // Flags for the cycle in which the time counter reads now
-  function automatic logic [1:0] timing_flags(input limits_t limits, input logic [11:0] now);
+  // Comparison in two halves, which keeps the flags shallow
+  function automatic logic at_least(input logic [11:0] a, input logic [11:0] b);
+    return a[11:6] > b[11:6] || (a[11:6] == b[11:6] && a[5:0] >= b[5:0]);
+  endfunction
+
+  // Flags for the cycle in which the time counter reads now. The end of the
+  // hold is the due test made with the counter HOLD_CYCLES back, which is
+  // exact because a block reaches the queue hundreds of cycles after its
+  // stamp.
+  function automatic logic [2:0] timing_flags(input limits_t limits, input logic [11:0] now,
+                                              input logic [11:0] now_hold);
     logic after_stamp;
     logic before_due;
     logic before_late;
+    logic hold_after_stamp;
+    logic hold_before_due;
     logic early;
+    logic holding;
     logic timely;
-    after_stamp = now >= limits.stamp;
-    before_due  = now < limits.due_at;
-    before_late = now < limits.late_at;
-    early       = limits.due_wrap ? (after_stamp || before_due) : (after_stamp && before_due);
-    timely      = limits.late_never || (limits.late_wrap ? (after_stamp || before_late) : (after_stamp && before_late));
-    return {!early, !timely};
+    after_stamp      = at_least(now, limits.stamp);
+    before_due       = !at_least(now, limits.due_at);
+    before_late      = !at_least(now, limits.late_at);
+    hold_after_stamp = at_least(now_hold, limits.stamp);
+    hold_before_due  = !at_least(now_hold, limits.due_at);
+    early            = limits.due_wrap ? (after_stamp || before_due) : (after_stamp && before_due);
+    holding          = limits.due_wrap ? (hold_after_stamp || hold_before_due) : (hold_after_stamp && hold_before_due);
+    timely           = limits.late_never || (limits.late_wrap ? (after_stamp || before_late) : (after_stamp && before_late));
+    return {!early, !holding, !timely};
   endfunction
 
   // Flags are registered, so they are worked out for the next cycle. These
-  // two follow their inputs through reset, because a block taken in the
-  // first cycle after reset already needs them.
+  // follow their inputs through reset, because a block taken in the first
+  // cycle after reset already needs them.
   logic [11:0] soon;
+  logic [11:0] soon_hold;
   logic [12:0] late_offset;
   logic [6:0]  late_low;
 
@@ -101,6 +123,7 @@ module transmit_block_queue (
 
   always_ff @(posedge clk) begin
     soon        <= cycle + 12'd2;
+    soon_hold   <= cycle + 12'd2 - HOLD_CYCLES;
     late_offset <= late_low[6] ? {{1'b0, forward_delay[11:6]} + {5'd0, delete_margin[7:6]} + 7'd1, late_low[5:0]}
                                : {{1'b0, forward_delay[11:6]} + {5'd0, delete_margin[7:6]}, late_low[5:0]};
   end
@@ -113,6 +136,7 @@ module transmit_block_queue (
   // entry behind it carries exact flags.
   logic        staged_valid;
   logic [64:0] staged_data;
+  logic [5:0]  staged_index;
   limits_t     staged_limits;
   logic [7:0]  staged_type;
   logic [12:0] due_sum;
@@ -126,8 +150,9 @@ module transmit_block_queue (
   always_comb begin
     arrival.valid         = staged_valid;
     arrival.data          = staged_data;
+    arrival.index         = staged_index;
     arrival.limits        = staged_limits;
-    {arrival.due, arrival.late} = timing_flags(staged_limits, soon);
+    {arrival.due, arrival.past_hold, arrival.late} = timing_flags(staged_limits, soon, soon_hold);
     arrival.idle          = staged_data == IDLE_BLOCK;
     arrival.error         = staged_data == ERROR_BLOCK;
     arrival.start         = staged_data[0] && (staged_type == 8'h78 || staged_type == 8'h33);
@@ -155,8 +180,8 @@ module transmit_block_queue (
   always_comb begin
     head_kept   = head;
     second_kept = second;
-    {head_kept.due, head_kept.late}     = timing_flags(head.limits, soon);
-    {second_kept.due, second_kept.late} = timing_flags(second.limits, soon);
+    {head_kept.due, head_kept.past_hold, head_kept.late}       = timing_flags(head.limits, soon, soon_hold);
+    {second_kept.due, second_kept.past_hold, second_kept.late} = timing_flags(second.limits, soon, soon_hold);
   end
 
   always_comb begin
@@ -188,6 +213,7 @@ module transmit_block_queue (
     if (!rst_n) begin
       staged_valid  <= 1'b0;
       staged_data   <= '0;
+      staged_index  <= '0;
       staged_limits <= '0;
       head          <= '0;
       second        <= '0;
@@ -195,6 +221,7 @@ module transmit_block_queue (
       if (block_valid && block_ready) begin
         staged_valid             <= 1'b1;
         staged_data              <= block_data;
+        staged_index             <= block_index;
         staged_limits.stamp      <= block_stamp;
         staged_limits.due_at     <= due_sum[11:0];
         staged_limits.due_wrap   <= due_sum[12];
@@ -217,11 +244,13 @@ module transmit_block_queue (
   assign head_valid         = head.valid;
   assign head_data          = head.data;
   assign head_due           = head.due;
+  assign head_past_hold     = head.past_hold;
   assign head_late          = head.late;
   assign head_idle          = head.idle;
   assign head_error         = head.error;
   assign head_start         = head.start;
   assign head_terminate     = head.terminate;
   assign head_trailing_idle = head.trailing_idle;
+  assign head_index         = head.index;
 
 endmodule

@@ -10,18 +10,21 @@ module transmit_block_select (
   input  logic        wanted,
   output logic        chosen,
   input  logic        take,
+  input  logic [5:0]  position,
 
   // Queue head
   input  logic        arriving,
   input  logic        head_valid,
   input  logic [64:0] head_data,
   input  logic        head_due,
+  input  logic        head_past_hold,
   input  logic        head_late,
   input  logic        head_idle,
   input  logic        head_error,
   input  logic        head_start,
   input  logic        head_terminate,
   input  logic        head_trailing_idle,
+  input  logic [5:0]  head_index,
   output logic        pop,
 
   // Block for the next position
@@ -47,6 +50,7 @@ module transmit_block_select (
   logic [1:0] deleted;
 
   logic busy;
+  logic hold;
   logic send_head;
   logic send_error;
   logic send_idle;
@@ -55,6 +59,12 @@ module transmit_block_select (
   // A block still in the arrival stage is part of the queue, so the rules
   // wait for it rather than see an empty queue.
   assign busy = wanted && !next_valid && !(arriving && !head_valid);
+
+  // A start block waits until 32 cycles past due when the received codeword
+  // would end before this codeword's OAM and parity gap. The packet would
+  // otherwise run a gap's length ahead of the due times, and block 0 of the
+  // next received codeword arrives only a few cycles before it is due.
+  assign hold = head_start && !head_past_hold && head_index > position;
 
   always_comb begin
     send_head   = 1'b0;
@@ -67,7 +77,7 @@ module transmit_block_select (
         send_error = !head_valid;
       end else if (head_valid && head_idle && idle_enough && head_late && deleted != 2'd2) begin
         delete_head = 1'b1;
-      end else if (!head_valid || !head_due) begin
+      end else if (!head_valid || !head_due || hold) begin
         send_idle = 1'b1;
       end else begin
         send_head = 1'b1;

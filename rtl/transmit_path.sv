@@ -14,6 +14,7 @@ module transmit_path (
   output logic        block_ready,
   input  logic [64:0] block_data,
   input  logic [11:0] block_stamp,
+  input  logic [5:0]  block_index,
 
   // Timing and register fields
   input  logic [11:0] cycle,
@@ -65,6 +66,7 @@ module transmit_path (
     .block_ready           (block_ready),
     .block_data            (block_data),
     .block_stamp           (block_stamp),
+    .block_index           (block_index),
     .cycle                 (cycle),
     .forward_delay         (forward_delay),
     .delete_margin         (delete_margin),

@@ -14,6 +14,7 @@ module transmit_unit (
   output logic        block_ready,
   input  logic [64:0] block_data,
   input  logic [11:0] block_stamp,
+  input  logic [5:0]  block_index,
 
   // Timing and register fields
   input  logic [11:0] cycle,
@@ -84,12 +85,14 @@ module transmit_unit (
   logic        head_valid;
   logic [64:0] head_data;
   logic        head_due;
+  logic        head_past_hold;
   logic        head_late;
   logic        head_idle;
   logic        head_error;
   logic        head_start;
   logic        head_terminate;
   logic        head_trailing_idle;
+  logic [5:0]  head_index;
 
   transmit_block_queue u_queue (
     .clk                (clk),
@@ -98,6 +101,7 @@ module transmit_unit (
     .block_ready        (block_ready),
     .block_data         (block_data),
     .block_stamp        (block_stamp),
+    .block_index        (block_index),
     .cycle              (cycle),
     .forward_delay      (forward_delay),
     .delete_margin      (delete_margin),
@@ -106,17 +110,20 @@ module transmit_unit (
     .head_valid         (head_valid),
     .head_data          (head_data),
     .head_due           (head_due),
+    .head_past_hold     (head_past_hold),
     .head_late          (head_late),
     .head_idle          (head_idle),
     .head_error         (head_error),
     .head_start         (head_start),
     .head_terminate     (head_terminate),
-    .head_trailing_idle (head_trailing_idle)
+    .head_trailing_idle (head_trailing_idle),
+    .head_index         (head_index)
   );
 
   logic        block_wanted;
   logic        block_chosen;
   logic        block_taken;
+  logic [5:0]  decided;
   logic        next_valid;
   logic [64:0] next_block;
 
@@ -126,16 +133,19 @@ module transmit_unit (
     .wanted              (block_wanted),
     .chosen              (block_chosen),
     .take                (block_taken),
+    .position            (decided),
     .arriving            (arriving),
     .head_valid          (head_valid),
     .head_data           (head_data),
     .head_due            (head_due),
+    .head_past_hold      (head_past_hold),
     .head_late           (head_late),
     .head_idle           (head_idle),
     .head_error          (head_error),
     .head_start          (head_start),
     .head_terminate      (head_terminate),
     .head_trailing_idle  (head_trailing_idle),
+    .head_index          (head_index),
     .pop                 (queue_pop),
     .next_valid          (next_valid),
     .next_block          (next_block),
@@ -232,7 +242,6 @@ module transmit_unit (
   // offsets. A block is chosen one step before it is needed.
   logic [79:0] message_bits;
   logic [4:0]  message_fill;
-  logic [5:0]  decided;
   logic        message_step;
   logic [4:0]  fill_after;
   logic        room;

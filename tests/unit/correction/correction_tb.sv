@@ -138,6 +138,7 @@ module correction_tb;
   logic         block_ready;
   logic [64:0]  block_data;
   logic [11:0]  block_stamp;
+  logic [5:0]   block_index;
   logic         oam_valid;
   logic [9:0]   oam_data;
   logic         oam_abort;
@@ -187,6 +188,7 @@ module correction_tb;
     .block_ready     (block_ready),
     .block_data      (block_data),
     .block_stamp     (block_stamp),
+    .block_index     (block_index),
     .oam_valid       (oam_valid),
     .oam_data        (oam_data),
     .oam_abort       (oam_abort),
@@ -209,23 +211,23 @@ module correction_tb;
   // Two slices on the free-running clock carry the stream, as across the die
   logic        middle_valid;
   logic        middle_ready;
-  logic [76:0] middle_data;
+  logic [82:0] middle_data;
   logic        sink_valid;
   logic        sink_ready = 1'b0;
-  logic [76:0] sink_data;
+  logic [82:0] sink_data;
 
-  register_slice #(.WIDTH(77)) u_slice_near (
+  register_slice #(.WIDTH(83)) u_slice_near (
     .clk       (clk),
     .rst_n     (rst_n),
     .in_valid  (block_valid),
     .in_ready  (block_ready),
-    .in_data   ({block_stamp, block_data}),
+    .in_data   ({block_index, block_stamp, block_data}),
     .out_valid (middle_valid),
     .out_ready (middle_ready),
     .out_data  (middle_data)
   );
 
-  register_slice #(.WIDTH(77)) u_slice_far (
+  register_slice #(.WIDTH(83)) u_slice_far (
     .clk       (clk),
     .rst_n     (rst_n),
     .in_valid  (middle_valid),
@@ -428,7 +430,7 @@ module correction_tb;
     end
   end
 
-  // Blocks and stamps at the far slice
+  // Blocks, stamps and indices at the far slice
   always @(posedge clk) begin
     int          index;
     logic [64:0] expected_data;
@@ -448,6 +450,9 @@ module correction_tb;
         if (sink_data[76:65] != expected_stamp) begin
           fail($sformatf("codeword %0d block %0d stamp %h, expected %h", index, block_in_codeword,
                          sink_data[76:65], expected_stamp));
+        end
+        if (sink_data[82:77] != 6'(block_in_codeword)) begin
+          fail($sformatf("codeword %0d block %0d index %0d", index, block_in_codeword, sink_data[82:77]));
         end
         if (block_in_codeword == BLOCKS - 1) begin
           block_in_codeword = 0;

@@ -20,11 +20,12 @@ PATH_RTL    := $(addprefix $(ROOT)/rtl/,gf_pkg.sv bit_sync.sv async_fifo.sv sram
                transmit_encoder.sv transmit_scrambler.sv transmit_gearbox.sv transmit_unit.sv \
                retransmit_buffer.sv transmit_path.sv) $(ROOT)/tb/fakeram_256x64.sv
 
-TESTS := latency traffic rules underrun margin replay reset
+TESTS       := latency traffic rules underrun margin replay reset hold
+HOLD_PHASES := 40 100 160 190 250
 
-.PHONY: run encoder path pace synth clean
+.PHONY: run encoder path pace phases synth clean
 
-run: encoder path pace
+run: encoder path pace phases
 
 encoder: $(BUILD)/tb_transmit_encoder/Vtb_transmit_encoder $(BUILD)/encoder_vectors.hex
 	$< +vectors=$(BUILD)/encoder_vectors.hex
@@ -38,6 +39,12 @@ pace: $(BUILD)/tb_transmit_path/Vtb_transmit_path
 	$< +test=traffic +ppm=200
 	$< +test=traffic +ppm=-200
 	$< +test=latency +ppm=-200
+	$< +test=hold +ppm=200 +phase=120
+	$< +test=hold +ppm=-200 +phase=120
+
+# Received codeword gaps at several phases against the transmitted ones
+phases: $(BUILD)/tb_transmit_path/Vtb_transmit_path
+	for phase in $(HOLD_PHASES); do $< +test=hold +phase=$$phase || exit 1; done
 
 $(BUILD)/encoder_vectors.hex: make_vectors.py $(ROOT)/model/rs_code.py
 	$(PYTHON) make_vectors.py $@

@@ -131,6 +131,7 @@ module tb_transmit_path;
   logic        block_ready;
   block_t      block_data    = '0;
   logic [11:0] block_stamp   = '0;
+  logic [5:0]  block_index   = '0;
   logic [11:0] forward_delay = 12'd0;
   logic [7:0]  delete_margin = 8'd6;
   logic        replay_valid  = 1'b0;
@@ -159,6 +160,7 @@ module tb_transmit_path;
     .block_ready           (block_ready),
     .block_data            (block_data),
     .block_stamp           (block_stamp),
+    .block_index           (block_index),
     .cycle                 (cycle),
     .forward_delay         (forward_delay),
     .delete_margin         (delete_margin),
@@ -183,11 +185,13 @@ module tb_transmit_path;
   // ==========================================================================
 
   // Each entry is offered from cycle not_before, stamped delta cycles from
-  // the cycle of its offer.
+  // the cycle of its offer, or at stamp when that is not negative.
   typedef struct {
     block_t block;
     int     delta;
     int     not_before;
+    int     stamp;
+    int     index;
   } source_entry_t;
 
   source_entry_t source [$];
@@ -216,6 +220,18 @@ module tb_transmit_path;
     entry.block      = block;
     entry.delta      = delta;
     entry.not_before = not_before;
+    entry.stamp      = -1;
+    entry.index      = 0;
+    source.push_back(entry);
+  endfunction
+
+  function automatic void push_stamped(input block_t block, input int stamp, input int index, input int not_before);
+    source_entry_t entry;
+    entry.block      = block;
+    entry.delta      = 0;
+    entry.not_before = not_before;
+    entry.stamp      = stamp;
+    entry.index      = index;
     source.push_back(entry);
   endfunction
 
@@ -253,7 +269,8 @@ module tb_transmit_path;
           entry = source.pop_front();
           block_valid = 1'b1;
           block_data  = entry.block;
-          block_stamp = 12'(int'(cycle) + entry.delta);
+          block_stamp = entry.stamp >= 0 ? 12'(entry.stamp) : 12'(int'(cycle) + entry.delta);
+          block_index = 6'(entry.index);
         end
       end
     end
@@ -364,6 +381,32 @@ module tb_transmit_path;
       check(u_dut.u_transmit.head_due == (age >= int'(forward_delay)), $sformatf("due flag at age %0d", age));
       check(u_dut.u_transmit.head_late == (age > int'(forward_delay) + int'(delete_margin)),
             $sformatf("late flag at age %0d", age));
+      // The hold flag assumes a block older than its hold, as every block in
+      // the device is, and some blocks here are younger.
+      if (age >= 32) begin
+        check(u_dut.u_transmit.head_past_hold == (age >= int'(forward_delay) + 32), $sformatf("hold flag at age %0d", age));
+      end
+    end
+  end
+
+  // Lag behind the due time of each block taken from the queue, and the
+  // idle blocks sent while a start block is held
+  bit lag_watch   = 1'b0;
+  int lag_low     = 9999;
+  int lag_high    = -9999;
+  int hold_idles  = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && lag_watch && u_dut.u_transmit.u_select.send_head && !u_dut.u_transmit.head_idle) begin
+      logic [11:0] elapsed;
+      int          lag;
+      elapsed = cycle - u_dut.u_transmit.u_queue.head.limits.stamp;
+      lag     = int'(elapsed) - int'(forward_delay);
+      lag_low  = lag < lag_low ? lag : lag_low;
+      lag_high = lag > lag_high ? lag : lag_high;
+    end
+    if (rst_n && u_dut.u_transmit.u_select.send_idle && u_dut.u_transmit.u_select.hold && u_dut.u_transmit.head_due) begin
+      hold_idles++;
     end
   end
 
@@ -850,6 +893,58 @@ module tb_transmit_path;
     check_packets();
   endtask
 
+  // Received codewords at the line rate, with the phase of their OAM and
+  // parity gap against the transmitted one set by +phase. Block j of
+  // codeword k is stamped 320k + floor(185j/32) and offered 457 + 3.25j
+  // cycles after the stamp of its codeword, as the correction unit releases
+  // it. Packets cross both codeword boundaries.
+  task automatic test_hold(input int codewords);
+    block_t stream [$];
+    int     phase;
+    int     first;
+    if (!$value$plusargs("phase=%d", phase)) begin
+      phase = 0;
+    end
+    forward_delay = 12'd476;
+    delete_margin = 8'd6;
+    while (stream.size() < 50 * (codewords - 1)) begin
+      stream.push_back(start_block());
+      repeat ($urandom_range(1, 70)) begin
+        stream.push_back(data_block());
+      end
+      stream.push_back(terminate_block($urandom_range(0, 7)));
+      repeat ($urandom_range(0, 3)) begin
+        stream.push_back(IDLE_BLOCK);
+      end
+    end
+    while (stream.size() < 50 * codewords) begin
+      stream.push_back(IDLE_BLOCK);
+    end
+    first = 300 + phase;
+    for (int k = 0; k < codewords; k++) begin
+      for (int j = 0; j < 50; j++) begin
+        push_stamped(stream[50 * k + j], first + 320 * k + 185 * j / 32, j, first + 320 * k + 457 + 13 * j / 4);
+      end
+    end
+    start();
+    lag_watch = 1'b1;
+    wait_source_empty();
+    wait_core(1500);
+
+    check(underrun_count == 0, $sformatf("no underrun, %0d counted", underrun_count));
+    check(compare_without_idles() > 40 * codewords, "blocks in order");
+    check_packets();
+    check(hold_idles > 0, "start blocks held");
+    // A packet starts at most one block slot past due, or past its hold of
+    // 32 cycles, and the transmitted gap adds 31 cycles before the received
+    // boundary takes them back. Choice times move by a few cycles with the
+    // pair steps and the rounding of stamps, which the limits allow for.
+    check(lag_low >= -6, $sformatf("no block sent well ahead of its due time, lowest lag %0d", lag_low));
+    check(lag_high <= 42, $sformatf("lag within the hold and one gap, highest lag %0d", lag_high));
+    $display("hold: phase %0d, lag %0d to %0d cycles, %0d idle blocks for held starts", phase, lag_low, lag_high,
+             hold_idles);
+  endtask
+
   // Window edges, the newest codeword, six requests and the debt
   task automatic test_replay();
     int newest;
@@ -980,6 +1075,7 @@ module tb_transmit_path;
       "replay":   test_replay();
       "margin":   test_margin();
       "reset":    test_reset();
+      "hold":     test_hold(300);
       default:    $fatal(1, "unknown test %s", test);
     endcase
 
