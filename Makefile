@@ -18,6 +18,11 @@ help:
 	@echo "check-flow     CI check of the design through global placement"
 	@echo "early          signoff --early on the globally placed database"
 	@echo "place-report   slack by unit and a picture of the placed design"
+	@echo "model          reference model tests and the Murphi replay models"
+	@echo "bench          signoff lock, design and bench checks"
+	@echo "mutants        signoff mutant check of the bench"
+	@echo "xcheck         four-state reset check in Icarus"
+	@echo "ci             everything that continuous integration runs"
 	@echo "clean-flow     remove build/flow"
 
 # ============================================================================
@@ -114,3 +119,33 @@ place-report: $(RESULTS)/3_place.odb
 
 clean-flow:
 	rm -rf $(FLOW_WORK)
+
+# ============================================================================
+# Verification
+# ============================================================================
+
+SIGNOFF_CONFIG = signoff/repeater_pcs.toml
+SIGNOFF_OUT    = $(CURDIR)/build/signoff
+
+.PHONY: model model-test bench mutants xcheck ci
+
+model-test:
+	python3 -m unittest model.test_model
+
+model: model-test
+	model/murphi/run.sh
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j 4 --out $(SIGNOFF_OUT)/bench
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only mutants -j 8 --out $(SIGNOFF_OUT)/mutants
+
+xcheck:
+	tests/xcheck/run.sh
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+ci: model-test bench xcheck check-flow early

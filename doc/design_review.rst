@@ -181,6 +181,21 @@ and the case in the table below was found.
        sized from each synthesis at 53% utilization (a core of about
        319 x 160 um). No function is cut to reach a size.
      - synthesis report, floorplan report
+   * - R15
+     - A packet's start block is sent at its due time, and the received
+       codeword's 350-bit gap of OAM and parity comes before the
+       transmitter's own gap. The transmitter then runs 31 ns ahead of the
+       due times across the boundary and reaches block 0 of the next
+       codeword about 20 cycles before the correction unit releases it, so
+       an error block goes out inside the packet. A larger forwarding delay
+       would cost 31 ns of latency and break the 560 ns limit.
+     - Serious
+     - Each block carries its position in its codeword, and a start block
+       whose packet would meet the receive boundary first is held until
+       FORWARD_DELAY + 32 cycles. The lag behind the due times then stays
+       between 0 and about 41 cycles.
+     - +test=uncorrectable, +test=lock, +test=ppm_fast, +test=ppm_slow,
+       transmit unit bench (test hold)
 
 4. Estimates not shown as faults
 ================================

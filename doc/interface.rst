@@ -361,7 +361,12 @@ in order.
    position.
 3. If no packet is open and the head block is missing or not yet due, an
    idle block is inserted and counted in IDLE_INSERTED. This includes a
-   queue that a deletion has left empty.
+   queue that a deletion has left empty. A start block (type 0x78 or 0x33)
+   whose position j in its received codeword is greater than the block
+   position being filled counts as due only FORWARD_DELAY + 32 cycles
+   after its arrival, because its packet would otherwise meet the received
+   codeword's OAM and parity gap before the transmitter's own and run dry
+   at the next received block 0.
 4. Otherwise the head block is sent.
 
 While its direction is out of lock the queue receives nothing, so an open

@@ -264,8 +264,8 @@ Verdicts come in codeword order, one for each codeword that was handed off,
 The corrected blocks of direction A go to transmit B (east), and those of
 direction B to transmit A (west). Each stream crosses the die through a
 block_crossing instance, two register slices with full handshake on the
-free core clock, which carries {block_stamp, block_data} as one 77-bit
-payload. The signals are listed below.
+free core clock, which carries {block_index, block_stamp, block_data} as
+one 83-bit payload. The signals are listed below.
 
 ================  =====  ============================================================
 Signal            Bits   Meaning
@@ -274,6 +274,7 @@ block_valid       1      A block is present
 block_ready       1      The transmit unit takes it
 block_data        65     b[0] in bit 0
 block_stamp       12     Arrival stamp of the block's first bit
+block_index       6      Position j of the block in its codeword, 0 to 49
 ================  =====  ============================================================
 
 block_stamp = codeword stamp + floor(185 j / 32) modulo 4096 for block j.

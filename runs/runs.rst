@@ -1,0 +1,25 @@
+..
+   ===========================================================================
+   runs.rst: table of implementation runs
+   ===========================================================================
+
+====================
+repeater_pcs: Runs
+====================
+
+Each run of the flow that decided something is listed below, with the
+stage it reached and its figures at the slow corner (SS, 0.63 V, 100 C,
+5% derate, ideal clocks before the tree). Slack and TNS are for core_clk
+in ps. A dash means the stage was not reached or the figure not taken.
+
+==========  ==============================  ==========  =======  ========  ======  ========  =====  ==============================
+Run         RTL                             Stage       WNS      TNS       Hold    Overflow  DRC    Cells / area (um2)
+==========  ==============================  ==========  =======  ========  ======  ========  =====  ==============================
+synth-01    tree before commit ffa7856      synthesis   \-       \-        \-      \-        \-     121,363 / 26,970 with memories
+place-01    tree before commit 009d680      detailed    -110.0   -4,910    \-      \-        \-     \-
+place-02    tree between 009d680, 68d7fe9   detailed    -25.9    -454      \-      \-        \-     115,802 / 26,817 with memories
+==========  ==============================  ==========  =======  ========  ======  ========  =====  ==============================
+
+The records of these runs are place_01.rst and place_02.rst. No run has
+reached clock tree synthesis on the committed flow yet, so hold, overflow
+and DRC have no figures.
