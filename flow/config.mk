@@ -82,4 +82,4 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/hooks/post_detail_place.tcl
 # Clock tree and routing
 # ============================================================================
 
-include $(FLOW_DIR)/stages.mk
+-include $(FLOW_DIR)/stages.mk
