@@ -397,7 +397,10 @@ package bench_board_pkg;
     spare_errors[d] = 0;
   endfunction
 
-  // New attempt to lock
+  // New attempt to lock, from the first codeword that may be forwarded. A
+  // resumed stream is found by the first block of a codeword, and a
+  // terminate block without data looks the same in every codeword, so an
+  // earlier floor could take a codeword that was never forwarded.
   function automatic void new_epoch(int d, int first_codeword);
     search_floor[d]    = first_codeword;
     first_forwarded[d] = -1;

@@ -43,8 +43,11 @@ module repeater_pcs_tb;
   localparam realtime LINE_PERIOD = 2.844;
   localparam realtime SCAN_PERIOD = 10.0;
 
-  // Line clocks: rxa_clk, rxb_clk, tx_clk
   realtime core_period;
+  realtime core_due;
+  realtime core_rise;
+
+  // Line clocks: rxa_clk, rxb_clk, tx_clk
   realtime line_period  [3];
   realtime line_due     [3];
   bit      line_running [3];
@@ -68,10 +71,16 @@ module repeater_pcs_tb;
       core_period = 1.0;
     end
     core_clk = 1'b0;
+    core_due = 0.0;
     forever begin
-      #(core_period / 2.0);
+      core_due = core_due + core_period / 2.0;
+      #(core_due - $realtime);
       core_clk = ~core_clk;
     end
+  end
+
+  always @(posedge core_clk) begin
+    core_rise = $realtime;
   end
 
   initial begin
@@ -310,35 +319,68 @@ module repeater_pcs_tb;
   // ==========================================================================
 
   // The receiver starts at bit 0 of the first word that passes its FIFO after
-  // a flush. That word's place after a reset release is the device's own, so
-  // each kind of reset learns it by trying lead-in lengths in turn.
-  localparam int LEAD_FULL    = 0;
-  localparam int LEAD_CORE    = 1;
-  localparam int LEAD_RECEIVE = 2;
-  localparam int LEAD_STOPPED = 3;
+  // a flush. Which word that is depends on where the receive edges fall in
+  // the core cycle while the flush handshake crosses back and forth, so a
+  // release waits for a receive edge in a fixed part of the core cycle. The
+  // word can still move by one between releases, so each kind of reset
+  // cycles through a window of lead-in lengths until one locks. A port that
+  // kept a word offered during its reset would start too early for the
+  // window and never lock.
+  localparam int      LEAD_FULL     = 0;
+  localparam int      LEAD_CORE     = 1;
+  localparam int      LEAD_RECEIVE  = 2;
+  localparam int      LEAD_STOPPED  = 3;
+  localparam int      LEAD_SHORTEST = 3;
+  localparam int      LEAD_LONGEST  = 8;
+  localparam int      LEAD_ATTEMPTS = 20;
+  localparam real     PIN_EARLIEST  = 0.3;
+  localparam real     PIN_WIDTH     = 0.1;
+  localparam realtime RESTART_PHASE = 0.3;
 
   int lead_memory [4][2];
 
-  // Lead-in lengths, nearest first
+  // Lead-in lengths: the one that last locked at every other attempt, and
+  // the rest of the window in between, nearest first
   function automatic int lead_guess(int base, int attempt);
     int found;
     int step;
     int value;
+    if (attempt % 2 == 0) begin
+      return base;
+    end
     found = -1;
-    for (int i = 0; found < attempt; i++) begin
+    value = base;
+    for (int i = 1; found < (attempt / 2) % (LEAD_LONGEST - LEAD_SHORTEST); i++) begin
       step  = (i + 1) / 2;
       value = (i % 2 == 1) ? base + step : base - step;
-      if (value >= 0) begin
+      if (value >= LEAD_SHORTEST && value <= LEAD_LONGEST) begin
         found = found + 1;
       end
     end
     return value;
   endfunction
 
+  // Receive edge at PIN_EARLIEST to PIN_EARLIEST + PIN_WIDTH core cycles
+  task automatic pinned_edge(int port);
+    real phase;
+    do begin
+      rx_edge(port);
+      phase = ($realtime - core_rise) / core_period;
+    end while (phase < PIN_EARLIEST || phase >= PIN_EARLIEST + PIN_WIDTH);
+  endtask
+
+  function automatic void missed_lock(int port, int lead);
+    note($sformatf("port %s: no lock with %0d words of lead-in", port_name(port), lead));
+  endfunction
+
+  // The far end takes the restart 0.25 ns after the edge, in the same time
+  // step as the release, so the release waits for it before the caller reads
+  // restart_first.
   task automatic release_port(int port, int lead);
     restart_stream(port, lead);
     #0.25;
     set_rx_reset(port, 1'b1);
+    wait (!restart_request[port]);
   endtask
 
   // Lock at the CHECK codeword's verdict
@@ -348,7 +390,7 @@ module repeater_pcs_tb;
     realtime deadline;
     check = restart_first[port] + first - 1;
     wait_codeword_end(port, check, ended);
-    deadline = ended + 800.0;
+    deadline = ended + verdict_delay[port] + 200.0;
     while (!locked(port) && $realtime < deadline) begin
       @(posedge core_clk);
     end
@@ -432,7 +474,7 @@ module repeater_pcs_tb;
     attempts[1] = 0;
     ok[0]       = 1'b0;
     ok[1]       = 1'b0;
-    for (int attempt = 0; attempt < 12 && !(ok[0] && ok[1]); attempt++) begin
+    for (int attempt = 0; attempt < LEAD_ATTEMPTS && !(ok[0] && ok[1]); attempt++) begin
       lead[0] = lead_guess(lead_memory[kind][0], attempts[0]);
       lead[1] = lead_guess(lead_memory[kind][1], attempts[1]);
 
@@ -456,6 +498,7 @@ module repeater_pcs_tb;
       status_watch     = 1'b0;
       lock_previous[0] = 1'b0;
       lock_previous[1] = 1'b0;
+      pinned_edge(0);
       fork
         begin
           @(posedge core_clk);
@@ -488,8 +531,8 @@ module repeater_pcs_tb;
         end
       join
       #1.0;
-      new_epoch(0, restart_first[0]);
-      new_epoch(1, restart_first[1]);
+      new_epoch(0, restart_first[0] + first[0]);
+      new_epoch(1, restart_first[1] + first[1]);
       fork
         wait_lock(0, first[0], ok[0]);
         wait_lock(1, first[1], ok[1]);
@@ -497,7 +540,9 @@ module repeater_pcs_tb;
       for (int p = 0; p < 2; p++) begin
         if (ok[p]) begin
           lead_memory[kind][p] = lead[p];
+          attempts[p]          = 0;
         end else begin
+          missed_lock(p, lead[p]);
           attempts[p] = attempts[p] + 1;
         end
       end
@@ -524,7 +569,7 @@ module repeater_pcs_tb;
     int lead;
     bit ok;
     ok = 1'b0;
-    for (int attempt = 0; attempt < 12 && !ok; attempt++) begin
+    for (int attempt = 0; attempt < LEAD_ATTEMPTS && !ok; attempt++) begin
       lead = lead_guess(lead_memory[LEAD_RECEIVE][port], attempt);
       if (port == 0 ? rxa_rst_n : rxb_rst_n) begin
         set_rx_reset(port, 1'b0);
@@ -532,11 +577,14 @@ module repeater_pcs_tb;
         forbid_unsent(port);
         #30.0;
       end
+      pinned_edge(port);
       release_port(port, lead);
-      new_epoch(port, restart_first[port]);
+      new_epoch(port, restart_first[port] + first);
       wait_lock(port, first, ok);
       if (ok) begin
         lead_memory[LEAD_RECEIVE][port] = lead;
+      end else begin
+        missed_lock(port, lead);
       end
     end
     if (!ok) begin
@@ -917,7 +965,7 @@ module repeater_pcs_tb;
     end
 
     // HUNT and CHECK at the same boundary, then forwarding
-    new_epoch(port, last + 1);
+    new_epoch(port, last + 4);
     wait_codeword_end(port, last + 3, ended);
     deadline = ended + verdict_delay[port] + 100.0;
     while (!locked(port) && $realtime < deadline) begin
@@ -1023,18 +1071,21 @@ module repeater_pcs_tb;
     bit ok;
     open_window(port, 1'b0);
     ok = 1'b0;
-    for (int attempt = 0; attempt < 12 && !ok; attempt++) begin
+    for (int attempt = 0; attempt < LEAD_ATTEMPTS && !ok; attempt++) begin
       lead = lead_guess(lead_memory[LEAD_RECEIVE][port], attempt);
       set_rx_reset(port, 1'b0);
       forbid[port] = 1'b1;
       forbid_unsent(port);
       #30.0;
       wait_request_phase(port, lead);
+      pinned_edge(port);
       release_port(port, lead);
-      new_epoch(port, restart_first[port]);
+      new_epoch(port, restart_first[port] + 2);
       wait_lock(port, 2, ok);
       if (ok) begin
         lead_memory[LEAD_RECEIVE][port] = lead;
+      end else begin
+        missed_lock(port, lead);
       end
     end
     if (!ok) begin
@@ -1265,7 +1316,7 @@ module repeater_pcs_tb;
 
     // The stream goes on with the next codeword, at the same boundary
     line_running[port] = 1'b1;
-    new_epoch(port, last + 1);
+    new_epoch(port, last + 3);
     wait_codeword_end(port, last + 2, ended);
     deadline = ended + verdict_delay[port] + 100.0;
     while (!locked(port) && $realtime < deadline) begin
@@ -1285,7 +1336,7 @@ module repeater_pcs_tb;
     realtime stopped;
     open_window(port, 1'b0);
     ok = 1'b0;
-    for (int attempt = 0; attempt < 12 && !ok; attempt++) begin
+    for (int attempt = 0; attempt < LEAD_ATTEMPTS && !ok; attempt++) begin
       lead = lead_guess(lead_memory[LEAD_STOPPED][port], attempt);
       stop_at_boundary(port, last, stopped);
       forbid[port] = 1'b1;
@@ -1295,16 +1346,22 @@ module repeater_pcs_tb;
       #100.0;
       set_rx_reset(port, 1'b1);
       #200.0;
+
+      // Restart at a fixed point of the core cycle
+      @(posedge core_clk);
+      #(RESTART_PHASE);
       restart_words[port]   = lead;
-        restart_request[port] = 1'b1;
+      restart_request[port] = 1'b1;
       forbid[port]          = 1'b0;
       line_running[port]    = 1'b1;
       rx_edge(port);
       #1.0;
-      new_epoch(port, restart_first[port]);
+      new_epoch(port, restart_first[port] + 2);
       wait_lock(port, 2, ok);
       if (ok) begin
         lead_memory[LEAD_STOPPED][port] = lead;
+      end else begin
+        missed_lock(port, lead);
       end
     end
     if (!ok) begin
