@@ -151,6 +151,7 @@ package bench_board_pkg;
   realtime        last_new_launch [2];
   realtime        tx_codeword_time;
   int             seq_base        [2];
+  longint         reset_index     [2];
   int             min_gap         [2];
   replay_expect_t replay_expected [2][$];
   int             replays_seen    [2];
@@ -239,6 +240,7 @@ package bench_board_pkg;
       expect_refused[d]   = 0;
       expect_accepted[d]  = 0;
       seq_base[d]         = 0;
+      reset_index[d]      = 0;
     end
   endfunction
 
@@ -428,7 +430,9 @@ package bench_board_pkg;
       note($sformatf("replay request would land %0.2f into a codeword, too near an edge, and is not sent", fraction));
       return 1'b0;
     end
-    if (offset > 0 || offset < -23) begin
+    // A target ahead of the SEQ 0 committed at the last core reset was never
+    // sent, so it lies outside the window even at an offset of -23 or less.
+    if (offset > 0 || offset < -23 || target < reset_index[d]) begin
       outcome        = "ignored";
       expect_ignored[d] = expect_ignored[d] + 1;
     end else if (outstanding[d] >= 5) begin

@@ -256,6 +256,7 @@ module line_monitor #(
           history_index[i] = -1;
         end
         seq_base[DIRECTION]    = int'(5'(seq - 5'(new_codewords[DIRECTION])));
+        reset_index[DIRECTION] = new_codewords[DIRECTION] - longint'(seq);
         seq_restart[DIRECTION] = 1'b0;
       end else begin
         new_codewords[DIRECTION] = new_codewords[DIRECTION] + longint'(5'(seq - seq_of(new_codewords[DIRECTION])));

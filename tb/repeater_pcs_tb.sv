@@ -1116,6 +1116,12 @@ module repeater_pcs_tb;
     wait_codewords(port, 1);
   endtask
 
+  task automatic wait_window_full(int d);
+    while (last_new_index[d] - reset_index[d] < 24) begin
+      @(posedge core_clk);
+    end
+  endtask
+
   task automatic test_replay_window();
     errors_default[0] = CORRECTABLE;
     errors_default[1] = CORRECTABLE;
@@ -1123,11 +1129,17 @@ module repeater_pcs_tb;
     bring_up(2, 2);
     align_requests(0);
 
-    // Transmit A, through port A
+    // Transmit A out of its window, before SEQ 0 and after the newest
+    aimed_request(0, -23);
+    aimed_request(0, 1);
+
+    // Window edge once 24 codewords exist since the reset
+    wait_window_full(1);
+    aimed_request(0, -24);
+
+    // Six in a row, the sixth refused
     aimed_request(0, 0);
     aimed_request(0, -23);
-    aimed_request(0, -24);
-    aimed_request(0, 1);
     aimed_request(0, -6);
     aimed_request(0, -9);
     aimed_request(0, -2);
