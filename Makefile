@@ -148,4 +148,4 @@ xcheck:
 # Continuous integration
 # ============================================================================
 
-ci: model-test bench xcheck check-flow early
+ci: model-test bench mutants xcheck check-flow early

@@ -92,9 +92,14 @@ module codeword_buffer (
   end
 
   // Arrival stamp, written while the slot is still free
+  // Each slot is decoded on its own, because Yosys writes a variable part-select
+  // on the left as a 96-bit select of a 12-bit value, which Verilator misreads
+  // when the mutant check simulates that output.
   always_ff @(posedge clk) begin
-    if (pair_valid && pair_first && slot_open) begin
-      slot_stamp[12*allocate_slot +: 12] <= pair_stamp;
+    for (int slot = 0; slot < 8; slot++) begin
+      if (pair_valid && pair_first && slot_open && allocate_slot == 3'(slot)) begin
+        slot_stamp[12*slot +: 12] <= pair_stamp;
+      end
     end
   end
 

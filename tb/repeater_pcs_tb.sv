@@ -253,6 +253,60 @@ module repeater_pcs_tb;
     end
   end
 
+  // Line start after a flush
+  // Both transmitters share tx_clk, tx_rst_n and rst_n and pace their FIFOs
+  // alike, so after a flush they send their first words in the same cycle.
+  // From then on a word of zeros is a gap in the line.
+  bit line_started  [2];
+  int first_word    [2];
+  int since_release;
+  bit starts_compared;
+
+  function automatic logic [31:0] tx_word(int port);
+    return port == 0 ? txa_data : txb_data;
+  endfunction
+
+  function automatic void restart_line();
+    line_started[0] = 1'b0;
+    line_started[1] = 1'b0;
+    first_word[0]   = -1;
+    first_word[1]   = -1;
+    since_release   = 0;
+    starts_compared = 1'b0;
+  endfunction
+
+  // A reset can come and go while tx_clk is stopped, so its own edge
+  // restarts the check as well.
+  always @(negedge rst_n or negedge tx_rst_n) begin
+    restart_line();
+  end
+
+  always @(negedge tx_clk) begin
+    if (!rst_n || !tx_rst_n) begin
+      restart_line();
+    end else begin
+      since_release = since_release + 1;
+      for (int p = 0; p < 2; p++) begin
+        if (tx_word(p) != 0) begin
+          if (first_word[p] < 0) begin
+            first_word[p] = since_release;
+          end
+          line_started[p] = 1'b1;
+        end else if (line_started[p]) begin
+          fail($sformatf("transmit %s sent a word of zeros after its line had started", port_name(p)));
+          line_started[p] = 1'b0;
+        end
+      end
+      if (!starts_compared && first_word[0] >= 0 && first_word[1] >= 0) begin
+        if (first_word[0] != first_word[1]) begin
+          fail($sformatf("after a flush transmit A started %0d cycles and transmit B %0d cycles after the release",
+                         first_word[0], first_word[1]));
+        end
+        starts_compared = 1'b1;
+      end
+    end
+  end
+
   // ==========================================================================
   // Waiting on the line
   // ==========================================================================
@@ -797,6 +851,7 @@ module repeater_pcs_tb;
         line_period[1] = LINE_PERIOD * (1.0 + 100.0e-6);
         watchdog_ns    = 80000.0;
       end
+      "uncorrectable": watchdog_ns = 180000.0;
       "config":        watchdog_ns = 180000.0;
       "replay":        watchdog_ns = 80000.0;
       "replay_window": watchdog_ns = 160000.0;
@@ -894,6 +949,19 @@ module repeater_pcs_tb;
     end
     wait_vector_done(0);
     errors_default[0] = 0;
+    while (errors_planned_b.size() > 0) begin
+      @(posedge core_clk);
+    end
+
+    // Runs of 14 failures under a LOSS_COUNT of 15 take port B's count past
+    // 255, so the carry into the upper byte of the counter is read back.
+    config_write(REG_LOCK, 32'h0000_000F);
+    while (uncorrect_pulses[1] + 14 * (errors_planned_b.size() / 15) < 260) begin
+      repeat (14) begin
+        errors_planned_b.push_back(200);
+      end
+      errors_planned_b.push_back(0);
+    end
     while (errors_planned_b.size() > 0) begin
       @(posedge core_clk);
     end
@@ -1460,9 +1528,14 @@ module repeater_pcs_tb;
     errors_default[1] = CORRECTABLE;
     bring_up(2, 2);
 
-    // No deletion margin, so idle blocks go as soon as they are late
+    // No deletion margin when fast, so idle blocks go as soon as they are
+    // late. The widest margin when slow, so that no block is ever late and
+    // the lateness limit of 732 cycles wraps for one stamp in six.
     if (fast) begin
       config_write(REG_DELETE_MARGIN, 32'h0000_0000);
+    end else begin
+      config_write(REG_DELETE_MARGIN, 32'h0000_00FF);
+      config_write(REG_IDLE_DELETED, 32'h0000_0000);
     end
     wait_codewords(0, 48);
     if (fast) begin
@@ -1477,6 +1550,7 @@ module repeater_pcs_tb;
       if (inserted[15:0] == 0 || inserted[31:16] == 0) begin
         fail("no idle block inserted with the receive clocks slow");
       end
+      check_register(REG_IDLE_DELETED, 32'h0000_0000, "IDLE_DELETED with the receive clocks slow");
     end
     check_register(REG_FAULTS, 32'h0000_0000, "FAULTS");
     for (int d = 0; d < 2; d++) begin
