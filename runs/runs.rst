@@ -18,8 +18,9 @@ Run         RTL                             Stage       WNS      TNS       Hold 
 synth-01    tree before commit ffa7856      synthesis   \-       \-        \-      \-        \-     121,363 / 26,970 with memories
 place-01    tree before commit 009d680      detailed    -110.0   -4,910    \-      \-        \-     \-
 place-02    tree between 009d680, 68d7fe9   detailed    -25.9    -454      \-      \-        \-     115,802 / 26,817 with memories
+grt-01      place-02 database               global rt.  -83.8    -28,955   +15.0   0         \-     116,606 / 28,946 cells
 ==========  ==============================  ==========  =======  ========  ======  ========  =====  ==============================
 
-The records of these runs are place_01.rst and place_02.rst. No run has
-reached clock tree synthesis on the committed flow yet, so hold, overflow
-and DRC have no figures.
+The records of these runs are place_01.rst, place_02.rst and grt_01.rst.
+Run grt-01 used clock tree and routing scripts that are not yet committed,
+and no run has reached detailed routing, so DRC has no figure.
