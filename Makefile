@@ -18,8 +18,14 @@ help:
 	@echo "check-flow     CI check of the design through global placement"
 	@echo "early          signoff --early on the globally placed database"
 	@echo "place-report   slack by unit and a picture of the placed design"
+	@echo "cts            clock trunk, regional trees and repair (4_cts.odb)"
+	@echo "grt            global route (5_1_grt.odb)"
+	@echo "route          detailed route and fill cells (5_route.odb)"
+	@echo "final          metal fill, extraction and final report (6_final.odb)"
+	@echo "gds            stream the final GDS"
+	@echo "signoff        everything from synthesis to GDS, then the sign-off run and own checks"
 	@echo "model          reference model tests and the Murphi replay models"
-	@echo "bench          signoff lock, design and bench checks"
+	@echo "bench          signoff lock, design, bench and coverage checks"
 	@echo "mutants        signoff mutant check of the bench"
 	@echo "xcheck         four-state reset check in Icarus"
 	@echo "ci             everything that continuous integration runs"
@@ -55,11 +61,20 @@ FLOORPLAN_INPUTS    = $(KEYS)/synth flow/floorplan.py flow/pdn.tcl flow/scan/swa
                       flow/hooks/post_floorplan.tcl flow/hooks/pre_tapcell.tcl flow/hooks/post_pdn.tcl
 GLOBAL_PLACE_INPUTS = $(KEYS)/floorplan flow/scan/stitch_chains.tcl flow/hooks/post_global_place.tcl
 PLACE_INPUTS        = $(KEYS)/global_place flow/hooks/pre_resize.tcl flow/hooks/post_detail_place.tcl
+CTS_INPUTS          = $(KEYS)/place flow/stages.mk $(wildcard flow/cts/*.tcl)
+GRT_INPUTS          = $(KEYS)/cts flow/route/pre_global_route.tcl flow/route/post_global_route.tcl \
+                      flow/route/slack_table.tcl
+ROUTE_INPUTS        = $(KEYS)/grt flow/route/pre_detail_route.tcl
+FINAL_INPUTS        = $(KEYS)/route flow/route/final_timing.tcl
 
 $(KEYS)/synth:        $(SYNTH_INPUTS)
 $(KEYS)/floorplan:    $(FLOORPLAN_INPUTS)
 $(KEYS)/global_place: $(GLOBAL_PLACE_INPUTS)
 $(KEYS)/place:        $(PLACE_INPUTS)
+$(KEYS)/cts:          $(CTS_INPUTS)
+$(KEYS)/grt:          $(GRT_INPUTS)
+$(KEYS)/route:        $(ROUTE_INPUTS)
+$(KEYS)/final:        $(FINAL_INPUTS)
 
 $(KEYS)/%: FORCE
 	@mkdir -p $(KEYS)
@@ -73,11 +88,16 @@ FORCE:
 # Stages
 # ----------------------------------------------------------------------------
 
-.PHONY: synth floorplan global-place place
+.PHONY: synth floorplan global-place place cts grt route final gds
 synth:        $(RESULTS)/1_synth.odb
 floorplan:    $(RESULTS)/2_floorplan.odb
 global-place: $(RESULTS)/3_3_place_gp.odb
 place:        $(RESULTS)/3_place.odb
+cts:          $(RESULTS)/4_cts.odb
+grt:          $(RESULTS)/5_1_grt.odb
+route:        $(RESULTS)/5_route.odb
+final:        $(RESULTS)/6_final.odb
+gds:          $(RESULTS)/6_final.gds
 
 $(RESULTS)/1_synth.odb: $(KEYS)/synth
 	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
@@ -92,6 +112,21 @@ $(RESULTS)/3_3_place_gp.odb: $(KEYS)/global_place $(RESULTS)/2_floorplan.odb
 
 $(RESULTS)/3_place.odb: $(KEYS)/place $(RESULTS)/3_3_place_gp.odb
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+$(RESULTS)/4_cts.odb: $(KEYS)/cts $(RESULTS)/3_place.odb
+	$(ORFS) do-4_1_cts do-4_cts
+
+$(RESULTS)/5_1_grt.odb: $(KEYS)/grt $(RESULTS)/4_cts.odb
+	$(ORFS) do-5_1_grt
+
+$(RESULTS)/5_route.odb: $(KEYS)/route $(RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(RESULTS)/6_final.odb: $(KEYS)/final $(RESULTS)/5_route.odb
+	$(ORFS) do-finish
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
+	$(ORFS) do-gds
 
 # ----------------------------------------------------------------------------
 # Checks and reports
@@ -120,6 +155,36 @@ place-report: $(RESULTS)/3_place.odb
 clean-flow:
 	rm -rf $(FLOW_WORK)
 
+# ----------------------------------------------------------------------------
+# Sign-off of the routed block
+# ----------------------------------------------------------------------------
+
+# The command's own run, then the figures that it does not measure. Every step
+# runs; the target fails if any of them failed.
+FINAL_ODB  = $(RESULTS)/6_final.odb
+FINAL_SPEF = $(RESULTS)/6_final.spef
+OWN_CHECKS = $(CURDIR)/build/checks
+
+.PHONY: signoff own-checks
+signoff: $(RESULTS)/6_final.gds
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out $(SIGNOFF_OUT)/full || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+own-checks: $(RESULTS)/6_final.gds
+	@mkdir -p $(OWN_CHECKS)
+	status=0; \
+	python3 scripts/clock_report.py $(FINAL_ODB) --spef $(FINAL_SPEF) \
+	  --out $(OWN_CHECKS)/clocks.txt || status=1; \
+	openroad -python -exit scripts/check_m7_reservation.py $(FINAL_ODB) \
+	  > $(OWN_CHECKS)/m7_reservation.txt 2>&1 || status=1; \
+	openroad -python -exit scripts/layout_figures.py $(FINAL_ODB) \
+	  > $(OWN_CHECKS)/layout_figures.txt 2>&1 || status=1; \
+	tests/xcheck/run.sh > $(OWN_CHECKS)/xcheck.txt 2>&1 || status=1; \
+	tail -n 3 $(OWN_CHECKS)/*.txt; \
+	exit $$status
+
 # ============================================================================
 # Verification
 # ============================================================================
@@ -136,7 +201,7 @@ model: model-test
 	model/murphi/run.sh
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j 4 --out $(SIGNOFF_OUT)/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage -j 4 --out $(SIGNOFF_OUT)/bench
 
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants -j 8 --out $(SIGNOFF_OUT)/mutants

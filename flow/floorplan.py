@@ -51,6 +51,11 @@ PIN_GROUPS = [
 
 PIN_LAYERS = {"west": "M4", "east": "M4", "north": "M5", "south": "M5"}
 
+# Track offset and pitch across each pin layer, in um, as the platform's
+# make_tracks sets them. Pins sit on a track so that the router reaches
+# their centres.
+PIN_TRACKS = {"M4": (0.012, 0.048), "M5": (0.012, 0.048)}
+
 
 def natural_key(name):
     return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
@@ -151,6 +156,7 @@ def pin_lines(block, die_width, die_height):
              if bterm.getSigType() not in ("POWER", "GROUND")]
     lines = []
     used = set()
+    used_tracks = set()
     for edge, start, end, patterns in PIN_GROUPS:
         ordered = []
         for pattern in patterns:
@@ -163,8 +169,12 @@ def pin_lines(block, die_width, die_height):
         pitch = min(span / len(ordered), PIN_PITCH_MAX)
         first = (start + end) / 2 * length - pitch * (len(ordered) - 1) / 2
         layer = PIN_LAYERS[edge]
+        offset, track = PIN_TRACKS[layer]
         for index, name in enumerate(ordered):
-            along = first + index * pitch
+            along = offset + round((first + index * pitch - offset) / track) * track
+            if (edge, round(along, 3)) in used_tracks:
+                sys.exit(f"floorplan.py: {name} shares a track on the {edge} edge")
+            used_tracks.add((edge, round(along, 3)))
             if edge == "west":
                 location, size = (PIN_LENGTH / 2, along), (PIN_LENGTH, 0.024)
             elif edge == "east":

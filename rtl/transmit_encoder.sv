@@ -40,14 +40,38 @@ module transmit_encoder
 
   localparam logic [339:0] GENERATOR = generator_coefficients();
 
-  // One division step for the next message symbol, highest order first
-  function automatic logic [339:0] divide(input logic [339:0] remainder, input symbol_t symbol);
+  // Coefficients of the two-step update. With f1 = m0 + r_33 and
+  // b = m1 + r_32, two division steps give
+  //   r'_i = r_(i-2) + (g_(i-1) + g_i g_33) f1 + g_i b,
+  // so both feedbacks come from the register and the input in one XOR level,
+  // and no constant product waits on another (the loop is about seven XOR
+  // levels deep instead of twelve).
+  function automatic logic [339:0] first_coefficients();
     logic [339:0] result;
-    symbol_t      feedback;
-    feedback = symbol ^ remainder[339:330];
-    result[9:0] = gf_multiply(feedback, GENERATOR[9:0]);
-    for (int i = 1; i < PARITY_LENGTH; i++) begin
-      result[10*i +: 10] = remainder[10*(i-1) +: 10] ^ gf_multiply(feedback, GENERATOR[10*i +: 10]);
+    for (int i = 0; i < PARITY_LENGTH; i++) begin
+      result[10*i +: 10] = gf_multiply(GENERATOR[10*i +: 10], GENERATOR[339:330]);
+      if (i > 0) begin
+        result[10*i +: 10] = result[10*i +: 10] ^ GENERATOR[10*(i-1) +: 10];
+      end
+    end
+    return result;
+  endfunction
+
+  localparam logic [339:0] FIRST = first_coefficients();
+
+  // Two division steps, for the message symbols m0 then m1
+  function automatic logic [339:0] divide_pair(input logic [339:0] remainder, input logic [19:0] message);
+    logic [339:0] result;
+    symbol_t      first_feedback;
+    symbol_t      second_input;
+    first_feedback = message[9:0] ^ remainder[339:330];
+    second_input   = message[19:10] ^ remainder[329:320];
+    for (int i = 0; i < PARITY_LENGTH; i++) begin
+      result[10*i +: 10] = gf_multiply(first_feedback, FIRST[10*i +: 10])
+                         ^ gf_multiply(second_input, GENERATOR[10*i +: 10]);
+      if (i > 1) begin
+        result[10*i +: 10] = result[10*i +: 10] ^ remainder[10*(i-2) +: 10];
+      end
     end
     return result;
   endfunction
@@ -66,7 +90,7 @@ module transmit_encoder
     end else if (valid && parity) begin
       remainder <= {remainder[319:0], 20'd0};
     end else if (valid) begin
-      remainder <= divide(divide(remainder, message[9:0]), message[19:10]);
+      remainder <= divide_pair(remainder, message);
     end
   end
 

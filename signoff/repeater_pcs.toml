@@ -2,7 +2,7 @@
 # repeater_pcs.toml: sign-off configuration of the block
 # ============================================================================
 
-include = "signoff/repeater_pcs.limits.toml"
+include = ["signoff/repeater_pcs.limits.toml", "signoff/crossings.toml", "signoff/coverage.toml"]
 design  = "design.json"
 
 # Behavioral memory model: the kit's model ORs a write into the stored word

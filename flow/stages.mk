@@ -1,0 +1,65 @@
+# ============================================================================
+# stages.mk: clock tree and routing settings for repeater_pcs
+# ============================================================================
+
+# ============================================================================
+# Every stage after placement
+# ============================================================================
+
+# The stock metrics repeat timing reports that the hooks below write per
+# corner, at about half a minute a stage.
+export SKIP_REPORT_METRICS    = 1
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+export PRE_CTS_TCL            = $(FLOW_DIR)/cts/pre_cts.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/cts/post_cts.tcl
+
+# The flow drops SDC_FILE after floorplanning. POST_CTS_TCL reads the SDC
+# again under this name, once the port budgets can follow the tree.
+export FUNC_SDC_FILE          = $(SDC_FILE)
+
+# Setup and hold are repaired in POST_CTS_TCL, after that second read.
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# Clock muxes, gates and buffers are LVT. An RVT buffer level costs about
+# 40 ps at the slow corner, and RVT trees below the gates took the whole
+# insertion budget. The platform loads the LVT views, since ASAP7_USE_VT
+# names LVT.
+
+export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_CLUSTER_SIZE       = 20
+export CTS_CLUSTER_DIAMETER   = 40
+
+# Balance pads ahead of gates, trees and leaf buffers. Leaves are trimmed to
+# within the window of the latest sink, counting CLOCK_PAD_DELAY (ps, slow
+# corner) for each pad, which leaves room under the 80 ps skew limit for
+# routing. The other pads are measured as they go in.
+export CLOCK_PAD_CELL         = BUFx2_ASAP7_75t_L
+export CLOCK_PAD_DELAY        = 16
+export CLOCK_SKEW_WINDOW      = 60
+
+# Hold is repaired to 15 ps past zero, since sign-off, with its own
+# extraction, reads hold a few ps worse than the flow.
+export HOLD_SLACK_MARGIN      = 15
+
+# ============================================================================
+# Global route
+# ============================================================================
+
+export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/route/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/route/post_global_route.tcl
+
+# ============================================================================
+# Detailed route and fill
+# ============================================================================
+
+export PRE_DETAIL_ROUTE_TCL   = $(FLOW_DIR)/route/pre_detail_route.tcl
+
+# ============================================================================
+# Final report
+# ============================================================================
+
+export POST_FINAL_REPORT_TCL  = $(FLOW_DIR)/route/final_timing.tcl

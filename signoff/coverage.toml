@@ -1,0 +1,3 @@
+# ============================================================================
+# coverage.toml: coverage exclusions with their reasons
+# ============================================================================

@@ -1,0 +1,3 @@
+# ============================================================================
+# crossings.toml: clock-domain crossings of the block
+# ============================================================================
