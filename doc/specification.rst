@@ -595,6 +595,7 @@ Synthesis           Cells     Area, um2 (memories included)  Flops
 ==================  ========  =============================  ============
 First               121,363   26,970                         17,135
 Later               115,173   26,586                         17,904
+Frozen RTL          116,279   26,781                         \-
 ==================  ========  =============================  ============
 
 The 16 memories take 11,236 um2 of the area. The planned size is corrected
@@ -602,6 +603,16 @@ to about 121,000 cells, and no function is cut to reach a size. The
 correction unit alone is about 22,900 cells per direction at its unit
 synthesis, mostly the eight per-slot copies of Lambda and Omega (section
 6.3) and the eight evaluators of the root scan (section 9).
+
+15.1 RTL freeze
+---------------
+
+The RTL is frozen at commit e145461. Its synthesis with RVT and LVT cells
+(run place-03) gave 116,279 cells and 26,781 um2 with the memories, of
+which 12,700 cells are LVT. At 53% starting utilization the floorplan
+generator gives a core of 317.52 x 158.76 um and a die of 321.84 x
+163.08 um (53.6%). A later change to the RTL needs a reason from a timing
+or sign-off report, a review finding or a failing test.
 
 16. Floorplan
 =============

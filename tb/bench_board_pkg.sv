@@ -159,6 +159,7 @@ package bench_board_pkg;
   int             expect_ignored  [2];
   int             expect_refused  [2];
   int             expect_accepted [2];
+  int             errors_sent     [2];
   response_t      responses       [$];
   int             responses_seen;
 
@@ -239,6 +240,7 @@ package bench_board_pkg;
       expect_ignored[d]   = 0;
       expect_refused[d]   = 0;
       expect_accepted[d]  = 0;
+      errors_sent[d]      = 0;
       seq_base[d]         = 0;
       reset_index[d]      = 0;
     end

@@ -181,6 +181,9 @@ module line_monitor #(
           min_gap[DIRECTION] = gap_chars;
         end
       end
+      if (is_error(block)) begin
+        errors_sent[DIRECTION] = errors_sent[DIRECTION] + 1;
+      end
       tail      = terminate_tail(block);
       gap_open  = tail >= 0;
       gap_chars = (tail >= 0) ? tail : 0;

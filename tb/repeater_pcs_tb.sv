@@ -46,6 +46,7 @@ module repeater_pcs_tb;
   realtime core_period;
   realtime core_due;
   realtime core_rise;
+  bit      core_running;
 
   // Line clocks: rxa_clk, rxb_clk, tx_clk
   realtime line_period  [3];
@@ -70,12 +71,17 @@ module repeater_pcs_tb;
     if (!$value$plusargs("period_ns=%f", core_period)) begin
       core_period = 1.0;
     end
-    core_clk = 1'b0;
-    core_due = 0.0;
+    core_clk     = 1'b0;
+    core_due     = 0.0;
+    core_running = 1'b1;
     forever begin
       core_due = core_due + core_period / 2.0;
       #(core_due - $realtime);
       core_clk = ~core_clk;
+      if (!core_clk && !core_running) begin
+        wait (core_running);
+        core_due = $realtime;
+      end
     end
   end
 
@@ -1296,10 +1302,11 @@ module repeater_pcs_tb;
     end
   endtask
 
+  // The SEQ restart is marked by reset_and_lock with the new hunt, because a
+  // codeword that ends while this waits for its moment still has its old SEQ.
   task automatic core_reset();
     for (int d = 0; d < 2; d++) begin
       restart_checker(d, 1'b1);
-      seq_restart[d] = 1'b1;
     end
     wait_mid_codeword(1);
     @(posedge core_clk);
@@ -1316,8 +1323,60 @@ module repeater_pcs_tb;
     reset_and_lock(LEAD_CORE, 2, 2);
   endtask
 
+  // Codeword buffers full, then a core reset
+  // A slot is held for about FORWARD_DELAY, the transmit frame phase and one
+  // codeword time, so at 3000 cycles eight slots cannot hold what arrives and
+  // codewords are dropped. Port A's own codewords are dropped as well, so no
+  // register can be read until the core reset has restored FORWARD_DELAY.
+  localparam logic [31:0] FORWARD_DELAY_OVERFLOW = 32'd3000;
+
+  task automatic overflow_reset();
+    int first   [2];
+    int dropped [2];
+    for (int d = 0; d < 2; d++) begin
+      open_window(d, 1'b1);
+    end
+    config_write(REG_FORWARD_DELAY, FORWARD_DELAY_OVERFLOW);
+    first[0] = sent_count[0];
+    first[1] = sent_count[1];
+    wait_codewords(0, 24);
+    for (int d = 0; d < 2; d++) begin
+      dropped[d] = 0;
+      for (int c = first[d]; c < last_entered[d]; c++) begin
+        if (!sent_forwarded[d][c]) begin
+          dropped[d] = dropped[d] + 1;
+        end
+      end
+    end
+    note($sformatf("codewords dropped with FORWARD_DELAY at %0d cycles: %0d/%0d before the core reset",
+                   FORWARD_DELAY_OVERFLOW, dropped[0], dropped[1]));
+    if (dropped[0] == 0 || dropped[1] == 0) begin
+      fail("the codeword buffers did not overflow, so the core reset is not made with them full");
+    end
+    core_reset();
+  endtask
+
+  // Every codeword decodes, so each error block sent since the mark is an
+  // underrun. A write to another register leaves FAULTS as it is, and the
+  // overflows before the core reset are gone.
+  task automatic check_faults(int mark [2]);
+    logic [7:0] underrun [2];
+    for (int d = 0; d < 2; d++) begin
+      underrun[d] = 8'(errors_sent[d] - mark[d]);
+    end
+    note($sformatf("underruns seen on transmit A/B: %0d/%0d", underrun[1], underrun[0]));
+    if (underrun[0] == 0 && underrun[1] == 0) begin
+      fail("no receive reset left a packet open, so FAULTS is not checked with a count");
+    end
+    config_write(REG_SCRATCH, 32'h3C5A_96E1);
+    check_register(REG_FAULTS, {16'd0, underrun[0], underrun[1]}, "FAULTS after a write to SCRATCH");
+    config_write(REG_FAULTS, 32'hFFFF_FFFF);
+    check_register(REG_FAULTS, 32'h0000_0000, "FAULTS after its clearing write");
+  endtask
+
   task automatic test_resets();
     realtime earlier [2];
+    int      mark    [2];
     errors_default[0] = CORRECTABLE;
     errors_default[1] = CORRECTABLE;
     bring_up(2, 2);
@@ -1346,8 +1405,16 @@ module repeater_pcs_tb;
     check_register(REG_SCRATCH, 32'h0000_0000, "SCRATCH after the core reset");
     check_register(REG_FORWARD_DELAY, FORWARD_DELAY_RESET, "FORWARD_DELAY after the core reset");
     check_register(REG_CONTROL, 32'h0000_0000, "CONTROL after the core reset");
+    overflow_reset();
+    mark[0] = errors_sent[0];
+    mark[1] = errors_sent[1];
+
+    // Long packets, so that each receive reset leaves one open
+    traffic[0] = TRAFFIC_DENSE;
+    traffic[1] = TRAFFIC_DENSE;
     receive_reset(0);
     receive_reset(1);
+    check_faults(mark);
   endtask
 
   // ==========================================================================
@@ -1472,6 +1539,40 @@ module repeater_pcs_tb;
     join
   endtask
 
+  // Test mode with every clock low
+  // scan_clk replaces all four clocks, so while it stays low no domain sees
+  // an edge and the traffic goes on as after a plain pause.
+  task automatic test_mode_pause();
+    int falls [2];
+    falls[0] = lock_falls[0];
+    falls[1] = lock_falls[1];
+    for (int i = 0; i < 3; i++) begin
+      line_running[i] = 1'b0;
+    end
+    core_running = 1'b0;
+
+    // Each clock stops low at the end of its current period
+    #(LINE_PERIOD + 1.0);
+    @(negedge scan_clk);
+    #1.0;
+    test_mode = 1'b1;
+    #2.0;
+    test_mode = 1'b0;
+    #1.0;
+    for (int i = 0; i < 3; i++) begin
+      line_running[i] = 1'b1;
+    end
+    core_running = 1'b1;
+
+    // An extra edge in one domain would shift its stream and cost the lock
+    wait_codewords(1, 8);
+    for (int p = 0; p < 2; p++) begin
+      if (lock_falls[p] != falls[p] || !locked(p)) begin
+        fail($sformatf("port %s lost lock after test mode was entered and left with every clock low", port_name(p)));
+      end
+    end
+  endtask
+
   task automatic test_clock_stop();
     errors_default[0] = CORRECTABLE;
     errors_default[1] = CORRECTABLE;
@@ -1482,6 +1583,7 @@ module repeater_pcs_tb;
     check_register(REG_LOCK_LOSS, {16'(lock_falls[1]), 16'(lock_falls[0])}, "LOCK_LOSS");
     stopped_clock(0);
     stopped_reset(0);
+    test_mode_pause();
   endtask
 
   // ==========================================================================

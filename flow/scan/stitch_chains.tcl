@@ -25,9 +25,15 @@ foreach inst [$block getInsts] {
     dict lappend domains [get_name [lindex $clocks 0]] $inst
 }
 
-# A synchronizer's first stage takes its D from a flop of another domain,
-# directly or through buffers and inverters (the flops have only QN).
+# A synchronizer's first stage is the first_stage flop of a bit_sync, or any
+# flop that takes its D from a flop of another domain, directly or through
+# buffers and inverters (the flops have only QN). The name comes first,
+# since a reset synchronizer's output reaches bit_sync through a gate with
+# test_mode and from a flop that is not scanned.
 proc first_stage {inst domain_of} {
+    if {[string match *.first_stage* [$inst getName]]} {
+        return 1
+    }
     set net [[$inst findITerm D] getNet]
     while {$net ne "NULL"} {
         set driver ""
