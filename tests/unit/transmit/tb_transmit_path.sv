@@ -917,11 +917,14 @@ module tb_transmit_path;
         stream.push_back(IDLE_BLOCK);
       end
     end
-    while (stream.size() < 50 * codewords) begin
+    // Pad the stream to whole codewords rather than cut it. The last packet
+    // can end past block 50 * codewords, and a cut would leave it open to be
+    // closed by an underrun once the queue runs dry.
+    while (stream.size() < 50 * codewords || stream.size() % 50 != 0) begin
       stream.push_back(IDLE_BLOCK);
     end
     first = 300 + phase;
-    for (int k = 0; k < codewords; k++) begin
+    for (int k = 0; k < stream.size() / 50; k++) begin
       for (int j = 0; j < 50; j++) begin
         push_stamped(stream[50 * k + j], first + 320 * k + 185 * j / 32, j, first + 320 * k + 457 + 13 * j / 4);
       end
