@@ -65,7 +65,7 @@ CTS_INPUTS          = $(KEYS)/place flow/stages.mk $(wildcard flow/cts/*.tcl)
 GRT_INPUTS          = $(KEYS)/cts flow/route/pre_global_route.tcl flow/route/post_global_route.tcl \
                       flow/route/slack_table.tcl
 ROUTE_INPUTS        = $(KEYS)/grt flow/route/pre_detail_route.tcl
-FINAL_INPUTS        = $(KEYS)/route flow/route/final_timing.tcl
+FINAL_INPUTS        = $(KEYS)/route flow/route/pre_final_report.tcl flow/route/final_timing.tcl
 
 $(KEYS)/synth:        $(SYNTH_INPUTS)
 $(KEYS)/floorplan:    $(FLOORPLAN_INPUTS)
@@ -123,7 +123,7 @@ $(RESULTS)/5_route.odb: $(KEYS)/route $(RESULTS)/5_1_grt.odb
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(RESULTS)/6_final.odb: $(KEYS)/final $(RESULTS)/5_route.odb
-	$(ORFS) do-finish
+	$(ORFS) PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/route/pre_final_report.tcl do-finish
 
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 	$(ORFS) do-gds
@@ -172,8 +172,9 @@ signoff: $(RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
-own-checks: $(RESULTS)/6_final.gds
+own-checks:
 	@mkdir -p $(OWN_CHECKS)
+	@test -s $(FINAL_ODB) || { echo "own-checks: no $(FINAL_ODB)"; exit 1; }
 	status=0; \
 	python3 scripts/clock_report.py $(FINAL_ODB) --spef $(FINAL_SPEF) \
 	  --out $(OWN_CHECKS)/clocks.txt || status=1; \
@@ -181,6 +182,8 @@ own-checks: $(RESULTS)/6_final.gds
 	  > $(OWN_CHECKS)/m7_reservation.txt 2>&1 || status=1; \
 	openroad -python -exit scripts/layout_figures.py $(FINAL_ODB) \
 	  > $(OWN_CHECKS)/layout_figures.txt 2>&1 || status=1; \
+	python3 scripts/scan_shift.py $(FINAL_ODB) --out $(CURDIR)/build/scan \
+	  > $(OWN_CHECKS)/scan_shift.txt 2>&1 || status=1; \
 	tests/xcheck/run.sh > $(OWN_CHECKS)/xcheck.txt 2>&1 || status=1; \
 	tail -n 3 $(OWN_CHECKS)/*.txt; \
 	exit $$status

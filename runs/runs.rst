@@ -20,9 +20,12 @@ place-01    tree before commit 009d680      detailed    -110.0   -4,910    \-   
 place-02    tree between 009d680, 68d7fe9   detailed    -25.9    -454      \-      \-        \-     115,802 / 26,817 with memories
 grt-01      place-02 database               global rt.  -83.8    -28,955   +15.0   0         \-     116,606 / 28,946 cells
 place-03    commit e145461 (RTL freeze)     detailed    -9.7     -66.6     \-      \-        \-     116,279 / 26,781 with memories
+route-01    place-03 database               GDS         -6.5     -8.0      +4.5    0         0      29,034 with memories, 58%
 ==========  ==============================  ==========  =======  ========  ======  ========  =====  ==============================
 
-The records of these runs are place_01.rst, place_02.rst, grt_01.rst and
-place_03.rst.
-Run grt-01 used clock tree and routing scripts that are not yet committed,
-and no run has reached detailed routing, so DRC has no figure.
+The records of these runs are place_01.rst, place_02.rst, grt_01.rst,
+place_03.rst and route_01.rst. Route-01's figures are the flow's own
+extraction after routing (hold at the fast corner, DRC from the detailed
+router); the sign-off figures are in route_01.rst.
+Run grt-01 used clock tree and routing scripts that were not yet
+committed.

@@ -5,6 +5,10 @@
 include = ["signoff/repeater_pcs.limits.toml", "signoff/crossings.toml", "signoff/coverage.toml"]
 design  = "design.json"
 
+# About 120,000 cells and 16 memories: every tool gets four times its
+# default time-out
+patience = 4
+
 # Behavioral memory model: the kit's model ORs a write into the stored word
 [[macro]]
 name  = "fakeram_256x64"

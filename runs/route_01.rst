@@ -1,0 +1,109 @@
+..
+   ===========================================================================
+   route_01.rst: clock trees, routing and GDS of the frozen RTL
+   ===========================================================================
+
+==================================================
+Run route-01: clock trees, routing and final views
+==================================================
+
+1. What was run
+===============
+
+The database of run place-03 was taken through the committed stages with
+``make grt`` and ``make gds`` on 12 threads: the core_clk trunk to the
+five regional gates and the trees below them (CTS 17.5 min, with repair
+after a second read of the SDC), global route with repair (22 min),
+detailed route, fill, extraction and the final report, and the GDS.
+``scripts/clock_report.py`` was run on the global-route database.
+
+2. Clock trees
+==============
+
+The clock figures below are at the slow corner on the global-route
+database, with the platform's wire estimate (ps).
+
+==========  =========  ====  =========================
+Domain      Insertion  Skew  Limit
+==========  =========  ====  =========================
+core_clk    455.5      63.8  350 / 80 (insertion miss)
+rxa_clk     144.7      4.2   350 / 80
+rxb_clk     143.8      5.1   350 / 80
+tx_clk      272.5      55.1  350 / 80
+==========  =========  ====  =========================
+
+The gate outputs spread over 29.2 ps at the slow corner and 16.9 ps at the
+fast one, against 20. The trunk places a 40 ps balance pad ahead of the
+receive A and solver gates, which overshoots by 18 and 25 ps, and then
+gives three gates the RVT variant of the x4 cell, which overshoots by up
+to 29 ps the other way:
+
+::
+
+    Balance gate    rxa      22.4 ps short,  1 pads,  18.2 ps off
+    Balance gate    solver   33.1 ps short,  1 pads,  24.7 ps off
+    Balance gate    rxb      45.2 ps short, ICGx4_ASAP7_75t_R, -28.4 ps off
+    Balance gate    txa      45.1 ps short, ICGx4_ASAP7_75t_R, -28.8 ps off
+
+In grt-01, with ICGx1 gates whose RVT variant is only 11 ps slower, the
+same steps landed within 11.3 ps. The regional trees take 170 to 230 ps
+below the gates with 20-sink leaf clusters. Of 17,459 core_clk flops,
+91.7% are behind the gates, and 73.0% behind the three that close.
+
+3. Timing and routing
+=====================
+
+After the tree, repair met setup at the slow corner (from -230 ps on the
+transmit encoder's enable chain, 2,285 endpoints) and inserted 3,580 hold
+buffers. Global route had no overflow on any layer (M7 at 0.03% use, the
+reserved tracks obstructed), and its repair left the slack below.
+
+::
+
+    Slack at global route (ps)
+      corner clock       setup_wns  setup_tns   hold_wns   hold_tns
+      slow   core_clk          0.1        0.0       25.9        0.0
+      fast   core_clk        268.3        0.0       15.0        0.0
+
+Antenna repair found no violation. Detailed routing used up to 44.6 GB
+on 12 threads and took 1 h 49 min. The first two iterations took about
+35 minutes each, and the count then fell fast:
+
+::
+
+    [INFO DRT-0195] Start 1st optimization iteration.
+    [INFO DRT-0199]   Number of violations = 3760.
+    [INFO DRT-0195] Start 3rd optimization iteration.
+    [INFO DRT-0199]   Number of violations = 33.
+    [INFO DRT-0195] Start 6th stubborn tiles iteration.
+    [INFO DRT-0199]   Number of violations = 0.
+
+The antenna check after routing found no violation. With the flow's own
+extraction, the routed slack is given below.
+
+::
+
+    Slack after routing, extracted parasitics (ps)
+      corner clock       setup_wns  setup_tns   hold_wns   hold_tns
+      slow   core_clk         -6.5       -8.0        6.4        0.0
+      fast   core_clk        286.1        0.0        4.5        0.0
+
+The flow's static IR analysis read a worst drop of 18.9 mV (2.99%).
+
+4. What failed
+==============
+
+The first sign-off run on this database stopped in every check that reads
+the netlist (equiv, rtl, structure, crossings):
+
+::
+
+    ERROR: Cannot add cell `\clk_trim_core_clk15515' because a signal with
+    the same name was already created
+
+The trunk balancing inserts its pads with ``insert_buffer -buffer_name
+NAME -net_name NAME``, which appends one counter to both, so pad 15515
+drives a net of its own name. The same collision made the flow's SPEF
+reader skip such nets (STA-1652). The final stage now renames those nets
+before the views are written (flow/route/pre_final_report.tcl), and the
+final stage and GDS were run again on the routed database.
