@@ -23,6 +23,7 @@ help:
 	@echo "route          detailed route and fill cells (5_route.odb)"
 	@echo "final          metal fill, extraction and final report (6_final.odb)"
 	@echo "gds            stream the final GDS"
+	@echo "eco            repairs on the routed database, views in the variant eco"
 	@echo "signoff        everything from synthesis to GDS, then the sign-off run and own checks"
 	@echo "model          reference model tests and the Murphi replay models"
 	@echo "bench          signoff lock, design, bench and coverage checks"
@@ -66,6 +67,7 @@ GRT_INPUTS          = $(KEYS)/cts flow/route/pre_global_route.tcl flow/route/pos
                       flow/route/slack_table.tcl
 ROUTE_INPUTS        = $(KEYS)/grt flow/route/pre_detail_route.tcl
 FINAL_INPUTS        = $(KEYS)/route flow/route/pre_final_report.tcl flow/route/final_timing.tcl
+ECO_INPUTS          = $(KEYS)/final flow/eco/eco_final.tcl flow/constraints/func.sdc
 
 $(KEYS)/synth:        $(SYNTH_INPUTS)
 $(KEYS)/floorplan:    $(FLOORPLAN_INPUTS)
@@ -75,6 +77,7 @@ $(KEYS)/cts:          $(CTS_INPUTS)
 $(KEYS)/grt:          $(GRT_INPUTS)
 $(KEYS)/route:        $(ROUTE_INPUTS)
 $(KEYS)/final:        $(FINAL_INPUTS)
+$(KEYS)/eco:          $(ECO_INPUTS)
 
 $(KEYS)/%: FORCE
 	@mkdir -p $(KEYS)
@@ -127,6 +130,26 @@ $(RESULTS)/6_final.odb: $(KEYS)/final $(RESULTS)/5_route.odb
 
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 	$(ORFS) do-gds
+
+# ECO on the routed database: buffers on the static test inputs and the
+# scan ports, setup repair on the extracted parasitics, and routing of the
+# changed nets only. Its views go to the variant eco.
+ECO_RESULTS = $(FLOW_WORK)/results/asap7/repeater_pcs/eco
+ECO_ORFS    = $(ORFS) FLOW_VARIANT=eco
+
+.PHONY: eco
+eco: $(ECO_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/6_1_fill.odb: $(KEYS)/eco $(RESULTS)/6_final.gds
+	@mkdir -p $(ECO_RESULTS)
+	for name in 5_route 6_1_fill 6_final; do cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/$$name.sdc; done
+	ODB_FILE=$(RESULTS)/6_final.odb SPEF_FILE=$(RESULTS)/6_final.spef \
+	FUNC_SDC_FILE=$(CURDIR)/flow/constraints/func.sdc \
+	  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/eco_final.tcl RUN_LOG_NAME_STEM=eco_final
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
+	$(ECO_ORFS) PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/route/pre_final_report.tcl do-6_report
+	$(ECO_ORFS) do-gds
 
 # ----------------------------------------------------------------------------
 # Checks and reports

@@ -107,3 +107,73 @@ drives a net of its own name. The same collision made the flow's SPEF
 reader skip such nets (STA-1652). The final stage now renames those nets
 before the views are written (flow/route/pre_final_report.tcl), and the
 final stage and GDS were run again on the routed database.
+
+5. Sign-off run
+===============
+
+``signoff run signoff/repeater_pcs.toml -j 8`` ran in full on the renamed
+final views (started 04:30, out folder build/signoff/full). The checks
+and their verdicts are listed below.
+
+===========  =======  ======================================================
+Check        Verdict  Figure or cause
+===========  =======  ======================================================
+lock         pass
+design       pass
+bench        pass     latency 544.1 ns, throughput 100%
+coverage     pass
+mutants      pass     three survivors, the ones listed in the README
+gatesim      pass     20 of 20 runs, synthesized and final netlists
+size         pass     116,260 cells
+equiv        pass     compared with scan_en at 0
+structure    pass
+crossings    pass     8 of 8; the shift mode is not searched
+placement    pass
+macros       pass
+grid         pass
+routing      pass
+antenna      N/A      the kit has no antenna rules
+power        pass
+ir           pass     supplies fed over their 56 and 55 M7 pin shapes
+drc          pass     113 of 561 windows, stock-block rules not judged
+lvs          pass     metal and vias traced to the cells' pins
+corners      pass
+parasitics   pass
+slack        fail     setup -6.5 ps at SS (4 endpoints, solver); shift hold
+                      -168 ps (99 endpoints); shift output hold -13.5 ps
+clocks       fail     clock pin slew 136.7 ps at TT on 27 pins, against 60
+electrical   fail     slew 1.905 ns on the test_mode net; 16 scan ports
+                      without a buffer
+sdc          pass
+constrained  pass
+exceptions   pass
+===========  =======  ======================================================
+
+The causes are as follows. The func SDC holds test_mode, scan_en and
+scan_clk at their functional values by case analysis, so the flow's design
+repair never buffered the net from the INVx1 after test_mode (34 loads at
+up to 1.9 ns). The scan ports were joined to their chains after the flow
+buffered the ports. The shift hold misses are functional crossings into a
+synchronizer's first stage, whose D the scan flop ignores while scan_en is
+high. The shift SDC now names those D pins and rst_n into its bypassed
+reset synchronizer in two false paths for hold, each with its reason. The
+other misses stand in signoff/pending with their figures.
+
+The project's own checks on the routed database gave the figures below
+(``make own-checks``).
+
+======================================  ==================================
+Check                                   Result
+======================================  ==================================
+core_clk insertion, slow corner         426.5 ps against 350 (miss)
+core_clk skew, slow corner              68.7 ps against 80
+Gate output spread, slow and fast       37.6 ps and 14.3 ps against 20
+                                        (slow misses)
+Gated share of core_clk flops           91.7%
+M7 reservation                          1,677 tracks obstructed, no shape
+                                        on a reserved track
+Utilization, cells and macros           57.2% of the core
+SLVT share                              0% (LVT 7.0%)
+Scan shift, 16 chains                   all pass (369 s)
+Four-state reset check                  pass
+======================================  ==================================

@@ -59,6 +59,16 @@ def check_obstructions(block, layer, bands):
 # Shapes
 # ============================================================================
 
+# A via's boxes on each layer, placed where the wire puts the via
+def via_boxes(shape):
+    via = shape.getTechVia() or shape.getVia()
+    outline = via.getBBox()
+    dx = shape.xMin() - outline.xMin()
+    dy = shape.yMin() - outline.yMin()
+    for box in via.getBoxes():
+        yield box.getTechLayer(), odb.Rect(box.xMin() + dx, box.yMin() + dy, box.xMax() + dx, box.yMax() + dy)
+
+
 def check_signal_wires(block, bands):
     for net in block.getNets():
         wire = net.getWire()
@@ -71,8 +81,8 @@ def check_signal_wires(block, bands):
             shape = odb.dbWirePathShape()
             while paths.getNextShape(shape):
                 if shape.shape.isVia():
-                    for box in odb.dbShape_getViaBoxes(shape.shape, []):
-                        note(bands, box.getTechLayer(), box, net.getName())
+                    for layer, box in via_boxes(shape.shape):
+                        note(bands, layer, box, net.getName())
                 else:
                     note(bands, shape.layer, shape.shape, net.getName())
 

@@ -68,3 +68,18 @@ set_output_delay {*}$tester -min 0    [get_ports {txa_data* txb_data* status_*}]
 # which test_mode bypasses, so they keep the functional bound.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rxa_rst_n rxb_rst_n tx_rst_n}]
 set_false_path -hold -from [get_ports {rxa_rst_n rxb_rst_n tx_rst_n}] ;# asynchronous, no hold relation
+
+# rst_n is a tester input in shift, but its reset synchronizer is bypassed
+# by test_mode (its output is stages[1] | test_mode), so the synchronizer's
+# own flops drive nothing in this mode.
+set_false_path -hold -from [get_ports rst_n] -to [get_cells u_core_reset.stages*] ;# bypassed in shift, no hold relation
+
+# ============================================================================
+# Functional crossings
+# ============================================================================
+
+# scan_en holds SE at 1 on every scan flop, and SDFH gives QN = !(SE ? SI : D),
+# so a synchronizer's first stage never captures its D in shift. Its D path
+# comes from another functional domain and is timed against scan_clk only
+# because every mux selects that clock here.
+set_false_path -hold -to [get_pins -of_objects [get_cells *first_stage*] -filter "name == D"] ;# D unused in shift
