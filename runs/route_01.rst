@@ -112,8 +112,10 @@ final stage and GDS were run again on the routed database.
 ===============
 
 ``signoff run signoff/repeater_pcs.toml -j 8`` ran in full on the renamed
-final views (started 04:30, out folder build/signoff/full). The checks
-and their verdicts are listed below.
+final views in about 75 minutes (out folder build/signoff/full). It ended
+``SIGNOFF FAIL``: 24 checks passed, five failed (rtl, slack, clocks,
+electrical, record) and five had nothing to judge. The checks and their
+verdicts are listed below.
 
 ===========  =======  ======================================================
 Check        Verdict  Figure or cause
@@ -124,8 +126,10 @@ bench        pass     latency 544.1 ns, throughput 100%
 coverage     pass
 mutants      pass     three survivors, the ones listed in the README
 gatesim      pass     20 of 20 runs, synthesized and final netlists
-size         pass     116,260 cells
+size         pass     116,263 cells
 equiv        pass     compared with scan_en at 0
+rtl          fail     3,765 of 17,817 registers differ; rst_n taken as
+                      synchronous in design.json
 structure    pass
 crossings    pass     8 of 8; the shift mode is not searched
 placement    pass
@@ -133,8 +137,8 @@ macros       pass
 grid         pass
 routing      pass
 antenna      N/A      the kit has no antenna rules
-power        pass
-ir           pass     supplies fed over their 56 and 55 M7 pin shapes
+power        pass     131.3 mW on the workload, 85.2 mW of it memories
+ir           pass     0.70% (4.91 mV), fed over the M7 pin shapes
 drc          pass     113 of 561 windows, stock-block rules not judged
 lvs          pass     metal and vias traced to the cells' pins
 corners      pass
@@ -147,9 +151,23 @@ electrical   fail     slew 1.905 ns on the test_mode net; 16 scan ports
 sdc          pass
 constrained  pass
 exceptions   pass
+goals        pass     latency and throughput
+record       error    runs/signoff.csv has no row for the block yet
+frozen,      N/A      nothing frozen, no hardened block, no listed view,
+levels,               no fault, no antenna rules in the kit
+rebuilt,
+faults,
+antenna
 ===========  =======  ======================================================
 
-The causes are as follows. The func SDC holds test_mode, scan_en and
+The causes are as follows. The rtl check matched registers by name, and
+synthesis left 403 memory-derived flops with generated names (such as
+``_211436_``), so 627 registers of the RTL had no partner and the 3,765
+registers that they feed were compared from unmatched start states. The
+bench passes on the final netlist from four starts (gatesim), but the
+differences are not yet shown to come from the names alone. design.json
+called rst_n synchronous, while the design synchronizes it with an
+asynchronous assert; design.json now says so. The func SDC holds test_mode, scan_en and
 scan_clk at their functional values by case analysis, so the flow's design
 repair never buffered the net from the INVx1 after test_mode (34 loads at
 up to 1.9 ns). The scan ports were joined to their chains after the flow
