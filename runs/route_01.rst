@@ -173,8 +173,13 @@ repair never buffered the net from the INVx1 after test_mode (34 loads at
 up to 1.9 ns). The scan ports were joined to their chains after the flow
 buffered the ports. The shift hold misses are functional crossings into a
 synchronizer's first stage, whose D the scan flop ignores while scan_en is
-high. The shift SDC now names those D pins and rst_n into its bypassed
-reset synchronizer in two false paths for hold, each with its reason. The
+high. The shift SDC now names those D pins in a false path for hold. Its
+proof is the scan flop's function, QN = !(SE ? SI : D), with scan_en held
+at 1 by case analysis in shift, and the scan shift simulation shows every
+chain flop taking SI. A second false path, for rst_n into its reset
+synchronizer (bypassed by test_mode in shift), was taken out again because
+the constrained check requires a port timed for setup to keep its hold
+check; that miss stays pending. The
 other misses stand in signoff/pending with their figures.
 
 The project's own checks on the routed database gave the figures below

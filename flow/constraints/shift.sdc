@@ -69,11 +69,6 @@ set_output_delay {*}$tester -min 0    [get_ports {txa_data* txb_data* status_*}]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rxa_rst_n rxb_rst_n tx_rst_n}]
 set_false_path -hold -from [get_ports {rxa_rst_n rxb_rst_n tx_rst_n}] ;# asynchronous, no hold relation
 
-# rst_n is a tester input in shift, but its reset synchronizer is bypassed
-# by test_mode (its output is stages[1] | test_mode), so the synchronizer's
-# own flops drive nothing in this mode.
-set_false_path -hold -from [get_ports rst_n] -to [get_cells u_core_reset.stages*] ;# bypassed in shift, no hold relation
-
 # ============================================================================
 # Functional crossings
 # ============================================================================
