@@ -200,3 +200,24 @@ SLVT share                              0% (LVT 7.0%)
 Scan shift, 16 chains                   all pass (369 s)
 Four-state reset check                  pass
 ======================================  ==================================
+
+6. ECO attempt eco-01
+=====================
+
+flow/eco/eco_final.tcl was run on the routed database with 8 threads
+(``make eco``). Design repair with test_mode and scan_en released found
+six slew violations and inserted 13 buffers, 17 port buffers went in
+front of scan_clk and scan_in, and setup repair on the routed parasitics
+resized four cells. After legalization the changed cells touched 62
+nets. Detailed routing then stopped 16 minutes in:
+
+::
+
+    [ERROR DRT-1231] Pin u_tx_path_b.u_transmit.u_queue.second\[34\]$_SDFF_PN0_/SE does not have access point
+
+The pin is on the scan enable tree that design repair had just rebuffered,
+and the session, read fresh from the database, had computed no pin access
+points. The script now runs ``pin_access`` ahead of the router, and a
+second attempt (eco-02) was started at the end of this run's record. No
+sign-off run has been made on an ECO database, so the sign-off figures
+above remain those of route-01.

@@ -130,6 +130,10 @@ foreach inst [$block getInsts] {
 }
 
 global_route -end_incremental
+
+# A fresh session has no pin access points. Without them the router stopped
+# on an untouched scan enable pin (DRT-1231, run eco-01).
+pin_access
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
 
 filler_placement $::env(FILL_CELLS)
