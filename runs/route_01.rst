@@ -218,6 +218,6 @@ nets. Detailed routing then stopped 16 minutes in:
 The pin is on the scan enable tree that design repair had just rebuffered,
 and the session, read fresh from the database, had computed no pin access
 points. The script now runs ``pin_access`` ahead of the router, and a
-second attempt (eco-02) was started at the end of this run's record. No
+second attempt (eco-02) was started with it. No
 sign-off run has been made on an ECO database, so the sign-off figures
 above remain those of route-01.
