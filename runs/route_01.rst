@@ -217,7 +217,11 @@ nets. Detailed routing then stopped 16 minutes in:
 
 The pin is on the scan enable tree that design repair had just rebuffered,
 and the session, read fresh from the database, had computed no pin access
-points. The script now runs ``pin_access`` ahead of the router, and a
-second attempt (eco-02) was started with it. No
-sign-off run has been made on an ECO database, so the sign-off figures
-above remain those of route-01.
+points. The script now runs ``pin_access`` ahead of the router. The
+second attempt (eco-02) computed the access points first and stopped at
+the same pin, 20 minutes into the router, so the missing access point is
+not a matter of the session. The next step is to find what blocks that
+pin (a repair buffer legalized beside the flop is the first suspect) and
+to destroy and reroute the wires around it. No sign-off run has been made
+on an ECO database, so the sign-off figures above remain those of
+route-01.

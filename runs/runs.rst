@@ -22,6 +22,7 @@ grt-01      place-02 database               global rt.  -83.8    -28,955   +15.0
 place-03    commit e145461 (RTL freeze)     detailed    -9.7     -66.6     \-      \-        \-     116,279 / 26,781 with memories
 route-01    place-03 database               GDS         -6.5     -8.0      +4.5    0         0      29,034 with memories, 58%
 eco-01      route-01 database               ECO route   \-       \-        \-      \-        \-     stopped in detailed route (DRT-1231)
+eco-02      route-01 database               ECO route   \-       \-        \-      \-        \-     stopped in detailed route (DRT-1231)
 ==========  ==============================  ==========  =======  ========  ======  ========  =====  ==============================
 
 The records of these runs are place_01.rst, place_02.rst, grt_01.rst,
