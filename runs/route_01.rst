@@ -220,8 +220,11 @@ and the session, read fresh from the database, had computed no pin access
 points. The script now runs ``pin_access`` ahead of the router. The
 second attempt (eco-02) computed the access points first and stopped at
 the same pin, 20 minutes into the router, so the missing access point is
-not a matter of the session. The next step is to find what blocks that
-pin (a repair buffer legalized beside the flop is the first suspect) and
-to destroy and reroute the wires around it. No sign-off run has been made
+not a matter of the session. The legalized ECO database shows the flop
+unmoved, with no new cell within 1.5 um of it, and its SE pin on net15206
+of the scan enable tree, whose old wire was kept because no cell on it
+changed. The next step is to destroy the wires of every net on a pin that
+the router reports, and of the whole scan enable tree, and route again.
+No sign-off run has been made
 on an ECO database, so the sign-off figures above remain those of
 route-01.
