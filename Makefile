@@ -57,17 +57,18 @@ ORFS       = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # A key holds the hash of a stage's inputs and of the key before it. It is
 # rewritten only when the hash changes, so stages rerun on content, not dates.
-SYNTH_INPUTS        = $(wildcard rtl/*.sv) flow/config.mk flow/constraints/func.sdc
+SYNTH_INPUTS        = $(wildcard rtl/*.sv) flow/config.mk flow/constraints/func.sdc flow/synth/keep_names.tcl
 FLOORPLAN_INPUTS    = $(KEYS)/synth flow/floorplan.py flow/pdn.tcl flow/scan/swap_flops.tcl \
                       flow/hooks/post_floorplan.tcl flow/hooks/pre_tapcell.tcl flow/hooks/post_pdn.tcl
-GLOBAL_PLACE_INPUTS = $(KEYS)/floorplan flow/scan/stitch_chains.tcl flow/hooks/post_global_place.tcl
+GLOBAL_PLACE_INPUTS = $(KEYS)/floorplan flow/scan/stitch_chains.tcl flow/scan/port_buffers.tcl \
+                      flow/hooks/post_global_place.tcl
 PLACE_INPUTS        = $(KEYS)/global_place flow/hooks/pre_resize.tcl flow/hooks/post_detail_place.tcl
 CTS_INPUTS          = $(KEYS)/place flow/stages.mk $(wildcard flow/cts/*.tcl)
 GRT_INPUTS          = $(KEYS)/cts flow/route/pre_global_route.tcl flow/route/post_global_route.tcl \
                       flow/route/slack_table.tcl
 ROUTE_INPUTS        = $(KEYS)/grt flow/route/pre_detail_route.tcl
 FINAL_INPUTS        = $(KEYS)/route flow/route/pre_final_report.tcl flow/route/final_timing.tcl
-ECO_INPUTS          = $(KEYS)/final flow/eco/eco_final.tcl flow/constraints/func.sdc
+ECO_INPUTS          = $(KEYS)/final flow/eco/eco_final.tcl flow/scan/port_buffers.tcl flow/constraints/func.sdc
 
 $(KEYS)/synth:        $(SYNTH_INPUTS)
 $(KEYS)/floorplan:    $(FLOORPLAN_INPUTS)
@@ -131,9 +132,9 @@ $(RESULTS)/6_final.odb: $(KEYS)/final $(RESULTS)/5_route.odb
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 	$(ORFS) do-gds
 
-# ECO on the routed database: buffers on the static test inputs and the
-# scan ports, setup repair on the extracted parasitics, and routing of the
-# changed nets only. Its views go to the variant eco.
+# ECO on the routed database: buffers on the static test inputs, clock pin
+# slew, setup repair on the extracted parasitics, and routing of the changed
+# nets only. Its views go to the variant eco.
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/repeater_pcs/eco
 ECO_ORFS    = $(ORFS) FLOW_VARIANT=eco
 

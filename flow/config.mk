@@ -45,6 +45,10 @@ export ASAP7_USE_VT    = RVT LVT
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 0
 
+# The stock script with the register arrays mapped to flops as soon as they
+# are read, so that every flop keeps its RTL name (rtl check)
+export SYNTH_SCRIPT       = $(FLOW_DIR)/synth/keep_names.tcl
+
 # The stock adder map (FAx1, HAxp5) gives slow carry chains at 1 GHz.
 export ADDER_MAP_FILE     =
 
