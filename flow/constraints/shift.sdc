@@ -78,3 +78,9 @@ set_false_path -hold -from [get_ports {rxa_rst_n rxb_rst_n tx_rst_n}] ;# asynchr
 # comes from another functional domain and is timed against scan_clk only
 # because every mux selects that clock here.
 set_false_path -hold -to [get_pins -of_objects [get_cells *first_stage*] -filter "name == D"] ;# D unused in shift
+
+# The receive FIFO words are written on rxa_clk or rxb_clk and read into
+# held_word on core_clk. The same SE argument holds for those D pins.
+set_false_path -hold \
+    -from [get_cells {u_rx_path_a.u_receive.u_fifo.storage* u_rx_path_b.u_receive.u_fifo.storage*}] \
+    -to   [get_pins -of_objects [get_cells {u_rx_path_a.u_receive.held_word* u_rx_path_b.u_receive.held_word*}] -filter "name == D"] ;# D unused in shift
