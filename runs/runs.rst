@@ -23,11 +23,16 @@ place-03    commit e145461 (RTL freeze)     detailed    -9.7     -66.6     \-   
 route-01    place-03 database               GDS         -6.5     -8.0      +4.5    0         0      29,034 with memories, 58%
 eco-01      route-01 database               ECO route   \-       \-        \-      \-        \-     stopped in detailed route (DRT-1231)
 eco-02      route-01 database               ECO route   \-       \-        \-      \-        \-     stopped in detailed route (DRT-1231)
+eco-03      route-01 database               ECO route   \-       \-        \-      \-        \-     killed for memory in detailed route
+eco-04      route-01 database               ECO route   +5.2     0.0       \-      \-        \-     stopped twice by DRT-1231, halted
+route-02a   keep_names synthesis            global rt.  +0.8     0.0       +15.0   0         \-     116,584 / 26,790 with memories
 ==========  ==============================  ==========  =======  ========  ======  ========  =====  ==============================
 
 The records of these runs are place_01.rst, place_02.rst, grt_01.rst,
-place_03.rst and route_01.rst. Route-01's figures are the flow's own
+place_03.rst, route_01.rst, eco_03.rst (eco-03 and eco-04) and
+route_02.rst (route-02a and route-02b). Route-01's figures are the flow's own
 extraction after routing (hold at the fast corner, DRC from the detailed
 router); the sign-off figures are in route_01.rst.
 Run grt-01 used clock tree and routing scripts that were not yet
-committed.
+committed. The eco-04 slack is the ECO's own repair on route-01's
+parasitics, before routing.
