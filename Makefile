@@ -69,6 +69,7 @@ GRT_INPUTS          = $(KEYS)/cts flow/route/pre_global_route.tcl flow/route/pos
 ROUTE_INPUTS        = $(KEYS)/grt flow/route/pre_detail_route.tcl
 FINAL_INPUTS        = $(KEYS)/route flow/route/pre_final_report.tcl flow/route/final_timing.tcl
 ECO_INPUTS          = $(KEYS)/final flow/eco/eco_final.tcl flow/scan/port_buffers.tcl flow/constraints/func.sdc
+ECO_VT_INPUTS       = $(KEYS)/final flow/eco/eco_vt.tcl flow/constraints/func.sdc
 
 $(KEYS)/synth:        $(SYNTH_INPUTS)
 $(KEYS)/floorplan:    $(FLOORPLAN_INPUTS)
@@ -79,6 +80,7 @@ $(KEYS)/grt:          $(GRT_INPUTS)
 $(KEYS)/route:        $(ROUTE_INPUTS)
 $(KEYS)/final:        $(FINAL_INPUTS)
 $(KEYS)/eco:          $(ECO_INPUTS)
+$(KEYS)/eco_vt:       $(ECO_VT_INPUTS)
 
 $(KEYS)/%: FORCE
 	@mkdir -p $(KEYS)
@@ -151,6 +153,26 @@ $(ECO_RESULTS)/6_1_fill.odb: $(KEYS)/eco $(RESULTS)/6_final.gds
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 	$(ECO_ORFS) PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/route/pre_final_report.tcl do-6_report
 	$(ECO_ORFS) do-gds
+
+# Setup repair on the routed database by threshold voltage swaps alone,
+# which change no outline, pin or wire, so the block needs no new routing.
+# Its views go to the variant vt.
+ECO_VT_RESULTS = $(FLOW_WORK)/results/asap7/repeater_pcs/vt
+ECO_VT_ORFS    = $(ORFS) FLOW_VARIANT=vt
+
+.PHONY: eco-vt
+eco-vt: $(ECO_VT_RESULTS)/6_final.gds
+
+$(ECO_VT_RESULTS)/6_1_fill.odb: $(KEYS)/eco_vt $(RESULTS)/6_final.gds
+	@mkdir -p $(ECO_VT_RESULTS)
+	for name in 5_route 6_1_fill 6_final; do cp $(RESULTS)/6_final.sdc $(ECO_VT_RESULTS)/$$name.sdc; done
+	ODB_FILE=$(RESULTS)/6_final.odb SPEF_FILE=$(RESULTS)/6_final.spef \
+	FUNC_SDC_FILE=$(CURDIR)/flow/constraints/func.sdc \
+	  $(ECO_VT_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/eco_vt.tcl RUN_LOG_NAME_STEM=eco_vt
+
+$(ECO_VT_RESULTS)/6_final.gds: $(ECO_VT_RESULTS)/6_1_fill.odb
+	$(ECO_VT_ORFS) PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/route/pre_final_report.tcl do-6_report
+	$(ECO_VT_ORFS) do-gds
 
 # ----------------------------------------------------------------------------
 # Checks and reports
