@@ -26,13 +26,17 @@ eco-02      route-01 database               ECO route   \-       \-        \-   
 eco-03      route-01 database               ECO route   \-       \-        \-      \-        \-     killed for memory in detailed route
 eco-04      route-01 database               ECO route   +5.2     0.0       \-      \-        \-     stopped twice by DRT-1231, halted
 route-02a   keep_names synthesis            global rt.  +0.8     0.0       +15.0   0         \-     116,584 / 26,790 with memories
+route-02b   commit 1970358                  clock tree  \-       \-        \-      \-        \-     cut off by a machine shutdown
+route-03    commit 1970358                  GDS         -3.1     -6.6      +2.8    0         0      117,169 cells, 57.2%
+eco-vt-01   route-03 database               VT swap     +8.7     0.0       \-      \-        \-     73 nets lost their wires
 ==========  ==============================  ==========  =======  ========  ======  ========  =====  ==============================
 
 The records of these runs are place_01.rst, place_02.rst, grt_01.rst,
-place_03.rst, route_01.rst, eco_03.rst (eco-03 and eco-04) and
-route_02.rst (route-02a and route-02b). Route-01's figures are the flow's own
+place_03.rst, route_01.rst, eco_03.rst (eco-03 and eco-04),
+route_02.rst (route-02a and route-02b) and route_03.rst (route-03 and
+eco-vt-01). Route-01's figures are the flow's own
 extraction after routing (hold at the fast corner, DRC from the detailed
-router); the sign-off figures are in route_01.rst.
+router); the sign-off figures are in route_01.rst and route_03.rst.
 Run grt-01 used clock tree and routing scripts that were not yet
 committed. The eco-04 slack is the ECO's own repair on route-01's
 parasitics, before routing.
