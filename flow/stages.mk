@@ -30,13 +30,26 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # names LVT.
 
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
-export CTS_CLUSTER_SIZE       = 20
-export CTS_CLUSTER_DIAMETER   = 40
+export CTS_CLUSTER_SIZE       = 30
+export CTS_CLUSTER_DIAMETER   = 50
 
-# Balance pads ahead of gates, trees and leaf buffers. Leaves are trimmed to
-# within the window of the latest sink, counting CLOCK_PAD_DELAY (ps, slow
-# corner) for each pad, which leaves room under the 80 ps skew limit for
-# routing. The other pads are measured as they go in.
+# Trunk drivers, from which each gate's driver is picked to hold the gate
+# outputs within CLOCK_GATE_SPREAD (ps) of the latest, 8 ps inside the limit
+export CLOCK_TRUNK_CELLS      = BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L \
+                                BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+export CLOCK_GATE_SPREAD      = 12
+
+# Memory clock drivers, and the leaf sizes taken by the latest leaves within
+# CLOCK_LEAF_WINDOW (ps) of their domain's latest arrival
+export CLOCK_MEMORY_CELL      = BUFx8_ASAP7_75t_L
+export CLOCK_LEAF_CELLS       = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export CLOCK_LEAF_WINDOW      = 8
+
+# Balance pads after the gates, ahead of the ungated trees and at leaf
+# buffers. Leaves are trimmed to within the window of the latest sink,
+# counting CLOCK_PAD_DELAY (ps, slow corner) for each pad, which leaves room
+# under the 80 ps skew limit for routing. The other pads are measured as
+# they go in.
 export CLOCK_PAD_CELL         = BUFx2_ASAP7_75t_L
 export CLOCK_PAD_DELAY        = 16
 export CLOCK_SKEW_WINDOW      = 60

@@ -40,8 +40,11 @@ estimate_parasitics -placement
 # Memory clock pins
 # ============================================================================
 
-# Each memory joins the leaf net, in its own region's tree, whose driver is
-# nearest its clock pin.
+# Each memory gets a driver of its own beside its clock pin. The driver hangs
+# on the net above the nearest leaf buffer of its region's tree, so that the
+# memory is clocked with the registers around it. A memory pin on a leaf net
+# (25 fF, as much as 55 register pins) slowed that leaf by 30 to 70 ps and
+# gave its registers 90 ps slews.
 proc tree_nets {net} {
     set nets [list $net]
     for {set index 0} {$index < [llength $nets]} {incr index} {
@@ -59,11 +62,14 @@ proc tree_nets {net} {
     return $nets
 }
 
+set memory_index 0
 foreach entry $::memory_clocks {
     lassign $entry inst_name pin_name net_name
     set iterm [[$block findInst $inst_name] findITerm $pin_name]
     set box   [$iterm getBBox]
-    set best_net  ""
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best_leaf ""
     set best_dist 0
     foreach net [tree_nets [$block findNet $net_name]] {
         set leaf 0
@@ -73,18 +79,28 @@ foreach entry $::memory_clocks {
                 break
             }
         }
-        if {!$leaf} {
+        set driver [[output_iterm $net] getInst]
+        if {!$leaf || ![string match BUF* [[$driver getMaster] getName]]} {
             continue
         }
-        lassign [cell_centre [[output_iterm $net] getInst]] x y
-        set dist [expr {abs($x - ([$box xMin] + [$box xMax]) / 2) + abs($y - ([$box yMin] + [$box yMax]) / 2)}]
-        if {$best_net eq "" || $dist < $best_dist} {
-            set best_net  $net
+        lassign [cell_centre $driver] x y
+        set dist [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$best_leaf eq "" || $dist < $best_dist} {
+            set best_leaf $driver
             set best_dist $dist
         }
     }
-    $iterm connect $best_net
-    puts [format "Memory %s clocked from %s, %.1f um away" $inst_name [$best_net getName] [expr {$best_dist / double($dbu)}]]
+    set parent [[$best_leaf findITerm A] getNet]
+    set macro  [[$block findInst $inst_name] getBBox]
+    if {abs($pin_x - [$macro xMin]) < abs($pin_x - [$macro xMax])} {
+        set x [expr {[$macro xMin] - 3 * $dbu}]
+    } else {
+        set x [expr {[$macro xMax] + 3 * $dbu}]
+    }
+    add_clock_buffer $block $::env(CLOCK_MEMORY_CELL) clk_memory_$memory_index clknet_memory_$memory_index \
+        $parent [list $iterm] $x $pin_y
+    puts [format "Memory %s clocked beside %s, %.1f um away" $inst_name [$best_leaf getName] [expr {$best_dist / double($dbu)}]]
+    incr memory_index
 }
 
 estimate_parasitics -placement
@@ -217,6 +233,71 @@ proc trim_leaves {roots window label} {
     puts [format "Trim %-8s latest %6.1f ps, %d leaves, %d pads" $label $latest [llength $leaves] $pads]
 }
 
+# Leaf buffers whose latest sink lies within the window of the domain's
+# latest arrival take the next cell of CLOCK_LEAF_CELLS, a round at a time,
+# as long as the latest arrival falls. The builder sizes leaves for their
+# own load and leaves the far clusters 20 to 30 ps behind the rest.
+proc leaf_drivers {roots} {
+    set leaves {}
+    foreach root $roots {
+        foreach net [tree_nets $root] {
+            set pins {}
+            foreach iterm [input_iterms $net] {
+                set master [[$iterm getInst] getMaster]
+                if {[$master isSequential] || [$master isBlock]} {
+                    lappend pins [sta_pin $iterm]
+                }
+            }
+            set driver [[output_iterm $net] getInst]
+            if {[llength $pins] == 0 || $net eq $root || ![string match BUF* [[$driver getMaster] getName]]} {
+                continue
+            }
+            lappend leaves [list $driver [lindex [arrival_range $pins] 1]]
+        }
+    }
+    return $leaves
+}
+
+proc latest_arrival {leaves} {
+    return [tcl::mathfunc::max {*}[lmap leaf $leaves {lindex $leaf 1}]]
+}
+
+proc speed_up_leaves {roots window label} {
+    set cells  $::env(CLOCK_LEAF_CELLS)
+    set leaves [leaf_drivers $roots]
+    set start  [latest_arrival $leaves]
+    set latest $start
+    set sized  0
+    for {set round 0} {$round < 6} {incr round} {
+        set changed {}
+        foreach leaf $leaves {
+            lassign $leaf driver high
+            set step [lsearch -exact $cells [[$driver getMaster] getName]]
+            if {$high > $latest - $window && $step >= 0 && $step < [llength $cells] - 1} {
+                lappend changed [list [$driver getName] [[$driver getMaster] getName]]
+                replace_cell [$driver getName] [lindex $cells [expr {$step + 1}]]
+            }
+        }
+        if {[llength $changed] == 0} {
+            break
+        }
+        estimate_parasitics -placement
+        set leaves [leaf_drivers $roots]
+        set next   [latest_arrival $leaves]
+        if {$next > $latest - 0.5} {
+            foreach change $changed {
+                replace_cell {*}$change
+            }
+            estimate_parasitics -placement
+            set leaves [leaf_drivers $roots]
+            break
+        }
+        set latest $next
+        incr sized [llength $changed]
+    }
+    puts [format "Leaves %-8s latest %6.1f ps, %6.1f after %d larger leaf cells" $label $start $latest $sized]
+}
+
 set gate_groups   {}
 set region_groups {}
 set free_groups   {}
@@ -226,61 +307,71 @@ dict for {region gate} $gates {
     set gclk      [sta::find_pin $name/GCLK]
     set gated_net [[$gate findITerm GCLK] getNet]
     set free_net  [$block findNet core_free_$region]
-    set entry     [list [sta::find_pin $name/CLK]]
     if {$free_net ne "NULL"} {
-        lappend entry [sta::find_pin clk_free_$region/A]
         dict set free_groups $region [list [lmap iterm [input_iterms $free_net] {sta_pin $iterm}] \
                                            [sink_pins $free_net]]
         lappend core_roots $free_net
     }
-    dict set gate_groups $region [list $entry [list $gclk]]
+    dict set gate_groups $region [list {} [list $gclk]]
     dict set region_groups $region [list [lmap iterm [input_iterms $gated_net] {sta_pin $iterm}] \
                                          [sink_pins $gated_net] $gclk]
     lappend core_roots $gated_net
 }
 
-# The gated trees are first made equally deep, with pads after each gate.
-# Pads ahead of a gate and its ungated root then line up the gate outputs,
-# and with them the gated leaves. The ungated trees are raised last, to the
-# middle of the gated leaves.
-align_groups $region_groups region
-align_groups $gate_groups   gate
+speed_up_leaves $core_roots $::env(CLOCK_LEAF_WINDOW) core_clk
 
-# The first pad ahead of a gate costs about 45 ps, far more than the gate
-# output spread allows. A gate that is still short takes the RVT variant of
-# its cell, about 11 ps slower, where that brings it closer. A cell swap
-# leaves the nets around it without parasitics until they are estimated
-# again.
-set outputs {}
-dict for {region group} $gate_groups {
-    dict set outputs $region [group_value $group]
+# The gate outputs are kept within CLOCK_GATE_SPREAD of the latest one by
+# the size of each gate's trunk driver, which moves a gate by a few ps a
+# step. A pad ahead of a gate costs about 45 ps and the RVT gate about 11 ps,
+# both far coarser than the 20 ps that the gate outputs may spread. Every
+# gate starts from the largest driver, and only those further ahead than the
+# spread take a smaller one, so that the deep receive trees keep the early
+# gate outputs that they need.
+proc gate_output {gate_groups region} {
+    return [get_property [lindex [dict get $gate_groups $region] 1 0] arrival_max_rise]
 }
-set goal [tcl::mathfunc::max {*}[dict values $outputs]]
-set swapped {}
+
+set trunk_cells $::env(CLOCK_TRUNK_CELLS)
 dict for {region gate} $gates {
-    if {$goal - [dict get $outputs $region] > 0} {
-        replace_cell [$gate getName] [string map {_75t_L _75t_R} [[$gate getMaster] getName]]
-        lappend swapped $region
-    }
+    replace_cell clk_trunk_$region [lindex $trunk_cells end]
 }
 estimate_parasitics -placement
-set reverted 0
-foreach region $swapped {
-    set gate   [dict get $gates $region]
-    set before [dict get $outputs $region]
-    if {abs([group_value [dict get $gate_groups $region]] - $goal) >= $goal - $before} {
-        replace_cell [$gate getName] [string map {_75t_R _75t_L} [[$gate getMaster] getName]]
-        incr reverted
-    }
+
+set latest 0.0
+dict for {region gate} $gates {
+    set latest [expr {max($latest, [gate_output $gate_groups $region])}]
 }
-if {$reverted > 0} {
+set bound [expr {$latest - $::env(CLOCK_GATE_SPREAD)}]
+dict for {region gate} $gates {
+    if {[gate_output $gate_groups $region] >= $bound} {
+        continue
+    }
+    set best_cell ""
+    foreach cell $trunk_cells {
+        replace_cell clk_trunk_$region $cell
+        estimate_parasitics -placement
+        set off [expr {abs([gate_output $gate_groups $region] - $bound)}]
+        if {$best_cell eq "" || $off < $best_off} {
+            set best_cell $cell
+            set best_off  $off
+        }
+    }
+    replace_cell clk_trunk_$region $best_cell
     estimate_parasitics -placement
 }
-foreach region $swapped {
-    puts [format "Balance gate    %-6s %6.1f ps short, %s, %5.1f ps off" $region \
-        [expr {$goal - [dict get $outputs $region]}] [[[dict get $gates $region] getMaster] getName] \
-        [expr {[group_value [dict get $gate_groups $region]] - $goal}]]
+dict for {region gate} $gates {
+    puts [format "Balance gate    %-6s %-20s %6.1f ps, %5.1f ps after the latest" $region \
+        [[[$block findInst clk_trunk_$region] getMaster] getName] [gate_output $gate_groups $region] \
+        [expr {[gate_output $gate_groups $region] - $latest}]]
 }
+
+# The gated leaves are then lined up, with pads after each gate, and the
+# ungated trees are raised to the middle of the gated leaves.
+set leaf_groups {}
+dict for {region group} $region_groups {
+    dict set leaf_groups $region [lrange $group 0 1]
+}
+align_groups $leaf_groups region
 
 set gated_pins {}
 dict for {region group} $region_groups {

@@ -10,7 +10,7 @@ source [file join [file dirname [info script]] trunk.tcl]
 
 # The tree builder puts memories on a macro tree of their own, which clocks
 # them well ahead of their registers. Their clock pins leave the gated nets
-# here and join a leaf of the register tree once it is built.
+# here and get drivers of their own once the register tree is built.
 set ::memory_clocks {}
 dict for {region gate} $gates {
     set gated_net [[$gate findITerm GCLK] getNet]

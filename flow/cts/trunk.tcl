@@ -8,8 +8,8 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]
 
-set hub_cell  BUFx16f_ASAP7_75t_L
-set free_cell BUFx4_ASAP7_75t_L
+set trunk_cell BUFx16f_ASAP7_75t_L
+set free_cell  BUFx4_ASAP7_75t_L
 
 # ============================================================================
 # Clock roots at their pins
@@ -110,9 +110,10 @@ foreach inst [dict values $gates] {
 }
 
 # core_clk climbs from its pin to the root mux, placed at the hub: the point
-# on the pin's meridian at the mean height of the gates. A single hub buffer
-# beside it drives the five gates directly. Every extra buffer level costs
-# about 30 ps at the slow corner, which the insertion budget does not have.
+# on the pin's meridian at the mean height of the gates. Each gate has its own
+# driver beside the mux. One hub buffer across all five gates left their
+# clock pins with 100 to 150 ps slews, over the 60 ps sign-off limit at the
+# typical corner, and a second level near the gates costs about 40 ps.
 set core_mux [dict get $roots core_clk]
 lassign [cell_centre [$block findBTerm core_clk]] hub_x
 set hub_y 0
@@ -122,9 +123,16 @@ dict for {region gate} $gates {
 set hub_y [expr {$hub_y / [dict size $gates]}]
 move_cell $core_mux $hub_x $hub_y
 
-set root_net [[output_iterm $core_mux] getNet]
-set hub_net  [add_clock_buffer $block $hub_cell clk_trunk_hub core_trunk_hub \
-                  $root_net [input_iterms $root_net] $hub_x $hub_y]
+set root_net     [[output_iterm $core_mux] getNet]
+set trunk_nets   {}
+set row          [[[lindex [$block getRows] 0] getSite] getHeight]
+set offset       1
+dict for {region gate} $gates {
+    set net [add_clock_buffer $block $trunk_cell clk_trunk_$region core_trunk_$region \
+                 $root_net [list [$gate findITerm CLK]] $hub_x [expr {$hub_y + $offset * $row}]]
+    dict set trunk_nets $region $net
+    set offset [expr {$offset > 0 ? -$offset : 1 - $offset}]
+}
 puts [format "Trunk hub at (%6.1f, %6.1f) um" [expr {$hub_x / double($dbu)}] [expr {$hub_y / double($dbu)}]]
 
 # ============================================================================
@@ -132,16 +140,12 @@ puts [format "Trunk hub at (%6.1f, %6.1f) um" [expr {$hub_x / double($dbu)}] [ex
 # ============================================================================
 
 # Every ungated sink joins the free net of the nearest gate. The net's root
-# buffer sits beside the gate and takes the gate's own trunk wire, so the
-# ungated trees start where the gated ones do, one cell delay apart, and
-# stay local. A single ungated tree across the die spreads its sinks too far.
-set gate_clocks {}
-dict for {region gate} $gates {
-    lappend gate_clocks [$gate findITerm CLK]
-}
+# buffer sits beside the gate on the gate's own trunk net, so the ungated
+# trees start where the gated ones do, one cell delay apart, and stay local.
+# A single ungated tree across the die spreads its sinks too far.
 set free_loads {}
-foreach iterm [input_iterms $hub_net] {
-    if {[lsearch -exact $gate_clocks $iterm] >= 0} {
+foreach iterm [input_iterms $root_net] {
+    if {[string match clk_trunk_* [[$iterm getInst] getName]]} {
         continue
     }
     lassign [cell_centre [$iterm getInst]] x y
@@ -163,7 +167,8 @@ dict for {region gate} $gates {
     }
     lassign [cell_centre $gate] x y
     add_clock_buffer $block $free_cell clk_free_$region core_free_$region \
-        $hub_net [dict get $free_loads $region] [expr {$x + [[$gate getMaster] getWidth]}] $y
+        [dict get $trunk_nets $region] [dict get $free_loads $region] \
+        [expr {$x + [[$gate getMaster] getWidth]}] $y
     puts [format "Free net of %-6s %4d ungated sinks" $region [llength [dict get $free_loads $region]]]
 }
 
