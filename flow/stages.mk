@@ -34,9 +34,10 @@ export CTS_CLUSTER_SIZE       = 30
 export CTS_CLUSTER_DIAMETER   = 50
 
 # Trunk drivers, from which each gate's driver is picked to hold the gate
-# outputs within CLOCK_GATE_SPREAD (ps) of the latest, 8 ps inside the limit
-export CLOCK_TRUNK_CELLS      = BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L \
-                                BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+# outputs within CLOCK_GATE_SPREAD (ps) of each other, 8 ps inside the limit.
+# The mux drives all five, so the larger sizes slow every gate.
+export CLOCK_TRUNK_CELLS      = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
+                                BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 export CLOCK_GATE_SPREAD      = 12
 
 # Memory clock drivers, and the leaf sizes taken by the latest leaves within

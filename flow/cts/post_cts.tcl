@@ -320,49 +320,67 @@ dict for {region gate} $gates {
 
 speed_up_leaves $core_roots $::env(CLOCK_LEAF_WINDOW) core_clk
 
-# The gate outputs are kept within CLOCK_GATE_SPREAD of the latest one by
-# the size of each gate's trunk driver, which moves a gate by a few ps a
-# step. A pad ahead of a gate costs about 45 ps and the RVT gate about 11 ps,
-# both far coarser than the 20 ps that the gate outputs may spread. Every
-# gate starts from the largest driver, and only those further ahead than the
-# spread take a smaller one, so that the deep receive trees keep the early
-# gate outputs that they need.
+# The gate outputs are kept within CLOCK_GATE_SPREAD of each other by the
+# size of each gate's trunk driver. A pad ahead of a gate costs about 45 ps
+# and the RVT gate about 11 ps, both far coarser than the 20 ps that the gate
+# outputs may spread. Each size is timed on all five drivers at once, which
+# gives every gate's delay from the mux output for that size and the mux
+# arrival under five such loads. The mux arrival is then taken as linear in
+# its load, and every combination of sizes is scored by its latest gate
+# output. Sizing one gate at a time fails here, because each driver loads the
+# mux and so moves every gate.
 proc gate_output {gate_groups region} {
     return [get_property [lindex [dict get $gate_groups $region] 1 0] arrival_max_rise]
 }
 
-set trunk_cells $::env(CLOCK_TRUNK_CELLS)
-dict for {region gate} $gates {
-    replace_cell clk_trunk_$region [lindex $trunk_cells end]
-}
-estimate_parasitics -placement
-
-set latest 0.0
-dict for {region gate} $gates {
-    set latest [expr {max($latest, [gate_output $gate_groups $region])}]
-}
-set bound [expr {$latest - $::env(CLOCK_GATE_SPREAD)}]
-dict for {region gate} $gates {
-    if {[gate_output $gate_groups $region] >= $bound} {
-        continue
+proc size_trunk {regions cells delays mux_arrivals chosen} {
+    if {[llength $chosen] == [llength $regions]} {
+        set values {}
+        set mux    0.0
+        foreach region $regions cell $chosen {
+            lappend values [dict get $delays $region $cell]
+            set mux [expr {$mux + [dict get $mux_arrivals $cell] / [llength $regions]}]
+        }
+        set spread [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+        set cost   [expr {[tcl::mathfunc::max {*}$values] + $mux}]
+        if {$spread > $::env(CLOCK_GATE_SPREAD)} {
+            set cost [expr {$cost + 1000.0 + $spread}]
+        }
+        return [list $cost $chosen]
     }
-    set best_cell ""
-    foreach cell $trunk_cells {
-        replace_cell clk_trunk_$region $cell
-        estimate_parasitics -placement
-        set off [expr {abs([gate_output $gate_groups $region] - $bound)}]
-        if {$best_cell eq "" || $off < $best_off} {
-            set best_cell $cell
-            set best_off  $off
+    set best ""
+    foreach cell $cells {
+        set result [size_trunk $regions $cells $delays $mux_arrivals [concat $chosen [list $cell]]]
+        if {$best eq "" || [lindex $result 0] < [lindex $best 0]} {
+            set best $result
         }
     }
-    replace_cell clk_trunk_$region $best_cell
-    estimate_parasitics -placement
+    return $best
 }
+
+set core_mux     [[lindex [input_iterms [[$block findBTerm core_clk] getNet]] 0] getInst]
+set mux_output   [sta_pin [output_iterm $core_mux]]
+set trunk_cells  $::env(CLOCK_TRUNK_CELLS)
+set delays       {}
+set mux_arrivals {}
+foreach cell $trunk_cells {
+    dict for {region gate} $gates {
+        replace_cell clk_trunk_$region $cell
+    }
+    estimate_parasitics -placement
+    dict set mux_arrivals $cell [get_property $mux_output arrival_max_rise]
+    dict for {region gate} $gates {
+        dict set delays $region $cell [expr {[gate_output $gate_groups $region] - [dict get $mux_arrivals $cell]}]
+    }
+}
+lassign [size_trunk [dict keys $gates] $trunk_cells $delays $mux_arrivals {}] cost sizes
+foreach region [dict keys $gates] cell $sizes {
+    replace_cell clk_trunk_$region $cell
+}
+estimate_parasitics -placement
 dict for {region gate} $gates {
-    puts [format "Balance gate    %-6s %-20s %6.1f ps, %5.1f ps after the latest" $region \
-        [[[$block findInst clk_trunk_$region] getMaster] getName] [gate_output $gate_groups $region] \
-        [expr {[gate_output $gate_groups $region] - $latest}]]
+    puts [format "Balance gate    %-6s %-20s %6.1f ps" $region \
+        [[[$block findInst clk_trunk_$region] getMaster] getName] [gate_output $gate_groups $region]]
 }
 
 # The gated leaves are then lined up, with pads after each gate, and the
