@@ -209,6 +209,7 @@ clean-flow:
 # runs; the target fails if any of them failed.
 FINAL_ODB  = $(RESULTS)/6_final.odb
 FINAL_SPEF = $(RESULTS)/6_final.spef
+FINAL_NETLIST = $(RESULTS)/6_final.v
 OWN_CHECKS = $(CURDIR)/build/checks
 
 .PHONY: signoff own-checks
@@ -231,6 +232,8 @@ own-checks:
 	python3 scripts/scan_shift.py $(FINAL_ODB) --out $(CURDIR)/build/scan \
 	  > $(OWN_CHECKS)/scan_shift.txt 2>&1 || status=1; \
 	tests/xcheck/run.sh > $(OWN_CHECKS)/xcheck.txt 2>&1 || status=1; \
+	python3 scripts/check_shift_exceptions.py $(FINAL_NETLIST) \
+	  > $(OWN_CHECKS)/shift_exceptions.txt 2>&1 || status=1; \
 	tail -n 3 $(OWN_CHECKS)/*.txt; \
 	exit $$status
 
@@ -241,7 +244,7 @@ own-checks:
 SIGNOFF_CONFIG = signoff/repeater_pcs.toml
 SIGNOFF_OUT    = $(CURDIR)/build/signoff
 
-.PHONY: model model-test bench mutants xcheck ci
+.PHONY: model model-test bench mutants xcheck exceptions-test ci
 
 model-test:
 	python3 -m unittest model.test_model
@@ -258,8 +261,11 @@ mutants:
 xcheck:
 	tests/xcheck/run.sh
 
+exceptions-test:
+	tests/shift_exceptions/run.sh
+
 # ============================================================================
 # Continuous integration
 # ============================================================================
 
-ci: model-test bench mutants xcheck check-flow early
+ci: model-test bench mutants xcheck exceptions-test check-flow early

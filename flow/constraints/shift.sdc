@@ -76,7 +76,8 @@ set_false_path -hold -from [get_ports {rxa_rst_n rxb_rst_n tx_rst_n}] ;# asynchr
 # scan_en holds SE at 1 on every scan flop, and SDFH gives QN = !(SE ? SI : D),
 # so a synchronizer's first stage never captures its D in shift. Its D path
 # comes from another functional domain and is timed against scan_clk only
-# because every mux selects that clock here.
+# because every mux selects that clock here. scripts/check_shift_exceptions.py
+# proves both premises on the final netlist for this exception and the next.
 set_false_path -hold -to [get_pins -of_objects [get_cells *first_stage*] -filter "name == D"] ;# D unused in shift
 
 # The receive FIFO words are written on rxa_clk or rxb_clk and read into
