@@ -7,7 +7,7 @@ SHELL         := /bin/bash
 .DEFAULT_GOAL := help
 
 FLOW_HOME     ?= /opt/orfs/flow
-NUM_CORES     ?= 8
+NUM_CORES     ?= 12
 
 .PHONY: help
 help:
@@ -62,7 +62,7 @@ FLOORPLAN_INPUTS    = $(KEYS)/synth flow/floorplan.py flow/pdn.tcl flow/scan/swa
                       flow/hooks/post_floorplan.tcl flow/hooks/pre_tapcell.tcl flow/hooks/post_pdn.tcl
 GLOBAL_PLACE_INPUTS = $(KEYS)/floorplan flow/scan/stitch_chains.tcl flow/scan/port_buffers.tcl \
                       flow/hooks/post_global_place.tcl
-PLACE_INPUTS        = $(KEYS)/global_place flow/hooks/pre_resize.tcl flow/hooks/post_detail_place.tcl
+PLACE_INPUTS        = $(KEYS)/global_place flow/stages.mk flow/hooks/pre_resize.tcl flow/hooks/post_detail_place.tcl
 CTS_INPUTS          = $(KEYS)/place flow/stages.mk $(wildcard flow/cts/*.tcl)
 GRT_INPUTS          = $(KEYS)/cts flow/route/pre_global_route.tcl flow/route/post_global_route.tcl \
                       flow/route/slack_table.tcl

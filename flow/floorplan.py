@@ -1,5 +1,5 @@
 # ============================================================================
-# floorplan.py: die, memory rows and pins from the synthesized area
+# floorplan.py: frozen die, memory rows and pins
 # ============================================================================
 
 import math
@@ -13,8 +13,11 @@ import odb
 # Targets
 # ============================================================================
 
-UTILIZATION     = 0.53     # cells and memories over the core, at the start
-ASPECT          = 2.0      # core width over core height
+# The outline was frozen with the RTL: a 2:1 core at 53% starting
+# utilization of the frozen synthesis, 317.52 x 158.76 um inside a 2.16 um
+# margin. It no longer follows the synthesized area.
+CORE_WIDTH      = 317.52   # um
+CORE_HEIGHT     = 158.76   # um
 CORE_MARGIN     = 2.16     # die edge to core edge, um
 ROW_CHANNEL_MIN = 14.0     # a narrower channel gets a placement blockage
 SOUTH_CHANNEL   = 16.2     # pin channel between the codeword-buffer pairs, um
@@ -209,10 +212,9 @@ def main():
     cell_area, memories = measure(block)
     memory_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight()
                       for inst in memories) / dbu / dbu
-    core_area = (cell_area + memory_area) / UTILIZATION
-
-    core_height = round((math.sqrt(core_area / ASPECT) - HEIGHT_OFFSET) / HEIGHT_STEP) * HEIGHT_STEP + HEIGHT_OFFSET
-    core_width = ASPECT * core_height
+    core_width, core_height = CORE_WIDTH, CORE_HEIGHT
+    if abs((core_height - HEIGHT_OFFSET) / HEIGHT_STEP - round((core_height - HEIGHT_OFFSET) / HEIGHT_STEP)) > 1e-6:
+        sys.exit(f"floorplan.py: core height {core_height} um is off the row and track grid")
     die_width = core_width + 2 * CORE_MARGIN
     die_height = core_height + 2 * CORE_MARGIN
     core = (CORE_MARGIN, CORE_MARGIN, CORE_MARGIN + core_width, CORE_MARGIN + core_height)

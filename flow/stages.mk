@@ -10,6 +10,12 @@
 # corner, at about half a minute a stage.
 export SKIP_REPORT_METRICS    = 1
 
+# Design repair at placement and after global route aims 20% inside the slew
+# and capacitance limits. Route-03's reset fanout met the limit at global
+# route and read 362 ps against 320 once routed.
+export SLEW_MARGIN            = 20
+export CAP_MARGIN             = 20
+
 # ============================================================================
 # Clock tree
 # ============================================================================

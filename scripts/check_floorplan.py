@@ -64,7 +64,16 @@ def box(rect):
 # Die and utilization
 # ============================================================================
 
-def check_outline(block, synth_block, dbu):
+def check_outline(block, synth_block, dbu, limits):
+    die = block.getDieArea()
+    die_area = die.dx() * die.dy() / dbu / dbu
+    goals = [goal["max"] for goal in limits.get("goal", []) if goal.get("figure") == "die_area_um2"]
+    if len(goals) != 1:
+        fail(f"the limits give {len(goals)} die_area_um2 goals, expected one")
+    elif die_area > goals[0]:
+        fail(f"die is {die_area:.0f} um2, over the frozen outline's {goals[0]}")
+    print(f"die {die.dx() / dbu:.2f} x {die.dy() / dbu:.2f} um, {die_area:.0f} um2")
+
     core = block.getCoreArea()
     width = core.dx() / dbu
     height = core.dy() / dbu
@@ -457,7 +466,7 @@ def main():
     with open(limits_file, "rb") as text:
         limits = tomllib.load(text)
 
-    check_outline(block, synth_db.getChip().getBlock(), dbu)
+    check_outline(block, synth_db.getChip().getBlock(), dbu, limits)
     channels = check_memories(block, dbu)
     check_keepouts(block, channels, dbu)
     check_pins(block, dbu)

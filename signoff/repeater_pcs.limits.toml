@@ -115,3 +115,8 @@ max = 560
 [[goal]]
 figure = "bench_throughput_pct"
 min = 100
+
+# Outline at RTL freeze: 321.84 x 163.08 um die, 2:1 core at 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 52486

@@ -24,7 +24,10 @@ proc pin_location {iterm} {
 # ============================================================================
 
 # The chains join the scan ports after the flow has buffered its ports, so
-# scan_clk and every scan_in get a buffer here. In shift the first flop of a
+# scan_clk and every scan_in get a buffer here. Design repair never sees
+# scan_clk, which the functional constraints hold at 0, so its buffer is an
+# LVT BUFx12f sized for the four clock muxes across the die (a BUFx4 left
+# 362 ps at the far mux in route-03). In shift the first flop of a
 # chain clocks up to 96 ps (slow) and 66 ps (fast) after the tester's strobe
 # (run route-01), so three HB4xp67, about 110 ps at the fast corner, go
 # ahead of its SI pin.
@@ -44,7 +47,11 @@ proc buffer_scan_ports {} {
         set box   [[lindex [$bterm getBPins] 0] getBBox]
         set x     [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
         set y     [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu + 2.0}]
-        insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets [[$bterm getNet] getName]] \
+        set cell BUFx4_ASAP7_75t_R
+        if {$port eq "scan_clk"} {
+            set cell BUFx12f_ASAP7_75t_L
+        }
+        insert_buffer -buffer_cell $cell -net [get_nets [[$bterm getNet] getName]] \
             -location [list $x $y] -buffer_name scan_port_$index -net_name scan_port_net_$index
         if {$port ne "scan_clk"} {
             set scan_input [sole_load [[[[sole_load [$bterm getNet]] getInst] findITerm Y] getNet]]
