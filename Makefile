@@ -29,6 +29,7 @@ help:
 	@echo "bench          signoff lock, design, bench and coverage checks"
 	@echo "mutants        signoff mutant check of the bench"
 	@echo "xcheck         four-state reset check in Icarus"
+	@echo "triage         failing and near-failing endpoints of the sign-off run, by class"
 	@echo "ci             everything that continuous integration runs"
 	@echo "clean-flow     remove build/flow"
 
@@ -237,6 +238,13 @@ own-checks:
 	tail -n 3 $(OWN_CHECKS)/*.txt; \
 	exit $$status
 
+# Endpoints under +20 ps in the full run, by clock, mode, corner, unit and kind
+.PHONY: triage
+triage:
+	@mkdir -p $(OWN_CHECKS)
+	rm -f $(OWN_CHECKS)/timing_triage.txt
+	python3 scripts/timing_triage.py $(SIGNOFF_OUT)/full --out $(OWN_CHECKS)/timing_triage.txt
+
 # ============================================================================
 # Verification
 # ============================================================================
@@ -263,6 +271,10 @@ xcheck:
 
 exceptions-test:
 	tests/shift_exceptions/run.sh
+
+.PHONY: triage-test
+triage-test:
+	tests/timing_triage/run.sh
 
 # ============================================================================
 # Continuous integration
