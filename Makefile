@@ -45,8 +45,9 @@ CHECKS     = $(FLOW_WORK)/checks
 
 # The platform assigns DONT_USE_CELLS after the design's settings are read, so
 # the list is given on the command line. DFFHQx4 is barred because it has no
-# scan twin.
-DONT_USE   = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# scan twin. SLVT cells are kept for the clock network, which the clock tree
+# stage moves to them by name.
+DONT_USE   = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL
 
 ORFS       = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
              DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \

@@ -32,11 +32,12 @@ export CORNERS         = slow fast
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(SRAM_LIB)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(SRAM_LIB)
 
-# RVT gives the flops, ties and fillers' default flavor; LVT serves the clock
-# network and any data path that synthesis or repair finds short. At RVT
-# alone the transmit encoder and the solver's discrepancy operands missed by
-# 84 ps at global route (run grt-01). SLVT is not used.
-export ASAP7_USE_VT    = RVT LVT
+# RVT gives the flops, ties and fillers' default flavor; LVT serves any data
+# path that synthesis or repair finds short. At RVT alone the transmit encoder
+# and the solver's discrepancy operands missed by 84 ps at global route (run
+# grt-01). SLVT serves the clock network alone, and the Makefile bars it from
+# every other use.
+export ASAP7_USE_VT    = RVT LVT SLVT
 
 # ============================================================================
 # Synthesis

@@ -30,10 +30,10 @@ export FUNC_SDC_FILE          = $(SDC_FILE)
 # Setup and hold are repaired in POST_CTS_TCL, after that second read.
 export SKIP_CTS_REPAIR_TIMING = 1
 
-# Clock muxes, gates and buffers are LVT. An RVT buffer level costs about
-# 40 ps at the slow corner, and RVT trees below the gates took the whole
-# insertion budget. The platform loads the LVT views, since ASAP7_USE_VT
-# names LVT.
+# The tree is built in LVT and then moved to SLVT, muxes and gates included.
+# An RVT buffer level costs about 40 ps at the slow corner and an LVT level
+# about 30. On route-04's first tree SLVT took the latest core_clk arrival
+# from 376.8 to 318.9 ps at placement parasitics.
 
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CTS_CLUSTER_SIZE       = 30
@@ -42,24 +42,33 @@ export CTS_CLUSTER_DIAMETER   = 50
 # Trunk drivers, from which each gate's driver is picked to hold the gate
 # outputs within CLOCK_GATE_SPREAD (ps) of each other, 8 ps inside the limit.
 # The mux drives all five, so the larger sizes slow every gate.
-export CLOCK_TRUNK_CELLS      = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
-                                BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export CLOCK_TRUNK_CELLS      = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL \
+                                BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
 export CLOCK_GATE_SPREAD      = 12
 
 # Memory clock drivers, and the leaf sizes taken by the latest leaves within
 # CLOCK_LEAF_WINDOW (ps) of their domain's latest arrival
-export CLOCK_MEMORY_CELL      = BUFx8_ASAP7_75t_L
-export CLOCK_LEAF_CELLS       = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export CLOCK_MEMORY_CELL      = BUFx8_ASAP7_75t_SL
+export CLOCK_LEAF_CELLS       = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
 export CLOCK_LEAF_WINDOW      = 8
+
+# Clock nets whose sinks see more than this slew (ps, slow corner) are split,
+# for the 60 ps limit at the typical corner
+export CLOCK_SINK_SLEW        = 50
 
 # Balance pads after the gates, ahead of the ungated trees and at leaf
 # buffers. Leaves are trimmed to within the window of the latest sink,
 # counting CLOCK_PAD_DELAY (ps, slow corner) for each pad, which leaves room
 # under the 80 ps skew limit for routing. The other pads are measured as
 # they go in.
-export CLOCK_PAD_CELL         = BUFx2_ASAP7_75t_L
+export CLOCK_PAD_CELL         = BUFx2_ASAP7_75t_SL
 export CLOCK_PAD_DELAY        = 16
 export CLOCK_SKEW_WINDOW      = 60
+
+# Setup is repaired to 10 ps past zero after the tree and at global route.
+# Route-03 met setup by 0.4 ps at global route and missed it by 3.1 ps at
+# sign-off.
+export SETUP_SLACK_MARGIN     = 10
 
 # Hold is repaired to 15 ps past zero, since sign-off, with its own
 # extraction, reads hold a few ps worse than the flow.

@@ -34,6 +34,35 @@ dict for {region gate} $gates {
     }
 }
 
+# ============================================================================
+# Clock cells to SLVT
+# ============================================================================
+
+# The builder and the trunk place LVT cells. Every cell that drives a clock
+# net now takes its SLVT twin, which has the same footprint and pins. The
+# SLVT clock cells are freed for the balancing below and barred again ahead
+# of timing repair.
+set slvt_cells 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver [output_iterm $net]
+    if {$driver eq ""} {
+        continue
+    }
+    set inst [$driver getInst]
+    if {[regexp {^(.*_ASAP7_75t)_[LR]$} [[$inst getMaster] getName] -> base]} {
+        set twin [[ord::get_db] findMaster ${base}_SL]
+        if {$twin ne "NULL"} {
+            $inst swapMaster $twin
+            incr slvt_cells
+        }
+    }
+}
+puts "Clock cells moved to SLVT: $slvt_cells"
+unset_dont_use [get_lib_cells {*/BUF*_ASAP7_75t_SL */ICG*_ASAP7_75t_SL}]
+
 estimate_parasitics -placement
 
 # ============================================================================
@@ -104,6 +133,93 @@ foreach entry $::memory_clocks {
 }
 
 estimate_parasitics -placement
+
+# ============================================================================
+# Clock pin slew
+# ============================================================================
+
+# Sign-off holds clock pins to 60 ps at the typical corner. The builder's
+# clusters stretch up to 92 um along the transmit rows, and a lone far sink
+# can share a net with three near ones, which gave 100 ps there (this tree
+# before the step, and run route-03). The slow corner reads 5 to 20% above
+# typical. A net whose sinks see more than CLOCK_SINK_SLEW (ps, slow corner)
+# is split across its longer side, and the far half gets a copy of the
+# driver beside it, fed from the driver's input. Balancing follows.
+proc clock_sinks {net} {
+    set sinks {}
+    foreach iterm [input_iterms $net] {
+        set master [[$iterm getInst] getMaster]
+        if {[$master isSequential] || [$master isBlock]} {
+            lappend sinks $iterm
+        }
+    }
+    return $sinks
+}
+
+proc worst_sink_slew {sinks} {
+    set worst 0.0
+    foreach iterm $sinks {
+        set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    return $worst
+}
+
+proc split_clock_net {net index} {
+    set block  [ord::get_db_block]
+    set driver [[output_iterm $net] getInst]
+    set sinks  {}
+    foreach iterm [clock_sinks $net] {
+        set box [$iterm getBBox]
+        lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sinks [lsort -integer -index $axis $sinks]
+    set half  [expr {[llength $sinks] / 2}]
+    set low   [lrange $sinks 0 [expr {$half - 1}]]
+    set high  [lrange $sinks $half end]
+
+    # The driver keeps the half nearer to it
+    set here [lindex [cell_centre $driver] [expr {$axis - 1}]]
+    set low_mean  [expr {[tcl::mathop::+ {*}[lmap sink $low {lindex $sink $axis}]] / double([llength $low])}]
+    set high_mean [expr {[tcl::mathop::+ {*}[lmap sink $high {lindex $sink $axis}]] / double([llength $high])}]
+    set far [expr {abs($low_mean - $here) > abs($high_mean - $here) ? $low : $high}]
+
+    set x [expr {round([tcl::mathop::+ {*}[lmap sink $far {lindex $sink 1}]] / double([llength $far]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap sink $far {lindex $sink 2}]] / double([llength $far]))}]
+    add_clock_buffer $block [[$driver getMaster] getName] clk_split_$index clknet_split_$index \
+        [[$driver findITerm A] getNet] [lmap sink $far {lindex $sink 0}] $x $y
+}
+
+set split_index 0
+for {set round 0} {$round < 3} {incr round} {
+    set slow_nets {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver [output_iterm $net]
+        if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        set sinks [clock_sinks $net]
+        if {[llength $sinks] >= 2 && [worst_sink_slew $sinks] > $::env(CLOCK_SINK_SLEW)} {
+            lappend slow_nets $net
+        }
+    }
+    if {[llength $slow_nets] == 0} {
+        break
+    }
+    foreach net $slow_nets {
+        split_clock_net $net $split_index
+        incr split_index
+    }
+    estimate_parasitics -placement
+    puts "Clock pin slew round $round: split [llength $slow_nets] nets"
+}
 
 # ============================================================================
 # Tree balance
@@ -431,6 +547,7 @@ puts [format "Gate output spread %5.1f ps, core_clk sinks %6.1f to %6.1f ps, ske
 # Timing repair
 # ============================================================================
 
+set_dont_use $::env(DONT_USE_CELLS)
 detailed_placement
 estimate_parasitics -placement
 repair_timing_helper
