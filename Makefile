@@ -25,6 +25,8 @@ help:
 	@echo "gds            stream the final GDS"
 	@echo "eco            repairs on the routed database, views in the variant eco"
 	@echo "signoff        everything from synthesis to GDS, then the sign-off run and own checks"
+	@echo "views          LEF, Liberty, netlist, SPEF, SDC and trunk report of the routed block"
+	@echo "views-test     the view checks on faulty LEF and activity files"
 	@echo "model          reference model tests and the Murphi replay models"
 	@echo "bench          signoff lock, design, bench and coverage checks"
 	@echo "mutants        signoff mutant check of the bench"
@@ -215,8 +217,10 @@ OWN_CHECKS = $(CURDIR)/build/checks
 .PHONY: signoff own-checks
 signoff: $(RESULTS)/6_final.gds
 	status=0; \
+	$(MAKE) --no-print-directory view-files || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out $(SIGNOFF_OUT)/full || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
 	exit $$status
 
 own-checks:
@@ -263,6 +267,132 @@ xcheck:
 
 exceptions-test:
 	tests/shift_exceptions/run.sh
+
+# ============================================================================
+# Views for chip integration
+# ============================================================================
+
+# Views of a routed database, the flow's by default, written without
+# rerunning any stage: the database is no prerequisite, so make never
+# rebuilds it. VIEWS_ODB may name an ECO variant or a copy, and the netlist,
+# GDS and SPEF come from the same folder. ASAP7 has one extraction rule
+# set, so both corners read the same SPEF unless told otherwise.
+VIEWS_ODB      ?= $(FINAL_ODB)
+VIEWS_SOURCE    = $(patsubst %/,%,$(dir $(VIEWS_ODB)))
+VIEWS_GDS      ?= $(VIEWS_SOURCE)/6_final.gds
+VIEWS_NETLIST  ?= $(VIEWS_SOURCE)/6_final.v
+VIEWS_SPEF_SS  ?= $(VIEWS_SOURCE)/6_final.spef
+VIEWS_SPEF_FF  ?= $(VIEWS_SOURCE)/6_final.spef
+VIEWS_ACTIVITY ?= $(SIGNOFF_OUT)/full/activity/activity.tcl
+VIEWS_SCAN     ?= $(RESULTS)/scan_chains.tsv
+VIEWS_SHIFT    ?= $(OWN_CHECKS)/scan_shift.txt
+VIEWS_DIR      ?= $(CURDIR)/build/views
+VIEWS_RUN      ?= $(patsubst $(CURDIR)/%,%,$(VIEWS_ODB))
+VIEWS_JOBS     ?= 2
+
+VIEW_WORK  = $(VIEWS_DIR)/work
+VIEW_LOGS  = $(VIEWS_DIR)/logs
+VIEW_LIBS  = $(foreach mode,func shift,$(foreach corner,ss ff,$(VIEWS_DIR)/repeater_pcs_$(mode)_$(corner).lib))
+VIEW_FILES = $(VIEWS_DIR)/repeater_pcs.lef $(VIEW_LIBS) \
+             $(VIEWS_DIR)/repeater_pcs.odb $(VIEWS_DIR)/repeater_pcs.gds $(VIEWS_DIR)/repeater_pcs.v \
+             $(VIEWS_DIR)/repeater_pcs_ss.spef $(VIEWS_DIR)/repeater_pcs_ff.spef \
+             $(VIEWS_DIR)/repeater_pcs_scan_chains.tsv
+
+.PHONY: views view-files views-test
+views:
+	$(MAKE) --no-print-directory -j$(VIEWS_JOBS) view-files
+	$(MAKE) --no-print-directory $(VIEWS_DIR)/trunk_report.txt $(VIEWS_DIR)/integration_tables.rst
+	@ls -l $(VIEW_FILES) $(VIEWS_DIR)/repeater_pcs_func.sdc $(VIEWS_DIR)/repeater_pcs_shift.sdc \
+	  $(VIEWS_DIR)/trunk_report.txt $(VIEWS_DIR)/integration_tables.rst
+
+view-files: $(VIEW_FILES)
+
+# The key holds the hash of the source files and the run's name, and is
+# rewritten only when it changes.
+$(VIEWS_DIR)/source.key: FORCE
+	@mkdir -p $(VIEW_WORK) $(VIEW_LOGS)
+	@for file in $(VIEWS_ODB) $(VIEWS_GDS) $(VIEWS_NETLIST) $(VIEWS_SPEF_SS) $(VIEWS_SPEF_FF); do \
+	  test -s $$file || { echo "views: no $$file"; exit 1; }; \
+	done
+	@{ echo '$(VIEWS_RUN)'; cat $(VIEWS_ODB) $(VIEWS_GDS) $(VIEWS_NETLIST) $(VIEWS_SPEF_SS) $(VIEWS_SPEF_FF); } \
+	  | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# ----------------------------------------------------------------------------
+# Copies
+# ----------------------------------------------------------------------------
+
+$(VIEWS_DIR)/repeater_pcs.odb: $(VIEWS_DIR)/source.key
+	cp $(VIEWS_ODB) $@
+$(VIEWS_DIR)/repeater_pcs.gds: $(VIEWS_DIR)/source.key
+	cp $(VIEWS_GDS) $@
+$(VIEWS_DIR)/repeater_pcs.v: $(VIEWS_DIR)/source.key
+	cp $(VIEWS_NETLIST) $@
+$(VIEWS_DIR)/repeater_pcs_ss.spef: $(VIEWS_DIR)/source.key
+	cp $(VIEWS_SPEF_SS) $@
+$(VIEWS_DIR)/repeater_pcs_ff.spef: $(VIEWS_DIR)/source.key
+	cp $(VIEWS_SPEF_FF) $@
+$(VIEWS_DIR)/repeater_pcs_scan_chains.tsv: $(VIEWS_SCAN)
+	cp $(VIEWS_SCAN) $@
+
+# ----------------------------------------------------------------------------
+# LEF abstract
+# ----------------------------------------------------------------------------
+
+$(VIEWS_DIR)/repeater_pcs.lef: $(VIEWS_DIR)/source.key flow/views/abstract_lef.py \
+                               scripts/check_m7_reservation.py scripts/check_lef_reservation.py
+	rm -f $@
+	openroad -python -no_splash -exit -threads 1 flow/views/abstract_lef.py $(VIEWS_ODB) $@.new \
+	  --run '$(VIEWS_RUN)' > $(VIEW_LOGS)/abstract_lef.log 2>&1
+	openroad -python -no_splash -exit -threads 1 scripts/check_lef_reservation.py $@.new $(VIEWS_ODB) \
+	  > $(VIEWS_DIR)/lef_reservation.txt 2>&1 || { tail -n 25 $(VIEWS_DIR)/lef_reservation.txt; exit 1; }
+	@tail -n 3 $(VIEWS_DIR)/lef_reservation.txt
+	mv $@.new $@
+
+# ----------------------------------------------------------------------------
+# Liberty, one session for each mode and corner
+# ----------------------------------------------------------------------------
+
+$(VIEW_WORK)/%.sdc: flow/constraints/%.sdc flow/views/view_sdc.py
+	@mkdir -p $(@D)
+	python3 flow/views/view_sdc.py $< --views $@ --ports $(VIEW_WORK)/$*_ports.sdc
+
+# $(1) mode, $(2) corner label, $(3) flow corner, $(4) SPEF. The SS session
+# also writes the mode's SDC with the port drivers and loads put back.
+define timing_view
+$(VIEWS_DIR)/repeater_pcs_$(1)_$(2).lib: $(VIEWS_DIR)/source.key $(VIEW_WORK)/$(1).sdc flow/views/timing_view.tcl
+	rm -f $$@
+	VIEW_MODE=$(1) VIEW_LABEL=$(2) VIEW_CORNER=$(3) VIEW_ODB=$(VIEWS_ODB) VIEW_SPEF=$(4) \
+	VIEW_SDC=$(VIEW_WORK)/$(1).sdc VIEW_PORTS_SDC=$(VIEW_WORK)/$(1)_ports.sdc VIEW_LIB=$$@ \
+	VIEW_FULL_SDC=$(if $(filter ss,$(2)),$(VIEWS_DIR)/repeater_pcs_$(1).sdc) VIEW_RUN='$(VIEWS_RUN)' \
+	  $(ORFS) NUM_CORES=1 CORNERS=$(3) LOG_DIR=$(VIEW_LOGS) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/views/timing_view.tcl RUN_LOG_NAME_STEM=$(1)_$(2) > /dev/null
+	@test -s $$@ || { echo "views: $$@ was not written"; exit 1; }
+endef
+
+$(foreach mode,func shift,$(eval $(call timing_view,$(mode),ss,slow,$(VIEWS_SPEF_SS))))
+$(foreach mode,func shift,$(eval $(call timing_view,$(mode),ff,fast,$(VIEWS_SPEF_FF))))
+
+# ----------------------------------------------------------------------------
+# Trunk report
+# ----------------------------------------------------------------------------
+
+# The workload activity comes from the sign-off run, so the report follows it.
+$(VIEWS_DIR)/trunk_report.txt: $(VIEWS_DIR)/source.key $(VIEWS_ACTIVITY) flow/constraints/func.sdc \
+                               scripts/trunk_report.py scripts/clock_report.py
+	python3 scripts/trunk_report.py $(VIEWS_ODB) --spef-ss $(VIEWS_SPEF_SS) --spef-ff $(VIEWS_SPEF_FF) \
+	  --activity $(VIEWS_ACTIVITY) --run '$(VIEWS_RUN)' --out $@.new > /dev/null
+	mv $@.new $@
+
+# The LEF and trunk report checks on faulty copies of the views
+views-test:
+	tests/views/run.sh $(VIEWS_DIR) $(VIEWS_ACTIVITY)
+
+# Pin, clock and scan tables for doc/integration.rst
+$(VIEWS_DIR)/integration_tables.rst: $(VIEWS_DIR)/repeater_pcs.lef $(VIEW_LIBS) $(VIEWS_SCAN) $(VIEWS_SHIFT) \
+                                     scripts/integration_tables.py
+	python3 scripts/integration_tables.py $(VIEWS_DIR) --scan $(VIEWS_SCAN) --shift $(VIEWS_SHIFT) \
+	  --run '$(VIEWS_RUN)' --out $@
 
 # ============================================================================
 # Continuous integration
