@@ -128,3 +128,17 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and the sixteen chains stitched after placement"
+
+# ============================================================================
+# Views for chip integration
+# ============================================================================
+
+# make views writes them from the routed database; the committed copies
+# are the ones that chip integration reads.
+[[rebuilt]]
+committed = "views/repeater_pcs.lef"
+built     = "build/views/repeater_pcs.lef"
+
+[[rebuilt]]
+committed = "views/repeater_pcs_*.lib"
+built     = "build/views/repeater_pcs_*.lib"
