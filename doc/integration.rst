@@ -1,0 +1,367 @@
+..
+   ===========================================================================
+   integration.rst: datasheet of the routed block for chip integration
+   ===========================================================================
+
+=======================================
+repeater_pcs: Integration Datasheet
+=======================================
+
+1. Block
+========
+
+``repeater_pcs`` is delivered as one flat hard block in ASAP7, 321.84 x
+163.08 um, with 16 fakeram_256x64 memories inside. It routes on M1 to M7
+and leaves M8 and M9 to the chip. Its signal pins lie on the west, east,
+south and north edges on M4 and M5, and its supply pins are M7 straps over
+the whole core. Every third M7 track is kept open across the block for
+the chip's PHY-to-PHY routes. The block runs its core at 1.0 GHz and its
+port clocks at 351.5625 MHz, as given in *repeater_pcs: Specification*,
+section 2.
+
+Every figure in this datasheet is taken from run route-03 (the routed
+database of commit 1970358, its sign-off run and ``make views`` on it)
+unless another run is named. The figures will be refreshed on a later run.
+Tables marked as generated are copied from the output of
+scripts/integration_tables.py, which ``make views`` writes to
+build/views/integration_tables.rst.
+
+The block is not signed off. Route-03 misses setup by 3.1 ps at the slow
+corner and the core_clk insertion target by 59.7 ps (section 9).
+
+2. Views
+========
+
+``make views`` writes the views in the table below from a routed database
+without rerunning any stage, each with its use at chip level. It reads the
+flow's database by default, and VIEWS_ODB and VIEWS_DIR point it at an ECO
+variant or a copy. On route-03 it took 12.5 minutes at two threads. The
+LEF and the Liberty files are also committed under views/.
+
+==============================  =================================  ===============================================
+File                            Content                            Use
+==============================  =================================  ===============================================
+repeater_pcs.lef                Abstract: pins, supply straps,     Floorplan, placement and routing of the chip
+                                obstructions
+repeater_pcs_func_ss.lib        Timing model, func, SS             Chip timing in functional mode, setup
+repeater_pcs_func_ff.lib        Timing model, func, FF             Chip timing in functional mode, hold
+repeater_pcs_shift_ss.lib       Timing model, shift, SS            Chip timing of scan shift, setup
+repeater_pcs_shift_ff.lib       Timing model, shift, FF            Chip timing of scan shift, hold
+repeater_pcs.v                  Final netlist                      Flat timing and gate-level simulation
+repeater_pcs_ss.spef, _ff.spef  Extracted parasitics               Flat timing with the netlist (read_spef -path)
+repeater_pcs_func.sdc, _shift   Mode constraints, resolved on      The block's own constraints, for flat timing
+                                this layout
+repeater_pcs.gds                Layout                             GDS merge, chip DRC and LVS
+repeater_pcs.odb                Routed database                    ECO on the block in OpenROAD
+repeater_pcs_scan_chains.tsv    Chain order, flop by flop          Pattern generation and chain tests
+trunk_report.txt                core_clk trunk, domains, gates     The clock figures of section 4
+==============================  =================================  ===============================================
+
+Each Liberty view is written by write_timing_model in an OpenROAD session
+of its own with only its corner's libraries loaded, because a session with
+both corners gives the fast view the slow clock-to-output. The constraints
+are flow/constraints/func.sdc and shift.sdc with set_driving_cell and
+set_load taken out by flow/views/view_sdc.py, because write_timing_model
+counts a port's driving cell into every arc and the load belongs to the
+chip. The mode SDC in the views has them put back. The transmit gates'
+tied enables are set to don't-care, as in the flow and in sign-off, so
+that the transmit regions are timed.
+
+The committed LEF and Liberty files are listed under ``[[rebuilt]]`` in
+the sign-off configuration, so after a new run sign-off fails its rebuilt
+check until that run's views are committed.
+
+3. Pins
+=======
+
+The signal pins are given by edge in the table below (generated). Every
+pin is a 0.024 um wide stub that runs 0.192 um into the block from its
+edge. Positions are pin centers along the edge, from the south-west
+corner.
+
+=====  ===================  ======  =====  =====  ==================  ============
+Edge   Pins                 Dir     Layer  Count  Center, um          Pitch, um
+=====  ===================  ======  =====  =====  ==================  ============
+west   rxa_data[31:0]       input   M4     32     9.084 to 72.444     1.92 to 5.76
+west   rxa_rst_n            input   M4     1      39.804
+west   rxa_clk              input   M4     1      41.724
+west   txa_data[31:0]       output  M4     32     92.556 to 152.076   1.92
+east   rxb_data[31:0]       input   M4     32     9.084 to 72.444     1.92 to 5.76
+east   rxb_rst_n            input   M4     1      39.804
+east   rxb_clk              input   M4     1      41.724
+east   txb_data[31:0]       output  M4     32     92.556 to 152.076   1.92
+south  scan_in[15:0]        input   M5     16     121.548 to 150.348  1.92
+south  scan_clk             input   M5     1      152.268
+south  scan_en              input   M5     1      154.188
+south  test_mode            input   M5     1      156.108
+south  status_lock_a        output  M5     1      158.028
+south  status_uncorrect_a   output  M5     1      159.948
+south  rst_n                input   M5     1      161.868
+south  core_clk             input   M5     1      163.788
+south  status_config_error  output  M5     1      165.708
+south  status_uncorrect_b   output  M5     1      167.628
+south  status_lock_b        output  M5     1      169.548
+south  scan_out[15:0]       output  M5     16     171.468 to 200.268  1.92
+north  tx_rst_n             input   M5     1      159.948
+north  tx_clk               input   M5     1      161.868
+=====  ===================  ======  =====  =====  ==================  ============
+
+The receive buses have a pitch of 1.92 um with one wider step of 5.76 um,
+where the port's reset and clock pins sit between bits. The port budgets,
+loads and drivers are those of *repeater_pcs: Specification*, section 5,
+and every input and output is buffered at its pin.
+
+4. Clocks
+=========
+
+The block has the five clocks of *repeater_pcs: Specification*, section
+2. Each enters through a clock multiplexer that selects scan_clk when
+test_mode is 1. core_clk runs as a trunk to five regional clock gates
+(receive A, receive B, solver, transmit A, transmit B) and an ungated
+tree. The insertion delay and skew of each domain, measured by
+scripts/trunk_report.py with the sign-off constraints (a BUFx4 driver on
+each clock port) and the extracted parasitics, are given in the table
+below. The insertion delay is the latest sink's clock arrival, and the
+skew is the spread between the earliest and latest sink.
+
+==========  ==========  ==============  ==========  ==============  ==========
+Clock       Period      Insertion, SS   Skew, SS    Insertion, FF   Skew, FF
+==========  ==========  ==============  ==========  ==============  ==========
+core_clk    1.000 ns    409.7 ps        55.9 ps     245.4 ps        35.1 ps
+rxa_clk     2.844 ns    130.7 ps        4.8 ps      75.6 ps         3.7 ps
+rxb_clk     2.844 ns    129.7 ps        4.2 ps      74.8 ps         3.2 ps
+tx_clk      2.844 ns    205.3 ps        17.5 ps     130.8 ps        14.5 ps
+==========  ==========  ==============  ==========  ==============  ==========
+
+The Liberty views give each clock port's clock tree path, from the port
+without a driver to the block's registers, as listed in the table below
+(generated). The chip's clock tree balances against these figures. For
+core_clk at SS they lie 44.6 ps below the trunk report. The port driver
+of the sign-off constraints accounts for 26.4 ps of that, since the trunk
+report's measurement reads 383.3 ps without it. The remaining 18.2 ps
+lies in how write_timing_model measures the tree and has not been traced.
+
+==========  =====  ===================  ===================
+Clock port  Mode   SS, ps (min to max)  FF, ps (min to max)
+==========  =====  ===================  ===================
+core_clk    func   292.4 to 365.1       182.2 to 225.2
+rxa_clk     func   99.8 to 113.1        60.2 to 67.5
+rxb_clk     func   98.6 to 111.7        59.6 to 66.5
+scan_clk    shift  260.4 to 504.1       153.1 to 299.1
+tx_clk      func   153.2 to 180.6       99.6 to 118.8
+==========  =====  ===================  ===================
+
+The five gate outputs arrive within 18.8 ps of each other at SS and
+17.5 ps at FF, and 91.7% of the core_clk flops (16,002 of 17,449) are
+behind a gate. Over the sign-off workload (test=workload, 24,077 core_clk
+cycles) the gates were closed for the share of cycles in the table below.
+It is read from the sign-off run's gate-level activity as 1 - P(ENA = 1)
+at each gate, the static probability of its enable, and checked against
+1 minus the ratio of gated to ungated clock toggles.
+
+=============  ======  ==========
+Gate           Closed  Enable
+=============  ======  ==========
+u_gate_rxa     0.09%   Registered
+u_gate_rxb     0.08%   Registered
+u_gate_solver  72.34%  Registered
+u_gate_txa     0.00%   Tied high
+u_gate_txb     0.00%   Tied high
+=============  ======  ==========
+
+A registered enable is the OR of the region's units' active outputs and
+its force bit in CONTROL, as *repeater_pcs: Specification*, section 14
+gives it. The workload receives on both ports throughout, so the receive
+gates close in about one cycle in a thousand. The transmit gates never
+close, because the transmit units report themselves active in every
+cycle.
+
+5. Resets
+=========
+
+Each of the four functional domains has its own active-low reset,
+asserted asynchronously and released synchronously inside the block by a
+two-stage synchronizer on that domain's clock. The effect of each reset
+alone is given in the table below, from *repeater_pcs: Interface and
+Rules*, section 9.2.
+
+==========  ========  ====================================================================
+Reset       Clock     Effect of this reset alone
+==========  ========  ====================================================================
+rst_n       core_clk  All core logic and registers return to their reset values and every
+                      FIFO is flushed. Both receivers return to HUNT. Each transmit unit
+                      waits for its FIFO flush to end and then starts the line with the
+                      codeword SEQ 0.
+rxa_rst_n   rxa_clk   Port A's input register and FIFO write side are reset, and the FIFO
+                      is flushed on both sides. Words received until the flush completes
+                      are dropped, and direction A returns to HUNT at once.
+rxb_rst_n   rxb_clk   As rxa_rst_n, for port B and direction B.
+tx_rst_n    tx_clk    Both transmit FIFOs are flushed on both sides. The transmit units
+                      keep running and their words are discarded, so the SEQ numbers sent
+                      during the flush are lost. The line resumes with the next word
+                      written after the flush, usually inside a codeword.
+==========  ========  ====================================================================
+
+The specification requires no order among the four resets. Any of them
+can be asserted and released alone, at any time and in any order, because
+both sides of each clock-crossing FIFO flush when either side's domain is
+reset, and each side leaves its flush only after a synchronized
+acknowledgement from the other (*repeater_pcs: Interface and Rules*,
+section 9.3). Three conditions follow from that design and must be kept:
+
+* Every clock must run while its reset is asserted, because all logic
+  other than the synchronizers has a synchronous reset.
+* A FIFO leaves its flush only once both of its clocks run. A side whose
+  clock has stopped keeps the FIFO empty, and a transmit output is zero in
+  each tx_clk cycle without a word and for two cycles after each flush.
+* No port accepts a transfer while the logic behind it is in reset, so
+  data sent to a port in reset is lost.
+
+rst_n is also a timed input (budget 0.00 to 0.50 ns against core_clk),
+while rxa_rst_n, rxb_rst_n and tx_rst_n only assert their synchronizers
+and are bounded to one core period. The specification sets no minimum
+pulse width. The testbench's reset sequence holds the resets for 40 ns
+with all clocks running. While test_mode is 1 the synchronized resets are
+held inactive, so no reset acts in scan shift.
+
+6. Scan
+=======
+
+The block has 16 scan chains of SDFH flops, stitched after placement.
+Each chain stays in one clock domain, so it needs no lockup latch. For
+shift, test_mode and scan_en are held at 1 and scan_clk (100 MHz, 10 ns)
+is pulsed. test_mode selects scan_clk in all four clock multiplexers and
+holds the synchronized resets inactive, and scan_en opens every regional
+gate and selects SI on every scan flop. In functional mode both are 0 and
+scan_clk is held low. Shift is the only test mode that is constrained and
+has views. The tester's budgets are 0.00 to 3.00 ns on scan_in and
+scan_out against the mean clock arrival, as in *repeater_pcs:
+Specification*, section 5.
+
+The chains are listed in the table below (generated). Chain i runs from
+scan_in[i] to scan_out[i], and the pins are ordered west to east.
+
+=====  ===========  ============  ========  =====  =========
+Chain  Input        Output        Domain    Flops  Polarity
+=====  ===========  ============  ========  =====  =========
+0      scan_in[0]   scan_out[0]   tx_clk    112    true
+1      scan_in[1]   scan_out[1]   rxa_clk   310    true
+2      scan_in[2]   scan_out[2]   core_clk  1343   inverting
+3      scan_in[3]   scan_out[3]   core_clk  1343   inverting
+4      scan_in[4]   scan_out[4]   core_clk  1343   inverting
+5      scan_in[5]   scan_out[5]   core_clk  1343   inverting
+6      scan_in[6]   scan_out[6]   core_clk  1343   inverting
+7      scan_in[7]   scan_out[7]   core_clk  1343   inverting
+8      scan_in[8]   scan_out[8]   core_clk  1343   inverting
+9      scan_in[9]   scan_out[9]   core_clk  1343   inverting
+10     scan_in[10]  scan_out[10]  core_clk  1343   inverting
+11     scan_in[11]  scan_out[11]  core_clk  1343   inverting
+12     scan_in[12]  scan_out[12]  core_clk  1343   inverting
+13     scan_in[13]  scan_out[13]  core_clk  1343   inverting
+14     scan_in[14]  scan_out[14]  core_clk  1331   inverting
+15     scan_in[15]  scan_out[15]  rxb_clk   310    true
+=====  ===========  ============  ========  =====  =========
+
+The 16 chains hold 18,179 flops, and the longest needs 1,343 shift
+cycles. ASAP7's scan flop has only an inverted output, so whether a
+chain inverts depends on its length and on the inverters in its links.
+The polarity column is the one that scripts/scan_shift.py measured
+through the final netlist of route-03, where every chain shifted clean.
+repeater_pcs_scan_chains.tsv lists each chain's flops by position,
+position 0 being the flop next to scan_in.
+
+7. Power
+========
+
+The supply pins are the M7 straps in the table below (generated). The
+chip joins them from M8. They alternate VDD and VSS every 2.88 um, each
+on one of the two free M7 tracks between reserved tracks.
+
+===  ======  =====  ======  =========  =========  ================  ================
+Pin  Use     Layer  Straps  Width, um  Pitch, um  x, um             y, um
+===  ======  =====  ======  =========  =========  ================  ================
+VDD  power   M7     56      0.032      5.76       2.208 to 319.008  2.151 to 160.929
+VSS  ground  M7     55      0.032      5.76       5.088 to 316.128  2.151 to 160.929
+===  ======  =====  ======  =========  =========  ================  ================
+
+The sign-off run of route-03 gives the static IR drop in the table below,
+at the power of the sustained workload (130.3 mW at the typical corner,
+85.2 mW of it in the memories). The supplies were ideal at every M7
+strap, so the drop in the chip's own grid down to the straps comes on
+top of these figures.
+
+====  ==========  ==============  =================================
+Rail  Limit       Drop            Worst instance
+====  ==========  ==============  =================================
+VDD   3% (21 mV)  0.51%, 3.56 mV  clkbuf_leaf_47_txa_gclk
+VSS   3% (21 mV)  0.90%, 6.3 mV   clkbuf_leaf_154_rxb_gclk
+====  ==========  ==============  =================================
+
+8. Reserved M7 tracks
+=====================
+
+The block's M7 tracks start at x = 0.016 um with a pitch of 0.064 um.
+Every third track from the first, at x = 0.016 + 0.192 k um for k = 0 to
+1676, is reserved for the chip: 1,677 tracks, each open over the full
+height of the block. In the LEF the M7 obstructions cover only the two
+free tracks between reserved tracks, from 0.032 um (the M7 minimum
+spacing) past one reserved wire to 0.032 um before the next, and leave
+the supply straps uncovered. M1 to M6 are obstructed over the whole
+block.
+
+A chip route on a reserved track must be a minimum-width (0.032 um) M7
+wire, and the block must be placed so that its reserved tracks fall on
+the chip's M7 tracks. With the chip's M7 tracks at T + 0.064 n, the
+block's origin goes at x = T - 0.016 (modulo 0.064) in orientation R0 or
+MX, and at x = T - 0.032 (modulo 0.064) in MY or R180, since the block is
+not a whole number of tracks wide.
+
+scripts/check_lef_reservation.py reads the LEF and the database and
+confirms that no obstruction or pin lies within the minimum spacing of a
+reserved track, and that every M7 shape of the block lies under an
+obstruction or a supply pin. On route-03 it found all 1,677 tracks open
+and all 3,502 M7 shapes covered. On the abstract as write_abstract_lef
+gives it, with the whole die obstructed on M7, it fails on every reserved
+track. scripts/check_m7_reservation.py confirms on the database itself
+that the block put no shape on a reserved track.
+
+9. Estimates and open items
+===========================
+
+The figures in the table below are estimates, and a chip-level sign-off
+must allow for them.
+
+==================================  ===================================================================
+Figure                              Why it is an estimate
+==================================  ===================================================================
+Memory timing                       fakeram_256x64 has only a typical Liberty view, timed at both
+                                    corners with a cell derate of 0.90 and 1.10. No port's arc in
+                                    the views of route-03 starts or ends at a memory, as each
+                                    view's comment attribute says, so the estimate lies in the
+                                    block's internal slack.
+FF timing and SPEF                  ASAP7 has one set of extraction rules, so the SS and FF SPEF
+                                    are the same extraction and the FF corner has no minimum RC.
+Setup and hold in the Liberty       Scalar constraints, taken with an ideal input edge. The chip's
+views                               own input slew is not modeled.
+Liberty derates                     The views carry the sign-off derates (0.95 early, 1.05 late),
+                                    so a chip that adds its own derate counts them twice.
+IR drop                             Ideal supplies at every M7 strap (section 7).
+==================================  ===================================================================
+
+The open items are these:
+
+* Route-03 misses setup by 3.1 ps on three transmit B block queue
+  endpoints at SS, and 17 pins break the 320 ps slew limit (sign-off
+  pending list). The views of route-03 carry that miss.
+* core_clk insertion is 409.7 ps at SS against the 350 ps target, and
+  the chip's tree must allow for up to 365.1 ps of block latency on
+  core_clk (Liberty, SS).
+* The transmit A and B gates have their enables tied high, so about
+  3,300 transmit flops are clocked in every cycle.
+* The difference of 18.2 ps between the Liberty's core_clk tree path and
+  the trunk report's insertion without a port driver is not explained.
+* Capture (test_mode 1, scan_en 0) is neither constrained nor modeled.
+* The LEF carries no antenna figures, since write_abstract_lef writes
+  none. Chip nets into the block's pins are checked for antennas only in
+  the chip's GDS.
+* The Liberty views hold timing only, with no power figures.
