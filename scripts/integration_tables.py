@@ -5,7 +5,6 @@
 
 import argparse
 import collections
-import glob
 import os
 import re
 import sys

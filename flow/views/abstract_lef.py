@@ -5,7 +5,6 @@
 
 import argparse
 import os
-import re
 import sys
 
 PROJECT_DIR = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))

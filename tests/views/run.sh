@@ -53,8 +53,8 @@ check_lef() {
 lef whole   '["     RECT  0 0 321.84 163.08 ;\n"]'
 # One obstruction 8 nm inside the space of the first reserved track
 lef edge    '[rects[0].replace("RECT  0.064 ", "RECT  0.04 ", 1)] + rects[1:]'
-# No obstruction over the free tracks, so the block's own wires are bare
-lef bare    '["     RECT  0 0 0.016 163.08 ;\n"]'
+# One gap obstructed and the rest bare, so the block's own wires are uncovered
+lef bare    '["     RECT  0.064 0 0.16 163.08 ;\n"]'
 lef good    'rects'
 
 expect lef_good  pass check_lef good
