@@ -192,7 +192,7 @@ check-flow: $(RESULTS)/3_3_place_gp.odb
 	exit $$status
 
 early: $(RESULTS)/3_3_place_gp.odb
-	signoff run signoff/repeater_pcs.toml --early $<
+	signoff run signoff/repeater_pcs.toml --early $< -j $(NUM_CORES)
 
 place-report: $(RESULTS)/3_place.odb
 	ODB_FILE=$< REPORT_DIR=$(REPORTS) $(ORFS) run \
@@ -243,6 +243,8 @@ own-checks:
 
 SIGNOFF_CONFIG = signoff/repeater_pcs.toml
 SIGNOFF_OUT    = $(CURDIR)/build/signoff
+BENCH_CORES   ?= 4
+MUTANT_CORES  ?= 8
 
 .PHONY: model model-test bench mutants xcheck exceptions-test ci
 
@@ -253,10 +255,10 @@ model: model-test
 	model/murphi/run.sh
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage -j 4 --out $(SIGNOFF_OUT)/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage -j $(BENCH_CORES) --out $(SIGNOFF_OUT)/bench
 
 mutants:
-	signoff run $(SIGNOFF_CONFIG) --only mutants -j 8 --out $(SIGNOFF_OUT)/mutants
+	signoff run $(SIGNOFF_CONFIG) --only mutants -j $(MUTANT_CORES) --out $(SIGNOFF_OUT)/mutants
 
 xcheck:
 	tests/xcheck/run.sh
@@ -268,4 +270,76 @@ exceptions-test:
 # Continuous integration
 # ============================================================================
 
-ci: model-test bench mutants xcheck exceptions-test check-flow early
+# Two lanes share CI_JOBS threads. The flow lane builds the design through
+# global placement at CI_FLOW_CORES, which stays fixed so that every run
+# places alike, and then runs check-flow. The check lane runs the model,
+# bench and mutant parts on the threads left over, and then signoff --early
+# once the placed database is there. Make runs two of the ci-* targets at a
+# time, and their order keeps one target of each lane running, so the
+# threads never add up past CI_JOBS. Each part leaves its log and exit status
+# in build/ci. A part whose placed database is missing is marked failed.
+CI_JOBS        ?= 15
+CI_FLOW_CORES   = 4
+CI_CHECK_CORES  = $(shell expr $(CI_JOBS) - $(CI_FLOW_CORES))
+CI_DIR          = $(CURDIR)/build/ci
+CI_PARTS        = global-place check-flow model-test xcheck exceptions-test bench mutants early
+CI_MAKE         = $(MAKE) -j1 --no-print-directory
+
+# ci_part NAME,COMMAND
+define ci_part
+begin=$$(date +%s); \
+{ $(2); } > $(CI_DIR)/$(1).log 2>&1; \
+status=$$?; \
+echo $$status > $(CI_DIR)/$(1).status; \
+echo "ci: $(1) $$([ $$status -eq 0 ] && echo passed || echo FAILED) in $$(( $$(date +%s) - begin )) s"
+endef
+
+# check-flow and early can run at the same time, so both take the placed
+# database as built (-o). Each would otherwise rewrite the stage keys under
+# the other and could start the flow again.
+CI_PLACED_ODB = $(RESULTS)/3_3_place_gp.odb
+CI_PLACED     = test "$$(cat $(CI_DIR)/global-place.status)" = 0 || { echo "not run: global-place failed"; false; }
+
+.PHONY: ci ci-place ci-check-flow ci-checks ci-early ci-parts
+
+ci:
+	@test $(CI_CHECK_CORES) -ge 1 || { echo "ci: CI_JOBS=$(CI_JOBS) leaves no thread beside the flow"; exit 1; }
+	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
+	@echo "ci: flow lane at $(CI_FLOW_CORES) threads, check lane at $(CI_CHECK_CORES) threads"
+	@$(MAKE) -j2 --no-print-directory ci-check-flow ci-early || echo "ci: a lane stopped before its last part"
+	@passed=0; failed=0; \
+	for part in $(CI_PARTS); do \
+	  status=$$(cat $(CI_DIR)/$$part.status 2>/dev/null || echo none); \
+	  if [ "$$status" = 0 ]; then \
+	    passed=$$((passed + 1)); echo "passed  $$part"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAILED  $$part (exit status $$status), last lines of build/ci/$$part.log:"; \
+	    tail -n 15 $(CI_DIR)/$$part.log 2>/dev/null | sed 's/^/    /'; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed" | tee $(CI_DIR)/summary; \
+	test $$failed -eq 0
+
+# Flow lane
+ci-place:
+	@mkdir -p $(CI_DIR)
+	@$(call ci_part,global-place,$(CI_MAKE) global-place NUM_CORES=$(CI_FLOW_CORES))
+
+ci-check-flow: ci-place
+	@$(call ci_part,check-flow,$(CI_PLACED) && $(CI_MAKE) check-flow NUM_CORES=$(CI_FLOW_CORES) -o $(CI_PLACED_ODB))
+
+# Check lane. Python's numeric libraries would otherwise start a thread per
+# core.
+ci-checks:
+	@mkdir -p $(CI_DIR)
+	@$(call ci_part,model-test,OMP_NUM_THREADS=1 OPENBLAS_NUM_THREADS=1 $(CI_MAKE) model-test)
+	@$(call ci_part,xcheck,$(CI_MAKE) xcheck)
+	@$(call ci_part,exceptions-test,$(CI_MAKE) exceptions-test)
+	@$(call ci_part,bench,$(CI_MAKE) bench BENCH_CORES=$(CI_CHECK_CORES))
+	@$(call ci_part,mutants,$(CI_MAKE) mutants MUTANT_CORES=$(CI_CHECK_CORES))
+
+ci-early: ci-place ci-checks
+	@$(call ci_part,early,$(CI_PLACED) && $(CI_MAKE) early NUM_CORES=$(CI_CHECK_CORES) -o $(CI_PLACED_ODB))
+
+ci-parts:
+	@echo $(CI_PARTS)
