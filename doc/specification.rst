@@ -614,16 +614,22 @@ generator gives a core of 317.52 x 158.76 um and a die of 321.84 x
 163.08 um (53.6%). A later change to the RTL needs a reason from a timing
 or sign-off report, a review finding or a failing test.
 
+The outline is frozen with the RTL: a die of 321.84 x 163.08 um
+(52,486 um2) around a core of 317.52 x 158.76 um. The floorplan keeps it
+for every later synthesis instead of sizing it again, and the die area is
+a sign-off goal.
+
 16. Floorplan
 =============
 
 The die is a rectangle whose core is twice as wide east to west as it is
-high. It is sized for 53% utilization at the start, counting cells and
-macros over the core. At the first synthesis's area the core needs about
-50,900 um2, which is about 319 x 160 um. The flow computes the exact
-outline from each synthesized area (flow/floorplan.py), with a margin of
-2.16 um from core to die edge. For the later synthesis it gives a core of
-317.52 x 158.76 um and a die of 321.84 x 163.08 um at 53.2%.
+high. It was sized for 53% utilization at the start, counting cells and
+macros over the core. At the first synthesis's area the core needed about
+50,900 um2, which is about 319 x 160 um. Since the RTL freeze the outline
+is fixed (section 15.1): a core of 317.52 x 158.76 um and a die of
+321.84 x 163.08 um, with a margin of 2.16 um from core to die edge. The
+core height is a whole number of row pairs plus one row, which keeps both
+memory rows on the M4 track grid.
 
 Direction A enters at the south-west and leaves at the north-east, and
 direction B is its mirror. The receive units, syndrome units and correction
