@@ -583,6 +583,31 @@ the core flops are therefore behind gates that close. Insertion delay to the
 north-west and north-east corners is estimated at 330 to 360 ps, which is
 the main clock risk.
 
+The insertion delay of core_clk is budgeted by segment at the slow corner,
+from the core_clk port to the latest sink. Every cell that drives a clock
+net is SLVT: a tree of LVT cells measured 380.6 ps at the clock tree stage
+(run route-04, first tree), and the same tree moved to SLVT 318.9 ps. The
+root segment runs from the port through the test multiplexer and the gate's
+own trunk driver to the gate's clock pin. Its trunk driver is sized per gate
+so that the five gate outputs land within 12 ps of each other. Each region's
+tree has four buffer levels at most, and its leaves drive at most 30 sinks
+within 50 um, split further where a sink sees over 50 ps of slew at the slow
+corner. Detailed routing added about 30 ps to the latest arrival of route-03
+against its global route. The ECO stage changes threshold voltages and adds
+hold cells on data nets only, so it leaves the tree as routed. The budget
+and the figures at the clock tree stage of run route-04 are given in the
+table below.
+
+==============================================  ========  ==================
+Segment                                         Budget    Route-04, tree
+==============================================  ========  ==================
+Port to gate clock pin                          130 ps    122.9 to 128.4 ps
+Gate, clock pin to gated clock                  30 ps     21.5 to 27.0 ps
+Region tree, gated clock to latest sink         160 ps    160.6 to 171.4 ps
+Detailed routing                                30 ps     \-
+Total                                           350 ps    322.1 ps
+==============================================  ========  ==================
+
 15. Size
 ========
 
