@@ -153,7 +153,9 @@ Correction         correction_unit       receive      Per-slot result store, roo
 Solver             key_solver            solver       Berlekamp-Massey for both directions
 Block crossing     block_crossing        free core    Two register slices per block stream
 Transmit           transmit_unit         transmit     Block queue, idle insertion and deletion,
-                                                      encoder, scrambler, gearbox, FIFO
+                                                      encoder, scrambler, gearbox, FIFO, with
+                                                      pacing and the FIFO write side on the
+                                                      free core clock
 Retransmit buffer  retransmit_buffer     transmit     Six memories, 24 slots, sequence window
 Configuration      oam_config            free core    Two message parsers, CRC-6, registers,
                                                       counters, status responses
@@ -362,7 +364,9 @@ The total is the latency with FORWARD_DELAY at its lower bound. The limit
 applies without replay and without solver contention. The solver has no
 contention by construction, so the latency is the same with both
 directions loaded. The transmit unit's testbench measures row 7 at 16.8 to
-55.7 ns over 400 isolated blocks.
+55.7 ns over 400 isolated blocks. The transmit gate adds nothing to row 7,
+because every step and the edge after every accepted block pass the gate
+(section 14.2).
 
 10.2 Forwarding delay
 ---------------------
@@ -552,6 +556,9 @@ Skew, every domain                          80 ps
 Share of core_clk flops behind the gates    at least 70%
 ==========================================  ==========
 
+14.1 Gate enables
+-----------------
+
 A gate's enable is the OR of its units' active outputs and the region's
 force bit in CONTROL. It is computed one cycle early and registered in an
 ungated flop placed beside the gate, which resets to 1 so that the region
@@ -560,8 +567,187 @@ like every other sink, so a far region has a whole cycle to reach it, and
 only the short path from the flop to the gate is timed against the gate's
 earlier clock. In shift the gate's test enable (scan_en) holds it open.
 
+The registered enable is also an output of ``region_gate`` (enabled). In
+each cycle it shows whether the gate passes the edge that ends the cycle.
+Logic on the free clock that exchanges data with a gated register qualifies
+the exchange with it, so that both sides see the same edges.
+
+14.2 Transmit gates
+-------------------
+
+Each transmit region holds a transmit unit and its retransmit buffer. The
+region moves only on edges that its gate passes, and the gate opens for
+every edge on which pacing allows a pair step and for every offer from
+another region. It is shut in all other cycles. Pacing, the line model, the
+write side of the transmit FIFO and the time base of the block queue run on
+the free core clock, because they must move while the region has no work.
+
+The terms of the transmit unit's active output are listed in the table
+below. The gate's enable in cycle n + 1 is active of cycle n, ORed with the
+force bit.
+
+=================  ===========================================================
+Term               High in cycle n when
+=================  ===========================================================
+pace_next          pace_ok will be 1 in cycle n + 1, that is when the FIFO
+                   level, the gearbox and the pair stage hold fewer than
+                   PACE_LIMIT fours of bits (48, or 43 with a step in cycle n)
+Block offer        block_valid of the crossing is high and the queue has a
+                   free entry (block_room)
+Replay offer       replay_valid is high and no request is held (replay_room)
+Message offer      msg_valid is high and the OAM field is the next part of the
+                   codeword to be loaded (msg_room)
+=================  ===========================================================
+
+pace_ok is registered from pace_next on the free clock, on the same edge
+that registers the enable. The enable in any cycle is therefore at least
+pace_ok of that cycle, and a step (pace_ok, the flush ended and a source
+ready) always falls on an edge that the gate passes.
+
+An offer reaches the unit only while it can be taken, and the transmit path
+ANDs each valid with its room signal. A room signal falls only when its
+offer is taken, so an offer once shown holds until its transfer. A full
+queue that keeps the crossing waiting therefore leaves the gate shut. Each
+ready is the room signal ANDed with the registered enable, so every
+transfer falls on an edge that the gate passes. The cycles of a block
+transfer are given in the table below, counted from the edge p on which a
+block leaves a full queue.
+
+=========  ==================================================================
+Cycle      Event
+=========  ==================================================================
+p          The queue has room and the waiting block is offered. active is 1.
+p + 1      If pacing opened edge p + 1, the block is taken on it. Otherwise
+           the enable, now 1, raises block_ready.
+p + 2      Edge p + 2 passes because of the offer. A block not yet taken is
+           taken on it, and the edge after it passes for the same reason.
+=========  ==================================================================
+
+The edge after every transfer passes, so an accepted block still reaches
+the queue head two cycles after its acceptance, as row 7 of section 10.1
+assumes.
+
+The logic that runs on the free core clock is listed in the table below.
+The FIFO words stay behind the gate, because a word is written only on an
+edge on which the gearbox hands it over.
+
+=======================================  =====  ==================================================
+Logic                                    Flops  Reason
+=======================================  =====  ==================================================
+FIFO write side: binary and Gray          22    No synchronizer sits behind a gate that can close.
+pointer, flush state, synchronizers of          The flush handshake must finish while the region
+the read pointer, read flush and read           has no work.
+reset
+Pacing: line phase, modeled level,        13    It decides when the gate opens.
+pace_ok, started
+Queue time base: soon, soon_hold,         40    Time and the register fields move while the gate
+late_offset, the head's due, hold and           is shut, and the head's flags must be exact in
+late flags                                      the cycle in which a position is decided.
+passed                                    1     It shows each counter pulse once.
+=======================================  =====  ==================================================
+
+Free logic reads gated registers in three places. The gearbox's word goes
+into the FIFO only when the coming edge passes, and the line model counts
+only those words. The head's time flags follow the entry that the head will
+hold after the edge, or the present entry if the edge is held back. The
+counter pulses (idle inserted and deleted, underrun, replay accepted,
+refused and ignored) are registers behind the gate, and each is shown to
+the configuration unit only in the cycle after the edge that set it, so
+every event is counted once.
+
+14.3 Closed share of a transmit gate
+------------------------------------
+
+At line rate tx_clk takes 45 words in 128 core cycles, which is 1,440 bits
+or 72 pair steps. A codeword of 180 steps therefore takes 320 cycles, and
+steps fill 56.25% of all cycles. Pacing allows a step only while the lead
+is below its limit, and a source is ready in nearly every such cycle, so
+the edges that pacing opens are the steps and a few edges per codeword on
+which a step waits for a block or a replay word. A gate that opened for
+steps alone would be shut in 140 of 320 cycles, or 43.75%.
+
+Each of the 50 block transfers of a codeword opens at most two edges that
+pacing leaves shut. One is the edge after the transfer, which the offer
+opens. The other is the transfer edge itself, when pacing does not open it.
+With pacing opening 56.25% of edges, a transfer adds 0.44 x (1 + 0.44) =
+0.63 edges on average, or 32 edges (10%) per codeword. The expected closed
+share at line rate is therefore about 33%. Replay requests come at most once
+in two received codewords and message characters once per codeword, and
+each adds at most two edges. While its direction sends no blocks a gate
+approaches 43.75%.
+
+Nothing at the ports changes where *repeater_pcs: Interface and Rules*
+fixes it. The FIFO's read side, its priming after a flush and the output
+register are unchanged, so tx_data carries a word in every tx_clk cycle.
+A word enters the FIFO on the first passed edge after the gearbox completes
+it, and pacing counts it as lead until then. Each block position is decided
+on a passed edge with time flags exact for that cycle, so the rules of that
+document's section 7.3 hold at the cycle of the decision. That cycle can
+move by a few core cycles against the line, which the rules leave open, so
+a block near its due time can leave one position earlier or later than
+before. Each counter event is counted once, and a replay request is still
+judged a few core cycles after it is taken.
+
+The cases below can be worked through with the rules of section 14.2.
+
+* Receive clocks 100 ppm fast or slow against tx_clk (ppm_fast, ppm_slow).
+  Steps follow tx_clk alone, so the step share does not change. At
+  +100 ppm the transmitter deletes one idle block in about 200 codewords,
+  and each deletion frees an entry for one more transfer. At -100 ppm it
+  inserts one idle block in about 200 codewords, which is one transfer
+  fewer. The closed share moves by less than 0.01 points. A tx_clk 100 ppm
+  off core_clk moves the step share by 100 ppm of itself (0.006 points),
+  and pacing follows the FIFO level as before.
+* A replay. The request is offered while no request is held and is taken
+  within two cycles. It is measured on the next edge that the gate passes
+  and judged on the one after, and a commit on either edge restarts the
+  two edges. The accepted replay starts at the next commit step (pair step
+  176), where fetch_start moves the retransmit buffer's read to its slot.
+  The buffer reads one word on each passed edge without a write, and the
+  replay's first step comes four steps after the commit. A step that finds
+  no pair waits with pace_ok high, so the gate stays open until the word
+  arrives. A replay takes 60 words in 180 steps, and every step is a passed
+  edge, so reads stay ahead. The debt falls on the passed edge after each
+  deleted idle block, and the outstanding count follows it one passed edge
+  later.
+* A FIFO flush. The write side sees a flush of the read side through its
+  synchronizers on the free clock, whether the gate is open or shut. While
+  flushed it discards every word, and pacing follows the line model, which
+  adds each word handed over on a passed edge and removes one word at 45 in
+  128 cycles. Steps, and so the gate's enable, keep the line-rate pattern.
+
+The effect of each reset alone on the transmit gates is given in the table
+below.
+
+==========  ==================================================================
+Reset       Effect on the transmit gates
+==========  ==================================================================
+rst_n       The enable flops reset to 1, so both gates pass every edge while
+            the reset lasts, and the gated and free registers reset together.
+            After the release the FIFO is flushed and the lead is empty, so
+            pace_next stays 1 and the gate stays open until the flush has
+            ended and codeword SEQ 0 has started. The line is not yet read
+            then, so the lead reaches PACE_LIMIT after ten steps of five
+            fours, and the gate first closes about ten cycles after the
+            first step.
+tx_rst_n    Both transmit FIFOs flush as described above. The units keep
+            stepping at the line rate on the line model, the gates keep
+            their line-rate pattern, and the words are discarded.
+rxa_rst_n   Direction A returns to HUNT. Once the blocks already decided
+            have been sent, transmit B receives no block offers and fills its
+            codewords with idle blocks, after closing an open packet with an
+            error block. Its gate opens for pacing only. Transmit A is not
+            affected.
+rxb_rst_n   As rxa_rst_n, for direction B and transmit A. Status responses on
+            transmit A keep their message offers.
+==========  ==================================================================
+
+14.4 Flops by clock
+-------------------
+
 The flops of the later synthesis (section 15) are listed by clock in the
-table below.
+table below. The transmit rows are corrected by the 76 flops per unit that
+section 14.2 moves to the free clock, counted from the RTL.
 
 ==============================  ======  =================================================
 Clock                           Flops   Content
@@ -569,19 +755,17 @@ Clock                           Flops   Content
 Receive A, receive B (gated)    5,560   Receive, syndrome, buffer and correction units,
                                         each region
 Solver (gated)                  1,610   Key solver
-Transmit A, transmit B (gated)  1,609   Transmit unit and retransmit buffer, each region
-Free core                       1,216   Configuration unit, block crossings, receive FIFO
-                                        read sides, cycle counter, gate enables
+Transmit A, transmit B (gated)  1,533   Transmit unit and retransmit buffer, each region
+Free core                       1,368   Configuration unit, block crossings, receive FIFO
+                                        read sides, transmit FIFO write sides, pacing and
+                                        queue time bases, cycle counter, gate enables
 rxa_clk, rxb_clk                312     Input register and FIFO write side, each port
 tx_clk                          116     Transmit FIFO read sides and output registers
 ==============================  ======  =================================================
 
-Of the 17,164 core_clk flops, 92.9% are behind the gates. The transmit
-units hold their gates open at all times, because the FIFO write side and
-the pacing run on the gated clock and step in most cycles. Only 74.2% of
-the core flops are therefore behind gates that close. Insertion delay to the
-north-west and north-east corners is estimated at 330 to 360 ps, which is
-the main clock risk.
+Of the 17,164 core_clk flops, 92.0% are behind the gates, and every gate
+can close. Insertion delay to the north-west and north-east corners is
+estimated at 330 to 360 ps, which is the main clock risk.
 
 15. Size
 ========
@@ -613,6 +797,12 @@ which 12,700 cells are LVT. At 53% starting utilization the floorplan
 generator gives a core of 317.52 x 158.76 um and a die of 321.84 x
 163.08 um (53.6%). A later change to the RTL needs a reason from a timing
 or sign-off report, a review finding or a failing test.
+
+The transmit gate enables of section 14.2 change the RTL after the freeze.
+With both transmit units active in every cycle, synthesis tied the two
+gates' enables high, the flow's timer passed no clock through them, and
+4,125 endpoints in func mode were untimed from synthesis to the clock tree
+(run place-03). The gates also never closed.
 
 16. Floorplan
 =============

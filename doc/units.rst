@@ -34,8 +34,8 @@ u_rx_path_a.u_buffer                 codeword_buffer         rxA             Two
 u_rx_path_a.u_correction             correction_unit         rxA             Result store, root scan, repair, release
 u_solver                             key_solver              solver          Berlekamp-Massey for both directions
 u_cross_east, u_cross_west           block_crossing          free core       Two register slices for each block stream
-u_tx_path_a                          transmit_path           txA             Transmit region of transmit A
-u_tx_path_a.u_transmit               transmit_unit           txA, tx         Block queue, assembly, encoder, line output
+u_tx_path_a                          transmit_path           txA, free       Transmit region of transmit A
+u_tx_path_a.u_transmit               transmit_unit           txA, free, tx   Block queue, assembly, encoder, line output
 u_tx_path_a.u_retransmit             retransmit_buffer       txA             Six memories, 24 slots, sequence window
 u_config                             oam_config              free core       Message parsers, CRC-6, registers, counters
 ===================================  ======================  ==============  ===========================================
@@ -77,20 +77,20 @@ oam_config            oam_parser (two), crc6, config_counter (22)
   cycle after which one of the unit's registers may change at the next edge,
   including registers that hold a pulse or a ``valid`` not yet taken, and
   whenever one of its ``valid`` inputs from another region is high. The
-  transmit unit drives ``active`` to 1 at all times, because its FIFO write
-  side and pacing run on its gated clock. The two transmit gates therefore
-  never close.
+  transmit unit's ``active`` is given in section 3.11.
 * ``region_gate`` registers the OR of its region's ``active`` and the
   CONTROL force bit one cycle ahead, in an ungated flop beside the gate.
-  That flop resets to 1 to let the region see its reset.
+  That flop resets to 1 to let the region see its reset. Its output
+  ``enabled`` shows in each cycle whether the gate passes the coming edge.
 * A unit that takes a handshake from another region raises its ``ready``
   only on an edge that its own gate has been asked to pass. The solver does
-  this with a registered copy of its ``active``, and the correction unit by
-  raising ``res_ready`` in the cycle after ``res_valid``.
+  this with a registered copy of its ``active``, the correction unit by
+  raising ``res_ready`` in the cycle after ``res_valid``, and the transmit
+  unit by ANDing each ready with its gate's ``enabled``.
 * Registers inside a gated region change only on the gated clock. No
   synchronizer sits behind a gate that can close. The receive FIFOs are
-  read on the free core clock, and the transmit FIFOs are written on the
-  transmit region clocks, whose gates never close.
+  read on the free core clock, and the transmit FIFOs' write sides run on
+  the free core clock, with their words behind the transmit gates.
 
 3. Signals between units
 ========================
@@ -132,7 +132,7 @@ verdict_good      1      From the correction unit (section 3.6)
 write_kept        1      From the codeword buffer, read with pair_last: the codeword
                          will get a verdict
 loss_count        4      LOSS_COUNT register field
-cycle             12     Cycle count (section 3.10)
+cycle             12     Cycle count (section 3.12)
 ================  =====  ============================================================
 
 The receive unit counts the codewords handed off with write_kept = 1 and
@@ -282,6 +282,20 @@ The first block of a codeword leaves the correction unit 49 cycles after
 res_valid. Read-out and repair start before the verdict, and the blocks of
 a failed codeword are replaced by error blocks as they are released.
 
+The transmit path shows the crossing's block_valid to the transmit unit
+only while the unit's queue has a free entry, through the signal below.
+
+================  =====  ============================================================
+Signal            Bits   Meaning
+================  =====  ============================================================
+block_room        1      Level: the queue's arrival stage, head and second entry are
+                         not all full, and the core reset is released
+================  =====  ============================================================
+
+block_room falls only when a block is taken, so a block_valid that the
+unit has seen holds until its transfer. block_ready is block_room ANDed
+with the transmit gate's enabled.
+
 3.8 correction_unit to oam_config
 ---------------------------------
 
@@ -323,15 +337,31 @@ forward_delay     12     FORWARD_DELAY register field
 delete_margin     8      DELETE_MARGIN register field
 ================  =====  ============================================================
 
-The transmit unit takes a request into a holding register and judges it two
-cycles later. A commit in either cycle restarts the two cycles, and two
-accepted replays that wait hold the request until one is served.
-replay_ready is low while a request is held.
+The transmit unit takes a request into a holding register, measures it on
+the next edge that its gate passes and judges it on the passed edge after
+that. A commit on either edge restarts the two edges, and two accepted replays that wait hold the request
+until one is served. The transmit path shows replay_valid and msg_valid to
+the unit only while it can take them, through the signals below.
+
+================  =====  ============================================================
+Signal            Bits   Meaning
+================  =====  ============================================================
+replay_room       1      Level: no request is held, and the core reset is released
+msg_room          1      Level: the unit has chosen the codeword's 50 blocks, and
+                         its OAM field is the next to be loaded
+================  =====  ============================================================
+
+Each room signal falls only when its offer is taken. replay_ready is
+replay_room ANDed with the transmit gate's enabled, and msg_ready is the
+OAM load ANDed with it, so both are low in a cycle whose coming edge the
+gate holds back.
 
 The transmit unit reports, as one-cycle pulses: idle_inserted_pulse,
 idle_deleted_pulse, underrun_pulse, replay_accepted_pulse,
 replay_refused_pulse and replay_ignored_pulse, and as a level its
-outstanding replay count (outstanding, 3 bits).
+outstanding replay count (outstanding, 3 bits). Each pulse is a register
+behind the gate, shown only in the cycle after the edge that set it.
+outstanding changes on the passed edge after the debt.
 
 3.10 transmit_unit and retransmit_buffer
 ----------------------------------------
@@ -360,15 +390,51 @@ fetch_take        1      The transmit unit takes fetch_data
 A codeword is committed at pair step 176 of the codeword before it. At
 that step either commit_new or fetch_start is given, never both. Slot s
 occupies addresses {s div 6, word} of memory s mod 6, and a replay read
-goes ahead only in a cycle without a write.
+goes ahead only in a cycle without a write. Both units sit behind the same
+gate, so these signals need no handshake rule, and a read that waits for a
+cycle without a write also waits for an edge that the gate passes.
 
-3.11 cycle_counter
+3.11 transmit_unit and its gate
+-------------------------------
+
+The transmit unit takes the clocks and the gate state listed in the table
+below, and drives its active output as given there.
+
+================  =====  ============================================================
+Signal            Bits   Meaning
+================  =====  ============================================================
+clk               1      Gated clock of the transmit region (txA or txB)
+free_clk          1      Ungated core clock for pacing, the line model, the FIFO write
+                         side and the block queue's time base
+gate_open         1      enabled of the region's gate: the coming edge passes
+active            1      pace_next, or one of block_valid, replay_valid and msg_valid
+                         as the transmit path shows them
+================  =====  ============================================================
+
+transmit_path passes core_clk as free_clk. pace_ok is registered from
+pace_next on free_clk, so active covers every edge on which a pair step can
+occur, and by section 3.7 and 3.9 it covers every handshake from another
+region. Other work in the region does not need a particular edge. A pair in
+the pair stage, a word in the gearbox, a block in the arrival stage, a
+block position to decide, a request to measure and a replay read each wait
+for the next edge that the gate passes, and pacing opens one within a few
+cycles because the line drains the FIFO. This exception to section 2 is
+what lets the gate close between steps.
+
+Free logic reads gated registers in three places. The gearbox hands a word to the FIFO
+(wr_valid = word_valid AND gate_open) only on a passed edge, and the line
+model counts only those words. The head's due, hold and late flags follow
+the entry that the head holds after the coming edge, or keep the present
+entry's limits when gate_open is 0. passed holds gate_open of the cycle
+before, and each counter pulse output is its register ANDed with passed.
+
+3.12 cycle_counter
 ------------------
 
 cycle_counter gives a 12-bit count of core_clk cycles from reset, wrapping
 at 4096, on the ungated clock. Ages are differences modulo 4096.
 
-3.12 Shared wrappers
+3.13 Shared wrappers
 --------------------
 
 The wrappers and small shared modules are listed in the table below.
@@ -381,11 +447,11 @@ clock_gate         clk, enable, test_enable, gated_clk
 clock_mux          clk_func, clk_test, select, clk_out
 reset_sync         clk, rst_async_n, test_mode, rst_sync_n
 bit_sync           clk, d, q (two stages, no reset)
-region_gate        clk, rst_n, active, force_open, scan_en, gated_clk
+region_gate        clk, rst_n, active, force_open, scan_en, gated_clk, enabled
 register_slice     clk, rst_n, in_valid, in_ready, in_data, out_valid, out_ready,
                    out_data (parameter WIDTH)
-async_fifo         wr_clk, wr_rst_n, wr_valid, wr_data, wr_ready, wr_level[3:0],
-                   wr_flushing, rd_clk, rd_rst_n, rd_valid, rd_data, rd_pop,
+async_fifo         wr_clk, store_clk, wr_rst_n, wr_valid, wr_data, wr_ready,
+                   wr_level[3:0], wr_flushing, rd_clk, rd_rst_n, rd_valid, rd_data, rd_pop,
                    rd_flushing (parameters WIDTH and DISCARD_WHEN_FLUSHED)
 crc6               remainder[5:0], nibble[3:0], next_remainder[5:0] (combinational)
 config_counter     clk, rst_n, clear, step, count (parameters WIDTH and STEP_WIDTH)
@@ -393,7 +459,10 @@ config_counter     clk, rst_n, clear, step, count (parameters WIDTH and STEP_WID
 
 sram_256x64 returns the word read one cycle after a select with write = 0.
 async_fifo is 8 words of WIDTH bits with Gray pointers and the flush
-handshake of the interface specification. wr_ready is 0 while the FIFO is
+handshake of the interface specification. Its words are written on
+store_clk, which is wr_clk in the receive FIFOs and the transmit region's
+gated clock in the transmit FIFOs. A gated store_clk must pass every edge
+on which wr_valid is high. wr_ready is 0 while the FIFO is
 full. While it is flushed, wr_ready equals DISCARD_WHEN_FLUSHED, so the
 transmit FIFO (1) takes and discards words and the receive FIFO (0) refuses
 them, and a receive write side that cannot wait drops the word. wr_level
