@@ -380,7 +380,7 @@ cycles to stay within the specification's 560 ns.
 The reset value of FORWARD_DELAY is 476 cycles. It leaves 18 cycles above
 the lower bound and gives a derived worst-case latency of 546.6 ns, which
 is 13.4 ns under the limit. The testbench's workload run (``+test=workload``)
-measures 544.0 ns on the current RTL, with 100% of the payload delivered.
+measures 543.3 ns on the current RTL, with 100% of the payload delivered.
 The figure is measured again after each RTL change.
 
 11. Message channel and registers

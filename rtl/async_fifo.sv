@@ -7,6 +7,7 @@ module async_fifo #(
   parameter bit DISCARD_WHEN_FLUSHED = 1'b0
 ) (
   input  logic             wr_clk,
+  input  logic             store_clk,
   input  logic             wr_rst_n,
   input  logic             wr_valid,
   input  logic [WIDTH-1:0] wr_data,
@@ -170,7 +171,9 @@ module async_fifo #(
     end
   end
 
-  always_ff @(posedge wr_clk) begin
+  // The words may sit on a gated copy of wr_clk, which must pass every
+  // edge on which wr_valid is high.
+  always_ff @(posedge store_clk) begin
     if (push) begin
       storage[write_count[2:0]] <= wr_data;
     end

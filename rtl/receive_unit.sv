@@ -65,6 +65,7 @@ module receive_unit (
     .WIDTH (32)
   ) u_fifo (
     .wr_clk      (rx_clk),
+    .store_clk   (rx_clk),
     .wr_rst_n    (rx_rst_n),
     .wr_valid    (input_valid),
     .wr_data     (input_word),

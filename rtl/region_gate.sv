@@ -8,7 +8,8 @@ module region_gate (
   input  logic active,
   input  logic force_open,
   input  logic scan_en,
-  output logic gated_clk
+  output logic gated_clk,
+  output logic enabled
 );
 
   logic enable;
@@ -21,6 +22,8 @@ module region_gate (
       enable <= active | force_open;
     end
   end
+
+  assign enabled = enable;
 
   clock_gate u_gate (
     .clk         (clk),

@@ -73,6 +73,8 @@ module repeater_pcs (
   logic solver_gclk;
   logic txa_gclk;
   logic txb_gclk;
+  logic txa_enabled;
+  logic txb_enabled;
 
   region_gate u_gate_rxa (
     .clk        (core_root),
@@ -80,7 +82,8 @@ module repeater_pcs (
     .active     (rxa_active),
     .force_open (force_open[0]),
     .scan_en    (scan_en),
-    .gated_clk  (rxa_gclk)
+    .gated_clk  (rxa_gclk),
+    .enabled    ()
   );
 
   region_gate u_gate_rxb (
@@ -89,7 +92,8 @@ module repeater_pcs (
     .active     (rxb_active),
     .force_open (force_open[1]),
     .scan_en    (scan_en),
-    .gated_clk  (rxb_gclk)
+    .gated_clk  (rxb_gclk),
+    .enabled    ()
   );
 
   region_gate u_gate_solver (
@@ -98,7 +102,8 @@ module repeater_pcs (
     .active     (solver_active),
     .force_open (force_open[2]),
     .scan_en    (scan_en),
-    .gated_clk  (solver_gclk)
+    .gated_clk  (solver_gclk),
+    .enabled    ()
   );
 
   region_gate u_gate_txa (
@@ -107,7 +112,8 @@ module repeater_pcs (
     .active     (txa_active),
     .force_open (force_open[3]),
     .scan_en    (scan_en),
-    .gated_clk  (txa_gclk)
+    .gated_clk  (txa_gclk),
+    .enabled    (txa_enabled)
   );
 
   region_gate u_gate_txb (
@@ -116,7 +122,8 @@ module repeater_pcs (
     .active     (txb_active),
     .force_open (force_open[4]),
     .scan_en    (scan_en),
-    .gated_clk  (txb_gclk)
+    .gated_clk  (txb_gclk),
+    .enabled    (txb_enabled)
   );
 
   // ==========================================================================
@@ -363,7 +370,9 @@ module repeater_pcs (
   logic [2:0] outstanding_b;
 
   transmit_path u_tx_path_a (
+    .core_clk              (core_root),
     .clk                   (txa_gclk),
+    .gate_open             (txa_enabled),
     .rst_n                 (core_rst_n),
     .tx_clk                (tx_root),
     .tx_rst_n              (tx_domain_rst_n),
@@ -394,7 +403,9 @@ module repeater_pcs (
 
   // Transmit B sends no message characters.
   transmit_path u_tx_path_b (
+    .core_clk              (core_root),
     .clk                   (txb_gclk),
+    .gate_open             (txb_enabled),
     .rst_n                 (core_rst_n),
     .tx_clk                (tx_root),
     .tx_rst_n              (tx_domain_rst_n),

@@ -4,10 +4,13 @@
 
 module transmit_block_queue (
   input  logic        clk,
+  input  logic        free_clk,
+  input  logic        gate_open,
   input  logic        rst_n,
 
   // Block stream
   input  logic        block_valid,
+  output logic        block_room,
   output logic        block_ready,
   input  logic [64:0] block_data,
   input  logic [11:0] block_stamp,
@@ -60,9 +63,6 @@ module transmit_block_queue (
     logic [64:0] data;
     logic [5:0]  index;
     limits_t     limits;
-    logic        due;
-    logic        past_hold;
-    logic        late;
     logic        idle;
     logic        error;
     logic        start;
@@ -113,7 +113,8 @@ module transmit_block_queue (
 
   // Flags are registered, so they are worked out for the next cycle. These
   // follow their inputs through reset, because a block taken in the first
-  // cycle after reset already needs them.
+  // cycle after reset already needs them. They run on the free clock, so
+  // that time and the register fields keep moving while the gate is shut.
   logic [11:0] soon;
   logic [11:0] soon_hold;
   logic [12:0] late_offset;
@@ -121,7 +122,7 @@ module transmit_block_queue (
 
   assign late_low = {1'b0, forward_delay[5:0]} + {1'b0, delete_margin[5:0]} + 7'd1;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge free_clk) begin
     soon        <= cycle + 12'd2;
     soon_hold   <= cycle + 12'd2 - HOLD_CYCLES;
     late_offset <= late_low[6] ? {{1'b0, forward_delay[11:6]} + {5'd0, delete_margin[7:6]} + 7'd1, late_low[5:0]}
@@ -142,6 +143,7 @@ module transmit_block_queue (
   logic [12:0] due_sum;
   logic [12:0] late_sum;
   entry_t      arrival;
+  logic [2:0]  arrival_flags;
 
   assign due_sum     = add_split(block_stamp, forward_delay);
   assign late_sum    = add_split(block_stamp, late_offset[11:0]);
@@ -152,7 +154,6 @@ module transmit_block_queue (
     arrival.data          = staged_data;
     arrival.index         = staged_index;
     arrival.limits        = staged_limits;
-    {arrival.due, arrival.past_hold, arrival.late} = timing_flags(staged_limits, soon, soon_hold);
     arrival.idle          = staged_data == IDLE_BLOCK;
     arrival.error         = staged_data == ERROR_BLOCK;
     arrival.start         = staged_data[0] && (staged_type == 8'h78 || staged_type == 8'h33);
@@ -168,46 +169,58 @@ module transmit_block_queue (
   // Head and second entry
   // ==========================================================================
 
-  entry_t head;
-  entry_t second;
-  entry_t head_kept;
-  entry_t second_kept;
-  entry_t next_head;
-  entry_t next_second;
-  logic   staged_moves;
+  entry_t     head;
+  entry_t     second;
+  entry_t     next_head;
+  entry_t     next_second;
+  logic       staged_moves;
+  logic [2:0] head_flags;
+  logic [2:0] head_kept_flags;
+  logic [2:0] second_kept_flags;
+  logic [2:0] next_head_flags;
 
   // Flags of every candidate are worked out before pop selects among them
-  always_comb begin
-    head_kept   = head;
-    second_kept = second;
-    {head_kept.due, head_kept.past_hold, head_kept.late}       = timing_flags(head.limits, soon, soon_hold);
-    {second_kept.due, second_kept.past_hold, second_kept.late} = timing_flags(second.limits, soon, soon_hold);
-  end
+  assign head_kept_flags   = timing_flags(head.limits, soon, soon_hold);
+  assign second_kept_flags = timing_flags(second.limits, soon, soon_hold);
+  assign arrival_flags     = timing_flags(staged_limits, soon, soon_hold);
 
   always_comb begin
-    next_head    = '0;
-    next_second  = '0;
-    staged_moves = 1'b0;
+    next_head       = '0;
+    next_second     = '0;
+    next_head_flags = '0;
+    staged_moves    = 1'b0;
     if (head.valid && !pop) begin
-      next_head = head_kept;
+      next_head       = head;
+      next_head_flags = head_kept_flags;
       if (second.valid) begin
-        next_second  = second_kept;
+        next_second  = second;
       end else begin
         next_second  = arrival;
         staged_moves = staged_valid;
       end
     end else if (second.valid) begin
-      next_head    = second_kept;
-      next_second  = arrival;
-      staged_moves = staged_valid;
+      next_head       = second;
+      next_head_flags = second_kept_flags;
+      next_second     = arrival;
+      staged_moves    = staged_valid;
     end else begin
-      next_head    = arrival;
-      staged_moves = staged_valid;
+      next_head       = arrival;
+      next_head_flags = arrival_flags;
+      staged_moves    = staged_valid;
     end
   end
 
-  // Nothing is taken while the unit is held in reset
-  assign block_ready = rst_n && !(staged_valid && head.valid && second.valid);
+  // The head's time flags run on the free clock. On an edge that the gate
+  // holds back the entries stay, and their flags follow the time alone.
+  always_ff @(posedge free_clk) begin
+    head_flags <= gate_open ? next_head_flags : head_kept_flags;
+  end
+
+  // Nothing is taken while the unit is held in reset. Room falls only with
+  // a block taken, and the handshake itself waits for an edge that the gate
+  // passes.
+  assign block_room  = rst_n && !(staged_valid && head.valid && second.valid);
+  assign block_ready = block_room && gate_open;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -243,9 +256,9 @@ module transmit_block_queue (
   assign arriving           = staged_valid;
   assign head_valid         = head.valid;
   assign head_data          = head.data;
-  assign head_due           = head.due;
-  assign head_past_hold     = head.past_hold;
-  assign head_late          = head.late;
+  assign head_due           = head_flags[2];
+  assign head_past_hold     = head_flags[1];
+  assign head_late          = head_flags[0];
   assign head_idle          = head.idle;
   assign head_error         = head.error;
   assign head_start         = head.start;

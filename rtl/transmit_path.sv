@@ -3,7 +3,9 @@
 // ============================================================================
 
 module transmit_path (
+  input  logic        core_clk,
   input  logic        clk,
+  input  logic        gate_open,
   input  logic        rst_n,
   input  logic        tx_clk,
   input  logic        tx_rst_n,
@@ -53,16 +55,33 @@ module transmit_path (
   logic        fetch_valid;
   logic [19:0] fetch_data;
   logic        fetch_take;
+  logic        block_room;
+  logic        replay_room;
+  logic        msg_room;
+  logic        block_offered;
+  logic        replay_offered;
+  logic        msg_offered;
 
-  // The buffer shares the unit's region, whose clock never stops, so the
-  // unit's active output covers both.
+  // An offer from another region is shown to the unit only while it can
+  // take it. Room falls only when the offer is taken, so a valid that has
+  // been shown still holds until its transfer, and the gate stays shut
+  // while a full queue keeps the crossing waiting.
+  assign block_offered  = block_valid && block_room;
+  assign replay_offered = replay_valid && replay_room;
+  assign msg_offered    = msg_valid && msg_room;
+
+  // The buffer shares the unit's region and moves only with the unit, so
+  // the unit's active output covers both.
   transmit_unit u_transmit (
     .clk                   (clk),
+    .free_clk              (core_clk),
+    .gate_open             (gate_open),
     .rst_n                 (rst_n),
     .tx_clk                (tx_clk),
     .tx_rst_n              (tx_rst_n),
     .tx_data               (tx_data),
-    .block_valid           (block_valid),
+    .block_valid           (block_offered),
+    .block_room            (block_room),
     .block_ready           (block_ready),
     .block_data            (block_data),
     .block_stamp           (block_stamp),
@@ -70,10 +89,12 @@ module transmit_path (
     .cycle                 (cycle),
     .forward_delay         (forward_delay),
     .delete_margin         (delete_margin),
-    .replay_valid          (replay_valid),
+    .replay_valid          (replay_offered),
+    .replay_room           (replay_room),
     .replay_ready          (replay_ready),
     .replay_seq            (replay_seq),
-    .msg_valid             (msg_valid),
+    .msg_valid             (msg_offered),
+    .msg_room              (msg_room),
     .msg_ready             (msg_ready),
     .msg_char              (msg_char),
     .commit_new            (commit_new),

@@ -4,6 +4,8 @@
 
 module transmit_unit (
   input  logic        clk,
+  input  logic        free_clk,
+  input  logic        gate_open,
   input  logic        rst_n,
   input  logic        tx_clk,
   input  logic        tx_rst_n,
@@ -11,6 +13,7 @@ module transmit_unit (
 
   // Block stream
   input  logic        block_valid,
+  output logic        block_room,
   output logic        block_ready,
   input  logic [64:0] block_data,
   input  logic [11:0] block_stamp,
@@ -23,9 +26,11 @@ module transmit_unit (
 
   // Message channel
   input  logic        replay_valid,
+  output logic        replay_room,
   output logic        replay_ready,
   input  logic [4:0]  replay_seq,
   input  logic        msg_valid,
+  output logic        msg_room,
   output logic        msg_ready,
   input  logic [4:0]  msg_char,
 
@@ -71,10 +76,51 @@ module transmit_unit (
   // resolves one cycle late.
   localparam logic [6:0] PACE_LIMIT = 7'd48;
 
-  // The region is never gated. The FIFO's write side and its read-pointer
-  // synchronizer run on this clock, and the encoder steps in more than half
-  // of all cycles, so a closed gate would stall the line.
-  assign active = 1'b1;
+  // ==========================================================================
+  // Gate enable and outputs to the free clock
+  // ==========================================================================
+
+  // Every register behind the gate changes only on an edge that the gate
+  // passes, and gate_open shows in each cycle whether the coming edge
+  // passes. The gate opens for every edge on which pacing allows a step and
+  // for every offer from another region, which arrives only while the unit
+  // can take it.
+  logic pace_next;
+
+  assign active = pace_next | block_valid | replay_valid | msg_valid;
+
+  // A pulse register holds its value until the next edge that the gate
+  // passes, so it is shown for the one cycle after the edge that set it.
+  logic passed;
+
+  always_ff @(posedge free_clk) begin
+    if (!rst_n) begin
+      passed <= 1'b0;
+    end else begin
+      passed <= gate_open;
+    end
+  end
+
+  logic idle_inserted;
+  logic idle_deleted;
+  logic underrun;
+  logic replay_accepted;
+  logic replay_refused;
+  logic replay_ignored;
+  logic request_free;
+  logic oam_wanted;
+  logic load_oam;
+
+  assign idle_inserted_pulse   = idle_inserted && passed;
+  assign idle_deleted_pulse    = idle_deleted && passed;
+  assign underrun_pulse        = underrun && passed;
+  assign replay_accepted_pulse = replay_accepted && passed;
+  assign replay_refused_pulse  = replay_refused && passed;
+  assign replay_ignored_pulse  = replay_ignored && passed;
+  assign replay_room           = request_free;
+  assign replay_ready          = request_free && gate_open;
+  assign msg_room              = oam_wanted;
+  assign msg_ready             = load_oam && gate_open;
 
   // ==========================================================================
   // Block queue and position rules
@@ -96,8 +142,11 @@ module transmit_unit (
 
   transmit_block_queue u_queue (
     .clk                (clk),
+    .free_clk           (free_clk),
+    .gate_open          (gate_open),
     .rst_n              (rst_n),
     .block_valid        (block_valid),
+    .block_room         (block_room),
     .block_ready        (block_ready),
     .block_data         (block_data),
     .block_stamp        (block_stamp),
@@ -149,9 +198,9 @@ module transmit_unit (
     .pop                 (queue_pop),
     .next_valid          (next_valid),
     .next_block          (next_block),
-    .idle_inserted_pulse (idle_inserted_pulse),
-    .idle_deleted_pulse  (idle_deleted_pulse),
-    .underrun_pulse      (underrun_pulse)
+    .idle_inserted_pulse (idle_inserted),
+    .idle_deleted_pulse  (idle_deleted),
+    .underrun_pulse      (underrun)
   );
 
   // ==========================================================================
@@ -166,7 +215,7 @@ module transmit_unit (
     .clk                   (clk),
     .rst_n                 (rst_n),
     .replay_valid          (replay_valid),
-    .replay_ready          (replay_ready),
+    .replay_ready          (request_free),
     .replay_seq            (replay_seq),
     .newest_seq            (newest_seq),
     .lookup_distance       (lookup_distance),
@@ -176,10 +225,10 @@ module transmit_unit (
     .serve                 (fetch_start),
     .waiting               (replay_waiting),
     .waiting_slot          (replay_slot),
-    .idle_deleted          (idle_deleted_pulse),
-    .replay_accepted_pulse (replay_accepted_pulse),
-    .replay_refused_pulse  (replay_refused_pulse),
-    .replay_ignored_pulse  (replay_ignored_pulse),
+    .idle_deleted          (idle_deleted),
+    .replay_accepted_pulse (replay_accepted),
+    .replay_refused_pulse  (replay_refused),
+    .replay_ignored_pulse  (replay_ignored),
     .outstanding           (outstanding)
   );
 
@@ -204,8 +253,6 @@ module transmit_unit (
   assign fetch_slot    = replay_slot;
   assign commit_new    = commit && !replay_waiting;
   assign fetch_take    = step && replaying;
-
-  logic load_oam;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -253,8 +300,8 @@ module transmit_unit (
   assign fill_after   = message_step ? message_fill - 5'd4 : message_fill;
   assign room         = message_step ? message_fill <= 5'd7 : message_fill <= 5'd3;
   assign block_taken  = next_valid && room;
-  assign load_oam     = assembling && decided == BLOCKS && !next_valid && room;
-  assign msg_ready    = load_oam;
+  assign oam_wanted   = assembling && decided == BLOCKS && !next_valid;
+  assign load_oam     = oam_wanted && room;
   assign oam          = {msg_valid ? msg_char : 5'd0, newest_seq};
   assign remaining    = message_step ? {20'd0, message_bits[79:20]} : message_bits;
 
@@ -307,7 +354,11 @@ module transmit_unit (
   logic       pace_ok;
   logic [3:0] level;
   logic [6:0] ahead;
-  logic       pace_next;
+  logic       word_pushed;
+
+  // Pacing, the line model and the FIFO's write side run on the free clock.
+  // The gearbox gives up its word only on an edge that the gate passes.
+  assign word_pushed = word_valid && gate_open;
 
   // While the FIFO is flushed its level means nothing, so a model of the
   // line at 45 words per 128 core cycles paces the unit instead.
@@ -319,7 +370,7 @@ module transmit_unit (
   assign line_phase_next = {1'b0, line_phase} + 8'd45;
   assign line_tick       = line_phase_next[7];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge free_clk) begin
     if (!rst_n) begin
       line_phase    <= '0;
       modeled_level <= '0;
@@ -327,9 +378,9 @@ module transmit_unit (
       line_phase <= line_phase_next[6:0];
       if (!wr_flushing) begin
         modeled_level <= wr_level;
-      end else if (word_valid && !(line_tick && modeled_level != 4'd0)) begin
+      end else if (word_pushed && !(line_tick && modeled_level != 4'd0)) begin
         modeled_level <= modeled_level + 4'd1;
-      end else if (!word_valid && line_tick && modeled_level != 4'd0) begin
+      end else if (!word_pushed && line_tick && modeled_level != 4'd0) begin
         modeled_level <= modeled_level - 4'd1;
       end
     end
@@ -339,7 +390,7 @@ module transmit_unit (
   // that codeword 0 starts the line. A later transmit reset stops nothing.
   logic started;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge free_clk) begin
     if (!rst_n) begin
       started <= 1'b0;
     end else if (!wr_flushing) begin
@@ -356,7 +407,7 @@ module transmit_unit (
   assign source_ready = replaying ? fetch_valid : (!message_phase || message_fill >= 5'd4);
   assign step         = started && pace_ok && source_ready;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge free_clk) begin
     if (!rst_n) begin
       pace_ok <= 1'b0;
     end else begin
@@ -440,9 +491,10 @@ module transmit_unit (
     .WIDTH                (32),
     .DISCARD_WHEN_FLUSHED (1'b1)
   ) u_fifo (
-    .wr_clk      (clk),
+    .wr_clk      (free_clk),
+    .store_clk   (clk),
     .wr_rst_n    (rst_n),
-    .wr_valid    (word_valid),
+    .wr_valid    (word_pushed),
     .wr_data     (word_data),
     .wr_ready    (),
     .wr_level    (wr_level),

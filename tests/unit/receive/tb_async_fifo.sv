@@ -85,6 +85,7 @@ module fifo_checker #(
     .DISCARD_WHEN_FLUSHED (DISCARD)
   ) dut (
     .wr_clk      (wr_clk),
+    .store_clk   (wr_clk),
     .wr_rst_n    (wr_rst_n),
     .wr_valid    (wr_valid),
     .wr_data     (wr_data),

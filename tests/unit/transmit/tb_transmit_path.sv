@@ -151,7 +151,9 @@ module tb_transmit_path;
   logic        active;
 
   transmit_path u_dut (
+    .core_clk              (clk),
     .clk                   (clk),
+    .gate_open             (1'b1),
     .rst_n                 (rst_n),
     .tx_clk                (tx_clk),
     .tx_rst_n              (tx_rst_n),
