@@ -208,3 +208,124 @@ Bank bandwidth, receive FIFO depth, the 24-codeword window against the
 request round trip of 7 to 17 codewords, the row of twelve memories on the
 north edge, the pins per edge, the port budgets and the gated share of core
 flops were checked without a fault.
+
+5. Transmit gates that close between pair steps
+===============================================
+
+The change that lets the transmit A and B gates close between pair steps
+(*repeater_pcs: Specification*, sections 14.1 to 14.4, and *repeater_pcs:
+Unit Signals*, sections 3.7, 3.9 and 3.11) was reviewed from its text in
+the same way. The cases in the table below fail. Their figures are derived
+by hand from those sections, and no RTL or testbench run was made for this
+review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 33 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R16
+     - tx_rst_n alone is held for 10 us in mid-traffic. Section 14.2 lets a
+       pair step happen only once the flush has ended, so no step is taken
+       while the FIFOs are flushed. The line model drains the lead to zero,
+       pace_ok stays 1 and both transmit gates pass every edge for the
+       whole reset. The block queues stop, the crossings hold the
+       correction units, and after about five codeword times (1.6 us) each
+       codeword buffer has all eight slots busy and drops codewords as
+       OVERFLOW. The tx_rst_n row of section 14.3 and section 9.2 of
+       *repeater_pcs: Interface and Rules* require the units to keep
+       stepping at the line rate with their words discarded.
+     - Moderate
+     - A step needs pace_ok, the started flag (the first flush after a
+       core reset has ended) and a ready source. The flush state only
+       switches pacing from the FIFO level to the line model.
+     - Top bench, new run: tx_rst_n alone held 10 us in mid-traffic,
+       checking steps at the line rate, no OVERFLOW and the first word
+       after the flush
+   * - R17
+     - Block 0 of a codeword reaches the crossing output in a cycle whose
+       edge pacing leaves shut (43.75% of cycles), with room in the queue.
+       active rises in that cycle, so block_ready rises only in the next
+       one and the block is accepted one cycle later than with the gate
+       open. Section 10.1 says that the gate adds nothing. With
+       FORWARD_DELAY at its lower bound of 458 cycles the block misses its
+       due time by one cycle and the latency is 529.62 ns.
+     - Minor
+     - Count the wait for a passed edge as one cycle in row 6. The lower
+       bound of FORWARD_DELAY becomes 459 cycles, and the reset value of
+       476 keeps 17 cycles above it with the same 546.6 ns worst case.
+     - Transmit unit bench, new test: block 0 offered on an unpaced edge
+       at FORWARD_DELAY = 459; +test=workload latency
+   * - R18
+     - The closed share of 33% in section 14.3 treats each edge as unpaced
+       with probability 0.44, independently. At line rate the 56 unpaced
+       edges in 128 cycles lie between 72 steps and are almost never
+       adjacent. Whether the block is taken on edge p + 1 or p + 2 of the
+       transfer table, the one edge that the offer can add follows a step,
+       so it is unpaced with probability 56/72 = 0.78.
+       50 transfers add 39 edges (12.2%) per codeword, and the gate is
+       closed in about 31.6% of cycles. The text's own 0.63 would give
+       33.9%.
+     - Minor
+     - State about 31% and take the figure from the enable's duty in the
+       sustained workload.
+     - +test=workload, with the enable duty of each transmit gate reported
+       with the activity for power
+   * - R19
+     - rxa_rst_n alone is held while the far end on port B asks transmit B
+       for a replay. The request still arrives through port B's OAM field,
+       so replay_valid with replay_room opens transmit B's gate. The reset
+       table of section 14.3 says that the gate opens for pacing only. The
+       same holds for transmit A and replay requests from port A under
+       rxb_rst_n.
+     - Minor
+     - The rxa_rst_n row says that transmit B's gate opens for pacing and
+       for replay offers from port B, and the rxb_rst_n row likewise for
+       transmit A.
+     - +test=resets, extended: rxa_rst_n alone with a replay request from
+       port B, and the mirror case
+
+The cases below were worked through without a fault.
+
+* Pacing with tx_clk 100 ppm fast and slow against core_clk. Pacing reads
+  the FIFO level outside a flush, so steps follow the line, and the step
+  share moves by 0.006 points. The limit of 48 fours keeps at most six
+  words on the write side of the eight-word FIFO. A completed word waits in
+  the gearbox only until the next passed edge, and pacing counts it as lead
+  meanwhile. Receive clocks 100 ppm off give one idle block deleted or
+  inserted in about 200 codewords, as stated.
+* Enable timing. pace_ok and the enable are registered on the same edge,
+  and the enable is at least pace_ok, so every step falls on a passed
+  edge. No term of active depends on enabled, so there is no loop through
+  the gate. The enable flop's clock arrives after the gate's clock, so the
+  ICG latch holds its value across the rising edge, and the setup path is
+  the same short path that section 14.1 already times.
+* Handshakes while the gate is shut. Each valid is held by the crossing or
+  the configuration unit. A room signal rises only on a passed edge, and
+  active follows it in the same cycle, so a valid hidden by a zero room
+  needs no edge. Every ready is qualified by enabled, and the edge after
+  every transfer passes, which covers the queue head and the measuring of
+  a replay request.
+* A replay. No new codeword is written while a replay is read, apart from
+  the last word of the codeword before it. A step that finds no pair keeps
+  pace_ok and so the gate open until the fetched word arrives. Counter
+  pulses are shown once through passed, and outstanding is a level.
+* A FIFO flush and each reset alone. The write side sees the flush on the
+  free clock. The enable flop is 1 after the first edge of rst_n, and the
+  synchronized reset lasts at least two edges, so the gated registers see
+  it. After the release the gate first closes after ten steps (50 fours). No block, request or character can be
+  offered in the first cycle after rst_n, and the other resets leave the
+  enable logic running.
+* Latency and margins. Row 7 is 59.78 ns, the total 528.62 ns, and
+  FORWARD_DELAY lies between 458 and 489 cycles before R17. A position
+  decision can only move later against a fixed line time, so the gate
+  cannot lengthen row 7. The start-block hold of 32 cycles against a
+  shortfall of about 20 cycles keeps about 12 cycles, of which R17 takes
+  one.
+* Flop counts. 22 + 13 + 40 + 1 = 76 flops per unit, 1,609 - 76 = 1,533,
+  1,216 + 152 = 1,368, and 15,796 of 17,164 core flops (92.0%) are behind
+  the gates.
