@@ -347,8 +347,10 @@ arrival stamp.
      - Result transfer, root scan and first block (section 9)
      - 49.00
    * - 6
-     - Two register slices across the die
-     - 2.00
+     - Two register slices across the die, and one cycle while the
+       transmit gate holds back the edge on which block 0 is offered
+       (section 14.2)
+     - 3.00
    * - 7
      - Transmit unit, from acceptance or due time to the first bit at
        tx_data: two cycles to the queue head, a frame phase of up to 474
@@ -358,26 +360,31 @@ arrival stamp.
      - 59.78
    * -
      - Total
-     - 528.62
+     - 529.62
 
 The total is the latency with FORWARD_DELAY at its lower bound. The limit
 applies without replay and without solver contention. The solver has no
 contention by construction, so the latency is the same with both
 directions loaded. The transmit unit's testbench measures row 7 at 16.8 to
-55.7 ns over 400 isolated blocks. The transmit gate adds nothing to row 7,
-because every step and the edge after every accepted block pass the gate
-(section 14.2).
+55.7 ns over 400 isolated blocks.
+
+A block that reaches the crossing output in a cycle whose coming edge
+pacing leaves shut raises active in that cycle, and so the gate's enable
+only for the edge after. It is accepted one cycle later than with the gate
+open, and row 6 counts that cycle.
+The gate adds nothing to row 7, because every step and the edge after
+every accepted block pass the gate (section 14.2).
 
 10.2 Forwarding delay
 ---------------------
 
 A block is due FORWARD_DELAY core cycles after its arrival stamp. Block 0
 must reach the transmit unit by then, which takes rows 2 to 6, so
-FORWARD_DELAY must be at least 458 cycles. The port-to-port latency is
+FORWARD_DELAY must be at least 459 cycles. The port-to-port latency is
 row 1, FORWARD_DELAY and row 7, so FORWARD_DELAY must be at most 489
 cycles to stay within the specification's 560 ns.
 
-The reset value of FORWARD_DELAY is 476 cycles. It leaves 18 cycles above
+The reset value of FORWARD_DELAY is 476 cycles. It leaves 17 cycles above
 the lower bound and gives a derived worst-case latency of 546.6 ns, which
 is 13.4 ns under the limit. The testbench's workload run (``+test=workload``)
 measures 543.3 ns on the current RTL, with 100% of the payload delivered.
@@ -590,8 +597,9 @@ force bit.
 Term               High in cycle n when
 =================  ===========================================================
 pace_next          pace_ok will be 1 in cycle n + 1, that is when the FIFO
-                   level, the gearbox and the pair stage hold fewer than
-                   PACE_LIMIT fours of bits (48, or 43 with a step in cycle n)
+                   level (the line model's while the FIFO is flushed), the
+                   gearbox and the pair stage hold fewer than PACE_LIMIT
+                   fours of bits (48, or 43 with a step in cycle n)
 Block offer        block_valid of the crossing is high and the queue has a
                    free entry (block_room)
 Replay offer       replay_valid is high and no request is held (replay_room)
@@ -601,8 +609,15 @@ Message offer      msg_valid is high and the OAM field is the next part of the
 
 pace_ok is registered from pace_next on the free clock, on the same edge
 that registers the enable. The enable in any cycle is therefore at least
-pace_ok of that cycle, and a step (pace_ok, the flush ended and a source
-ready) always falls on an edge that the gate passes.
+pace_ok of that cycle. A step needs pace_ok, the started flag and a source
+with a pair ready (the message or parity, or the fetched word of a replay),
+so every step falls on an edge that the gate passes.
+
+started is set when the first FIFO flush after a core reset ends, and only
+rst_n clears it. A later flush by tx_rst_n therefore stops no step. The
+flush state only switches pacing from the FIFO level to the line model, so
+the units keep stepping at the line rate and the block queues keep taking
+blocks.
 
 An offer reaches the unit only while it can be taken, and the transmit path
 ANDs each valid with its room signal. A room signal falls only when its
@@ -623,9 +638,10 @@ p + 2      Edge p + 2 passes because of the offer. A block not yet taken is
            taken on it, and the edge after it passes for the same reason.
 =========  ==================================================================
 
-The edge after every transfer passes, so an accepted block still reaches
-the queue head two cycles after its acceptance, as row 7 of section 10.1
-assumes.
+A block taken on edge p + 2 is accepted one cycle later than with the
+gate open, and row 6 of section 10.1 counts that cycle for block 0. The
+edge after every transfer passes, so an accepted block still reaches the
+queue head two cycles after its acceptance, as row 7 assumes.
 
 The logic that runs on the free core clock is listed in the table below.
 The FIFO words stay behind the gate, because a word is written only on an
@@ -666,15 +682,23 @@ the edges that pacing opens are the steps and a few edges per codeword on
 which a step waits for a block or a replay word. A gate that opened for
 steps alone would be shut in 140 of 320 cycles, or 43.75%.
 
-Each of the 50 block transfers of a codeword opens at most two edges that
-pacing leaves shut. One is the edge after the transfer, which the offer
-opens. The other is the transfer edge itself, when pacing does not open it.
-With pacing opening 56.25% of edges, a transfer adds 0.44 x (1 + 0.44) =
-0.63 edges on average, or 32 edges (10%) per codeword. The expected closed
-share at line rate is therefore about 33%. Replay requests come at most once
-in two received codewords and message characters once per codeword, and
-each adds at most two edges. While its direction sends no blocks a gate
-approaches 43.75%.
+The edges that pacing leaves shut are not spread at random. At line rate
+the 56 of them in 128 cycles lie between the 72 steps, and two of them are
+almost never adjacent. When pacing leaves edge p + 1 of the transfer table
+shut, edge p + 2 is therefore almost always a step. Either way the offer
+opens one more edge, the one after the edge that takes the block. That edge
+follows a step, so pacing would have left it shut with probability
+56/72 = 0.78. The 50 transfers of a codeword add 39 edges, or 12.2% of its
+320 cycles, and the closed share at line rate is about 31%. Replay requests
+come at most once in two received codewords and message characters once
+per codeword, and each adds at most two edges. While its direction sends
+no blocks a gate approaches 43.75%.
+
+The closed share is measured as the duty of each transmit gate's enable in
+the workload run (``+test=workload``), over the window in which that run
+measures latency. On the RTL of commit 90aeb51 a monitor of the two enables,
+outside the committed testbench, counted transmit A shut in 31.82% and
+transmit B in 31.80% of the 22,695 cycles of that window.
 
 Nothing at the ports changes where *repeater_pcs: Interface and Rules*
 fixes it. The FIFO's read side, its priming after a flush and the output
@@ -730,16 +754,19 @@ rst_n       The enable flops reset to 1, so both gates pass every edge while
             then, so the lead reaches PACE_LIMIT after ten steps of five
             fours, and the gate first closes about ten cycles after the
             first step.
-tx_rst_n    Both transmit FIFOs flush as described above. The units keep
-            stepping at the line rate on the line model, the gates keep
-            their line-rate pattern, and the words are discarded.
+tx_rst_n    Both transmit FIFOs flush as described above. started stays set,
+            so the units keep stepping at the line rate on the line model,
+            the gates keep their line-rate pattern, the block queues keep
+            taking blocks, and the words are discarded.
 rxa_rst_n   Direction A returns to HUNT. Once the blocks already decided
             have been sent, transmit B receives no block offers and fills its
             codewords with idle blocks, after closing an open packet with an
-            error block. Its gate opens for pacing only. Transmit A is not
-            affected.
-rxb_rst_n   As rxa_rst_n, for direction B and transmit A. Status responses on
-            transmit A keep their message offers.
+            error block. Its gate opens for pacing and for replay offers,
+            because replay requests for transmit B arrive from port B, whose
+            direction keeps running. Transmit A is not affected.
+rxb_rst_n   As rxa_rst_n, for direction B and transmit A. Transmit A's gate
+            opens for pacing, for replay offers from port A and for the
+            message offers of status responses.
 ==========  ==================================================================
 
 14.4 Flops by clock
