@@ -243,6 +243,14 @@ review.
      - A step needs pace_ok, the started flag (the first flush after a
        core reset has ended) and a ready source. The flush state only
        switches pacing from the FIFO level to the line model.
+
+       Done in the specification, section 14.2 and the tx_rst_n row of
+       section 14.3. The RTL already stepped this way and is unchanged. In
+       a run of the top testbench outside the committed bench, with
+       tx_rst_n alone held for 10 us in mid-traffic, both units stepped in
+       56.24% of the held cycles with no OVERFLOW. The same run with the
+       flush added to the step term stopped both units and dropped 26
+       codewords per direction.
      - Top bench, new run: tx_rst_n alone held 10 us in mid-traffic,
        checking steps at the line rate, no OVERFLOW and the first word
        after the flush
@@ -258,6 +266,12 @@ review.
      - Count the wait for a passed edge as one cycle in row 6. The lower
        bound of FORWARD_DELAY becomes 459 cycles, and the reset value of
        476 keeps 17 cycles above it with the same 546.6 ns worst case.
+
+       Done in the specification, sections 10.1, 10.2 and 14.2 (row 6 is
+       3.00 ns, the total 529.62 ns). The RTL behaves as the corrected
+       text says and is unchanged. In the workload run a monitor outside
+       the committed bench saw 1,937 of 3,574 blocks on transmit A and
+       1,960 of 3,574 on transmit B taken one cycle late, and none later.
      - Transmit unit bench, new test: block 0 offered on an unpaced edge
        at FORWARD_DELAY = 459; +test=workload latency
    * - R18
@@ -273,6 +287,11 @@ review.
      - Minor
      - State about 31% and take the figure from the enable's duty in the
        sustained workload.
+
+       Done in the specification, section 14.3, with 56/72 per transfer.
+       A monitor of the enables outside the committed bench measured
+       31.82% and 31.80% shut in the workload run's latency window. The
+       RTL is unchanged.
      - +test=workload, with the enable duty of each transmit gate reported
        with the activity for power
    * - R19
@@ -286,8 +305,18 @@ review.
      - The rxa_rst_n row says that transmit B's gate opens for pacing and
        for replay offers from port B, and the rxb_rst_n row likewise for
        transmit A.
+
+       Done in the specification, section 14.3. The RTL already opens the
+       gate for these offers, because its active term takes replay_valid
+       with replay_room whatever the receive resets are, and it is
+       unchanged. This was read from the RTL and not simulated.
      - +test=resets, extended: rxa_rst_n alone with a replay request from
        port B, and the mirror case
+
+The runs named in the fix column were made on the RTL of commit 90aeb51,
+with a copy of the top testbench and a monitor of internal signals outside
+the committed bench. The runs in the last column are not yet part of the
+testbench, so R16 to R19 stay open until they pass.
 
 The cases below were worked through without a fault.
 
