@@ -45,80 +45,23 @@ foreach line [split $setup_log "\n"] {
     }
 }
 
-# A clock gate whose enable synthesis tied to a constant passes no clock
-# edge in OpenSTA, so the registers behind it, and the scan inputs that they
-# drive, come out unconstrained here although signoff times them. They are
-# counted and printed apart from the real failures, since the fix belongs in
-# the RTL (an enable that can close).
-proc clock_net_of {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "CLK"} {
-            return [$iterm getNet]
-        }
-    }
-    return "NULL"
-}
-
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [$iterm getInst]
-        }
-    }
-    return "NULL"
-}
-
-set held_nets {}
+# A clock gate whose enable is tied to a constant passes no clock edge in
+# OpenSTA, which leaves every register behind it untimed through the flow.
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} {
         continue
     }
     set enable [[$inst findITerm ENA] getNet]
     if {$enable eq "NULL"} {
+        lappend failures "check_place ($mode): clock gate [$inst getName] has no enable"
         continue
     }
-    set source [driver_of $enable]
-    if {$source ne "NULL" && [string match TIEHI* [[$source getMaster] getName]]} {
-        lappend held_nets [[$inst findITerm GCLK] getNet]
-        puts "check_place ($mode): clock gate [$inst getName] has its enable tied high"
+    foreach iterm [$enable getITerms] {
+        if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+            lappend failures "check_place ($mode): clock gate [$inst getName] has its enable tied"
+        }
     }
 }
-
-proc behind_held_gate {inst} {
-    global held_nets
-    set net [clock_net_of $inst]
-    for {set depth 0} {$net ne "NULL" && $depth < 8} {incr depth} {
-        if {$net in $held_nets} {
-            return 1
-        }
-        set source [driver_of $net]
-        if {$source eq "NULL" || ![string match {BUF*} [[$source getMaster] getName]]} {
-            return 0
-        }
-        set net [[$source findITerm A] getNet]
-    }
-    return 0
-}
-
-proc fed_from_held_register {net} {
-    for {set depth 0} {$net ne "NULL" && $depth < 8} {incr depth} {
-        set source [driver_of $net]
-        if {$source eq "NULL"} {
-            return 0
-        }
-        if {[[$source getMaster] isSequential]} {
-            return [behind_held_gate $source]
-        }
-        set input [$source findITerm A]
-        if {$input eq "NULL"} {
-            return 0
-        }
-        set net [$input getNet]
-    }
-    return 0
-}
-
-set held_endpoints 0
 
 # check_setup also lists endpoints that only a set_max_delay from an
 # unclocked port reaches. Those have a path with a slack and are kept.
@@ -133,26 +76,9 @@ foreach line [split $endpoint_log "\n"] {
     if {$target eq ""} {
         set target [get_ports -quiet $name]
     }
-    if {[llength [get_pins -quiet $name]]} {
-        set iterm [sta::sta_to_db_pin [get_pins $name]]
-        if {[behind_held_gate [$iterm getInst]] || [fed_from_held_register [$iterm getNet]]} {
-            incr held_endpoints
-            continue
-        }
-    } else {
-        set bterm [$block findBTerm $name]
-        if {$bterm ne "NULL" && [fed_from_held_register [$bterm getNet]]} {
-            incr held_endpoints
-            continue
-        }
-    }
     if {![llength [find_timing_paths -to $target -path_delay max -group_path_count 1]]} {
         lappend failures "check_setup ($mode): unconstrained endpoint $name"
     }
-}
-
-if {$held_endpoints} {
-    puts "check_place ($mode): $held_endpoints endpoints behind clock gates with a tied enable are left to signoff"
 }
 
 # ============================================================================
