@@ -153,7 +153,9 @@ Correction         correction_unit       receive      Per-slot result store, roo
 Solver             key_solver            solver       Berlekamp-Massey for both directions
 Block crossing     block_crossing        free core    Two register slices per block stream
 Transmit           transmit_unit         transmit     Block queue, idle insertion and deletion,
-                                                      encoder, scrambler, gearbox, FIFO
+                                                      encoder, scrambler, gearbox, FIFO, with
+                                                      pacing and the FIFO write side on the
+                                                      free core clock
 Retransmit buffer  retransmit_buffer     transmit     Six memories, 24 slots, sequence window
 Configuration      oam_config            free core    Two message parsers, CRC-6, registers,
                                                       counters, status responses
@@ -345,8 +347,10 @@ arrival stamp.
      - Result transfer, root scan and first block (section 9)
      - 49.00
    * - 6
-     - Two register slices across the die
-     - 2.00
+     - Two register slices across the die, and one cycle while the
+       transmit gate holds back the edge on which block 0 is offered
+       (section 14.2)
+     - 3.00
    * - 7
      - Transmit unit, from acceptance or due time to the first bit at
        tx_data: two cycles to the queue head, a frame phase of up to 474
@@ -356,7 +360,7 @@ arrival stamp.
      - 59.78
    * -
      - Total
-     - 528.62
+     - 529.62
 
 The total is the latency with FORWARD_DELAY at its lower bound. The limit
 applies without replay and without solver contention. The solver has no
@@ -364,19 +368,26 @@ contention by construction, so the latency is the same with both
 directions loaded. The transmit unit's testbench measures row 7 at 16.8 to
 55.7 ns over 400 isolated blocks.
 
+A block that reaches the crossing output in a cycle whose coming edge
+pacing leaves shut raises active in that cycle, and so the gate's enable
+only for the edge after. It is accepted one cycle later than with the gate
+open, and row 6 counts that cycle.
+The gate adds nothing to row 7, because every step and the edge after
+every accepted block pass the gate (section 14.2).
+
 10.2 Forwarding delay
 ---------------------
 
 A block is due FORWARD_DELAY core cycles after its arrival stamp. Block 0
 must reach the transmit unit by then, which takes rows 2 to 6, so
-FORWARD_DELAY must be at least 458 cycles. The port-to-port latency is
+FORWARD_DELAY must be at least 459 cycles. The port-to-port latency is
 row 1, FORWARD_DELAY and row 7, so FORWARD_DELAY must be at most 489
 cycles to stay within the specification's 560 ns.
 
-The reset value of FORWARD_DELAY is 476 cycles. It leaves 18 cycles above
+The reset value of FORWARD_DELAY is 476 cycles. It leaves 17 cycles above
 the lower bound and gives a derived worst-case latency of 546.6 ns, which
 is 13.4 ns under the limit. The testbench's workload run (``+test=workload``)
-measures 544.0 ns on the current RTL, with 100% of the payload delivered.
+measures 543.3 ns on the current RTL, with 100% of the payload delivered.
 The figure is measured again after each RTL change.
 
 11. Message channel and registers
@@ -552,6 +563,9 @@ Skew, every domain                          80 ps
 Share of core_clk flops behind the gates    at least 70%
 ==========================================  ==========
 
+14.1 Gate enables
+-----------------
+
 A gate's enable is the OR of its units' active outputs and the region's
 force bit in CONTROL. It is computed one cycle early and registered in an
 ungated flop placed beside the gate, which resets to 1 so that the region
@@ -560,8 +574,207 @@ like every other sink, so a far region has a whole cycle to reach it, and
 only the short path from the flop to the gate is timed against the gate's
 earlier clock. In shift the gate's test enable (scan_en) holds it open.
 
+The registered enable is also an output of ``region_gate`` (enabled). In
+each cycle it shows whether the gate passes the edge that ends the cycle.
+Logic on the free clock that exchanges data with a gated register qualifies
+the exchange with it, so that both sides see the same edges.
+
+14.2 Transmit gates
+-------------------
+
+Each transmit region holds a transmit unit and its retransmit buffer. The
+region moves only on edges that its gate passes, and the gate opens for
+every edge on which pacing allows a pair step and for every offer from
+another region. It is shut in all other cycles. Pacing, the line model, the
+write side of the transmit FIFO and the time base of the block queue run on
+the free core clock, because they must move while the region has no work.
+
+The terms of the transmit unit's active output are listed in the table
+below. The gate's enable in cycle n + 1 is active of cycle n, ORed with the
+force bit.
+
+=================  ===========================================================
+Term               High in cycle n when
+=================  ===========================================================
+pace_next          pace_ok will be 1 in cycle n + 1, that is when the FIFO
+                   level (the line model's while the FIFO is flushed), the
+                   gearbox and the pair stage hold fewer than PACE_LIMIT
+                   fours of bits (48, or 43 with a step in cycle n)
+Block offer        block_valid of the crossing is high and the queue has a
+                   free entry (block_room)
+Replay offer       replay_valid is high and no request is held (replay_room)
+Message offer      msg_valid is high and the OAM field is the next part of the
+                   codeword to be loaded (msg_room)
+=================  ===========================================================
+
+pace_ok is registered from pace_next on the free clock, on the same edge
+that registers the enable. The enable in any cycle is therefore at least
+pace_ok of that cycle. A step needs pace_ok, the started flag and a source
+with a pair ready (the message or parity, or the fetched word of a replay),
+so every step falls on an edge that the gate passes.
+
+started is set when the first FIFO flush after a core reset ends, and only
+rst_n clears it. A later flush by tx_rst_n therefore stops no step. The
+flush state only switches pacing from the FIFO level to the line model, so
+the units keep stepping at the line rate and the block queues keep taking
+blocks.
+
+An offer reaches the unit only while it can be taken, and the transmit path
+ANDs each valid with its room signal. A room signal falls only when its
+offer is taken, so an offer once shown holds until its transfer. A full
+queue that keeps the crossing waiting therefore leaves the gate shut. Each
+ready is the room signal ANDed with the registered enable, so every
+transfer falls on an edge that the gate passes. The cycles of a block
+transfer are given in the table below, counted from the edge p on which a
+block leaves a full queue.
+
+=========  ==================================================================
+Cycle      Event
+=========  ==================================================================
+p          The queue has room and the waiting block is offered. active is 1.
+p + 1      If pacing opened edge p + 1, the block is taken on it. Otherwise
+           the enable, now 1, raises block_ready.
+p + 2      Edge p + 2 passes because of the offer. A block not yet taken is
+           taken on it, and the edge after it passes for the same reason.
+=========  ==================================================================
+
+A block taken on edge p + 2 is accepted one cycle later than with the
+gate open, and row 6 of section 10.1 counts that cycle for block 0. The
+edge after every transfer passes, so an accepted block still reaches the
+queue head two cycles after its acceptance, as row 7 assumes.
+
+The logic that runs on the free core clock is listed in the table below.
+The FIFO words stay behind the gate, because a word is written only on an
+edge on which the gearbox hands it over.
+
+=======================================  =====  ==================================================
+Logic                                    Flops  Reason
+=======================================  =====  ==================================================
+FIFO write side: binary and Gray          22    No synchronizer sits behind a gate that can close.
+pointer, flush state, synchronizers of          The flush handshake must finish while the region
+the read pointer, read flush and read           has no work.
+reset
+Pacing: line phase, modeled level,        13    It decides when the gate opens.
+pace_ok, started
+Queue time base: soon, soon_hold,         40    Time and the register fields move while the gate
+late_offset, the head's due, hold and           is shut, and the head's flags must be exact in
+late flags                                      the cycle in which a position is decided.
+passed                                    1     It shows each counter pulse once.
+=======================================  =====  ==================================================
+
+Free logic reads gated registers in three places. The gearbox's word goes
+into the FIFO only when the coming edge passes, and the line model counts
+only those words. The head's time flags follow the entry that the head will
+hold after the edge, or the present entry if the edge is held back. The
+counter pulses (idle inserted and deleted, underrun, replay accepted,
+refused and ignored) are registers behind the gate, and each is shown to
+the configuration unit only in the cycle after the edge that set it, so
+every event is counted once.
+
+14.3 Closed share of a transmit gate
+------------------------------------
+
+At line rate tx_clk takes 45 words in 128 core cycles, which is 1,440 bits
+or 72 pair steps. A codeword of 180 steps therefore takes 320 cycles, and
+steps fill 56.25% of all cycles. Pacing allows a step only while the lead
+is below its limit, and a source is ready in nearly every such cycle, so
+the edges that pacing opens are the steps and a few edges per codeword on
+which a step waits for a block or a replay word. A gate that opened for
+steps alone would be shut in 140 of 320 cycles, or 43.75%.
+
+The edges that pacing leaves shut are not spread at random. At line rate
+the 56 of them in 128 cycles lie between the 72 steps, and two of them are
+almost never adjacent. When pacing leaves edge p + 1 of the transfer table
+shut, edge p + 2 is therefore almost always a step. Either way the offer
+opens one more edge, the one after the edge that takes the block. That edge
+follows a step, so pacing would have left it shut with probability
+56/72 = 0.78. The 50 transfers of a codeword add 39 edges, or 12.2% of its
+320 cycles, and the closed share at line rate is about 31%. Replay requests
+come at most once in two received codewords and message characters once
+per codeword, and each adds at most two edges. While its direction sends
+no blocks a gate approaches 43.75%.
+
+The closed share is measured as the duty of each transmit gate's enable in
+the workload run (``+test=workload``), over the window in which that run
+measures latency. On the RTL of commit 90aeb51 a monitor of the two enables,
+outside the committed testbench, counted transmit A shut in 31.82% and
+transmit B in 31.80% of the 22,695 cycles of that window.
+
+Nothing at the ports changes where *repeater_pcs: Interface and Rules*
+fixes it. The FIFO's read side, its priming after a flush and the output
+register are unchanged, so tx_data carries a word in every tx_clk cycle.
+A word enters the FIFO on the first passed edge after the gearbox completes
+it, and pacing counts it as lead until then. Each block position is decided
+on a passed edge with time flags exact for that cycle, so the rules of that
+document's section 7.3 hold at the cycle of the decision. That cycle can
+move by a few core cycles against the line, which the rules leave open, so
+a block near its due time can leave one position earlier or later than
+before. Each counter event is counted once, and a replay request is still
+judged a few core cycles after it is taken.
+
+The cases below can be worked through with the rules of section 14.2.
+
+* Receive clocks 100 ppm fast or slow against tx_clk (ppm_fast, ppm_slow).
+  Steps follow tx_clk alone, so the step share does not change. At
+  +100 ppm the transmitter deletes one idle block in about 200 codewords,
+  and each deletion frees an entry for one more transfer. At -100 ppm it
+  inserts one idle block in about 200 codewords, which is one transfer
+  fewer. The closed share moves by less than 0.01 points. A tx_clk 100 ppm
+  off core_clk moves the step share by 100 ppm of itself (0.006 points),
+  and pacing follows the FIFO level as before.
+* A replay. The request is offered while no request is held and is taken
+  within two cycles. It is measured on the next edge that the gate passes
+  and judged on the one after, and a commit on either edge restarts the
+  two edges. The accepted replay starts at the next commit step (pair step
+  176), where fetch_start moves the retransmit buffer's read to its slot.
+  The buffer reads one word on each passed edge without a write, and the
+  replay's first step comes four steps after the commit. A step that finds
+  no pair waits with pace_ok high, so the gate stays open until the word
+  arrives. A replay takes 60 words in 180 steps, and every step is a passed
+  edge, so reads stay ahead. The debt falls on the passed edge after each
+  deleted idle block, and the outstanding count follows it one passed edge
+  later.
+* A FIFO flush. The write side sees a flush of the read side through its
+  synchronizers on the free clock, whether the gate is open or shut. While
+  flushed it discards every word, and pacing follows the line model, which
+  adds each word handed over on a passed edge and removes one word at 45 in
+  128 cycles. Steps, and so the gate's enable, keep the line-rate pattern.
+
+The effect of each reset alone on the transmit gates is given in the table
+below.
+
+==========  ==================================================================
+Reset       Effect on the transmit gates
+==========  ==================================================================
+rst_n       The enable flops reset to 1, so both gates pass every edge while
+            the reset lasts, and the gated and free registers reset together.
+            After the release the FIFO is flushed and the lead is empty, so
+            pace_next stays 1 and the gate stays open until the flush has
+            ended and codeword SEQ 0 has started. The line is not yet read
+            then, so the lead reaches PACE_LIMIT after ten steps of five
+            fours, and the gate first closes about ten cycles after the
+            first step.
+tx_rst_n    Both transmit FIFOs flush as described above. started stays set,
+            so the units keep stepping at the line rate on the line model,
+            the gates keep their line-rate pattern, the block queues keep
+            taking blocks, and the words are discarded.
+rxa_rst_n   Direction A returns to HUNT. Once the blocks already decided
+            have been sent, transmit B receives no block offers and fills its
+            codewords with idle blocks, after closing an open packet with an
+            error block. Its gate opens for pacing and for replay offers,
+            because replay requests for transmit B arrive from port B, whose
+            direction keeps running. Transmit A is not affected.
+rxb_rst_n   As rxa_rst_n, for direction B and transmit A. Transmit A's gate
+            opens for pacing, for replay offers from port A and for the
+            message offers of status responses.
+==========  ==================================================================
+
+14.4 Flops by clock
+-------------------
+
 The flops of the later synthesis (section 15) are listed by clock in the
-table below.
+table below. The transmit rows are corrected by the 76 flops per unit that
+section 14.2 moves to the free clock, counted from the RTL.
 
 ==============================  ======  =================================================
 Clock                           Flops   Content
@@ -569,19 +782,19 @@ Clock                           Flops   Content
 Receive A, receive B (gated)    5,560   Receive, syndrome, buffer and correction units,
                                         each region
 Solver (gated)                  1,610   Key solver
-Transmit A, transmit B (gated)  1,609   Transmit unit and retransmit buffer, each region
-Free core                       1,216   Configuration unit, block crossings, receive FIFO
-                                        read sides, cycle counter, gate enables
+Transmit A, transmit B (gated)  1,533   Transmit unit and retransmit buffer, each region
+Free core                       1,368   Configuration unit, block crossings, receive FIFO
+                                        read sides, transmit FIFO write sides, pacing and
+                                        queue time bases, cycle counter, gate enables
 rxa_clk, rxb_clk                312     Input register and FIFO write side, each port
 tx_clk                          116     Transmit FIFO read sides and output registers
 ==============================  ======  =================================================
 
-Of the 17,164 core_clk flops, 92.9% are behind the gates. The transmit
-units hold their gates open at all times, because the FIFO write side and
-the pacing run on the gated clock and step in most cycles. Only 74.2% of
-the core flops are therefore behind gates that close. Insertion delay to the
-north-west and north-east corners is estimated at 330 to 360 ps, which is
-the main clock risk.
+Of the 17,164 core_clk flops, 92.0% are behind the gates, and every gate
+can close.
+
+14.5 Insertion budget
+---------------------
 
 The insertion delay of core_clk is budgeted by segment at the slow corner,
 from the core_clk port to the latest sink. Every cell that drives a clock
@@ -643,6 +856,12 @@ The outline is frozen with the RTL: a die of 321.84 x 163.08 um
 (52,486 um2) around a core of 317.52 x 158.76 um. The floorplan keeps it
 for every later synthesis instead of sizing it again, and the die area is
 a sign-off goal.
+
+The transmit gate enables of section 14.2 change the RTL after the freeze.
+With both transmit units active in every cycle, synthesis tied the two
+gates' enables high, the flow's timer passed no clock through them, and
+4,125 endpoints in func mode were untimed from synthesis to the clock tree
+(run place-03). The gates also never closed.
 
 16. Floorplan
 =============
