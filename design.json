@@ -114,7 +114,9 @@
       "+test=clock_stop",
       "+test=config",
       "+test=ppm_fast",
-      "+test=ppm_slow"
+      "+test=ppm_slow",
+      "+test=tx_flush",
+      "+test=gate_edges"
     ]
   },
   "spec": "doc/specification.rst",

@@ -135,6 +135,7 @@ package bench_board_pkg;
   longint  corrected        [2];
   int      codewords_forwarded [2];
   realtime latency_max      [2];
+  realtime latency_first    [2];
   bit      latency_on;
 
   // ==========================================================================
@@ -225,6 +226,7 @@ package bench_board_pkg;
       corrected[d]        = 0;
       codewords_forwarded[d] = 0;
       latency_max[d]      = 0.0;
+      latency_first[d]    = 0.0;
       framed[d]           = 1'b0;
       hunt_request[d]     = 1'b0;
       seq_rebase[d]       = 1'b0;
@@ -309,6 +311,9 @@ package bench_board_pkg;
     latency   = launch - capture_time[d][(first_bit >> 5) & (WORD_RING - 1)];
     if (latency_on && latency > latency_max[d]) begin
       latency_max[d] = latency;
+    end
+    if (latency_on && j == 0 && latency > latency_first[d]) begin
+      latency_first[d] = latency;
     end
   endfunction
 

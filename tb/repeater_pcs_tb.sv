@@ -861,6 +861,8 @@ module repeater_pcs_tb;
       "config":        watchdog_ns = 180000.0;
       "replay":        watchdog_ns = 80000.0;
       "replay_window": watchdog_ns = 160000.0;
+      "tx_flush":      watchdog_ns = 60000.0;
+      "gate_edges":    watchdog_ns = 100000.0;
       default:         watchdog_ns = 120000.0;
     endcase
   endfunction
@@ -877,6 +879,8 @@ module repeater_pcs_tb;
       "config":        test_config();
       "ppm_fast":      test_ppm(1'b1);
       "ppm_slow":      test_ppm(1'b0);
+      "tx_flush":      test_tx_flush();
+      "gate_edges":    test_gate_edges();
       default:         fail($sformatf("no run is called %s", test_name));
     endcase
   endtask
@@ -1659,6 +1663,233 @@ module repeater_pcs_tb;
       if (min_gap[d] < 4) begin
         fail($sformatf("direction %s: gap of %0d idle characters", port_name(d), min_gap[d]));
       end
+    end
+  endtask
+
+  // ==========================================================================
+  // tx_flush: tx_rst_n alone for 10 us at line rate
+  // ==========================================================================
+
+  localparam realtime LONG_FLUSH     = 10000.0;
+  localparam realtime PHASE_KEPT     = 20.0;
+  localparam int      FIRST_WORD_MAX = 16;
+
+  // First new codeword launched after a time
+  task automatic first_new_after(int d, realtime after, output longint index, output realtime launch);
+    realtime deadline;
+    deadline = $realtime + 4000.0;
+    while (last_new_launch[d] <= after && $realtime < deadline) begin
+      @(posedge core_clk);
+    end
+    index  = last_new_index[d];
+    launch = last_new_launch[d];
+    if (launch <= after) begin
+      index = -1;
+    end
+  endtask
+
+  // The units step through the codewords of the flush and their words are
+  // discarded, so the first new codeword after it carries the SEQ that
+  // line-rate steps give for its launch time, and its boundary keeps the
+  // old phase within the pacing lead of 192 bits.
+  task automatic long_transmit_reset();
+    int          falls         [2];
+    longint      index_before  [2];
+    realtime     launch_before [2];
+    longint      index_after   [2];
+    realtime     launch_after  [2];
+    realtime     released;
+    real         codewords;
+    int          steps;
+    int          advanced;
+    realtime     drift;
+    logic [31:0] faults;
+    for (int d = 0; d < 2; d++) begin
+      falls[d] = lock_falls[d];
+    end
+    wait_mid_codeword(0);
+    for (int d = 0; d < 2; d++) begin
+      index_before[d]  = last_new_index[d];
+      launch_before[d] = last_new_launch[d];
+      restart_checker(d, 1'b1);
+      seq_rebase[d] = 1'b1;
+    end
+    #1.3;
+    tx_rst_n = 1'b0;
+    repeat (2) @(posedge tx_clk);
+    quiet_line = 1'b1;
+    #(LONG_FLUSH);
+    @(posedge tx_clk);
+    quiet_line = 1'b0;
+    #0.25;
+    tx_rst_n = 1'b1;
+    released = $realtime;
+    fork
+      first_new_after(0, released, index_after[0], launch_after[0]);
+      first_new_after(1, released, index_after[1], launch_after[1]);
+      settle(0, -1);
+      settle(1, -1);
+    join
+
+    // Line start after the flush
+    for (int p = 0; p < 2; p++) begin
+      note($sformatf("transmit %s: first word %0d tx_clk cycles after the release", port_name(p), first_word[p]));
+      if (first_word[p] < 0 || first_word[p] > FIRST_WORD_MAX) begin
+        fail($sformatf("transmit %s: first word %0d tx_clk cycles after the release, at most %0d expected",
+                       port_name(p), first_word[p], FIRST_WORD_MAX));
+      end
+    end
+
+    // SEQ and boundary phase against line-rate steps
+    for (int d = 0; d < 2; d++) begin
+      if (index_after[d] < 0) begin
+        fail($sformatf("direction %s: no new codeword seen after the flush", port_name(d)));
+        continue;
+      end
+      codewords = (launch_after[d] - launch_before[d]) / tx_codeword_time;
+      steps     = int'($floor(codewords + 0.5));
+      advanced  = int'((index_after[d] - index_before[d]) % 32);
+      drift     = launch_after[d] - launch_before[d] - real'(steps) * tx_codeword_time;
+      note($sformatf("direction %s: %0.3f codeword times over the flush, SEQ advanced by %0d, boundary moved %0.1f ns",
+                     port_name(d), codewords, advanced, drift));
+      if (advanced != steps % 32) begin
+        fail($sformatf("direction %s: SEQ advanced by %0d over the flush, %0d expected from line-rate steps",
+                       port_name(d), advanced, steps % 32));
+      end
+      if (drift > PHASE_KEPT || drift < -PHASE_KEPT) begin
+        fail($sformatf("direction %s: codeword boundary moved by %0.1f ns over the flush", port_name(d), drift));
+      end
+      if (lock_falls[d] != falls[d]) begin
+        fail($sformatf("port %s lost lock during the transmit reset", port_name(d)));
+      end
+    end
+
+    // Codeword buffers kept up while the words were discarded
+    config_read(REG_FAULTS, faults);
+    note($sformatf("FAULTS after a %0.0f ns transmit reset: %h", LONG_FLUSH, faults));
+    if (faults[31:16] != 16'd0) begin
+      fail($sformatf("codewords dropped as OVERFLOW during the transmit reset: %0d on A, %0d on B",
+                     faults[23:16], faults[31:24]));
+    end
+  endtask
+
+  task automatic test_tx_flush();
+    errors_default[0] = CORRECTABLE;
+    errors_default[1] = CORRECTABLE;
+    bring_up(2, 2);
+    long_transmit_reset();
+    wait_codewords(0, 4);
+  endtask
+
+  // ==========================================================================
+  // gate_edges: block 0 at the forwarding delay's lower bound, and replay
+  // requests to a transmitter whose direction is in receive reset
+  // ==========================================================================
+
+  // Rows 2 to 6 of the latency table, and row 1 with row 7
+  localparam logic [31:0] FORWARD_DELAY_LOWEST = 32'd458;
+  localparam realtime     LATENCY_ROWS_1_7     = 10.84 + 59.78;
+
+  // Every codeword carries 17 errors, so block 0 reaches the transmitter at
+  // the end of rows 2 to 6. Dense packets cross every codeword boundary, so
+  // a block 0 that misses its position shows as an underrun. Start blocks
+  // held for their packet's gap wait longer, so the bound is on block 0.
+  task automatic lowest_delay();
+    int          mark [2];
+    realtime     bound;
+    logic [31:0] faults;
+    traffic[0] = TRAFFIC_DENSE;
+    traffic[1] = TRAFFIC_DENSE;
+    config_write(REG_FORWARD_DELAY, FORWARD_DELAY_LOWEST);
+    config_write(REG_FAULTS, 32'hFFFF_FFFF);
+    wait_codewords(0, 2);
+    mark[0]          = errors_sent[0];
+    mark[1]          = errors_sent[1];
+    latency_max[0]   = 0.0;
+    latency_max[1]   = 0.0;
+    latency_first[0] = 0.0;
+    latency_first[1] = 0.0;
+    latency_on       = 1'b1;
+    wait_codewords(0, 16);
+    latency_on = 1'b0;
+    bound = real'(FORWARD_DELAY_LOWEST) * core_cycle + LATENCY_ROWS_1_7;
+    for (int d = 0; d < 2; d++) begin
+      note($sformatf("direction %s: block 0 latency up to %0.1f ns (any block %0.1f ns) with FORWARD_DELAY at %0d cycles, %0.2f ns derived",
+                     port_name(d), latency_first[d], latency_max[d], FORWARD_DELAY_LOWEST, bound));
+      if (latency_first[d] == 0.0) begin
+        fail($sformatf("direction %s: no block 0 measured", port_name(d)));
+      end
+      if (latency_first[d] > bound) begin
+        fail($sformatf("direction %s: block 0 latency %0.1f ns over the %0.2f ns derived with FORWARD_DELAY at its lower bound",
+                       port_name(d), latency_first[d], bound));
+      end
+      if (errors_sent[d] != mark[d]) begin
+        fail($sformatf("direction %s: %0d error blocks sent with FORWARD_DELAY at its lower bound",
+                       port_name(d), errors_sent[d] - mark[d]));
+      end
+    end
+    config_read(REG_FAULTS, faults);
+    if (faults != 32'd0) begin
+      fail($sformatf("FAULTS reads %h with FORWARD_DELAY at its lower bound", faults));
+    end
+    config_write(REG_FORWARD_DELAY, FORWARD_DELAY_RESET);
+    traffic[0] = TRAFFIC_RANDOM;
+    traffic[1] = TRAFFIC_RANDOM;
+  endtask
+
+  // Port `port` held in reset while the far end on the other port asks the
+  // transmitter that carries the held direction for a replay
+  task automatic replay_under_reset(int port);
+    int requester;
+    int seen;
+    int asked;
+    int other;
+    requester = 1 - port;
+    other     = lock_falls[requester];
+    wait_mid_codeword(port);
+    open_window(port, 1'b0);
+    forbid[port] = 1'b1;
+    forbid_unsent(port);
+    #0.7;
+    set_rx_reset(port, 1'b0);
+
+    // The request is aimed by its arrival, and one that would land near a
+    // codeword edge goes out empty, so up to three are sent.
+    seen  = replays_seen[port];
+    asked = expect_accepted[port];
+    for (int attempt = 0; attempt < 3 && expect_accepted[port] == asked; attempt++) begin
+      aimed_request(requester, -1);
+    end
+    if (expect_accepted[port] == asked) begin
+      fail($sformatf("no replay request could be aimed at transmit %s", port_name(requester)));
+    end else if (replays_seen[port] != seen + 1) begin
+      fail($sformatf("transmit %s sent %0d replays while port %s was in reset, one was requested",
+                     port_name(requester), replays_seen[port] - seen, port_name(port)));
+    end
+    if (lock_falls[requester] != other) begin
+      fail($sformatf("port %s lost lock during the receive reset of port %s", port_name(requester), port_name(port)));
+    end
+    acquire(port, 2);
+  endtask
+
+  task automatic test_gate_edges();
+    logic [31:0] faults;
+    errors_default[0] = CORRECTABLE;
+    errors_default[1] = CORRECTABLE;
+    bring_up(2, 2);
+    lowest_delay();
+
+    // Each requesting port is released so that its requests land mid-codeword
+    align_requests(1);
+    replay_under_reset(0);
+    align_requests(0);
+    replay_under_reset(1);
+    check_register(REG_REPLAYED, {16'(expect_accepted[0]), 16'(expect_accepted[1])}, "REPLAYED");
+
+    // Each receive reset may close an open packet as an underrun, never an overflow
+    config_read(REG_FAULTS, faults);
+    if (faults[31:16] != 16'd0) begin
+      fail($sformatf("FAULTS reads %h: codewords dropped as OVERFLOW", faults));
     end
   endtask
 
