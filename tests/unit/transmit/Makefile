@@ -23,9 +23,13 @@ PATH_RTL    := $(addprefix $(ROOT)/rtl/,gf_pkg.sv bit_sync.sv async_fifo.sv sram
 TESTS       := latency traffic rules underrun margin replay reset hold
 HOLD_PHASES := 40 100 160 190 250
 
-.PHONY: run encoder path pace phases synth clean
+# The same tests with the region on its real gate, and the gate's own
+GATE_RTL    := $(PATH_RTL) $(ROOT)/rtl/clock_gate.sv $(ROOT)/rtl/region_gate.sv $(ROOT)/tests/xcheck/kit_cells.sv
+GATE_TESTS  := gate_traffic gate_flush $(TESTS)
 
-run: encoder path pace phases
+.PHONY: run encoder path pace phases gate synth clean
+
+run: encoder path pace phases gate
 
 encoder: $(BUILD)/tb_transmit_encoder/Vtb_transmit_encoder $(BUILD)/encoder_vectors.hex
 	$< +vectors=$(BUILD)/encoder_vectors.hex
@@ -46,6 +50,16 @@ pace: $(BUILD)/tb_transmit_path/Vtb_transmit_path
 phases: $(BUILD)/tb_transmit_path/Vtb_transmit_path
 	for phase in $(HOLD_PHASES); do $< +test=hold +phase=$$phase || exit 1; done
 
+# Offers and replay requests in cycles whose edge the gate holds back, and
+# block 0 offered at its due time with FORWARD_DELAY at 459 and at 458. The
+# run at 458 leaves no cycle for the wait for a passed edge, so it comes last.
+gate: $(BUILD)/tb_transmit_gate/Vtb_transmit_path
+	for test in $(GATE_TESTS); do $< +test=$$test || exit 1; done
+	$< +test=replay +closed_offers
+	$< +test=traffic +ppm=200
+	$< +test=gate_due +forward_delay=459
+	$< +test=gate_due +forward_delay=458
+
 $(BUILD)/encoder_vectors.hex: make_vectors.py $(ROOT)/model/rs_code.py
 	$(PYTHON) make_vectors.py $@
 
@@ -54,6 +68,9 @@ $(BUILD)/tb_transmit_encoder/Vtb_transmit_encoder: tb_transmit_encoder.sv $(ENCO
 
 $(BUILD)/tb_transmit_path/Vtb_transmit_path: tb_transmit_path.sv $(PATH_RTL)
 	$(VERILATOR) --timescale 1ns/1fs --top-module tb_transmit_path --Mdir $(@D) $(PATH_RTL) $<
+
+$(BUILD)/tb_transmit_gate/Vtb_transmit_path: tb_transmit_path.sv $(GATE_RTL)
+	$(VERILATOR) --timescale 1ns/1fs -DGATE_IN_LOOP --top-module tb_transmit_path --Mdir $(@D) $(GATE_RTL) $<
 
 synth: $(PATH_RTL)
 	@mkdir -p $(BUILD)/synth
@@ -67,4 +84,4 @@ synth: $(PATH_RTL)
 	@grep -H -E "cells$$|Chip area" $(BUILD)/synth/*_cells.txt
 
 clean:
-	rm -rf $(BUILD)/tb_transmit_encoder $(BUILD)/tb_transmit_path $(BUILD)/synth $(BUILD)/encoder_vectors.hex
+	rm -rf $(BUILD)/tb_transmit_encoder $(BUILD)/tb_transmit_path $(BUILD)/tb_transmit_gate $(BUILD)/synth $(BUILD)/encoder_vectors.hex

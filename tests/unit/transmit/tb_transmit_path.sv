@@ -149,11 +149,30 @@ module tb_transmit_path;
   logic        replay_ignored_pulse;
   logic [2:0]  outstanding;
   logic        active;
+  logic        region_clk;
+  logic        gate_open;
+
+  // With GATE_IN_LOOP the region runs on the real gate, opened by the
+  // unit's active output, otherwise on the free clock
+`ifdef GATE_IN_LOOP
+  region_gate u_gate (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .active     (active),
+    .force_open (1'b0),
+    .scan_en    (1'b0),
+    .gated_clk  (region_clk),
+    .enabled    (gate_open)
+  );
+`else
+  assign region_clk = clk;
+  assign gate_open  = 1'b1;
+`endif
 
   transmit_path u_dut (
     .core_clk              (clk),
-    .clk                   (clk),
-    .gate_open             (1'b1),
+    .clk                   (region_clk),
+    .gate_open             (gate_open),
     .rst_n                 (rst_n),
     .tx_clk                (tx_clk),
     .tx_rst_n              (tx_rst_n),
@@ -199,6 +218,9 @@ module tb_transmit_path;
   source_entry_t source [$];
   block_t        accepted_blocks [$];
   realtime       accepted_time [block_t];
+  int            offered_cycle [block_t];
+  int            taken_cycle [block_t];
+  bit            offer_closed = 1'b0;
   int            accepted_cycle_first = -1;
   int            tag = 0;
 
@@ -259,6 +281,7 @@ module tb_transmit_path;
       if (taken) begin
         accepted_blocks.push_back(block_data);
         accepted_time[block_data] = $realtime;
+        taken_cycle[block_data]   = core_cycle;
         if (accepted_cycle_first < 0) begin
           accepted_cycle_first = core_cycle;
         end
@@ -266,9 +289,10 @@ module tb_transmit_path;
       @(negedge clk);
       if (taken || !block_valid) begin
         block_valid = 1'b0;
-        if (source.size() > 0 && core_cycle >= source[0].not_before) begin
+        if (source.size() > 0 && core_cycle >= source[0].not_before && (!offer_closed || !gate_open)) begin
           source_entry_t entry;
           entry = source.pop_front();
+          offered_cycle[entry.block] = core_cycle;
           block_valid = 1'b1;
           block_data  = entry.block;
           block_stamp = entry.stamp >= 0 ? 12'(entry.stamp) : 12'(int'(cycle) + entry.delta);
@@ -292,6 +316,9 @@ module tb_transmit_path;
 
   task automatic offer_request(input int seq);
     @(negedge clk);
+    while (offer_closed && gate_open) begin
+      @(negedge clk);
+    end
     replay_valid = 1'b1;
     replay_seq   = 5'(seq);
     do begin
@@ -308,12 +335,14 @@ module tb_transmit_path;
     end
   endtask
 
-  // Outcome pulses and the debt. An accepted pulse and its debt change
-  // come together, a deletion pulse reaches the debt one cycle later, and
-  // the outstanding count follows the debt by one cycle.
+  // Outcome pulses and the debt. A pulse shows in the cycle after the
+  // passed edge that set it. An accepted pulse and its debt change come
+  // together, the debt falls on the passed edge after a deletion pulse, and
+  // the outstanding count follows the debt one passed edge later. With the
+  // gate open every edge passes, and each lag is one cycle.
   int expected_outstanding = 0;
   int outstanding_peak = 0;
-  bit deletion_seen = 1'b0;
+  bit deletion_pending = 1'b0;
 
   always @(posedge clk) begin
     if (rst_n) begin
@@ -324,6 +353,7 @@ module tb_transmit_path;
     end
     if (replay_accepted_pulse) begin
       outcomes.push_back(ACCEPTED);
+      debt = debt + 50;
     end
     if (replay_refused_pulse) begin
       outcomes.push_back(REFUSED);
@@ -331,13 +361,16 @@ module tb_transmit_path;
     if (replay_ignored_pulse) begin
       outcomes.push_back(IGNORED);
     end
-    if (deletion_seen && debt > 0 && !replay_accepted_pulse) begin
-      debt = debt - 1;
-    end else if (replay_accepted_pulse) begin
-      debt = debt + 50 - int'(deletion_seen && debt > 0);
+    if (idle_deleted_pulse) begin
+      deletion_pending = 1'b1;
     end
-    deletion_seen = idle_deleted_pulse;
-    expected_outstanding = (debt + 49) / 50;
+    if (gate_open) begin
+      expected_outstanding = (debt + 49) / 50;
+      if (deletion_pending && debt > 0) begin
+        debt = debt - 1;
+      end
+      deletion_pending = 1'b0;
+    end
   end
 
   // ==========================================================================
@@ -652,6 +685,90 @@ module tb_transmit_path;
     end
     return compared;
   endfunction
+
+`ifdef GATE_IN_LOOP
+  // ==========================================================================
+  // Gate checks
+  // ==========================================================================
+
+  // Every transfer, step and FIFO word falls on a passed edge, an offer
+  // shown to the unit keeps the enable and is taken by the second edge, a
+  // room signal falls only with its transfer, and the edge after a transfer
+  // passes. Shares are counted from gate_from on.
+  int gate_from      = -1;
+  int gate_cycles    = 0;
+  int gate_closed    = 0;
+  int step_edges     = 0;
+  int blocks_taken   = 0;
+  bit rst_n_held     = 1'b0;
+  bit transfer_last  = 1'b0;
+  bit block_room_last  = 1'b0;
+  bit replay_room_last = 1'b0;
+  bit block_taken_last  = 1'b0;
+  bit replay_taken_last = 1'b0;
+  int block_wait     = 0;
+  int replay_wait    = 0;
+
+  always @(posedge clk) begin
+    bit block_shown;
+    bit replay_shown;
+    block_shown  = block_valid && u_dut.block_room;
+    replay_shown = replay_valid && u_dut.replay_room;
+    if (rst_n && rst_n_held) begin
+      check(!(block_ready || replay_ready || msg_ready) || gate_open, "ready only on a passed edge");
+      check(!u_dut.u_transmit.pace_ok || gate_open, "enable at least pace_ok");
+      check(!u_dut.u_transmit.step || gate_open, "pair step only on a passed edge");
+      check(!u_dut.u_transmit.u_fifo.wr_valid || gate_open, "FIFO word only on a passed edge");
+      check(!transfer_last || gate_open, "edge after a transfer passes");
+      check(!block_shown || active, "block offer keeps the enable");
+      check(!replay_shown || active, "replay offer keeps the enable");
+      check(!(msg_valid && u_dut.msg_room) || active, "message offer keeps the enable");
+      check(!(block_room_last && !u_dut.block_room) || block_taken_last, "block_room falls only with a transfer");
+      check(!(replay_room_last && !u_dut.replay_room) || replay_taken_last, "replay_room falls only with a transfer");
+      if (block_shown) begin
+        check(block_wait < 2, "block offer taken by the second edge");
+        block_wait = (block_valid && block_ready) ? 0 : block_wait + 1;
+      end else begin
+        block_wait = 0;
+      end
+      if (replay_shown) begin
+        check(replay_wait < 2, "replay offer taken by the second edge");
+        replay_wait = (replay_valid && replay_ready) ? 0 : replay_wait + 1;
+      end else begin
+        replay_wait = 0;
+      end
+      if (gate_from >= 0 && core_cycle >= gate_from) begin
+        gate_cycles++;
+        gate_closed  += int'(!gate_open);
+        step_edges   += int'(u_dut.u_transmit.step && gate_open);
+        blocks_taken += int'(block_valid && block_ready);
+      end
+    end
+    transfer_last     = (block_valid && block_ready) || (replay_valid && replay_ready) || (msg_valid && msg_ready);
+    block_room_last   = u_dut.block_room;
+    replay_room_last  = u_dut.replay_room;
+    block_taken_last  = block_valid && block_ready;
+    replay_taken_last = replay_valid && replay_ready;
+    rst_n_held        = rst_n;
+  end
+
+  function automatic real closed_share();
+    return gate_cycles == 0 ? 0.0 : real'(gate_closed) / real'(gate_cycles);
+  endfunction
+
+  function automatic real step_share();
+    return gate_cycles == 0 ? 0.0 : real'(step_edges) / real'(gate_cycles);
+  endfunction
+
+  function automatic void restart_shares();
+    gate_from    = core_cycle;
+    gate_cycles  = 0;
+    gate_closed  = 0;
+    step_edges   = 0;
+    blocks_taken = 0;
+  endfunction
+
+`endif
 
   // ==========================================================================
   // Waits
@@ -1061,6 +1178,138 @@ module tb_transmit_path;
     check(previous_seq >= 0 && previous_seq < 12, "SEQ restarted after the core reset");
   endtask
 
+`ifdef GATE_IN_LOOP
+  // ==========================================================================
+  // Tests with the gate in the loop
+  // ==========================================================================
+
+  // 72 pair steps in 128 cycles at line rate
+  localparam real STEP_SHARE = 72.0 / 128.0;
+
+  // Packets at full load: steps at the line rate and the closed share
+  task automatic test_gate_traffic(input int codewords);
+    int compared;
+    forward_delay = 12'd40;
+    push_idles(2, 0);
+    while (source.size() < 50 * codewords + 200) begin
+      push_packet($urandom_range(1, 40), $urandom_range(0, 7), 0);
+      push_idles($urandom_range(0, 3), 0);
+    end
+    msg_run = 1'b1;
+    start();
+    wait_core(3000);
+    restart_shares();
+    wait_codewords(codewords);
+    msg_run = 1'b0;
+
+    compared = compare_without_idles();
+    check(compared > 40 * (codewords - 12), $sformatf("%0d blocks compared", compared));
+    check_packets();
+    check(underrun_count == 0, "no underrun");
+    $display("gate_traffic: closed in %0.2f%% of %0d cycles, steps in %0.3f%%, %0d blocks taken",
+             100.0 * closed_share(), gate_cycles, 100.0 * step_share(), blocks_taken);
+    check(step_share() > STEP_SHARE - 0.003 && step_share() < STEP_SHARE + 0.003, "steps at the line rate");
+    check(closed_share() > 0.25 && closed_share() < 1.0 - STEP_SHARE, "closed share at line rate");
+  endtask
+
+  // Block 0 of a codeword reaches the unit at the end of rows 2 to 6, 458
+  // cycles after its stamp, in a cycle whose coming edge the gate holds
+  // back. With FORWARD_DELAY at F it must be taken within F - 458 cycles of
+  // that, which is on the first edge at the lower bound of 458, and its first
+  // bit must leave within row 7 of its due time.
+  localparam int      ROWS_2_TO_6 = 458;
+  localparam realtime ROW_7       = 59.78;
+
+  task automatic test_gate_due();
+    int      delay;
+    int      next_cycle;
+    int      blocks;
+    int      late;
+    int      wait_most;
+    realtime due_time;
+    realtime worst;
+    if (!$value$plusargs("forward_delay=%d", delay)) begin
+      delay = ROWS_2_TO_6;
+    end
+    forward_delay = 12'(delay);
+    offer_closed  = 1'b1;
+    blocks        = 200;
+    next_cycle    = 300;
+    for (int i = 0; i < blocks; i++) begin
+      next_cycle += $urandom_range(30, 700);
+      push(data_block(), -ROWS_2_TO_6, next_cycle);
+    end
+    start();
+    wait_source_empty();
+    wait_core(1500);
+
+    late      = 0;
+    wait_most = 0;
+    worst     = 0.0;
+    foreach (sent_blocks[i]) begin
+      block_t block;
+      block = sent_blocks[i];
+      if (block != IDLE_BLOCK && offered_cycle.exists(block) && taken_cycle.exists(block)) begin
+        int waited;
+        waited    = taken_cycle[block] - offered_cycle[block];
+        wait_most = waited > wait_most ? waited : wait_most;
+        late     += int'(waited > delay - ROWS_2_TO_6);
+        due_time  = accepted_time[block] - real'(waited) + real'(delay - ROWS_2_TO_6);
+        worst     = sent_time[i] - due_time > worst ? sent_time[i] - due_time : worst;
+      end
+    end
+    $display("gate_due: FORWARD_DELAY %0d, %0d of %0d blocks offered on a held edge taken after their due cycle, wait up to %0d cycles, due to first bit up to %0.1f ns",
+             delay, late, blocks, wait_most, worst);
+    check(compare_without_idles() == blocks, "blocks in order");
+    check(late == 0, $sformatf("block taken by its due cycle with FORWARD_DELAY at %0d", delay));
+    check(worst <= ROW_7, $sformatf("first bit within %0.2f ns of the due time", ROW_7));
+  endtask
+
+  // tx_rst_n alone for 10 us at full load: the unit keeps stepping at the
+  // line rate on the line model, keeps taking blocks and keeps the gate's
+  // pattern, and the line resumes inside a codeword.
+  task automatic test_gate_flush();
+    real before_closed;
+    real before_steps;
+    real before_blocks;
+    forward_delay = 12'd40;
+    while (source.size() < 50 * 120) begin
+      push_packet($urandom_range(1, 20), $urandom_range(0, 7), 0);
+      push_idles($urandom_range(0, 3), 0);
+    end
+    start();
+    wait_codewords(4);
+    restart_shares();
+    wait_codewords(14);
+    before_closed = closed_share();
+    before_steps  = step_share();
+    before_blocks = real'(blocks_taken) / real'(gate_cycles);
+
+    @(negedge tx_clk);
+    tx_rst_n     = 1'b0;
+    line_checked = 1'b0;
+    wait_core(50);
+    restart_shares();
+    wait_core(10000);
+    $display("gate_flush: before the reset closed %0.2f%%, steps %0.3f%%, %0.4f blocks a cycle; during it closed %0.2f%%, steps %0.3f%%, %0.4f blocks a cycle",
+             100.0 * before_closed, 100.0 * before_steps, before_blocks, 100.0 * closed_share(), 100.0 * step_share(),
+             real'(blocks_taken) / real'(gate_cycles));
+    check(step_share() > STEP_SHARE - 0.003 && step_share() < STEP_SHARE + 0.003, "steps at the line rate during the flush");
+    check(closed_share() > before_closed - 0.02 && closed_share() < before_closed + 0.02,
+          "closed share during the flush as before it");
+    check(real'(blocks_taken) / real'(gate_cycles) > 0.95 * before_blocks, "blocks taken at the same rate during the flush");
+    @(negedge tx_clk);
+    tx_rst_n     = 1'b1;
+    line_started = 1'b0;
+    line_align   = 1'b1;
+    search_count = 0;
+    line_checked = 1'b1;
+    wait_codewords(codeword_count + 6);
+    check(underrun_count == 0, "no underrun");
+  endtask
+
+`endif
+
   // ==========================================================================
   // Main
   // ==========================================================================
@@ -1072,6 +1321,7 @@ module tb_transmit_path;
     if (!$value$plusargs("test=%s", test)) begin
       test = "traffic";
     end
+    offer_closed = $test$plusargs("closed_offers");
     case (test)
       "latency":  test_latency();
       "traffic":  test_traffic(400);
@@ -1081,12 +1331,22 @@ module tb_transmit_path;
       "margin":   test_margin();
       "reset":    test_reset();
       "hold":     test_hold(300);
+`ifdef GATE_IN_LOOP
+      "gate_traffic": test_gate_traffic(120);
+      "gate_due":     test_gate_due();
+      "gate_flush":   test_gate_flush();
+`endif
       default:    $fatal(1, "unknown test %s", test);
     endcase
 
     check(bad_codewords == 0, "every codeword decodes");
     check(line_gaps == 0, "no gap in the line");
     $display("%s: %0d codewords, %0d replays, ppm %0d", test, codeword_count, replay_count, ppm);
+`ifdef GATE_IN_LOOP
+    if (gate_cycles > 0) begin
+      $display("%s: gate closed in %0.2f%% of %0d cycles", test, 100.0 * closed_share(), gate_cycles);
+    end
+`endif
     if (level_watch) begin
       $display("%s: FIFO level %0d to %0d words as the write side sees it", test, level_low, level_high);
     end
