@@ -1,0 +1,56 @@
+#!/bin/bash
+# ============================================================================
+# run.sh: transmit gate enable duty in the top testbench's workload run
+# ============================================================================
+
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+build=${BUILD_DIR:-$root/build/gate_duty}
+test=${1:-workload}
+threads=${THREADS:-3}
+mkdir -p "$build"
+
+# Design files as design.json lists them, then the bench and the probe
+mapfile -t design < <(python3 -c "
+import json, sys
+d = json.load(open('$root/design.json'))
+for f in d['files'] + d['bench']['files']:
+    print('$root/' + f)
+")
+sources=("$root/tb/fakeram_256x64.sv" "$root/tests/xcheck/kit_cells.sv" "${design[@]}" "$root/tests/gate_duty/gate_duty_tb.sv")
+
+# The probe reads the enables through the hierarchy, which the sign-off
+# bench must not do, so it runs apart from it.
+if ! verilator --binary --timing -j "$threads" --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+     -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -O1 \
+     --top-module gate_duty_tb --Mdir "$build/obj" -o gate_duty "${sources[@]}" > "$build/compile.log" 2>&1; then
+  tail -20 "$build/compile.log"
+  echo "gate_duty: FAIL, Verilator did not build the bench"
+  exit 1
+fi
+
+cd "$root"
+"$build/obj/gate_duty" +test="$test" +period_ns=1 | tee "$build/$test.log"
+
+# Closed share of each transmit gate, within the band that the
+# specification's section 14.3 and the review's R18 give for line rate
+status=0
+grep -q "^BENCH PASS" "$build/$test.log" || { echo "gate_duty: FAIL, the bench run did not pass"; status=1; }
+for gate in txa txb; do
+  duty=$(awk -v key="${gate}_enable_pct" '$1 == "DUTY" && $2 == key { print $3 }' "$build/$test.log")
+  if [ -z "$duty" ]; then
+    echo "gate_duty: FAIL, no enable duty for $gate"
+    status=1
+    continue
+  fi
+  closed=$(awk -v d="$duty" 'BEGIN { printf "%.2f", 100 - d }')
+  echo "gate_duty: $gate closed in $closed% of the measured window"
+  if [ "$test" = workload ] && ! awk -v c="$closed" -v lo="${CLOSED_LOW:-29}" -v hi="${CLOSED_HIGH:-35}" \
+       'BEGIN { exit !(c >= lo && c <= hi) }'; then
+    echo "gate_duty: FAIL, $gate closed share $closed% outside ${CLOSED_LOW:-29} to ${CLOSED_HIGH:-35}%"
+    status=1
+  fi
+done
+[ $status -eq 0 ] && echo "gate_duty: PASS"
+exit $status
