@@ -243,9 +243,10 @@ review.
      - A step needs pace_ok, the started flag (the first flush after a
        core reset has ended) and a ready source. The flush state only
        switches pacing from the FIFO level to the line model.
-     - Top bench, new run: tx_rst_n alone held 10 us in mid-traffic,
-       checking steps at the line rate, no OVERFLOW and the first word
-       after the flush
+     - Top bench, +test=tx_flush: tx_rst_n alone held 10 us in
+       mid-traffic, with the SEQ advance and boundary phase against
+       line-rate steps, no OVERFLOW and the first word after the flush.
+       Transmit unit bench, gate_flush
    * - R17
      - Block 0 of a codeword reaches the crossing output in a cycle whose
        edge pacing leaves shut (43.75% of cycles), with room in the queue.
@@ -258,8 +259,9 @@ review.
      - Count the wait for a passed edge as one cycle in row 6. The lower
        bound of FORWARD_DELAY becomes 459 cycles, and the reset value of
        476 keeps 17 cycles above it with the same 546.6 ns worst case.
-     - Transmit unit bench, new test: block 0 offered on an unpaced edge
-       at FORWARD_DELAY = 459; +test=workload latency
+     - Transmit unit bench with the gate in the loop, gate_due at
+       FORWARD_DELAY = 458 and 459. Top bench, +test=gate_edges: block 0
+       latency with FORWARD_DELAY = 458
    * - R18
      - The closed share of 33% in section 14.3 treats each edge as unpaced
        with probability 0.44, independently. At line rate the 56 unpaced
@@ -273,8 +275,9 @@ review.
      - Minor
      - State about 31% and take the figure from the enable's duty in the
        sustained workload.
-     - +test=workload, with the enable duty of each transmit gate reported
-       with the activity for power
+     - tests/gate_duty/run.sh: enable duty of each transmit gate in
+       +test=workload, read through the hierarchy outside the sign-off
+       bench. Transmit unit bench, gate_traffic
    * - R19
      - rxa_rst_n alone is held while the far end on port B asks transmit B
        for a replay. The request still arrives through port B's OAM field,
@@ -286,8 +289,22 @@ review.
      - The rxa_rst_n row says that transmit B's gate opens for pacing and
        for replay offers from port B, and the rxb_rst_n row likewise for
        transmit A.
-     - +test=resets, extended: rxa_rst_n alone with a replay request from
-       port B, and the mirror case
+     - Top bench, +test=gate_edges: rxa_rst_n alone with a replay
+       request from port B, and the mirror case
+
+The tests of the last column were run on the RTL of commit 90aeb51. The
+twelve runs of the top testbench pass in signoff's bench check. In the run
+``+test=tx_flush`` both units stepped through the 10 us flush (SEQ advanced
+by 33 codewords modulo 32 over 33.03 codeword times, with the boundary
+moved by 10.0 ns) and FAULTS read zero. In the run ``+test=gate_edges`` the
+block 0 latency with FORWARD_DELAY at 458 cycles was at most 509.1 ns, and
+each replay requested under the other direction's receive reset was sent.
+The transmit unit bench with the gate in the loop passes every run except
+gate_due at FORWARD_DELAY = 458, in which all 200 blocks offered on a held
+edge at their due time were taken one cycle late, as R17 states. At 459
+none was late. The gate duty probe (tests/gate_duty/run.sh) on the
+workload run measured transmit A shut in 31.82% and transmit B in 31.80%
+of 22,695 cycles.
 
 The cases below were worked through without a fault.
 
