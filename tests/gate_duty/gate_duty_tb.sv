@@ -1,5 +1,5 @@
 // ============================================================================
-// gate_duty_tb.sv: transmit gate enable duty under the top testbench
+// gate_duty_tb.sv: transmit gate duty and block waits under the top bench
 // ============================================================================
 
 module gate_duty_tb;
@@ -31,6 +31,36 @@ module gate_duty_tb;
     end
   end
 
+  // Block offers shown to each transmit unit, by the edge that takes them.
+  // An offer shown in a cycle whose edge the gate passes is taken on that
+  // edge, one held back waits one more, and none may wait longer.
+  longint taken_first  [2] = '{0, 0};
+  longint taken_second [2] = '{0, 0};
+  longint taken_later  [2] = '{0, 0};
+  int     waited       [2] = '{0, 0};
+
+  function automatic void count_offer(int unit, logic shown, logic taken);
+    if (!bench_board_pkg::latency_on || !shown) begin
+      waited[unit] = 0;
+    end else if (taken) begin
+      case (waited[unit])
+        0:       taken_first[unit]  = taken_first[unit] + 1;
+        1:       taken_second[unit] = taken_second[unit] + 1;
+        default: taken_later[unit]  = taken_later[unit] + 1;
+      endcase
+      waited[unit] = 0;
+    end else begin
+      waited[unit] = waited[unit] + 1;
+    end
+  endfunction
+
+  always @(posedge u_bench.core_clk) begin
+    count_offer(0, u_bench.dut.u_tx_path_a.block_valid && u_bench.dut.u_tx_path_a.block_room,
+                u_bench.dut.u_tx_path_a.block_ready);
+    count_offer(1, u_bench.dut.u_tx_path_b.block_valid && u_bench.dut.u_tx_path_b.block_room,
+                u_bench.dut.u_tx_path_b.block_ready);
+  end
+
   function automatic real share(longint part);
     return 100.0 * real'(part) / real'(window_cycles);
   endfunction
@@ -43,6 +73,8 @@ module gate_duty_tb;
       $display("DUTY rxa_enable_pct %0.2f", share(open_rxa));
       $display("DUTY solver_enable_pct %0.2f", share(open_solver));
     end
+    $display("OFFERS txa first %0d second %0d later %0d", taken_first[0], taken_second[0], taken_later[0]);
+    $display("OFFERS txb first %0d second %0d later %0d", taken_first[1], taken_second[1], taken_later[1]);
   end
 
 endmodule

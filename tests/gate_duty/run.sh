@@ -1,6 +1,6 @@
 #!/bin/bash
 # ============================================================================
-# run.sh: transmit gate enable duty in the top testbench's workload run
+# run.sh: transmit gate duty and block waits in the top testbench
 # ============================================================================
 
 set -euo pipefail
@@ -49,6 +49,21 @@ for gate in txa txb; do
   if [ "$test" = workload ] && ! awk -v c="$closed" -v lo="${CLOSED_LOW:-29}" -v hi="${CLOSED_HIGH:-35}" \
        'BEGIN { exit !(c >= lo && c <= hi) }'; then
     echo "gate_duty: FAIL, $gate closed share $closed% outside ${CLOSED_LOW:-29} to ${CLOSED_HIGH:-35}%"
+    status=1
+  fi
+done
+# Block offers taken on the second edge wait for a passed one, and none
+# may wait longer (section 14.2 of the specification)
+for gate in txa txb; do
+  line=$(awk -v g="$gate" '$1 == "OFFERS" && $2 == g' "$build/$test.log")
+  if [ -z "$line" ]; then
+    echo "gate_duty: FAIL, no block offers counted for $gate"
+    status=1
+    continue
+  fi
+  echo "gate_duty: $gate block offers taken on the first, second and a later edge: $(echo "$line" | awk '{ print $4, $6, $8 }')"
+  if [ "$(echo "$line" | awk '{ print $8 }')" != 0 ]; then
+    echo "gate_duty: FAIL, $gate block offers waited more than one extra edge"
     status=1
   fi
 done
