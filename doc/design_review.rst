@@ -261,7 +261,8 @@ review.
        476 keeps 17 cycles above it with the same 546.6 ns worst case.
      - Transmit unit bench with the gate in the loop, gate_due at
        FORWARD_DELAY = 458 and 459. Top bench, +test=gate_edges: block 0
-       latency with FORWARD_DELAY = 458
+       latency with FORWARD_DELAY = 458. tests/gate_duty/run.sh: block
+       offers by the edge that takes them in +test=workload
    * - R18
      - The closed share of 33% in section 14.3 treats each edge as unpaced
        with probability 0.44, independently. At line rate the 56 unpaced
@@ -304,7 +305,9 @@ gate_due at FORWARD_DELAY = 458, in which all 200 blocks offered on a held
 edge at their due time were taken one cycle late, as R17 states. At 459
 none was late. The gate duty probe (tests/gate_duty/run.sh) on the
 workload run measured transmit A shut in 31.82% and transmit B in 31.80%
-of 22,695 cycles.
+of 22,695 cycles. In the same run it saw 1,925 of 3,547 block offers to
+transmit A and 1,947 of 3,547 to transmit B taken on the second edge,
+and none later.
 
 The cases below were worked through without a fault.
 
