@@ -251,9 +251,10 @@ review.
        56.24% of the held cycles with no OVERFLOW. The same run with the
        flush added to the step term stopped both units and dropped 26
        codewords per direction.
-     - Top bench, new run: tx_rst_n alone held 10 us in mid-traffic,
-       checking steps at the line rate, no OVERFLOW and the first word
-       after the flush
+     - Top bench, +test=tx_flush: tx_rst_n alone held 10 us in
+       mid-traffic, with the SEQ advance and boundary phase against
+       line-rate steps, no OVERFLOW and the first word after the flush.
+       Transmit unit bench, gate_flush
    * - R17
      - Block 0 of a codeword reaches the crossing output in a cycle whose
        edge pacing leaves shut (43.75% of cycles), with room in the queue.
@@ -272,8 +273,10 @@ review.
        text says and is unchanged. In the workload run a monitor outside
        the committed bench saw 1,937 of 3,574 blocks on transmit A and
        1,960 of 3,574 on transmit B taken one cycle late, and none later.
-     - Transmit unit bench, new test: block 0 offered on an unpaced edge
-       at FORWARD_DELAY = 459; +test=workload latency
+     - Transmit unit bench with the gate in the loop, gate_due at
+       FORWARD_DELAY = 458 and 459. Top bench, +test=gate_edges: block 0
+       latency with FORWARD_DELAY = 458. tests/gate_duty/run.sh: block
+       offers by the edge that takes them in +test=workload
    * - R18
      - The closed share of 33% in section 14.3 treats each edge as unpaced
        with probability 0.44, independently. At line rate the 56 unpaced
@@ -292,8 +295,9 @@ review.
        A monitor of the enables outside the committed bench measured
        31.82% and 31.80% shut in the workload run's latency window. The
        RTL is unchanged.
-     - +test=workload, with the enable duty of each transmit gate reported
-       with the activity for power
+     - tests/gate_duty/run.sh: enable duty of each transmit gate in
+       +test=workload, read through the hierarchy outside the sign-off
+       bench. Transmit unit bench, gate_traffic
    * - R19
      - rxa_rst_n alone is held while the far end on port B asks transmit B
        for a replay. The request still arrives through port B's OAM field,
@@ -310,8 +314,24 @@ review.
        gate for these offers, because its active term takes replay_valid
        with replay_room whatever the receive resets are, and it is
        unchanged. This was read from the RTL and not simulated.
-     - +test=resets, extended: rxa_rst_n alone with a replay request from
-       port B, and the mirror case
+     - Top bench, +test=gate_edges: rxa_rst_n alone with a replay
+       request from port B, and the mirror case
+
+The tests of the last column were run on the RTL of commit 90aeb51. The
+twelve runs of the top testbench pass in signoff's bench check. In the run
+``+test=tx_flush`` both units stepped through the 10 us flush (SEQ advanced
+by 33 codewords modulo 32 over 33.03 codeword times, with the boundary
+moved by 10.0 ns) and FAULTS read zero. In the run ``+test=gate_edges`` the
+block 0 latency with FORWARD_DELAY at 458 cycles was at most 509.1 ns, and
+each replay requested under the other direction's receive reset was sent.
+The transmit unit bench with the gate in the loop passes every run except
+gate_due at FORWARD_DELAY = 458, in which all 200 blocks offered on a held
+edge at their due time were taken one cycle late, as R17 states. At 459
+none was late. The gate duty probe (tests/gate_duty/run.sh) on the
+workload run measured transmit A shut in 31.82% and transmit B in 31.80%
+of 22,695 cycles. In the same run it saw 1,925 of 3,547 block offers to
+transmit A and 1,947 of 3,547 to transmit B taken on the second edge,
+and none later.
 
 The runs named in the fix column were made on the RTL of commit 90aeb51,
 with a copy of the top testbench and a monitor of internal signals outside
