@@ -335,8 +335,11 @@ and none later.
 
 The runs named in the fix column were made on the RTL of commit 90aeb51,
 with a copy of the top testbench and a monitor of internal signals outside
-the committed bench. The runs in the last column are not yet part of the
-testbench, so R16 to R19 stay open until they pass.
+the committed bench. The tests of the last column are now part of the
+testbenches. R16, R18 and R19 are closed by them. R17 stays listed: the
+unit bench's gate_due run at 458 cycles fails as the finding predicts, and
+is kept as a miss, while the specification now puts the lower bound of
+FORWARD_DELAY at 459 cycles, where the run passes.
 
 The cases below were worked through without a fault.
 
