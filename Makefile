@@ -220,7 +220,7 @@ OWN_CHECKS = $(CURDIR)/build/checks
 signoff: $(RESULTS)/6_final.gds
 	status=0; \
 	$(MAKE) --no-print-directory view-files || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out $(SIGNOFF_OUT)/full || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/full || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	exit $$status
@@ -255,6 +255,7 @@ triage:
 # ============================================================================
 
 SIGNOFF_CONFIG = signoff/repeater_pcs.toml
+SIGNOFF_ARGS  ?=
 SIGNOFF_OUT    = $(CURDIR)/build/signoff
 BENCH_CORES   ?= 4
 MUTANT_CORES  ?= 8
