@@ -23,7 +23,7 @@ help:
 	@echo "route          detailed route and fill cells (5_route.odb)"
 	@echo "final          metal fill, extraction and final report (6_final.odb)"
 	@echo "gds            stream the final GDS"
-	@echo "eco            repairs on the routed database, views in the variant eco"
+	@echo "eco            VT swaps, slew and hold repair on the routed block (variant eco)"
 	@echo "signoff        everything from synthesis to GDS, then the sign-off run and own checks"
 	@echo "model          reference model tests and the Murphi replay models"
 	@echo "bench          signoff lock, design, bench and coverage checks"
@@ -68,8 +68,7 @@ GRT_INPUTS          = $(KEYS)/cts flow/route/pre_global_route.tcl flow/route/pos
                       flow/route/slack_table.tcl
 ROUTE_INPUTS        = $(KEYS)/grt flow/route/pre_detail_route.tcl
 FINAL_INPUTS        = $(KEYS)/route flow/route/pre_final_report.tcl flow/route/final_timing.tcl
-ECO_INPUTS          = $(KEYS)/final flow/eco/eco_final.tcl flow/scan/port_buffers.tcl flow/constraints/func.sdc
-ECO_VT_INPUTS       = $(KEYS)/final flow/eco/eco_vt.tcl flow/constraints/func.sdc
+ECO_INPUTS          = $(KEYS)/final $(wildcard flow/eco/*) flow/constraints/func.sdc flow/constraints/shift.sdc
 
 $(KEYS)/synth:        $(SYNTH_INPUTS)
 $(KEYS)/floorplan:    $(FLOORPLAN_INPUTS)
@@ -80,7 +79,6 @@ $(KEYS)/grt:          $(GRT_INPUTS)
 $(KEYS)/route:        $(ROUTE_INPUTS)
 $(KEYS)/final:        $(FINAL_INPUTS)
 $(KEYS)/eco:          $(ECO_INPUTS)
-$(KEYS)/eco_vt:       $(ECO_VT_INPUTS)
 
 $(KEYS)/%: FORCE
 	@mkdir -p $(KEYS)
@@ -134,45 +132,120 @@ $(RESULTS)/6_final.odb: $(KEYS)/final $(RESULTS)/5_route.odb
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 	$(ORFS) do-gds
 
-# ECO on the routed database: buffers on the static test inputs, clock pin
-# slew, setup repair on the extracted parasitics, and routing of the changed
-# nets only. Its views go to the variant eco.
-ECO_RESULTS = $(FLOW_WORK)/results/asap7/repeater_pcs/eco
-ECO_ORFS    = $(ORFS) FLOW_VARIANT=eco
+# ----------------------------------------------------------------------------
+# ECO on the routed database
+# ----------------------------------------------------------------------------
+
+# Threshold voltage swaps for setup and slew are chosen at the slow corner
+# and applied by odb in a session without timing or global router, which
+# keeps every wire. New cells for the slew and hold misses that remain are
+# legalized alone, and only their nets are routed again. Timing sessions
+# load one corner each, on the parasitics of the base's sign-off run, whose
+# wires the swaps keep. The views go
+# to the variant eco. Sign-off then runs its drc, lvs, slack and electrical
+# groups on them, and the stage fails unless drc and lvs pass. Slack and
+# electrical only report, since their pending rows belong to the base.
+ECO_RESULTS   = $(FLOW_WORK)/results/asap7/repeater_pcs/eco
+ECO_REPORTS   = $(FLOW_WORK)/reports/asap7/repeater_pcs/eco
+ECO_CORES    ?= 4
+ECO_SPEF_SLOW ?= $(SIGNOFF_OUT)/full/parasitics/SS.spef
+ECO_SPEF_FAST ?= $(SIGNOFF_OUT)/full/parasitics/FF.spef
+ECO_ORFS      = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
+                DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
+                DONT_USE_CELLS='$(DONT_USE)' FLOW_VARIANT=eco
+
+# Margins in ps and percent. The hold floor is the flow's HOLD_SLACK_MARGIN:
+# a swap may not bring hold at the fast corner below it, or below its value
+# before the swaps where that was lower.
+ECO_SETUP_MARGIN ?= 5
+ECO_SLEW_MARGIN  ?= 3
+ECO_HOLD_MARGIN  ?= 0
+ECO_HOLD_FLOOR   ?= 15
+
+# The router needs most of the machine. It starts only with
+# ECO_ROUTE_MEMORY_GB available, and the whole session is stopped if
+# available memory falls under ECO_MEMORY_FLOOR_GB.
+ECO_ROUTE_MEMORY_GB    ?= 22
+ECO_ROUTE_WAIT_MINUTES ?= 150
+ECO_MEMORY_FLOOR_GB    ?= 4
+
+ECO_ENV = FUNC_SDC_FILE=$(CURDIR)/flow/constraints/func.sdc \
+          SPEF_SLOW=$(ECO_SPEF_SLOW) SPEF_FAST=$(ECO_SPEF_FAST) \
+          SWAP_FILE=$(ECO_RESULTS)/eco_swaps.tsv \
+          ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
+          ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_CLEAR_X=5 ECO_CLEAR_Y=0.6 \
+          ECO_ROUTE_MEMORY_GB=$(ECO_ROUTE_MEMORY_GB) \
+          ECO_ROUTE_WAIT_MINUTES=$(ECO_ROUTE_WAIT_MINUTES) \
+          ECO_ROUTE_ATTEMPTS=4
+
+# $(call eco_timing,NAME,ODB,SLOW_SPEF,FAST_SPEF): setup at the slow corner
+# in func, hold at the fast corner in func and shift, one session each
+eco_timing = mkdir -p $(ECO_REPORTS); status=0; pids=; \
+    for session in slow:func:$(3) fast:func:$(4) fast:shift:$(4); do \
+      IFS=: read corner mode spef <<< "$$session"; \
+      ODB_FILE=$(2) SPEF_FILE=$$spef MODE_SDC_FILE=$(CURDIR)/flow/constraints/$$mode.sdc \
+      FIGURES_FILE=$(ECO_REPORTS)/$(1)_$${corner}_$$mode.txt \
+        $(ECO_ORFS) NUM_CORES=1 CORNERS=$$corner run RUN_SCRIPT=$(CURDIR)/flow/eco/eco_timing.tcl \
+        RUN_LOG_NAME_STEM=eco_timing_$(1)_$${corner}_$$mode > /dev/null & \
+      pids="$$pids $$!"; \
+    done; \
+    for pid in $$pids; do wait $$pid || status=1; done; \
+    exit $$status
 
 .PHONY: eco
-eco: $(ECO_RESULTS)/6_final.gds
+eco: $(ECO_REPORTS)/eco_signoff.txt
 
-$(ECO_RESULTS)/6_1_fill.odb: $(KEYS)/eco $(RESULTS)/6_final.gds
+$(ECO_REPORTS)/base_slow_func.txt: $(KEYS)/eco $(RESULTS)/6_final.gds
+	$(call eco_timing,base,$(RESULTS)/6_final.odb,$(ECO_SPEF_SLOW),$(ECO_SPEF_FAST))
+
+$(ECO_RESULTS)/eco_swaps.tsv: $(ECO_REPORTS)/base_slow_func.txt
 	@mkdir -p $(ECO_RESULTS)
+	ODB_FILE=$(RESULTS)/6_final.odb SPEF_FILE=$(ECO_SPEF_SLOW) $(ECO_ENV) \
+	  $(ECO_ORFS) NUM_CORES=$(ECO_CORES) CORNERS=slow run \
+	  RUN_SCRIPT=$(CURDIR)/flow/eco/eco_vt_pick.tcl RUN_LOG_NAME_STEM=eco_vt_pick
+
+# The swapped block is extracted again and compared with the base net by net
+$(ECO_RESULTS)/eco_vt.odb: $(ECO_RESULTS)/eco_swaps.tsv
+	ODB_FILE=$(RESULTS)/6_final.odb $(ECO_ENV) \
+	  $(ECO_ORFS) NUM_CORES=$(ECO_CORES) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/eco/eco_vt_apply.tcl RUN_LOG_NAME_STEM=eco_vt_apply
+	python3 flow/eco/spef_compare.py $(RESULTS)/6_final.spef $(ECO_RESULTS)/eco_vt.spef \
+	  | tee $(ECO_REPORTS)/eco_vt_spef.txt
+	$(call eco_timing,vt,$(ECO_RESULTS)/eco_vt.odb,$(ECO_SPEF_SLOW),$(ECO_SPEF_FAST))
+	python3 flow/eco/eco_table.py $(ECO_REPORTS) --hold-margin $(ECO_HOLD_FLOOR)
+
+# New cells are placed in one session and their nets routed in a second,
+# which holds every other net as fixed metal. The routed nets come back
+# through the DEF.
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/eco_vt.odb
 	for name in 5_route 6_1_fill 6_final; do cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/$$name.sdc; done
-	ODB_FILE=$(RESULTS)/6_final.odb SPEF_FILE=$(RESULTS)/6_final.spef \
-	FUNC_SDC_FILE=$(CURDIR)/flow/constraints/func.sdc \
-	  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/eco_final.tcl RUN_LOG_NAME_STEM=eco_final
+	ODB_FILE=$(ECO_RESULTS)/eco_vt.odb $(ECO_ENV) \
+	  flow/eco/run_guarded.sh $(ECO_MEMORY_FLOOR_GB) \
+	  $(ECO_ORFS) NUM_CORES=$(ECO_CORES) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/eco/eco_repair.tcl RUN_LOG_NAME_STEM=eco_repair
+	if [ -s $(ECO_RESULTS)/eco_nets.txt ]; then \
+	  $(ECO_ENV) flow/eco/run_guarded.sh $(ECO_MEMORY_FLOOR_GB) \
+	    $(ECO_ORFS) NUM_CORES=$(ECO_CORES) run \
+	    RUN_SCRIPT=$(CURDIR)/flow/eco/eco_route.py RUN_LOG_NAME_STEM=eco_route && \
+	  python3 flow/eco/eco_splice.py $(ECO_RESULTS)/eco_placed.def $(ECO_RESULTS)/eco_routed.def \
+	    $(ECO_RESULTS)/eco_nets.txt $(ECO_RESULTS)/eco_spliced.def && \
+	  $(ECO_ORFS) NUM_CORES=$(ECO_CORES) run \
+	    RUN_SCRIPT=$(CURDIR)/flow/eco/eco_merge.tcl RUN_LOG_NAME_STEM=eco_merge; \
+	else \
+	  cp $(ECO_RESULTS)/eco_placed.odb $@; \
+	fi
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
-	$(ECO_ORFS) PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/route/pre_final_report.tcl do-6_report
-	$(ECO_ORFS) do-gds
+	$(ECO_ORFS) NUM_CORES=$(ECO_CORES) PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/route/pre_final_report.tcl do-6_report
+	$(ECO_ORFS) NUM_CORES=$(ECO_CORES) do-gds
+	$(call eco_timing,final,$(ECO_RESULTS)/6_final.odb,$(ECO_RESULTS)/6_final.spef,$(ECO_RESULTS)/6_final.spef)
+	python3 flow/eco/eco_table.py $(ECO_REPORTS) | tee $(ECO_REPORTS)/eco_table.txt
 
-# Setup repair on the routed database by threshold voltage swaps alone,
-# which change no outline, pin or wire, so the block needs no new routing.
-# Its views go to the variant vt.
-ECO_VT_RESULTS = $(FLOW_WORK)/results/asap7/repeater_pcs/vt
-ECO_VT_ORFS    = $(ORFS) FLOW_VARIANT=vt
-
-.PHONY: eco-vt
-eco-vt: $(ECO_VT_RESULTS)/6_final.gds
-
-$(ECO_VT_RESULTS)/6_1_fill.odb: $(KEYS)/eco_vt $(RESULTS)/6_final.gds
-	@mkdir -p $(ECO_VT_RESULTS)
-	for name in 5_route 6_1_fill 6_final; do cp $(RESULTS)/6_final.sdc $(ECO_VT_RESULTS)/$$name.sdc; done
-	ODB_FILE=$(RESULTS)/6_final.odb SPEF_FILE=$(RESULTS)/6_final.spef \
-	FUNC_SDC_FILE=$(CURDIR)/flow/constraints/func.sdc \
-	  $(ECO_VT_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/eco_vt.tcl RUN_LOG_NAME_STEM=eco_vt
-
-$(ECO_VT_RESULTS)/6_final.gds: $(ECO_VT_RESULTS)/6_1_fill.odb
-	$(ECO_VT_ORFS) PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/route/pre_final_report.tcl do-6_report
-	$(ECO_VT_ORFS) do-gds
+$(ECO_REPORTS)/eco_signoff.txt: $(ECO_RESULTS)/6_final.gds
+	signoff run $(SIGNOFF_CONFIG) -D variant=eco --only drc,lvs,slack,electrical -j $(ECO_CORES) \
+	  --out $(SIGNOFF_OUT)/eco > $(ECO_REPORTS)/eco_signoff.log 2>&1; \
+	python3 flow/eco/eco_table.py $(ECO_REPORTS) --signoff $(SIGNOFF_OUT)/eco/report.json | tee $@.new
+	mv $@.new $@
 
 # ----------------------------------------------------------------------------
 # Checks and reports

@@ -21,10 +21,15 @@ workload = "test=workload"
 # Implementation results
 # ============================================================================
 
+# The flow variant whose layout is judged: -D variant=eco for the ECO's views.
+# Synthesis has no variant.
+[vars]
+variant = "base"
+
 [files]
 synth = "build/flow/results/asap7/repeater_pcs/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/repeater_pcs/base/6_final.odb"
-gds   = "build/flow/results/asap7/repeater_pcs/base/6_final.gds"
+odb   = "build/flow/results/asap7/repeater_pcs/$variant/6_final.odb"
+gds   = "build/flow/results/asap7/repeater_pcs/$variant/6_final.gds"
 
 # ============================================================================
 # Modes
