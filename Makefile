@@ -235,8 +235,11 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/eco_vt.odb
 	  cp $(ECO_RESULTS)/eco_placed.odb $@; \
 	fi
 
+# Every net outside the routed list must keep the base's DEF text
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 	$(ECO_ORFS) NUM_CORES=$(ECO_CORES) PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/route/pre_final_report.tcl do-6_report
+	python3 flow/eco/def_compare.py $(RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def \
+	  $(ECO_RESULTS)/eco_nets.txt | tee $(ECO_REPORTS)/eco_def_compare.txt
 	$(ECO_ORFS) NUM_CORES=$(ECO_CORES) do-gds
 	$(call eco_timing,final,$(ECO_RESULTS)/6_final.odb,$(ECO_RESULTS)/6_final.spef,$(ECO_RESULTS)/6_final.spef)
 	python3 flow/eco/eco_table.py $(ECO_REPORTS) | tee $(ECO_REPORTS)/eco_table.txt

@@ -29,14 +29,17 @@ route-02a   keep_names synthesis            global rt.  +0.8     0.0       +15.0
 route-02b   commit 1970358                  clock tree  \-       \-        \-      \-        \-     cut off by a machine shutdown
 route-03    commit 1970358                  GDS         -3.1     -6.6      +2.8    0         0      117,169 cells, 57.2%
 eco-vt-01   route-03 database               VT swap     +8.7     0.0       \-      \-        \-     73 nets lost their wires
+eco-05      route-03 database               ECO, GDS    +8.7     0.0       +2.8    \-        0      117,186 cells, 30 VT swaps, 1 buffer
 ==========  ==============================  ==========  =======  ========  ======  ========  =====  ==============================
 
 The records of these runs are place_01.rst, place_02.rst, grt_01.rst,
 place_03.rst, route_01.rst, eco_03.rst (eco-03 and eco-04),
-route_02.rst (route-02a and route-02b) and route_03.rst (route-03 and
-eco-vt-01). Route-01's figures are the flow's own
+route_02.rst (route-02a and route-02b), route_03.rst (route-03 and
+eco-vt-01) and eco_05.rst. Route-01's figures are the flow's own
 extraction after routing (hold at the fast corner, DRC from the detailed
 router); the sign-off figures are in route_01.rst and route_03.rst.
 Run grt-01 used clock tree and routing scripts that were not yet
 committed. The eco-04 slack is the ECO's own repair on route-01's
-parasitics, before routing.
+parasitics, before routing. The eco-05 figures are the stage's own
+one-corner sessions on the variant's extraction, and its DRC is
+sign-off's on the variant.
