@@ -595,18 +595,24 @@ within 50 um, split further where a sink sees over 50 ps of slew at the slow
 corner. Detailed routing added about 30 ps to the latest arrival of route-03
 against its global route. The ECO stage changes threshold voltages and adds
 hold cells on data nets only, so it leaves the tree as routed. The budget
-and the figures at the clock tree stage of run route-04 are given in the
-table below.
+and the figures of run route-04 (slow corner, ps) are given in the table
+below: at the clock tree stage with placement parasitics, and routed with
+the extracted parasitics of the final database.
 
-==============================================  ========  ==================
-Segment                                         Budget    Route-04, tree
-==============================================  ========  ==================
-Port to gate clock pin                          130 ps    122.9 to 128.4 ps
-Gate, clock pin to gated clock                  30 ps     21.5 to 27.0 ps
-Region tree, gated clock to latest sink         160 ps    160.6 to 171.4 ps
-Detailed routing                                30 ps     \-
-Total                                           350 ps    322.1 ps
-==============================================  ========  ==================
+==========================================  ======  ================  ================
+Segment                                     Budget  Route-04, tree    Route-04, routed
+==========================================  ======  ================  ================
+Port to gate clock pin                      130     122.9 to 128.4    107.7 to 114.9
+Gate, clock pin to gated clock              30      21.5 to 27.0      20.5 to 26.9
+Region tree, gated clock to latest sink     160     160.6 to 171.4    153.8 to 183.2
+Detailed routing, against the tree stage    30      \-                -5.9
+Total, latest sink                          350     322.1             316.2
+==========================================  ======  ================  ================
+
+The routed tree came out faster than its estimate, since the estimate takes
+every clock wire at the resistance of M5 while most of the trunk is routed
+higher. The transmit A tree runs 23 ps over its segment's budget, which the
+faster root and the unused routing allowance carry.
 
 15. Size
 ========
