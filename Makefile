@@ -9,6 +9,10 @@ SHELL         := /bin/bash
 FLOW_HOME     ?= /opt/orfs/flow
 NUM_CORES     ?= 12
 
+# Detailed routing peaked at 44.9 GB at 12 threads (run route-04) on a
+# machine of 47 GB, so it runs at 10.
+ROUTE_CORES   ?= 10
+
 .PHONY: help
 help:
 	@echo "synth          synthesize rtl/ with Yosys (1_synth.odb)"
@@ -128,7 +132,8 @@ $(RESULTS)/5_1_grt.odb: $(KEYS)/grt $(RESULTS)/4_cts.odb
 	$(ORFS) do-5_1_grt
 
 $(RESULTS)/5_route.odb: $(KEYS)/route $(RESULTS)/5_1_grt.odb
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(RESULTS)/6_final.odb: $(KEYS)/final $(RESULTS)/5_route.odb
 	$(ORFS) PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/route/pre_final_report.tcl do-finish
@@ -144,16 +149,16 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 # and applied by odb in a session without timing or global router, which
 # keeps every wire. New cells for the slew and hold misses that remain are
 # legalized alone, and only their nets are routed again. Timing sessions
-# load one corner each, on the parasitics of the base's sign-off run, whose
-# wires the swaps keep. The views go
-# to the variant eco. Sign-off then runs its drc, lvs, slack and electrical
-# groups on them, and the stage fails unless drc and lvs pass. Slack and
-# electrical only report, since their pending rows belong to the base.
+# load one corner each, on the base's extraction, which equals sign-off's
+# (ASAP7 has one rule set) and whose wires the swaps keep. The views go to
+# the variant eco, which make signoff judges. make eco also runs sign-off's
+# drc, lvs, slack and electrical groups on them, and fails unless drc and
+# lvs pass.
 ECO_RESULTS   = $(FLOW_WORK)/results/asap7/repeater_pcs/eco
 ECO_REPORTS   = $(FLOW_WORK)/reports/asap7/repeater_pcs/eco
 ECO_CORES    ?= 4
-ECO_SPEF_SLOW ?= $(SIGNOFF_OUT)/full/parasitics/SS.spef
-ECO_SPEF_FAST ?= $(SIGNOFF_OUT)/full/parasitics/FF.spef
+ECO_SPEF_SLOW ?= $(RESULTS)/6_final.spef
+ECO_SPEF_FAST ?= $(RESULTS)/6_final.spef
 ECO_ORFS      = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
                 DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
                 DONT_USE_CELLS='$(DONT_USE)' FLOW_VARIANT=eco
@@ -285,15 +290,15 @@ clean-flow:
 # Sign-off of the routed block
 # ----------------------------------------------------------------------------
 
-# The command's own run, then the figures that it does not measure. Every step
-# runs; the target fails if any of them failed.
-FINAL_ODB  = $(RESULTS)/6_final.odb
-FINAL_SPEF = $(RESULTS)/6_final.spef
-FINAL_NETLIST = $(RESULTS)/6_final.v
+# The command's own run on the ECO stage's database, then the figures that it
+# does not measure. Every step runs; the target fails if any of them failed.
+FINAL_ODB  = $(ECO_RESULTS)/6_final.odb
+FINAL_SPEF = $(ECO_RESULTS)/6_final.spef
+FINAL_NETLIST = $(ECO_RESULTS)/6_final.v
 OWN_CHECKS = $(CURDIR)/build/checks
 
 .PHONY: signoff own-checks
-signoff: $(RESULTS)/6_final.gds
+signoff: $(ECO_RESULTS)/6_final.gds
 	status=0; \
 	$(MAKE) --no-print-directory view-files || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/full || status=1; \

@@ -21,10 +21,11 @@ workload = "test=workload"
 # Implementation results
 # ============================================================================
 
-# The flow variant whose layout is judged: -D variant=eco for the ECO's views.
-# Synthesis has no variant.
+# The flow variant whose layout is judged: the ECO stage's, which make signoff
+# builds on the routed base. -D variant=base judges the base. Synthesis has
+# no variant.
 [vars]
-variant = "base"
+variant = "eco"
 
 [files]
 synth = "build/flow/results/asap7/repeater_pcs/base/1_2_yosys.v"
