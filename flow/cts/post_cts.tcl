@@ -16,21 +16,12 @@ set dbu   [$block getDbUnitsPerMicron]
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC_FILE)
 
-# OpenSTA passes no rising edge through the kit's ICG while its ENA is held
-# at 1, which leaves the transmit regions (whose gates never close) unclocked.
-# Their tied enables are set to don't-care for the flow's own timing.
+# The five regional gates
 set gates {}
 foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]] &&
         [regexp {^u_gate_([a-z]+)\.} [$inst getName] -> region]} {
         dict set gates $region $inst
-    }
-}
-dict for {region gate} $gates {
-    set driver [[output_iterm [[$gate findITerm ENA] getNet]] getInst]
-    if {[string match TIE* [[$driver getMaster] getName]]} {
-        set_logic_dc [get_pins [$gate getName]/ENA]
-        puts "Gate $region: ENA tied by [$driver getName], set to don't-care"
     }
 }
 
