@@ -122,6 +122,7 @@ def measure(args):
             "earliest":   min(arrivals),
             "flops":      len(flops),
             "gated":      sum(1 for region in flops if region is not None),
+            "closable":   sum(1 for region in flops if region is not None and region not in tied),
         }
         if port == "core_clk":
             for name, region in gates.items():
@@ -218,8 +219,11 @@ def report(args):
         lines.append("")
 
     core = figures["domains"]["core_clk"]
-    share = core["gated"] / core["flops"]
-    lines.append(f"Gated share of core_clk flops: {core['gated']} of {core['flops']} ({100 * share:.1f}%)")
+    # Only a gate whose enable can close counts towards the share
+    share = core["closable"] / core["flops"]
+    lines.append(f"Flops behind any gate: {core['gated']} of {core['flops']} "
+                 f"({100 * core['gated'] / core['flops']:.1f}%)")
+    lines.append(f"Gated share of core_clk flops: {core['closable']} of {core['flops']} ({100 * share:.1f}%)")
     if share < GATED_SHARE_MIN:
         misses.append(f"gated share {100 * share:.1f}%")
     if figures["tied"]:
