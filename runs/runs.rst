@@ -30,12 +30,15 @@ route-02b   commit 1970358                  clock tree  \-       \-        \-   
 route-03    commit 1970358                  GDS         -3.1     -6.6      +2.8    0         0      117,169 cells, 57.2%
 eco-vt-01   route-03 database               VT swap     +8.7     0.0       \-      \-        \-     73 nets lost their wires
 eco-05      route-03 database               ECO, GDS    +8.7     0.0       +2.8    \-        0      117,186 cells, 30 VT swaps, 1 buffer
+grt-04a     commit 20bb232 (LVT tree)       global rt.  +0.7     0.0       +15.0   0         \-     clock tree judged only
+route-04    commit 3789fb7                  GDS         +7.2     0.0       -4.1    0         0      116,088 cells, 57.1%
+eco-06      route-04 database               ECO, GDS    +7.2     0.0       +0.6    \-        0      116,089 cells, 1 hold buffer
 ==========  ==============================  ==========  =======  ========  ======  ========  =====  ==============================
 
 The records of these runs are place_01.rst, place_02.rst, grt_01.rst,
 place_03.rst, route_01.rst, eco_03.rst (eco-03 and eco-04),
 route_02.rst (route-02a and route-02b), route_03.rst (route-03 and
-eco-vt-01) and eco_05.rst. Route-01's figures are the flow's own
+eco-vt-01), eco_05.rst and route_04.rst (grt-04a, route-04 and eco-06). Route-01's figures are the flow's own
 extraction after routing (hold at the fast corner, DRC from the detailed
 router); the sign-off figures are in route_01.rst and route_03.rst.
 Run grt-01 used clock tree and routing scripts that were not yet
