@@ -19,15 +19,17 @@ the chip's PHY-to-PHY routes. The block runs its core at 1.0 GHz and its
 port clocks at 351.5625 MHz, as given in *repeater_pcs: Specification*,
 section 2.
 
-Every figure in this datasheet is taken from run route-03 (the routed
-database of commit 1970358, its sign-off run and ``make views`` on it)
-unless another run is named. The figures will be refreshed on a later run.
+Every figure in this datasheet is taken from run route-04 with its ECO
+stage eco-06 (the routed database of the flow of commit 3789fb7, its
+sign-off run and ``make views`` on it) unless another run is named.
 Tables marked as generated are copied from the output of
 scripts/integration_tables.py, which ``make views`` writes to
 build/views/integration_tables.rst.
 
-The block is not signed off. Route-03 misses setup by 3.1 ps at the slow
-corner and the core_clk insertion target by 59.7 ps (section 9).
+That database gave SIGNOFF PASS. It was built from the RTL before the
+transmit gate change of *repeater_pcs: Specification*, section 14.2, so
+its transmit gates have their enables tied high. The current RTL has not
+yet been laid out, and its views will differ (section 9).
 
 2. Views
 ========
@@ -127,32 +129,32 @@ skew is the spread between the earliest and latest sink.
 ==========  ==========  ==============  ==========  ==============  ==========
 Clock       Period      Insertion, SS   Skew, SS    Insertion, FF   Skew, FF
 ==========  ==========  ==============  ==========  ==============  ==========
-core_clk    1.000 ns    409.7 ps        55.9 ps     245.4 ps        35.1 ps
-rxa_clk     2.844 ns    130.7 ps        4.8 ps      75.6 ps         3.7 ps
-rxb_clk     2.844 ns    129.7 ps        4.2 ps      74.8 ps         3.2 ps
-tx_clk      2.844 ns    205.3 ps        17.5 ps     130.8 ps        14.5 ps
+core_clk    1.000 ns    316.2 ps        54.6 ps     212.4 ps        46.4 ps
+rxa_clk     2.844 ns    118.1 ps        10.5 ps     75.8 ps         9.2 ps
+rxb_clk     2.844 ns    115.7 ps        6.4 ps      72.3 ps         5.6 ps
+tx_clk      2.844 ns    185.6 ps        23.9 ps     129.7 ps        21.9 ps
 ==========  ==========  ==============  ==========  ==============  ==========
 
 The Liberty views give each clock port's clock tree path, from the port
 without a driver to the block's registers, as listed in the table below
 (generated). The chip's clock tree balances against these figures. For
-core_clk at SS they lie 44.6 ps below the trunk report. The port driver
-of the sign-off constraints accounts for 26.4 ps of that, since the trunk
-report's measurement reads 383.3 ps without it. The remaining 18.2 ps
-lies in how write_timing_model measures the tree and has not been traced.
+core_clk at SS they lie 37.0 ps below the trunk report. On route-03 the
+port driver of the sign-off constraints accounted for 26.4 ps of such a
+gap, and the rest lay in how write_timing_model measures the tree. The
+gap of route-04 has not been split.
 
 ==========  =====  ===================  ===================
 Clock port  Mode   SS, ps (min to max)  FF, ps (min to max)
 ==========  =====  ===================  ===================
-core_clk    func   292.4 to 365.1       182.2 to 225.2
-rxa_clk     func   99.8 to 113.1        60.2 to 67.5
-rxb_clk     func   98.6 to 111.7        59.6 to 66.5
-scan_clk    shift  260.4 to 504.1       153.1 to 299.1
-tx_clk      func   153.2 to 180.6       99.6 to 118.8
+core_clk    func   212.1 to 279.2       142.7 to 194.2
+rxa_clk     func   84.5 to 101.7        55.4 to 67.8
+rxb_clk     func   85.5 to 98.6         55.3 to 64.1
+scan_clk    shift  176.7 to 342.5       128.6 to 235.2
+tx_clk      func   131.4 to 162.2       92.1 to 117.6
 ==========  =====  ===================  ===================
 
-The five gate outputs arrive within 18.8 ps of each other at SS and
-17.5 ps at FF, and 91.7% of the core_clk flops (16,002 of 17,449) are
+The five gate outputs arrive within 11.6 ps of each other at SS and
+13.0 ps at FF, and 91.7% of the core_clk flops (16,002 of 17,449) are
 behind a gate. Over the sign-off workload (test=workload, 24,077 core_clk
 cycles) the gates were closed for the share of cycles in the table below.
 It is read from the sign-off run's gate-level activity as 1 - P(ENA = 1)
@@ -266,7 +268,8 @@ The 16 chains hold 18,179 flops, and the longest needs 1,343 shift
 cycles. ASAP7's scan flop has only an inverted output, so whether a
 chain inverts depends on its length and on the inverters in its links.
 The polarity column is the one that scripts/scan_shift.py measured
-through the final netlist of route-03, where every chain shifted clean.
+through the final netlist of route-04's ECO stage, where every chain
+shifted clean.
 repeater_pcs_scan_chains.tsv lists each chain's flops by position,
 position 0 being the flop next to scan_in.
 
@@ -284,17 +287,16 @@ VDD  power   M7     56      0.032      5.76       2.208 to 319.008  2.151 to 160
 VSS  ground  M7     55      0.032      5.76       5.088 to 316.128  2.151 to 160.929
 ===  ======  =====  ======  =========  =========  ================  ================
 
-The sign-off run of route-03 gives the static IR drop in the table below,
-at the power of the sustained workload (130.3 mW at the typical corner,
-85.2 mW of it in the memories). The supplies were ideal at every M7
+The sign-off run of route-04 gives the static IR drop in the table below,
+at the power of the sustained workload (129.3 mW at the typical corner). The supplies were ideal at every M7
 strap, so the drop in the chip's own grid down to the straps comes on
 top of these figures.
 
 ====  ==========  ==============  =================================
 Rail  Limit       Drop            Worst instance
 ====  ==========  ==============  =================================
-VDD   3% (21 mV)  0.51%, 3.56 mV  clkbuf_leaf_47_txa_gclk
-VSS   3% (21 mV)  0.90%, 6.3 mV   clkbuf_leaf_154_rxb_gclk
+VDD   3% (21 mV)  0.63%, 4.42 mV  clk_memory_6
+VSS   3% (21 mV)  0.60%, 4.23 mV  clkbuf_leaf_32_txa_gclk
 ====  ==========  ==============  =================================
 
 8. Reserved M7 tracks
@@ -319,8 +321,8 @@ not a whole number of tracks wide.
 scripts/check_lef_reservation.py reads the LEF and the database and
 confirms that no obstruction or pin lies within the minimum spacing of a
 reserved track, and that every M7 shape of the block lies under an
-obstruction or a supply pin. On route-03 it found all 1,677 tracks open
-and all 3,502 M7 shapes covered. On the abstract as write_abstract_lef
+obstruction or a supply pin. On route-04 it found all 1,677 tracks open
+and all 3,540 M7 shapes covered. On the abstract as write_abstract_lef
 gives it, with the whole die obstructed on M7, it fails on every reserved
 track. scripts/check_m7_reservation.py confirms on the database itself
 that the block put no shape on a reserved track.
@@ -350,16 +352,15 @@ IR drop                             Ideal supplies at every M7 strap (section 7)
 
 The open items are these:
 
-* Route-03 misses setup by 3.1 ps on three transmit B block queue
-  endpoints at SS, and 17 pins break the 320 ps slew limit (sign-off
-  pending list). The views of route-03 carry that miss.
-* core_clk insertion is 409.7 ps at SS against the 350 ps target, and
-  the chip's tree must allow for up to 365.1 ps of block latency on
-  core_clk (Liberty, SS).
-* The transmit A and B gates have their enables tied high, so about
-  3,300 transmit flops are clocked in every cycle.
-* The difference of 18.2 ps between the Liberty's core_clk tree path and
-  the trunk report's insertion without a port driver is not explained.
+* The views are those of route-04, whose RTL predates the transmit gate
+  change. In it the transmit A and B gates have their enables tied high,
+  so about 3,300 transmit flops are clocked in every cycle. The current
+  RTL closes them in about 31.8% of the workload's cycles, and its views
+  will follow its first full run.
+* Hold at FF is met by 0.6 ps on transmit A's memory data inputs, in
+  both modes, after the ECO stage.
+* The gap of 37.0 ps between the Liberty's core_clk tree path and the
+  trunk report's insertion has not been split into its parts.
 * Capture (test_mode 1, scan_en 0) is neither constrained nor modeled.
 * The LEF carries no antenna figures, since write_abstract_lef writes
   none. Chip nets into the block's pins are checked for antennas only in
