@@ -159,9 +159,7 @@ ECO_REPORTS   = $(FLOW_WORK)/reports/asap7/repeater_pcs/eco
 ECO_CORES    ?= 4
 ECO_SPEF_SLOW ?= $(RESULTS)/6_final.spef
 ECO_SPEF_FAST ?= $(RESULTS)/6_final.spef
-ECO_ORFS      = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
-                DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
-                DONT_USE_CELLS='$(DONT_USE)' FLOW_VARIANT=eco
+ECO_ORFS      = $(ORFS) FLOW_VARIANT=eco
 
 # Margins in ps and percent. The hold floor is the flow's HOLD_SLACK_MARGIN:
 # a swap may not bring hold at the fast corner below it, or below its value
