@@ -33,6 +33,7 @@ eco-05      route-03 database               ECO, GDS    +8.7     0.0       +2.8 
 grt-04a     commit 20bb232 (LVT tree)       global rt.  +0.7     0.0       +15.0   0         \-     clock tree judged only
 route-04    commit 3789fb7                  GDS         +7.2     0.0       -4.1    0         0      116,088 cells, 57.1%
 eco-06      route-04 database               ECO, GDS    +7.2     0.0       +0.6    \-        0      116,089 cells, 1 hold buffer
+place-05    commit cfddde4 (gate change)    global pl.  \-       \-        \-      \-        \-     116,524 / 26,790 with memories
 ==========  ==============================  ==========  =======  ========  ======  ========  =====  ==============================
 
 The records of these runs are place_01.rst, place_02.rst, grt_01.rst,
