@@ -46,4 +46,8 @@ Run grt-01 used clock tree and routing scripts that were not yet
 committed. The eco-04 slack is the ECO's own repair on route-01's
 parasitics, before routing. The eco-05 figures are the stage's own
 one-corner sessions on the variant's extraction, and its DRC is
-sign-off's on the variant.
+sign-off's on the variant. Place-05 is ``make check-flow`` at 3 threads on
+the transmit gate change before it was merged: check_place.tcl was clean
+in both modes there, and the same script reported 4,127 failures (two
+tied gate enables and 4,125 unconstrained endpoints) on route-04's placed
+database of the RTL before the change.
