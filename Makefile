@@ -28,7 +28,7 @@ help:
 	@echo "final          metal fill, extraction and final report (6_final.odb)"
 	@echo "gds            stream the final GDS"
 	@echo "eco            VT swaps, slew and hold repair on the routed block (variant eco)"
-	@echo "signoff        everything from synthesis to GDS, then the sign-off run and own checks"
+	@echo "signoff        synthesis to GDS, the ECO stage, the sign-off run on its database, own checks and views"
 	@echo "views          LEF, Liberty, netlist, SPEF, SDC and trunk report of the routed block"
 	@echo "views-test     the view checks on faulty LEF and activity files"
 	@echo "model          reference model tests and the Murphi replay models"
@@ -163,10 +163,12 @@ ECO_ORFS      = $(ORFS) FLOW_VARIANT=eco
 
 # Margins in ps and percent. The hold floor is the flow's HOLD_SLACK_MARGIN:
 # a swap may not bring hold at the fast corner below it, or below its value
-# before the swaps where that was lower.
+# before the swaps where that was lower. The hold margin of 5 ps is kept for
+# the chip's flat timing, where hold inside a block can read 4 to 6 ps worse
+# than in the block alone.
 ECO_SETUP_MARGIN ?= 5
 ECO_SLEW_MARGIN  ?= 3
-ECO_HOLD_MARGIN  ?= 0
+ECO_HOLD_MARGIN  ?= 5
 ECO_HOLD_FLOOR   ?= 15
 
 # The router needs most of the machine. It starts only with
