@@ -34,6 +34,7 @@ help:
 	@echo "model          reference model tests and the Murphi replay models"
 	@echo "bench          signoff lock, design, bench and coverage checks"
 	@echo "mutants        signoff mutant check of the bench"
+	@echo "mutant-proofs  proofs that two surviving mutants change nothing"
 	@echo "xcheck         four-state reset check in Icarus"
 	@echo "triage         failing and near-failing endpoints of the sign-off run, by class"
 	@echo "ci             everything that continuous integration runs"
@@ -341,7 +342,7 @@ SIGNOFF_OUT    = $(CURDIR)/build/signoff
 BENCH_CORES   ?= 4
 MUTANT_CORES  ?= 8
 
-.PHONY: model model-test bench mutants xcheck exceptions-test ci
+.PHONY: model model-test bench mutants mutant-proofs xcheck exceptions-test ci
 
 model-test:
 	python3 -m unittest model.test_model
@@ -354,6 +355,11 @@ bench:
 
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants -j $(MUTANT_CORES) --out $(SIGNOFF_OUT)/mutants
+
+# Two of the mutants that the mutant check leaves as survivors, proved by
+# k-induction to change nothing (doc/design_review.rst, section 6)
+mutant-proofs:
+	tests/mutants/run.sh
 
 xcheck:
 	tests/xcheck/run.sh

@@ -381,3 +381,82 @@ The cases below were worked through without a fault.
 * Flop counts. 22 + 13 + 40 + 1 = 76 flops per unit, 1,609 - 76 = 1,533,
   1,216 + 152 = 1,368, and 15,796 of 17,164 core flops (92.0%) are behind
   the gates.
+
+6. Surviving mutants
+====================
+
+signoff's mutant check leaves three mutants of the RTL as survivors: no run
+of the top testbench fails on them, and the check's own proof that they
+change no output does not finish. Each was worked through from the RTL, as
+listed below. None changes a port of the block in any state that a reset
+leads to, so no testbench run can catch them, and none is given one.
+``make mutant-proofs`` (tests/mutants/run.sh) proves the first two by
+k-induction on the RTL as it is, over every input of the units involved,
+and checks that its harnesses reach the states named in it. The third
+rests on the count given with it. A copy of the RTL with a monitor of each
+mutant's condition, outside the committed bench, saw none of them met in
+the twelve runs of the top testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 60 18
+
+   * - Mutant
+     - Why no port changes
+     - Shown by
+   * - correction_unit.sv line 221, '!read_valid' stuck at 0 in fetch_make
+       (drawn in direction B)
+     - The mutant changes fetch_make only in a cycle with fetch_more high
+       and read_valid and read_ready low. read_ready is low only in the
+       cycle after a read met a memory write and went into the staging
+       register. read_valid is then low only if no fetch came with that
+       read, so three words were reserved with it, and fetch_more is high
+       one cycle later only if the head word was popped in the cycle of the
+       read. The staged read was fetched in the cycle before, behind the
+       head word and the word after it. It could not have been fetched
+       earlier: the head word's pop came three steps after the pop before
+       it, and a fetch held back by a request waiting behind an earlier
+       staged read needs a fourth reserved word where the word queue allows
+       three, or two memory writes two cycles apart, where writes are at
+       least three cycles apart. Words beyond the 55th of a read-out are
+       never fetched. So the condition is never met, and every signal of
+       the mutant equals the design's.
+     - tests/mutants, readout_fetch: codeword buffer and correction unit,
+       with the root scan, Chien search, packer and memories free
+   * - codeword_buffer.sv line 55, overflow_pulse left out of the reset
+       (drawn in direction B)
+     - On each reset edge that the receive region passes, the mutant loads
+       pair_valid && pair_first && !slot_open instead of 0. overflow_pulse
+       is read only by the FAULTS counter's event register and by the
+       region's gate request, both on the free core clock and reset by the
+       same core reset, so a difference reaches them only if the last reset
+       edge loads a 1. A core reset lasts at least two core edges (the
+       two-stage reset_sync), and the gate's enable resets to 1 on the
+       first, so the region passes the second and every later one. If
+       pair_valid is 1 at the first reset edge, the region passes that edge
+       too: pair_valid is a term of the gate request, and a pair is emitted
+       only while the receive unit's gap counter runs, which also holds the
+       request up. That edge resets pair_valid, which stays 0 through the
+       reset, so each later reset edge loads 0 as the design does. Only a
+       power-up state that no reset leads to, with the region's enable flop
+       at 0 and pair_valid, pair_first and a full slot at 1, followed by a
+       core reset of exactly two edges, would count one overflow in FAULTS.
+     - tests/mutants, receive_gap: a pair is emitted only while the
+       receive unit's active is 1
+   * - key_solver.sv line 137, update_state.busy stuck at 0 in syn_ready_a
+     - The mutant makes the solver ready for direction A while A is being
+       solved, so it differs only if A hands off syndromes during its
+       previous solve. A hand-off needs a kept codeword's last pair. The
+       receive unit counts pairs 0 to 179 at one pair per cycle at most,
+       and a drop restarts the count at 0, so two last pairs, and two
+       hand-offs of one direction, are at least 180 core cycles apart,
+       whatever the line clocks. A solve takes 83 cycles from its load,
+       with the solver's gate held open by busy. The load follows the
+       hand-off within three cycles once the direction's previous result
+       has been taken, and the correction unit takes a result within 48
+       cycles. From the reset on, each load therefore comes at most three
+       cycles after its hand-off and each solve ends at most 86 cycles
+       after it, so the next hand-off never finds the direction busy.
+     - This count. In the twelve runs the shortest time between two loads
+       of direction A was 318 ns, the longest wait from hand-off to load
+       2 ns, and every solve 83 ns.
