@@ -2,20 +2,9 @@
 # ============================================================================
 # run.sh: proofs that two surviving mutants change nothing
 # ============================================================================
-#
-# signoff's mutant check leaves a mutant a survivor when its own proof does not
-# finish. Two of the survivors are proved here with SymbiYosys on the RTL as
-# it is, by k-induction, for every input and every start after a reset:
-#
-#   readout_fetch  correction_unit.sv line 221, '!read_valid' stuck at 0:
-#                  its condition is never true, so the mutant equals the design
-#   receive_gap    codeword_buffer.sv line 55, overflow_pulse without reset:
-#                  a pair is emitted only while the region's gate request is up
-#
+
 # Each proof is followed by bounded runs that must reach chosen states, so
-# that a proof made vacuous by a wrong harness fails too. doc/design_review.rst
-# (section 6) gives the argument that each proof completes, and the reason
-# why the third survivor, key_solver.sv line 137, is unreachable.
+# that a harness made vacuous fails the script.
 
 set -uo pipefail
 
