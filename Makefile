@@ -19,8 +19,9 @@ help:
 	@echo "floorplan      floorplan, scan swap, macros, pins and power grid"
 	@echo "global-place   global placement and scan stitching"
 	@echo "place          placement through detailed placement (3_place.odb)"
-	@echo "check-flow     CI check of the design through global placement"
-	@echo "early          signoff --early on the globally placed database"
+	@echo "quick-place    wirelength-only global placement for the CI checks (variant ci)"
+	@echo "check-flow     constraints, floorplan and scan checks of a globally placed database"
+	@echo "early          signoff --early on a globally placed database"
 	@echo "place-report   slack by unit and a picture of the placed design"
 	@echo "cts            clock trunk, regional trees and repair (4_cts.odb)"
 	@echo "grt            global route (5_1_grt.odb)"
@@ -140,6 +141,30 @@ $(RESULTS)/6_final.odb: $(KEYS)/final $(RESULTS)/5_route.odb
 
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 	$(ORFS) do-gds
+
+# ----------------------------------------------------------------------------
+# Quick placement for CI
+# ----------------------------------------------------------------------------
+
+# The CI checks read constraints, netlist, floorplan, scan chains and taps,
+# and none of them needs a timing-driven placement, so CI places the flow's
+# floorplan by wirelength alone. The database goes to the variant ci under
+# its own name and key. No stage of the flow reads it, and make place still
+# runs the flow's own global placement. The flow's two steps before global
+# placement leave this floorplan unchanged, so the script starts from it.
+CI_RESULTS         = $(FLOW_WORK)/results/asap7/repeater_pcs/ci
+QUICK_PLACE_INPUTS = $(KEYS)/floorplan flow/quick_place.tcl flow/scan/stitch_chains.tcl \
+                     flow/scan/port_buffers.tcl flow/hooks/post_global_place.tcl
+
+$(KEYS)/quick_place: $(QUICK_PLACE_INPUTS)
+
+.PHONY: quick-place
+quick-place: $(CI_RESULTS)/quick_place.odb
+
+$(CI_RESULTS)/quick_place.odb: $(KEYS)/quick_place $(RESULTS)/2_floorplan.odb
+	rm -f $@
+	FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb FLOORPLAN_SDC=$(RESULTS)/2_floorplan.sdc PLACED_ODB=$@ \
+	  $(ORFS) FLOW_VARIANT=ci run RUN_SCRIPT=$(CURDIR)/flow/quick_place.tcl RUN_LOG_NAME_STEM=quick_place
 
 # ----------------------------------------------------------------------------
 # ECO on the routed database
@@ -265,7 +290,10 @@ $(ECO_REPORTS)/eco_signoff.txt: $(ECO_RESULTS)/6_final.gds
 
 .PHONY: check-flow early place-report clean-flow
 
-check-flow: $(RESULTS)/3_3_place_gp.odb
+# The flow's global placement by default. CI gives its quick placement.
+PLACED_ODB ?= $(RESULTS)/3_3_place_gp.odb
+
+check-flow: $(PLACED_ODB)
 	@mkdir -p $(CHECKS)
 	status=0; \
 	for mode in func shift; do \
@@ -276,7 +304,7 @@ check-flow: $(RESULTS)/3_3_place_gp.odb
 	  flow/config.mk signoff/repeater_pcs.limits.toml || status=1; \
 	exit $$status
 
-early: $(RESULTS)/3_3_place_gp.odb
+early: $(PLACED_ODB)
 	signoff run signoff/repeater_pcs.toml --early $< -j $(NUM_CORES)
 
 place-report: $(RESULTS)/3_place.odb
@@ -495,40 +523,45 @@ $(VIEWS_DIR)/integration_tables.rst: $(VIEWS_DIR)/repeater_pcs.lef $(VIEW_LIBS) 
 # Continuous integration
 # ============================================================================
 
-# Two lanes share CI_JOBS threads. The flow lane builds the design through
-# global placement at CI_FLOW_CORES, which stays fixed so that every run
-# places alike, and then runs check-flow. The check lane runs the model,
-# bench and mutant parts on the threads left over, and then signoff --early
-# once the placed database is there. Make runs two of the ci-* targets at a
-# time, and their order keeps one target of each lane running, so the
-# threads never add up past CI_JOBS. Each part leaves its log and exit status
-# in build/ci. A part whose placed database is missing is marked failed.
+# Two lanes share CI_JOBS threads. The flow lane synthesizes and floorplans
+# the design as the flow does, places it with quick-place and then runs
+# check-flow on that database. The check lane starts with the mutant check,
+# its longest part. The early check follows once the quick placement and the
+# check lane are both done, on every thread of CI_JOBS that check-flow does
+# not hold. Make runs two of the ci-* targets at a time, and their order
+# keeps the threads from adding up past CI_JOBS. Each part leaves its log
+# and exit status in build/ci. A part whose placed database is missing is
+# marked failed.
+#
+# The flow lane takes a quarter of CI_JOBS, rounded, and its thread count
+# may change with CI_JOBS. The floorplan came out the same at one, two and
+# four threads and the quick placement at one, two and three (run ci-01).
 CI_JOBS        ?= 15
-CI_FLOW_CORES   = 4
+CI_FLOW_CORES   = $(shell expr \( $(CI_JOBS) + 1 \) / 4)
 CI_CHECK_CORES  = $(shell expr $(CI_JOBS) - $(CI_FLOW_CORES))
 CI_DIR          = $(CURDIR)/build/ci
-CI_PARTS        = global-place check-flow model-test xcheck exceptions-test bench mutants early
+CI_PARTS        = quick-place check-flow mutants bench xcheck model-test exceptions-test early
 CI_MAKE         = $(MAKE) -j1 --no-print-directory
 
-# ci_part NAME,COMMAND
+# ci_part NAME,COMMAND. Wall and CPU time, children included, go to NAME.time.
 define ci_part
-begin=$$(date +%s); \
-{ $(2); } > $(CI_DIR)/$(1).log 2>&1; \
+TIMEFORMAT="wall %R s, user %U s, sys %S s"; \
+{ time { $(2); } > $(CI_DIR)/$(1).log 2>&1; } 2> $(CI_DIR)/$(1).time; \
 status=$$?; \
 echo $$status > $(CI_DIR)/$(1).status; \
-echo "ci: $(1) $$([ $$status -eq 0 ] && echo passed || echo FAILED) in $$(( $$(date +%s) - begin )) s"
+echo "ci: $(1) $$([ $$status -eq 0 ] && echo passed || echo FAILED), $$(cat $(CI_DIR)/$(1).time)"
 endef
 
 # check-flow and early can run at the same time, so both take the placed
 # database as built (-o). Each would otherwise rewrite the stage keys under
 # the other and could start the flow again.
-CI_PLACED_ODB = $(RESULTS)/3_3_place_gp.odb
-CI_PLACED     = test "$$(cat $(CI_DIR)/global-place.status)" = 0 || { echo "not run: global-place failed"; false; }
+CI_PLACED_ODB = $(CI_RESULTS)/quick_place.odb
+CI_PLACED     = test "$$(cat $(CI_DIR)/quick-place.status)" = 0 || { echo "not run: quick-place failed"; false; }
 
 .PHONY: ci ci-place ci-check-flow ci-checks ci-early ci-parts
 
 ci:
-	@test $(CI_CHECK_CORES) -ge 1 || { echo "ci: CI_JOBS=$(CI_JOBS) leaves no thread beside the flow"; exit 1; }
+	@test $(CI_FLOW_CORES) -ge 1 -a $(CI_CHECK_CORES) -ge 1 || { echo "ci: CI_JOBS=$(CI_JOBS) is too few, at least 2 are needed"; exit 1; }
 	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
 	@echo "ci: flow lane at $(CI_FLOW_CORES) threads, check lane at $(CI_CHECK_CORES) threads"
 	@$(MAKE) -j2 --no-print-directory ci-check-flow ci-early || echo "ci: a lane stopped before its last part"
@@ -548,23 +581,29 @@ ci:
 # Flow lane
 ci-place:
 	@mkdir -p $(CI_DIR)
-	@$(call ci_part,global-place,$(CI_MAKE) global-place NUM_CORES=$(CI_FLOW_CORES))
+	@$(call ci_part,quick-place,$(CI_MAKE) quick-place NUM_CORES=$(CI_FLOW_CORES))
 
 ci-check-flow: ci-place
-	@$(call ci_part,check-flow,$(CI_PLACED) && $(CI_MAKE) check-flow NUM_CORES=$(CI_FLOW_CORES) -o $(CI_PLACED_ODB))
+	@$(call ci_part,check-flow,$(CI_PLACED) && \
+	  $(CI_MAKE) check-flow NUM_CORES=$(CI_FLOW_CORES) PLACED_ODB=$(CI_PLACED_ODB) -o $(CI_PLACED_ODB))
 
 # Check lane. Python's numeric libraries would otherwise start a thread per
 # core.
 ci-checks:
 	@mkdir -p $(CI_DIR)
-	@$(call ci_part,model-test,OMP_NUM_THREADS=1 OPENBLAS_NUM_THREADS=1 $(CI_MAKE) model-test)
-	@$(call ci_part,xcheck,$(CI_MAKE) xcheck)
-	@$(call ci_part,exceptions-test,$(CI_MAKE) exceptions-test)
-	@$(call ci_part,bench,$(CI_MAKE) bench BENCH_CORES=$(CI_CHECK_CORES))
 	@$(call ci_part,mutants,$(CI_MAKE) mutants MUTANT_CORES=$(CI_CHECK_CORES))
+	@$(call ci_part,bench,$(CI_MAKE) bench BENCH_CORES=$(CI_CHECK_CORES))
+	@$(call ci_part,xcheck,$(CI_MAKE) xcheck)
+	@$(call ci_part,model-test,OMP_NUM_THREADS=1 OPENBLAS_NUM_THREADS=1 $(CI_MAKE) model-test)
+	@$(call ci_part,exceptions-test,$(CI_MAKE) exceptions-test)
 
+# The early check takes all of CI_JOBS when check-flow has finished, and the
+# check lane's share otherwise.
 ci-early: ci-place ci-checks
-	@$(call ci_part,early,$(CI_PLACED) && $(CI_MAKE) early NUM_CORES=$(CI_CHECK_CORES) -o $(CI_PLACED_ODB))
+	@threads=$(CI_CHECK_CORES); \
+	if [ -e $(CI_DIR)/check-flow.status ]; then threads=$(CI_JOBS); fi; \
+	$(call ci_part,early,$(CI_PLACED) && \
+	  $(CI_MAKE) early NUM_CORES=$$threads PLACED_ODB=$(CI_PLACED_ODB) -o $(CI_PLACED_ODB))
 
 ci-parts:
 	@echo $(CI_PARTS)
