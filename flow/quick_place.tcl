@@ -4,6 +4,10 @@
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
+
+# No path is timed here, so only the slow corner's Liberty is read. Both
+# corners gave the same database (run ci-01).
+set ::env(CORNERS) slow
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 log_cmd read_db $::env(FLOORPLAN_ODB)
 read_sdc $::env(FLOORPLAN_SDC)
