@@ -20,14 +20,17 @@ buffer_ports
 
 # Placement
 # Neither timing- nor routability-driven, so design repair adds no buffers
-# and the placer makes no congestion passes. The flow's first parasitics
-# estimate is left out, since the hook below makes its own after stitching.
+# and the placer makes no congestion passes. The density penalty may grow
+# by 10% an iteration against the flow's 5%, which halves the iterations to
+# the same 10% overflow for about 10% more wirelength (run ci-01). At 20% the
+# placer diverged. The flow's first parasitics estimate is left out, since
+# the hook below makes its own after stitching.
 log_cmd global_placement -density [place_density_with_lb_addon] \
     -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
     -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
     -force_center_initial_place \
     -min_phi_coef $::env(MIN_PLACE_STEP_COEF) \
-    -max_phi_coef $::env(MAX_PLACE_STEP_COEF)
+    -max_phi_coef 1.1
 
 # Scan chains and port buffers
 log_cmd source $::env(POST_GLOBAL_PLACE_TCL)
