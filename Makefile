@@ -535,7 +535,8 @@ $(VIEWS_DIR)/integration_tables.rst: $(VIEWS_DIR)/repeater_pcs.lef $(VIEW_LIBS) 
 #
 # The flow lane takes a quarter of CI_JOBS, rounded, and its thread count
 # may change with CI_JOBS. The floorplan came out the same at one, two and
-# four threads and the quick placement at one, two and three (run ci-01).
+# four threads and the quick placement at one, two and three (runs ci-01
+# and ci-02).
 CI_JOBS        ?= 15
 CI_FLOW_CORES   = $(shell expr \( $(CI_JOBS) + 1 \) / 4)
 CI_CHECK_CORES  = $(shell expr $(CI_JOBS) - $(CI_FLOW_CORES))

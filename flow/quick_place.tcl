@@ -6,7 +6,7 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
 
 # No path is timed here, so only the slow corner's Liberty is read. Both
-# corners gave the same database (run ci-01).
+# corners gave the same database (run ci-02).
 set ::env(CORNERS) slow
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 log_cmd read_db $::env(FLOORPLAN_ODB)
@@ -22,7 +22,7 @@ buffer_ports
 # Neither timing- nor routability-driven, so design repair adds no buffers
 # and the placer makes no congestion passes. The density penalty may grow
 # by 10% an iteration against the flow's 5%, which halves the iterations to
-# the same 10% overflow for about 10% more wirelength (run ci-01). At 20% the
+# the same 10% overflow for about 10% more wirelength (run ci-02). At 20% the
 # placer diverged. The flow's first parasitics estimate is left out, since
 # the hook below makes its own after stitching.
 log_cmd global_placement -density [place_density_with_lb_addon] \

@@ -34,12 +34,15 @@ grt-04a     commit 20bb232 (LVT tree)       global rt.  +0.7     0.0       +15.0
 route-04    commit 3789fb7                  GDS         +7.2     0.0       -4.1    0         0      116,088 cells, 57.1%
 eco-06      route-04 database               ECO, GDS    +7.2     0.0       +0.6    \-        0      116,089 cells, 1 hold buffer
 place-05    commit cfddde4 (gate change)    global pl.  \-       \-        \-      \-        \-     116,524 / 26,790 with memories
+ci-01       commit 980913d                  quick pl.   \-       \-        \-      \-        \-     112,390 cells, 8 of 8 CI pass
+ci-02       commit 8831420                  quick pl.   \-       \-        \-      \-        \-     112,390 cells, changed parts
 ==========  ==============================  ==========  =======  ========  ======  ========  =====  ==============================
 
 The records of these runs are place_01.rst, place_02.rst, grt_01.rst,
 place_03.rst, route_01.rst, eco_03.rst (eco-03 and eco-04),
 route_02.rst (route-02a and route-02b), route_03.rst (route-03 and
-eco-vt-01), eco_05.rst and route_04.rst (grt-04a, route-04 and eco-06). Route-01's figures are the flow's own
+eco-vt-01), eco_05.rst, route_04.rst (grt-04a, route-04 and eco-06) and ci_01.rst
+(ci-01 and ci-02). Route-01's figures are the flow's own
 extraction after routing (hold at the fast corner, DRC from the detailed
 router); the sign-off figures are in route_01.rst and route_03.rst.
 Run grt-01 used clock tree and routing scripts that were not yet
@@ -50,4 +53,6 @@ sign-off's on the variant. Place-05 is ``make check-flow`` at 3 threads on
 the transmit gate change before it was merged: check_place.tcl was clean
 in both modes there, and the same script reported 4,127 failures (two
 tied gate enables and 4,125 unconstrained endpoints) on route-04's placed
-database of the RTL before the change.
+database of the RTL before the change. Ci-01 and ci-02 are the CI runs
+on the quick placement that CI checks, at ``CI_JOBS=3``. Their cells are
+those of the quick database, without design repair's buffers.
