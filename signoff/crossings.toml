@@ -7,11 +7,11 @@
 # ============================================================================
 
 # Gray pointers. Synthesis merges bit 3 of each binary count with the equal
-# Gray bit and may keep either name, so both are listed.
+# Gray bit. Since the transmit gate change it keeps the Gray name in all four
+# FIFOs, and a name that matches no crossing fails the check.
 [[crossing]]
 scheme = "synchroniser"
-from   = ["*.u_fifo.write_gray", "*.u_fifo.read_gray",
-          "*.u_fifo.write_count[3]", "*.u_fifo.read_count[3]"]
+from   = ["*.u_fifo.write_gray", "*.u_fifo.read_gray"]
 reason = "Each bit of the Gray pointer passes its own bit_sync into the other side's clock. A push or pop changes one bit, so a sampled pointer is the old or the new value."
 
 # Flush handshake
