@@ -2,20 +2,21 @@
 # eco_common.tcl: procedures shared by the ECO sessions
 # ============================================================================
 
-# OpenSTA passes no rising edge through an ICG whose ENA is tied high, so
-# the transmit regions would go untimed. Sign-off times them.
-proc time_tied_clock_gates {block} {
-    foreach inst [$block getInsts] {
-        if {![string match ICG* [[$inst getMaster] getName]]} {
-            continue
-        }
-        set enable [[$inst findITerm ENA] getNet]
-        foreach iterm [$enable getITerms] {
-            if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
-                set_logic_dc [get_pins [$inst getName]/ENA]
-            }
+# Database, constraints and parasitics of a session. SPEF is one file, or
+# corner and file pairs when both corners are loaded.
+proc open_eco_session {sdc spef} {
+    read_db $::env(ODB_FILE)
+    set ::clock_tree_built 1
+    read_sdc $sdc
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    if {[llength $spef] == 1} {
+        read_spef [lindex $spef 0]
+    } else {
+        foreach {corner file} $spef {
+            read_spef -corner $corner $file
         }
     }
+    return [ord::get_db_block]
 }
 
 proc signal_nets {block} {

@@ -4,17 +4,9 @@
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(ODB_FILE)
-set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
-read_spef -corner slow $::env(SPEF_SLOW)
-read_spef -corner fast $::env(SPEF_FAST)
-
-set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
 source [file join [file dirname [info script]] eco_common.tcl]
-time_tied_clock_gates $block
+set block [open_eco_session $::env(FUNC_SDC_FILE) [list slow $::env(SPEF_SLOW) fast $::env(SPEF_FAST)]]
+set dbu   [$block getDbUnitsPerMicron]
 
 # ============================================================================
 # Starting state

@@ -4,15 +4,8 @@
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(ODB_FILE)
-set ::clock_tree_built 1
-read_sdc $::env(MODE_SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
-read_spef $::env(SPEF_FILE)
-
-set block [ord::get_db_block]
 source [file join [file dirname [info script]] eco_common.tcl]
-time_tied_clock_gates $block
+set block [open_eco_session $::env(MODE_SDC_FILE) $::env(SPEF_FILE)]
 
 # ============================================================================
 # Figures
