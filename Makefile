@@ -90,9 +90,10 @@ $(KEYS)/route:        $(ROUTE_INPUTS)
 $(KEYS)/final:        $(FINAL_INPUTS)
 $(KEYS)/eco:          $(ECO_INPUTS)
 
+# A stage whose settings live in this file lists them in KEY_VARS_stage
 $(KEYS)/%: FORCE
 	@mkdir -p $(KEYS)
-	@{ echo '$(DONT_USE)'; cat $(filter-out FORCE,$^); } | sha256sum > $@.new
+	@{ echo '$(DONT_USE)'; $(if $(KEY_VARS_$*),echo '$(KEY_VARS_$*)';) cat $(filter-out FORCE,$^); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 .PHONY: FORCE
@@ -193,9 +194,16 @@ ECO_ORFS      = $(ORFS) FLOW_VARIANT=eco
 # the chip's flat timing, where hold inside a block can read 4 to 6 ps worse
 # than in the block alone.
 ECO_SETUP_MARGIN ?= 5
-ECO_SLEW_MARGIN  ?= 3
+ECO_SLEW_MARGIN  ?= 0
 ECO_HOLD_MARGIN  ?= 5
 ECO_HOLD_FLOOR   ?= 15
+KEY_VARS_eco      = $(ECO_SETUP_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_HOLD_FLOOR)
+
+# The slew margin is zero, so only a pin over its Liberty limit gets a
+# buffer. In eco-07 a buffer for a pin within 3% of its limit was routed
+# against held wires that the router takes as special nets, and it broke
+# corner spacing on M2 and M3 and end-of-line spacing on M4 with them,
+# which the router's own pass did not report.
 
 # The router needs most of the machine. It starts only with
 # ECO_ROUTE_MEMORY_GB available, and the whole session is stopped if
@@ -280,7 +288,7 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 	python3 flow/eco/eco_table.py $(ECO_REPORTS) | tee $(ECO_REPORTS)/eco_table.txt
 
 $(ECO_REPORTS)/eco_signoff.txt: $(ECO_RESULTS)/6_final.gds
-	signoff run $(SIGNOFF_CONFIG) -D variant=eco --only drc,lvs,slack,electrical -j $(ECO_CORES) \
+	signoff run $(SIGNOFF_CONFIG) -D variant=eco --only drc,lvs,routing,slack,electrical -j $(ECO_CORES) \
 	  --out $(SIGNOFF_OUT)/eco > $(ECO_REPORTS)/eco_signoff.log 2>&1; \
 	python3 flow/eco/eco_table.py $(ECO_REPORTS) --signoff $(SIGNOFF_OUT)/eco/report.json | tee $@.new
 	mv $@.new $@

@@ -19,17 +19,15 @@ the chip's PHY-to-PHY routes. The block runs its core at 1.0 GHz and its
 port clocks at 351.5625 MHz, as given in *repeater_pcs: Specification*,
 section 2.
 
-Every figure in this datasheet is taken from run route-04 with its ECO
-stage eco-06 (the routed database of the flow of commit 3789fb7, its
+Every figure in this datasheet is taken from run route-05 with its ECO
+stage eco-07 (the routed database of the flow of commit 9e4cdf0, its
 sign-off run and ``make views`` on it) unless another run is named.
 Tables marked as generated are copied from the output of
 scripts/integration_tables.py, which ``make views`` writes to
 build/views/integration_tables.rst.
 
-That database gave SIGNOFF PASS. It was built from the RTL before the
-transmit gate change of *repeater_pcs: Specification*, section 14.2, so
-its transmit gates have their enables tied high. The current RTL has not
-yet been laid out, and its views will differ (section 9).
+Route-05 is the first layout of the transmit gates that close between
+pacing steps (*repeater_pcs: Specification*, section 14.2). SIGNOFF_LINE
 
 2. Views
 ========
@@ -37,8 +35,8 @@ yet been laid out, and its views will differ (section 9).
 ``make views`` writes the views in the table below from a routed database
 without rerunning any stage, each with its use at chip level. It reads the
 flow's database by default, and VIEWS_ODB and VIEWS_DIR point it at an ECO
-variant or a copy. On route-03 it took 12.5 minutes at two threads. The
-LEF and the Liberty files are also committed under views/.
+variant or a copy. On route-05 the view files took about 8 minutes at six
+jobs. The LEF and the Liberty files are also committed under views/.
 
 ==============================  =================================  ===============================================
 File                            Content                            Use
@@ -65,9 +63,9 @@ both corners gives the fast view the slow clock-to-output. The constraints
 are flow/constraints/func.sdc and shift.sdc with set_driving_cell and
 set_load taken out by flow/views/view_sdc.py, because write_timing_model
 counts a port's driving cell into every arc and the load belongs to the
-chip. The mode SDC in the views has them put back. The transmit gates'
-tied enables are set to don't-care, as in the flow and in sign-off, so
-that the transmit regions are timed.
+chip. The mode SDC in the views has them put back. A gate enable tied
+high would be set to don't-care, as OpenSTA passes no clock through such a
+gate, but no enable is tied since the transmit gate change.
 
 The committed LEF and Liberty files are listed under ``[[rebuilt]]`` in
 the sign-off configuration, so after a new run sign-off fails its rebuilt
@@ -129,34 +127,37 @@ skew is the spread between the earliest and latest sink.
 ==========  ==========  ==============  ==========  ==============  ==========
 Clock       Period      Insertion, SS   Skew, SS    Insertion, FF   Skew, FF
 ==========  ==========  ==============  ==========  ==============  ==========
-core_clk    1.000 ns    316.2 ps        54.6 ps     212.4 ps        46.4 ps
-rxa_clk     2.844 ns    118.1 ps        10.5 ps     75.8 ps         9.2 ps
-rxb_clk     2.844 ns    115.7 ps        6.4 ps      72.3 ps         5.6 ps
-tx_clk      2.844 ns    185.6 ps        23.9 ps     129.7 ps        21.9 ps
+core_clk    1.000 ns    309.1 ps        50.8 ps     212.3 ps        47.0 ps
+rxa_clk     2.844 ns    114.0 ps        8.1 ps      71.9 ps         6.5 ps
+rxb_clk     2.844 ns    112.9 ps        6.3 ps      71.2 ps         5.7 ps
+tx_clk      2.844 ns    181.7 ps        24.0 ps     125.4 ps        20.4 ps
 ==========  ==========  ==============  ==========  ==============  ==========
 
 The Liberty views give each clock port's clock tree path, from the port
 without a driver to the block's registers, as listed in the table below
 (generated). The chip's clock tree balances against these figures. For
-core_clk at SS they lie 37.0 ps below the trunk report. On route-03 the
-port driver of the sign-off constraints accounted for 26.4 ps of such a
-gap, and the rest lay in how write_timing_model measures the tree. The
-gap of route-04 has not been split.
+core_clk at SS the latest path, 275.1 ps, lies 34.0 ps below the trunk
+report. The latest sink (a flop of the solver's inverse unit) reads
+309.1 ps in OpenSTA with the sign-off constraints and 288.8 ps with the
+view's constraints, so the port driver of the sign-off constraints
+accounts for 20.3 ps. The remaining 13.7 ps lie between that sink's
+arrival and the tree path that write_timing_model writes, and have not
+been traced further.
 
 ==========  =====  ===================  ===================
 Clock port  Mode   SS, ps (min to max)  FF, ps (min to max)
 ==========  =====  ===================  ===================
-core_clk    func   212.1 to 279.2       142.7 to 194.2
-rxa_clk     func   84.5 to 101.7        55.4 to 67.8
-rxb_clk     func   85.5 to 98.6         55.3 to 64.1
-scan_clk    shift  176.7 to 342.5       128.6 to 235.2
-tx_clk      func   131.4 to 162.2       92.1 to 117.6
+core_clk    func   213.1 to 275.1       143.8 to 194.8
+rxa_clk     func   83.9 to 98.7         54.8 to 64.4
+rxb_clk     func   83.9 to 97.1         54.9 to 63.5
+scan_clk    shift  169.9 to 345.9       122.6 to 237.8
+tx_clk      func   128.8 to 159.5       90.0 to 114.0
 ==========  =====  ===================  ===================
 
-The five gate outputs arrive within 11.6 ps of each other at SS and
-13.0 ps at FF, and 91.7% of the core_clk flops (16,002 of 17,449) are
-behind a gate. Over the sign-off workload (test=workload, 24,077 core_clk
-cycles) the gates were closed for the share of cycles in the table below.
+The five gate outputs arrive within 11.8 ps of each other at SS and
+7.0 ps at FF, and 91.1% of the core_clk flops (15,864 of 17,419) are
+behind a gate. Over the sign-off workload (test=workload) the gates were
+closed for the share of cycles in the table below.
 It is read from the sign-off run's gate-level activity as 1 - P(ENA = 1)
 at each gate, the static probability of its enable, and checked against
 1 minus the ratio of gated to ungated clock toggles.
@@ -167,16 +168,16 @@ Gate           Closed  Enable
 u_gate_rxa     0.09%   Registered
 u_gate_rxb     0.08%   Registered
 u_gate_solver  72.34%  Registered
-u_gate_txa     0.00%   Tied high
-u_gate_txb     0.00%   Tied high
+u_gate_txa     32.26%  Registered
+u_gate_txb     32.24%  Registered
 =============  ======  ==========
 
 A registered enable is the OR of the region's units' active outputs and
 its force bit in CONTROL, as *repeater_pcs: Specification*, section 14
 gives it. The workload receives on both ports throughout, so the receive
-gates close in about one cycle in a thousand. The transmit gates never
-close, because the transmit units report themselves active in every
-cycle.
+gates close in about one cycle in a thousand. Each transmit gate opens
+for its unit's pacing steps and for offers that the unit can take, so it
+is closed in about a third of the cycles.
 
 5. Resets
 =========
@@ -248,27 +249,27 @@ Chain  Input        Output        Domain    Flops  Polarity
 =====  ===========  ============  ========  =====  =========
 0      scan_in[0]   scan_out[0]   tx_clk    112    true
 1      scan_in[1]   scan_out[1]   rxa_clk   310    true
-2      scan_in[2]   scan_out[2]   core_clk  1343   inverting
-3      scan_in[3]   scan_out[3]   core_clk  1343   inverting
-4      scan_in[4]   scan_out[4]   core_clk  1343   inverting
-5      scan_in[5]   scan_out[5]   core_clk  1343   inverting
-6      scan_in[6]   scan_out[6]   core_clk  1343   inverting
-7      scan_in[7]   scan_out[7]   core_clk  1343   inverting
-8      scan_in[8]   scan_out[8]   core_clk  1343   inverting
-9      scan_in[9]   scan_out[9]   core_clk  1343   inverting
-10     scan_in[10]  scan_out[10]  core_clk  1343   inverting
-11     scan_in[11]  scan_out[11]  core_clk  1343   inverting
-12     scan_in[12]  scan_out[12]  core_clk  1343   inverting
-13     scan_in[13]  scan_out[13]  core_clk  1343   inverting
-14     scan_in[14]  scan_out[14]  core_clk  1331   inverting
+2      scan_in[2]   scan_out[2]   core_clk  1340   true
+3      scan_in[3]   scan_out[3]   core_clk  1340   true
+4      scan_in[4]   scan_out[4]   core_clk  1340   true
+5      scan_in[5]   scan_out[5]   core_clk  1340   true
+6      scan_in[6]   scan_out[6]   core_clk  1340   true
+7      scan_in[7]   scan_out[7]   core_clk  1340   true
+8      scan_in[8]   scan_out[8]   core_clk  1340   true
+9      scan_in[9]   scan_out[9]   core_clk  1340   true
+10     scan_in[10]  scan_out[10]  core_clk  1340   true
+11     scan_in[11]  scan_out[11]  core_clk  1340   true
+12     scan_in[12]  scan_out[12]  core_clk  1340   true
+13     scan_in[13]  scan_out[13]  core_clk  1340   true
+14     scan_in[14]  scan_out[14]  core_clk  1337   inverting
 15     scan_in[15]  scan_out[15]  rxb_clk   310    true
 =====  ===========  ============  ========  =====  =========
 
-The 16 chains hold 18,179 flops, and the longest needs 1,343 shift
+The 16 chains hold 18,149 flops, and the longest needs 1,340 shift
 cycles. ASAP7's scan flop has only an inverted output, so whether a
 chain inverts depends on its length and on the inverters in its links.
 The polarity column is the one that scripts/scan_shift.py measured
-through the final netlist of route-04's ECO stage, where every chain
+through the final netlist of route-05's ECO stage, where every chain
 shifted clean.
 repeater_pcs_scan_chains.tsv lists each chain's flops by position,
 position 0 being the flop next to scan_in.
@@ -321,8 +322,8 @@ not a whole number of tracks wide.
 scripts/check_lef_reservation.py reads the LEF and the database and
 confirms that no obstruction or pin lies within the minimum spacing of a
 reserved track, and that every M7 shape of the block lies under an
-obstruction or a supply pin. On route-04 it found all 1,677 tracks open
-and all 3,540 M7 shapes covered. On the abstract as write_abstract_lef
+obstruction or a supply pin. On route-05 it found all 1,677 tracks open
+and all 3,475 M7 shapes covered. On the abstract as write_abstract_lef
 gives it, with the whole die obstructed on M7, it fails on every reserved
 track. scripts/check_m7_reservation.py confirms on the database itself
 that the block put no shape on a reserved track.
@@ -338,7 +339,7 @@ Figure                              Why it is an estimate
 ==================================  ===================================================================
 Memory timing                       fakeram_256x64 has only a typical Liberty view, timed at both
                                     corners with a cell derate of 0.90 and 1.10. No port's arc in
-                                    the views of route-03 starts or ends at a memory, as each
+                                    the views of route-05 starts or ends at a memory, as each
                                     view's comment attribute says, so the estimate lies in the
                                     block's internal slack.
 FF timing and SPEF                  ASAP7 has one set of extraction rules, so the SS and FF SPEF
@@ -352,15 +353,9 @@ IR drop                             Ideal supplies at every M7 strap (section 7)
 
 The open items are these:
 
-* The views are those of route-04, whose RTL predates the transmit gate
-  change. In it the transmit A and B gates have their enables tied high,
-  so about 3,300 transmit flops are clocked in every cycle. The current
-  RTL closes them in about 31.8% of the workload's cycles, and its views
-  will follow its first full run.
-* Hold at FF is met by 0.6 ps on transmit A's memory data inputs, in
-  both modes, after the ECO stage.
-* The gap of 37.0 ps between the Liberty's core_clk tree path and the
-  trunk report's insertion has not been split into its parts.
+HOLD_LINE
+* 13.7 ps of the gap between the Liberty's core_clk tree path and the
+  trunk report's insertion (section 4) are not traced to their cause.
 * Capture (test_mode 1, scan_en 0) is neither constrained nor modeled.
 * The LEF carries no antenna figures, since write_abstract_lef writes
   none. Chip nets into the block's pins are checked for antennas only in

@@ -808,24 +808,27 @@ within 50 um, split further where a sink sees over 50 ps of slew at the slow
 corner. Detailed routing added about 30 ps to the latest arrival of route-03
 against its global route. The ECO stage changes threshold voltages and adds
 hold cells on data nets only, so it leaves the tree as routed. The budget
-and the figures of run route-04 (slow corner, ps) are given in the table
-below: at the clock tree stage with placement parasitics, and routed with
-the extracted parasitics of the final database.
+and the figures of runs route-04 and route-05 (slow corner, ps) are given
+in the table below: at the clock tree stage with placement parasitics, and
+routed with the extracted parasitics of the final database. Route-05 is
+the first layout of the transmit gates that close (section 14.2).
 
-==========================================  ======  ================  ================
-Segment                                     Budget  Route-04, tree    Route-04, routed
-==========================================  ======  ================  ================
-Port to gate clock pin                      130     122.9 to 128.4    107.7 to 114.9
-Gate, clock pin to gated clock              30      21.5 to 27.0      20.5 to 26.9
-Region tree, gated clock to latest sink     160     160.6 to 171.4    153.8 to 183.2
-Detailed routing, against the tree stage    30      \-                -5.9
-Total, latest sink                          350     322.1             316.2
-==========================================  ======  ================  ================
+==========================================  ======  ================  ================  ================
+Segment                                     Budget  Route-04, tree    Route-04, routed  Route-05, routed
+==========================================  ======  ================  ================  ================
+Port to gate clock pin                      130     122.9 to 128.4    107.7 to 114.9    104.2 to 115.0
+Gate, clock pin to gated clock              30      21.5 to 27.0      20.5 to 26.9      22.6 to 25.7
+Region tree, gated clock to latest sink     160     160.6 to 171.4    153.8 to 183.2    152.8 to 176.2
+Detailed routing, against the tree stage    30      \-                -5.9              \-
+Total, latest sink                          350     322.1             316.2             309.1
+==========================================  ======  ================  ================  ================
 
 The routed tree came out faster than its estimate, since the estimate takes
 every clock wire at the resistance of M5 while most of the trunk is routed
 higher. The transmit A tree runs 23 ps over its segment's budget, which the
-faster root and the unused routing allowance carry.
+faster root and the unused routing allowance carry. In route-05 the
+solver and transmit B trees run 16 ps over, and the total keeps 40.9 ps of
+the budget.
 
 15. Size
 ========
