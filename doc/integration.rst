@@ -27,7 +27,10 @@ scripts/integration_tables.py, which ``make views`` writes to
 build/views/integration_tables.rst.
 
 Route-05 is the first layout of the transmit gates that close between
-pacing steps (*repeater_pcs: Specification*, section 14.2). SIGNOFF_LINE
+pacing steps (*repeater_pcs: Specification*, section 14.2). Its sign-off
+run failed drc and routing on spacing faults of the one buffer that the
+ECO stage added, and passed every other check, so the views below are not
+yet signed off (section 9).
 
 2. Views
 ========
@@ -288,16 +291,16 @@ VDD  power   M7     56      0.032      5.76       2.208 to 319.008  2.151 to 160
 VSS  ground  M7     55      0.032      5.76       5.088 to 316.128  2.151 to 160.929
 ===  ======  =====  ======  =========  =========  ================  ================
 
-The sign-off run of route-04 gives the static IR drop in the table below,
-at the power of the sustained workload (129.3 mW at the typical corner). The supplies were ideal at every M7
+The sign-off run of route-05 gives the static IR drop in the table below,
+at the power of the sustained workload (116.7 mW at the typical corner). The supplies were ideal at every M7
 strap, so the drop in the chip's own grid down to the straps comes on
 top of these figures.
 
 ====  ==========  ==============  =================================
 Rail  Limit       Drop            Worst instance
 ====  ==========  ==============  =================================
-VDD   3% (21 mV)  0.63%, 4.42 mV  clk_memory_6
-VSS   3% (21 mV)  0.60%, 4.23 mV  clkbuf_leaf_32_txa_gclk
+VDD   3% (21 mV)  0.67%, 4.67 mV  clkbuf_leaf_23_txb_gclk
+VSS   3% (21 mV)  0.61%, 4.24 mV  clkbuf_leaf_103_rxb_gclk
 ====  ==========  ==============  =================================
 
 8. Reserved M7 tracks
@@ -353,7 +356,12 @@ IR drop                             Ideal supplies at every M7 strap (section 7)
 
 The open items are these:
 
-HOLD_LINE
+* Route-05's sign-off run failed drc and routing on three DRC and eight
+  router markers, all on the two nets of eco-07's slew buffer. The views
+  are those of eco-07, and are to be replaced by those of the ECO stage
+  without that buffer once it has passed sign-off.
+* Hold at FF is met by 8.2 ps in both modes, above the 5 ps that the ECO
+  stage keeps for the chip's flat timing.
 * 13.7 ps of the gap between the Liberty's core_clk tree path and the
   trunk report's insertion (section 4) are not traced to their cause.
 * Capture (test_mode 1, scan_en 0) is neither constrained nor modeled.
