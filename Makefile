@@ -179,7 +179,7 @@ $(CI_RESULTS)/quick_place.odb: $(KEYS)/quick_place $(RESULTS)/2_floorplan.odb
 # load one corner each, on the base's extraction, which equals sign-off's
 # (ASAP7 has one rule set) and whose wires the swaps keep. The views go to
 # the variant eco, which make signoff judges. make eco also runs sign-off's
-# drc, lvs, slack and electrical groups on them, and fails unless drc and
+# drc, lvs, routing, slack and electrical groups on them, and fails unless drc and
 # lvs pass.
 ECO_RESULTS   = $(FLOW_WORK)/results/asap7/repeater_pcs/eco
 ECO_REPORTS   = $(FLOW_WORK)/reports/asap7/repeater_pcs/eco

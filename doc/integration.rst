@@ -358,8 +358,9 @@ The open items are these:
 
 * Route-05's sign-off run failed drc and routing on three DRC and eight
   router markers, all on the two nets of eco-07's slew buffer. The views
-  are those of eco-07, and are to be replaced by those of the ECO stage
-  without that buffer once it has passed sign-off.
+  in views/ are those of eco-08, the ECO stage rerun with a slew margin of
+  0, which added no cell and left every net as routed. Their sign-off run
+  has not been made, and the figures of this datasheet are eco-07's.
 * Hold at FF is met by 8.2 ps in both modes, above the 5 ps that the ECO
   stage keeps for the chip's flat timing.
 * 13.7 ps of the gap between the Liberty's core_clk tree path and the

@@ -194,3 +194,14 @@ cause. The DRT-1231 retry of the ECO has still never been triggered. The
 sign-off DRC ran on 113 of the die's 561 windows, as in every run of the
 command, so the other windows of eco-07 were not judged by it; the
 router's check in the routing group covers the whole die.
+
+7. ECO rerun eco-08
+===================
+
+The ECO stage of commit f492fc4 (slew margin 0) ran on route-05's routed
+base in the main checkout. No pin was over its limit, setup (+6.28 ps) and
+hold (+8.20 ps func, +13.14 ps shift) were above the stage's margins, so
+no cell was changed, no net was routed, and the DEF comparison found every
+net's text equal to the base's. ``make -j6 view-files`` and ``make
+own-checks`` then ran on it, and its LEF and Liberty views are committed
+(commit 0d39f9f). Its sign-off run has not been made.

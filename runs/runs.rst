@@ -38,13 +38,14 @@ ci-01       commit 980913d                  quick pl.   \-       \-        \-   
 ci-02       commit 8831420                  quick pl.   \-       \-        \-      \-        \-     112,390 cells, changed parts
 route-05    commit 9e4cdf0 (gate change)    GDS         +6.3     0.0       +8.2    0         0      115,991 cells, 57.0%
 eco-07      route-05 database               ECO, GDS    +6.3     0.0       +8.2    \-        0      115,992 cells, 1 slew buffer
+eco-08      route-05 database, f492fc4      ECO, GDS    +6.3     0.0       +8.2    \-        \-     no cell added, not signed off
 ==========  ==============================  ==========  =======  ========  ======  ========  =====  ==============================
 
 The records of these runs are place_01.rst, place_02.rst, grt_01.rst,
 place_03.rst, route_01.rst, eco_03.rst (eco-03 and eco-04),
 route_02.rst (route-02a and route-02b), route_03.rst (route-03 and
 eco-vt-01), eco_05.rst, route_04.rst (grt-04a, route-04 and eco-06), ci_01.rst
-(ci-01 and ci-02) and route_05.rst (route-05 and eco-07). Route-01's figures are the flow's own
+(ci-01 and ci-02) and route_05.rst (route-05, eco-07 and eco-08). Route-01's figures are the flow's own
 extraction after routing (hold at the fast corner, DRC from the detailed
 router); the sign-off figures are in route_01.rst and route_03.rst.
 Run grt-01 used clock tree and routing scripts that were not yet
