@@ -19,18 +19,19 @@ the chip's PHY-to-PHY routes. The block runs its core at 1.0 GHz and its
 port clocks at 351.5625 MHz, as given in *repeater_pcs: Specification*,
 section 2.
 
-Every figure in this datasheet is taken from run route-05 with its ECO
-stage eco-07 (the routed database of the flow of commit 9e4cdf0, its
-sign-off run and ``make views`` on it) unless another run is named.
-Tables marked as generated are copied from the output of
-scripts/integration_tables.py, which ``make views`` writes to
-build/views/integration_tables.rst.
+Every figure in this datasheet is taken from run release-1.0, the
+``make signoff`` of release 1.0 in a clean clone of commit 3e4f4ba (its
+routed database after the ECO stage, its sign-off run and ``make views``
+on it), unless another run is named. Tables marked as generated are
+copied from the output of scripts/integration_tables.py, which ``make
+views`` writes to build/views/integration_tables.rst.
 
-Route-05 is the first layout of the transmit gates that close between
-pacing steps (*repeater_pcs: Specification*, section 14.2). Its sign-off
-run failed drc and routing on spacing faults of the one buffer that the
-ECO stage added, and passed every other check, so the views below are not
-yet signed off (section 9).
+Release-1.0 is signed off: SIGNOFF PASS in both modes at every corner,
+and the release run of the sign-off command passed with no bar open. Its
+routed block is that of route-05, the first layout of the transmit gates
+that close between pacing steps (*repeater_pcs: Specification*, section
+14.2), which it reproduced exactly; its LEF and Liberty views are byte for
+byte those in views/.
 
 2. Views
 ========
@@ -39,7 +40,7 @@ yet signed off (section 9).
 without rerunning any stage, each with its use at chip level. It reads the
 flow's database by default, and VIEWS_ODB and VIEWS_DIR point it at an ECO
 variant or a copy. On route-05 the view files took about 8 minutes at six
-jobs. The LEF and the Liberty files are also committed under views/.
+jobs, and on release-1.0 about 7 minutes at two. The LEF and the Liberty files are also committed under views/.
 
 ==============================  =================================  ===============================================
 File                            Content                            Use
@@ -272,7 +273,7 @@ The 16 chains hold 18,149 flops, and the longest needs 1,340 shift
 cycles. ASAP7's scan flop has only an inverted output, so whether a
 chain inverts depends on its length and on the inverters in its links.
 The polarity column is the one that scripts/scan_shift.py measured
-through the final netlist of route-05's ECO stage, where every chain
+through the final netlist of release-1.0's ECO stage, where every chain
 shifted clean.
 repeater_pcs_scan_chains.tsv lists each chain's flops by position,
 position 0 being the flop next to scan_in.
@@ -291,7 +292,7 @@ VDD  power   M7     56      0.032      5.76       2.208 to 319.008  2.151 to 160
 VSS  ground  M7     55      0.032      5.76       5.088 to 316.128  2.151 to 160.929
 ===  ======  =====  ======  =========  =========  ================  ================
 
-The sign-off run of route-05 gives the static IR drop in the table below,
+The sign-off run of release-1.0 gives the static IR drop in the table below,
 at the power of the sustained workload (116.7 mW at the typical corner). The supplies were ideal at every M7
 strap, so the drop in the chip's own grid down to the straps comes on
 top of these figures.
@@ -325,7 +326,7 @@ not a whole number of tracks wide.
 scripts/check_lef_reservation.py reads the LEF and the database and
 confirms that no obstruction or pin lies within the minimum spacing of a
 reserved track, and that every M7 shape of the block lies under an
-obstruction or a supply pin. On route-05 it found all 1,677 tracks open
+obstruction or a supply pin. On release-1.0 it found all 1,677 tracks open
 and all 3,475 M7 shapes covered. On the abstract as write_abstract_lef
 gives it, with the whole die obstructed on M7, it fails on every reserved
 track. scripts/check_m7_reservation.py confirms on the database itself
@@ -342,7 +343,7 @@ Figure                              Why it is an estimate
 ==================================  ===================================================================
 Memory timing                       fakeram_256x64 has only a typical Liberty view, timed at both
                                     corners with a cell derate of 0.90 and 1.10. No port's arc in
-                                    the views of route-05 starts or ends at a memory, as each
+                                    the views of release-1.0 starts or ends at a memory, as each
                                     view's comment attribute says, so the estimate lies in the
                                     block's internal slack.
 FF timing and SPEF                  ASAP7 has one set of extraction rules, so the SS and FF SPEF
@@ -356,11 +357,6 @@ IR drop                             Ideal supplies at every M7 strap (section 7)
 
 The open items are these:
 
-* Route-05's sign-off run failed drc and routing on three DRC and eight
-  router markers, all on the two nets of eco-07's slew buffer. The views
-  in views/ are those of eco-08, the ECO stage rerun with a slew margin of
-  0, which added no cell and left every net as routed. Their sign-off run
-  has not been made, and the figures of this datasheet are eco-07's.
 * Hold at FF is met by 8.2 ps in both modes, above the 5 ps that the ECO
   stage keeps for the chip's flat timing.
 * 13.7 ps of the gap between the Liberty's core_clk tree path and the

@@ -226,11 +226,40 @@ the step, so synthesis was left unchanged.
 8. Not run or not settled
 =========================
 
-* No run at ``CI_JOBS=15`` was made, and no clean clone on an idle machine.
-  Every time here was taken beside another flow run.
+* No run at ``CI_JOBS=15`` was made here, and no clean clone on an idle
+  machine. Every time here was taken beside another flow run. Run ci-03
+  (section 9) made that measurement later.
 * The whole of ``.ci/run`` was not repeated on the final script. Run
   ci-02 ran only the parts that it changes.
 * It was not settled whether the 10% database lengthens the early
   check's audits.
 * The flow's own global placement was judged by the CI checks only in
   the d131392 clone, and is no longer judged by CI at all.
+
+9. Run ci-03: the measured time
+===============================
+
+Run ci-03 is ``.ci/run`` in a clean clone of commit 3e4f4ba, with an
+empty HOME, the default ``CI_JOBS=15`` (flow lane 4 threads, check lane
+11) and nothing else running on the machine of run release-1.0. It passed
+8 of 8 parts, and the whole script took 577 s (9 min 37 s). The parts'
+wall times were:
+
+===============  =====  ==========
+Part             Lane   Wall (s)
+===============  =====  ==========
+quick-place      flow   473.6
+check-flow       flow   51.6
+mutants          check  351.8
+bench            check  85.2
+xcheck           check  35.9
+model-test       check  0.5
+exceptions-test  check  0.7
+early            both   101.8
+===============  =====  ==========
+
+The flow lane (quick-place and check-flow, 525 s) and then the early
+check (102 s) make the critical path, against the estimate of 19.7 min
+above. That machine routed the block 2.8 times faster than route-05's
+(runs/release_10.rst), so these times are those of a fast machine; the
+processors were not compared, and a slower machine will take longer.

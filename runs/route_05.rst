@@ -204,4 +204,6 @@ hold (+8.20 ps func, +13.14 ps shift) were above the stage's margins, so
 no cell was changed, no net was routed, and the DEF comparison found every
 net's text equal to the base's. ``make -j6 view-files`` and ``make
 own-checks`` then ran on it, and its LEF and Liberty views are committed
-(commit 0d39f9f). Its sign-off run has not been made.
+(commit 0d39f9f). Its sign-off run was not made on this build folder:
+run release-1.0 (release_10.rst) rebuilt route-05 and eco-08 exactly in a
+clean clone of commit 3e4f4ba and gave SIGNOFF PASS on them.

@@ -12,40 +12,43 @@ stage it reached and its figures at the slow corner (SS, 0.63 V, 100 C,
 5% derate, ideal clocks before the tree). Slack and TNS are for core_clk
 in ps. A dash means the stage was not reached or the figure not taken.
 
-==========  ==============================  ==========  =======  ========  ======  ========  =====  ==============================
-Run         RTL                             Stage       WNS      TNS       Hold    Overflow  DRC    Cells / area (um2)
-==========  ==============================  ==========  =======  ========  ======  ========  =====  ==============================
-synth-01    tree before commit ffa7856      synthesis   \-       \-        \-      \-        \-     121,363 / 26,970 with memories
-place-01    tree before commit 009d680      detailed    -110.0   -4,910    \-      \-        \-     \-
-place-02    tree between 009d680, 68d7fe9   detailed    -25.9    -454      \-      \-        \-     115,802 / 26,817 with memories
-grt-01      place-02 database               global rt.  -83.8    -28,955   +15.0   0         \-     116,606 / 28,946 cells
-place-03    commit e145461 (RTL freeze)     detailed    -9.7     -66.6     \-      \-        \-     116,279 / 26,781 with memories
-route-01    place-03 database               GDS         -6.5     -8.0      +4.5    0         0      29,034 with memories, 58%
-eco-01      route-01 database               ECO route   \-       \-        \-      \-        \-     stopped in detailed route (DRT-1231)
-eco-02      route-01 database               ECO route   \-       \-        \-      \-        \-     stopped in detailed route (DRT-1231)
-eco-03      route-01 database               ECO route   \-       \-        \-      \-        \-     killed for memory in detailed route
-eco-04      route-01 database               ECO route   +5.2     0.0       \-      \-        \-     stopped twice by DRT-1231, halted
-route-02a   keep_names synthesis            global rt.  +0.8     0.0       +15.0   0         \-     116,584 / 26,790 with memories
-route-02b   commit 1970358                  clock tree  \-       \-        \-      \-        \-     cut off by a machine shutdown
-route-03    commit 1970358                  GDS         -3.1     -6.6      +2.8    0         0      117,169 cells, 57.2%
-eco-vt-01   route-03 database               VT swap     +8.7     0.0       \-      \-        \-     73 nets lost their wires
-eco-05      route-03 database               ECO, GDS    +8.7     0.0       +2.8    \-        0      117,186 cells, 30 VT swaps, 1 buffer
-grt-04a     commit 20bb232 (LVT tree)       global rt.  +0.7     0.0       +15.0   0         \-     clock tree judged only
-route-04    commit 3789fb7                  GDS         +7.2     0.0       -4.1    0         0      116,088 cells, 57.1%
-eco-06      route-04 database               ECO, GDS    +7.2     0.0       +0.6    \-        0      116,089 cells, 1 hold buffer
-place-05    commit cfddde4 (gate change)    global pl.  \-       \-        \-      \-        \-     116,524 / 26,790 with memories
-ci-01       commit 980913d                  quick pl.   \-       \-        \-      \-        \-     112,390 cells, 8 of 8 CI pass
-ci-02       commit 8831420                  quick pl.   \-       \-        \-      \-        \-     112,390 cells, changed parts
-route-05    commit 9e4cdf0 (gate change)    GDS         +6.3     0.0       +8.2    0         0      115,991 cells, 57.0%
-eco-07      route-05 database               ECO, GDS    +6.3     0.0       +8.2    \-        0      115,992 cells, 1 slew buffer
-eco-08      route-05 database, f492fc4      ECO, GDS    +6.3     0.0       +8.2    \-        \-     no cell added, not signed off
-==========  ==============================  ==========  =======  ========  ======  ========  =====  ==============================
+============  ==============================  ==========  =======  ========  ======  ========  =====  ==============================
+Run           RTL                             Stage       WNS      TNS       Hold    Overflow  DRC    Cells / area (um2)
+============  ==============================  ==========  =======  ========  ======  ========  =====  ==============================
+synth-01      tree before commit ffa7856      synthesis   \-       \-        \-      \-        \-     121,363 / 26,970 with memories
+place-01      tree before commit 009d680      detailed    -110.0   -4,910    \-      \-        \-     \-
+place-02      tree between 009d680, 68d7fe9   detailed    -25.9    -454      \-      \-        \-     115,802 / 26,817 with memories
+grt-01        place-02 database               global rt.  -83.8    -28,955   +15.0   0         \-     116,606 / 28,946 cells
+place-03      commit e145461 (RTL freeze)     detailed    -9.7     -66.6     \-      \-        \-     116,279 / 26,781 with memories
+route-01      place-03 database               GDS         -6.5     -8.0      +4.5    0         0      29,034 with memories, 58%
+eco-01        route-01 database               ECO route   \-       \-        \-      \-        \-     stopped in detailed route (DRT-1231)
+eco-02        route-01 database               ECO route   \-       \-        \-      \-        \-     stopped in detailed route (DRT-1231)
+eco-03        route-01 database               ECO route   \-       \-        \-      \-        \-     killed for memory in detailed route
+eco-04        route-01 database               ECO route   +5.2     0.0       \-      \-        \-     stopped twice by DRT-1231, halted
+route-02a     keep_names synthesis            global rt.  +0.8     0.0       +15.0   0         \-     116,584 / 26,790 with memories
+route-02b     commit 1970358                  clock tree  \-       \-        \-      \-        \-     cut off by a machine shutdown
+route-03      commit 1970358                  GDS         -3.1     -6.6      +2.8    0         0      117,169 cells, 57.2%
+eco-vt-01     route-03 database               VT swap     +8.7     0.0       \-      \-        \-     73 nets lost their wires
+eco-05        route-03 database               ECO, GDS    +8.7     0.0       +2.8    \-        0      117,186 cells, 30 VT swaps, 1 buffer
+grt-04a       commit 20bb232 (LVT tree)       global rt.  +0.7     0.0       +15.0   0         \-     clock tree judged only
+route-04      commit 3789fb7                  GDS         +7.2     0.0       -4.1    0         0      116,088 cells, 57.1%
+eco-06        route-04 database               ECO, GDS    +7.2     0.0       +0.6    \-        0      116,089 cells, 1 hold buffer
+place-05      commit cfddde4 (gate change)    global pl.  \-       \-        \-      \-        \-     116,524 / 26,790 with memories
+ci-01         commit 980913d                  quick pl.   \-       \-        \-      \-        \-     112,390 cells, 8 of 8 CI pass
+ci-02         commit 8831420                  quick pl.   \-       \-        \-      \-        \-     112,390 cells, changed parts
+route-05      commit 9e4cdf0 (gate change)    GDS         +6.3     0.0       +8.2    0         0      115,991 cells, 57.0%
+eco-07        route-05 database               ECO, GDS    +6.3     0.0       +8.2    \-        0      115,992 cells, 1 slew buffer
+eco-08        route-05 database, f492fc4      ECO, GDS    +6.3     0.0       +8.2    \-        \-     no cell added; its views committed
+release-1.0   commit 3e4f4ba, clean clone     signoff     +6.3     0.0       +8.2    0         0      SIGNOFF PASS, route-05 reproduced
+ci-03         commit 3e4f4ba, clean clone     quick pl.   \-       \-        \-      \-        \-     .ci/run 8 of 8 in 9 min 37 s
+============  ==============================  ==========  =======  ========  ======  ========  =====  ==============================
 
 The records of these runs are place_01.rst, place_02.rst, grt_01.rst,
 place_03.rst, route_01.rst, eco_03.rst (eco-03 and eco-04),
 route_02.rst (route-02a and route-02b), route_03.rst (route-03 and
 eco-vt-01), eco_05.rst, route_04.rst (grt-04a, route-04 and eco-06), ci_01.rst
-(ci-01 and ci-02) and route_05.rst (route-05, eco-07 and eco-08). Route-01's figures are the flow's own
+(ci-01, ci-02 and ci-03), route_05.rst (route-05, eco-07 and eco-08) and
+release_10.rst (release-1.0). Route-01's figures are the flow's own
 extraction after routing (hold at the fast corner, DRC from the detailed
 router); the sign-off figures are in route_01.rst and route_03.rst.
 Run grt-01 used clock tree and routing scripts that were not yet
