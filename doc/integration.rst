@@ -40,7 +40,8 @@ byte those in views/.
 without rerunning any stage, each with its use at chip level. It reads the
 flow's database by default, and VIEWS_ODB and VIEWS_DIR point it at an ECO
 variant or a copy. On route-05 the view files took about 8 minutes at six
-jobs, and on release-1.0 about 7 minutes at two. The LEF and the Liberty files are also committed under views/.
+jobs, and on release-1.0 about 7 minutes at two. The LEF and the Liberty
+files are also committed under views/.
 
 ==============================  =================================  ===============================================
 File                            Content                            Use

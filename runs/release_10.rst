@@ -16,8 +16,9 @@ machine of 15 cores and 48 GB with a 24 GB swap file. It ran as one command,
 with no step run by hand, from 11:27 to 13:48: synthesis through the base
 GDS in 1 h 22 min, the ECO stage and its GDS by 13:03, its timing table by
 13:04, then the view files, the full sign-off run (13:11 to 13:41), the own
-checks and ``make views`` (trunk report and integration tables). The
-command returned 0, so every step inside it passed.
+checks and ``make views`` (trunk report and integration tables). Its log
+holds no error line from make, and the recipe fails if any of its steps
+fails, so every step inside it passed.
 
 The flow of 3e4f4ba is that of route-05 (commit 9e4cdf0) with the ECO
 stage's slew margin at 0 (commit f492fc4); the commits between them change
