@@ -120,3 +120,9 @@ min = 100
 [[goal]]
 figure = "die_area_um2"
 max = 52486
+
+# Thermal budget of the sealed module: power of the sign-off workload at the
+# typical corner, with 2.5 mW for each SRAM
+[[goal]]
+figure = "power_mw"
+max = 90
