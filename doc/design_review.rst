@@ -460,3 +460,105 @@ the twelve runs of the top testbench.
      - This count. In the twelve runs the shortest time between two loads
        of direction A was 318 ns, the longest wait from hand-off to load
        2 ns, and every solve 83 ns.
+
+7. Memory clock gates and receive leaf gates
+=============================================
+
+The power change of *repeater_pcs: Specification*, section 18, was
+reviewed from its text, the RTL it changes, the kit's memory model and
+Liberty, and the clock-tree scripts, before its RTL was written. The
+figures were worked by hand from the Liberty tables and the reports of run
+release-1.0, with one small OpenSTA power run for a flop's clock pin. The
+cases in the table below fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 33 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R20
+     - The clock report walks each tree through the five regional gates
+       only and takes any other sequential cell as a sink. The kit's ICG
+       cells are sequential in the database, so the walk stops at the 22
+       leaf gates and never measures the 7,392 grouped flops or the 16
+       memory pins. With register gates clocked near the receive gate's
+       output (131 to 141 ps at the slow corner in release-1.0), the
+       reported core_clk skew would be about 178 ps and the gated share
+       84.5%, on a tree that may be correct.
+     - Serious
+     - The walk passes through every clock gate, keeps the region above
+       it, and reports each leaf gate with its sinks, enable slacks and
+       closed share. The clock-tree scripts pass through ICGs in the same
+       way, and a memory gate is hung only on its region's own tree,
+       never behind a register gate.
+     - Own clock and trunk reports of the release 1.1 layout
+   * - R21
+     - Three ICGx4 clock pins and their wires on the receive gate's output
+       raise its delay from about 24 ps to 33 ps with the pins alone and to
+       46 to 71 ps with 80 to 150 um of wire. Receive B's gate output was
+       already the latest (140.7 ps against 128.9 ps), so the pins alone
+       give a spread of about 20.8 ps, over the 20 ps limit.
+     - Medium
+     - The register gates of a region are clocked from one buffer of their
+       own beside the receive gate, so the gate sees one more pin. The
+       trunk sizing keeps the spread.
+     - Clock tree stage report and own clock report of the release 1.1
+       layout
+   * - R22
+     - The expected memory saving assumed 2.2 mW of clock power per memory.
+       The Liberty charges 2.69 mW at full rate, the codeword-buffer
+       memories saw 99.9% of the edges and the retransmit memories only
+       67.75%, so the retransmit memories drew 21.9 mW in all and cannot
+       save the 25 mW claimed.
+     - Low
+     - The savings are recomputed per kind: 20.9 mW in the retransmit
+       buffers and 8.7 mW in the codeword buffers.
+     - Power check of the release 1.1 layout, against the breakdown of
+       release-1.0
+   * - R23
+     - The register gates' test enable was not given. Tied low, the
+       correction group (2,808 flops) would shift only in cycles in which a
+       1 passes through res_ready, and every chain through it would fail.
+     - Medium
+     - scan_en drives the test enable of every leaf gate.
+     - Scan shift through all 16 chains on the routed netlist
+   * - R24
+     - The spare flops (DFFASRHQNx1) have no scan twin and an asynchronous
+       reset, which sections 3 and 4 exclude, and their clock pin was not
+       given.
+     - Low
+     - The clock pins are tied low. The kit has no scan flop with a reset,
+       so a spare flop put to use is unscanned, and its reset must come
+       from a synchronized reset. Section 18.4 says so, and the ECO that
+       uses one decides.
+     - None at this release. The spare-cell check counts the tie
+       connections
+   * - R25
+     - The timing figures of section 18.2 were low: a leaf buffer takes 40
+       to 53 ps at the slow corner, not 15 to 30, the memory gate puts the
+       memory pin about 8 ps later than the buffer of release 1.0, and the
+       select's launching registers may sit on any leaf of the region, 46
+       ps apart in transmit B.
+     - Low
+     - The figures are corrected. The hold margin rests on the registers'
+       clock-to-output delay and the gate's negative hold.
+     - Enable setup and hold slacks in the own clock report
+   * - R26
+     - The measurement named a script and probes that did not exist, and
+       the power of release 1.0 was not yet broken down.
+     - Low
+     - scripts/power_breakdown.py and the probes in tests/gate_duty give
+       the breakdown and the duties of section 18.1.
+     - Power breakdown of release-1.0 and of release 1.1
+
+The review found every grouped register loaded only under its enable, on
+the abort, overflow, reset and replay paths too, the group sizes of 683,
+205 and 2,808 flops, none with a reset, and both enables registered and
+reset to 0. It found that both buffers take read data on the edge after
+the read and use it nowhere later, so the kit model's unknown read data on
+an idle edge is never seen, and that the memory selects are known after
+reset.

@@ -915,3 +915,158 @@ grid.
 Static IR drop is at most 3% per rail at the power of the sustained
 workload, taking 2.5 mW for each memory. The drop through the narrow M7
 straps is the main risk and is measured at the first placed run.
+
+18. Power
+=========
+
+The thermal budget of the sealed module allows 90 mW for the block on the
+sign-off workload at the typical corner, counting 2.5 mW for each memory.
+Release 1.0 measured 116.7 mW (run release-1.0). The power model charges
+each memory's clock pin on every edge that reaches it, whether the memory
+is selected or not, and the wrapper tied every clock pin to its region's
+clock. The receive gates were also open in nearly every cycle, because the
+receive unit's active output stays high for 16 cycles after each word and
+words arrive every 2.8 cycles.
+
+18.1 Power of release 1.0
+-------------------------
+
+The figures are filled in from the power check of run release-1.0 and its
+instance table (section 18.5 gives the method).
+
+18.2 Memory clock gates
+-----------------------
+
+Each memory wrapper holds a leaf clock gate, an instance of ``clock_gate``
+between the region's clock and the memory's clock pin. Its enable is the
+memory's select of the same cycle, and scan_en opens it in shift. The
+memory therefore sees a rising edge only at an access, and ce_in stays
+driven by the select. The rules of the memory timing are given in the table
+below.
+
+======================================  ======================================================
+Item                                    Rule
+======================================  ======================================================
+Gate placement                          Beside the memory's clock pin, in place of the
+                                        memory's own clock driver
+Gate clock pin                          On the net above the region's nearest leaf buffer,
+                                        never behind a register gate, so it arrives one leaf
+                                        buffer delay (40 to 53 ps at the slow corner) before
+                                        the registers' clock pins
+Memory clock pin                        Gate output (ICGx4, about 49 ps at 26 fF), about 8 ps
+                                        later than the BUFx8 driver of release 1.0
+Enable setup                            The select must reach the gate's enable one leaf
+                                        buffer delay plus the gate's setup (36 to 47 ps at
+                                        the slow corner) earlier than a register input
+Enable hold                             The select's launching registers may sit on any leaf
+                                        of the region, whose arrivals spread by up to 46 ps.
+                                        Their clock-to-output delay and the gate's negative
+                                        hold (-5 to -23 ps) keep the check positive
+Insertion and skew                      Memory clock pins count as sinks of their domain
+                                        (350 ps insertion, 80 ps skew)
+======================================  ======================================================
+
+The select of a memory comes from registers through at most a few gates:
+the write request or the read decision of the buffer that owns it. The
+enable path therefore has about 900 ps at the slow corner, and the margin
+that the layout must keep on it is that of any register path, with no
+extra allowance.
+
+Read data of the kit's memory changes only on an edge that reaches it. On
+an edge with ce_in low the kit's model drives rd_out unknown, and on a
+write it drives the old word at the write address. With the gate, an edge
+with ce_in low no longer reaches the memory, so read data stays valid from
+its access until the next access of the same memory. Both buffers take
+read data on the edge after the read, as before, and use it nowhere later.
+
+The memory's Liberty view charges 1.345 pJ on each rising and each
+falling clock edge, which is 2.69 mW at 1 GHz. In release 1.0 the
+codeword-buffer memories saw nearly every edge, and the retransmit
+memories the 67.75% of edges that their transmit gates passed. A
+retransmit memory is written one word in 3 pair steps of one codeword in
+6, which is 3.1% of the cycles, and read only in a replay. A
+codeword-buffer memory is written one word in 3 pair steps of every second
+codeword and read at the same rate, which is 18.75% of the cycles. The
+expected saving is 12 x 2.69 x (0.6775 - 0.031) = 20.9 mW in the
+retransmit buffers and 4 x 2.69 x (0.999 - 0.1875) = 8.7 mW in the
+codeword buffers.
+
+18.3 Receive leaf gates
+-----------------------
+
+Most receive registers move only when a symbol pair arrives or a solver
+result is taken, which the units' schedules give exactly. Three groups of
+them get a leaf clock gate behind the receive gate, each enabled by a
+register that already marks the cycle of their work. The groups are given
+in the table below.
+
+=================  =========================================  ==========  =====
+Unit               Registers                                  Enable      Flops
+=================  =========================================  ==========  =====
+Syndrome           Horner accumulators, hand-off syndromes    pair_valid  683
+                   and slot
+Codeword buffer    Pair hold, write word, bank and address,   pair_valid  205
+                   arrival stamps of the slots
+Correction         Per-slot Lambda and Omega copies, the      res_ready   2,808
+                   scan slot and its error count
+=================  =========================================  ==========  =====
+
+Each register of a group loads only in a cycle in which its enable is
+high. pair_valid is the receive unit's pair register, and every load of
+the syndrome and buffer groups is qualified by it (a complete codeword is a
+pair with pair_last). res_ready is the correction unit's register that
+acknowledges a result, and a result is taken only when it is high. The
+enables are register outputs, so the gates close in every cycle without a
+pair (about 44% of the cycles at line rate) and the correction group's
+gate is open for one cycle in each codeword. None of the grouped registers
+has a reset, so a reset needs no open gate.
+
+The receive unit's registers stay on the receive gate. Its gearbox
+register loads in every cycle while words arrive, and its pair registers
+load on pair_ready, which no register gives a cycle early. The receive
+gate itself keeps its enable, which holds it open for 16 cycles after each
+word.
+
+Each register gate is placed at the centre of its registers. After the
+tree is built it is clocked from a buffer of its own beside the receive
+gate, on the gate's output net, so the receive gate sees one more pin
+rather than the register gates' wires. Its own tree is built below it and
+balanced with the rest of the region. The enable path runs from a register
+clocked at the leaves to a gate clocked near the root of the region's
+tree, so it has the region tree's depth (about 150 ps) less than a
+register path, and its hold margin is about that depth. scan_en drives the
+test enable of every leaf gate, so every gate is open in shift.
+
+The receive gates themselves keep their enables. About 3,700 of the 5,560
+flops of each receive region move behind a gate that closes, and the share
+of core flops behind gates stays about 92%. A flop's clock pin draws about
+1.13 uW at 1 GHz, so the expected saving is 2 x (2,808 x 0.997 + 888 x
+0.4375) x 1.13 uW = 7.2 mW from the clock pins alone, and more from the
+leaf buffers of the gated trees. With the memory gates the block is
+expected at 116.7 - 29.6 - 7.2 = 80 mW or less.
+
+18.4 Spare cells
+----------------
+
+About 1% of the cells are spare cells for a later metal-only ECO. They are
+placed in groups over the regions of the solver, each receive path, each
+transmit path and the configuration unit, after the scan chains are
+stitched. A group holds an inverter, a buffer, NAND2, NOR2, AOI22, OAI22,
+XOR2, a two-input multiplexer and flip-flops with asynchronous set and
+reset. Every input is tied, the clock pins of the flops low, the outputs
+are open, and the gates are marked dont_touch. The flops are not, because
+the tree builder stops on a dont_touch flop. The flow writes their table
+(instance, cell, function, region and location) for the ECO.
+
+The kit has no scan flop with an asynchronous reset, so a spare flop that
+an ECO puts to use is not on a scan chain, and its reset pins must be
+driven from a synchronized reset (section 3). That ECO's own review
+decides whether a flop without scan is acceptable where it is used.
+
+18.5 Measurement
+----------------
+
+Power is the sign-off command's power check on the sign-off workload at the
+typical corner. Its instance table is summed by unit and by cell class with
+scripts/power_breakdown.py, and the enable and select duties come from the
+workload run under the probe in tests/gate_duty.
