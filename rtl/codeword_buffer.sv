@@ -5,6 +5,7 @@
 module codeword_buffer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // Pair stream from the receive unit
   input  logic        pair_valid,
@@ -91,11 +92,21 @@ module codeword_buffer (
     end
   end
 
+  // Pair clock
+  logic pair_clk;
+
+  clock_gate u_pair_gate (
+    .clk         (clk),
+    .enable      (pair_valid),
+    .test_enable (scan_en),
+    .gated_clk   (pair_clk)
+  );
+
   // Arrival stamp, written while the slot is still free
   // Each slot is decoded on its own, because Yosys writes a variable part-select
   // on the left as a 96-bit select of a 12-bit value, which Verilator misreads
   // when the mutant check simulates that output.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pair_clk) begin
     for (int slot = 0; slot < 8; slot++) begin
       if (pair_valid && pair_first && slot_open && allocate_slot == 3'(slot)) begin
         slot_stamp[12*slot +: 12] <= pair_stamp;
@@ -139,7 +150,7 @@ module codeword_buffer (
   end
 
   // Word assembly
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pair_clk) begin
     if (pair_taken && pair_position == 2'd0) begin
       pair_hold[19:0] <= pair_data;
     end
@@ -215,12 +226,13 @@ module codeword_buffer (
     assign bank_address = bank_write ? write_address : {pending_slot[2:1], pending_word};
 
     sram_256x64 u_sram (
-      .clk        (clk),
-      .select     (bank_write || bank_read),
-      .write      (bank_write),
-      .address    (bank_address),
-      .write_data ({4'd0, write_word}),
-      .read_data  (memory_read_data[bank])
+      .clk         (clk),
+      .test_enable (scan_en),
+      .select      (bank_write || bank_read),
+      .write       (bank_write),
+      .address     (bank_address),
+      .write_data  ({4'd0, write_word}),
+      .read_data   (memory_read_data[bank])
     );
   end
 

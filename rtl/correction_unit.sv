@@ -7,6 +7,7 @@ module correction_unit
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // Solver results
   input  logic         res_valid,
@@ -86,14 +87,26 @@ module correction_unit
 
   assign result_take = res_valid && res_ready;
 
-  // Slot copies
-  always_ff @(posedge clk) begin
+  // Slot copies, clocked only in the cycles in which a result can be taken
+  logic result_clk;
+
+  clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (res_ready),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
     if (result_take) begin
       slot_lambda[res_slot] <= res_lambda;
       slot_omega[res_slot]  <= res_omega;
       scan_slot             <= res_slot;
       scan_errors           <= res_degree[4:0];
     end
+  end
+
+  always_ff @(posedge clk) begin
     if (verdict_valid) begin
       slot_good[scan_slot]   <= verdict_good;
       slot_errors[scan_slot] <= scan_errors;

@@ -6,6 +6,7 @@ module receive_path (
   input  logic         core_clk,
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         rx_clk,
   input  logic         rx_rst_n,
   input  logic [31:0]  rx_data,
@@ -102,6 +103,7 @@ module receive_path (
   syndrome_unit u_syndrome (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .pair_valid (pair_valid),
     .pair_data  (pair_data),
     .pair_first (pair_first),
@@ -119,6 +121,7 @@ module receive_path (
   codeword_buffer u_buffer (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .pair_valid      (pair_valid),
     .pair_data       (pair_data),
     .pair_first      (pair_first),
@@ -146,6 +149,7 @@ module receive_path (
   correction_unit u_correction (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .res_valid       (res_valid),
     .res_ready       (res_ready),
     .res_slot        (res_slot),

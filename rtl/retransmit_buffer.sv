@@ -5,6 +5,7 @@
 module retransmit_buffer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // Window
   input  logic        commit_new,
@@ -188,12 +189,13 @@ module retransmit_buffer (
     assign select = (write_pending && write_target[2:0] == 3'(m)) || (read_issue && read_place[2:0] == 3'(m));
 
     sram_256x64 u_sram (
-      .clk        (clk),
-      .select     (select),
-      .write      (write_pending),
-      .address    (address),
-      .write_data ({4'd0, write_value}),
-      .read_data  (read_data[m])
+      .clk         (clk),
+      .test_enable (scan_en),
+      .select      (select),
+      .write       (write_pending),
+      .address     (address),
+      .write_data  ({4'd0, write_value}),
+      .read_data   (read_data[m])
     );
   end
 

@@ -4,6 +4,7 @@
 
 module sram_256x64 (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        select,
   input  logic        write,
   input  logic [7:0]  address,
@@ -11,8 +12,19 @@ module sram_256x64 (
   output logic [63:0] read_data
 );
 
+  // The memory sees an edge only when it is accessed, and the kit's model
+  // holds rd_out between edges.
+  logic memory_clk;
+
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (select),
+    .test_enable (test_enable),
+    .gated_clk   (memory_clk)
+  );
+
   fakeram_256x64 u_memory (
-    .clk     (clk),
+    .clk     (memory_clk),
     .ce_in   (select),
     .we_in   (write),
     .addr_in (address),

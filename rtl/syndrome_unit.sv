@@ -7,6 +7,7 @@ module syndrome_unit
 (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          scan_en,
 
   // Symbol pairs from the receive unit
   input  logic          pair_valid,
@@ -55,7 +56,17 @@ module syndrome_unit
     end
   endgenerate
 
-  always_ff @(posedge clk) begin
+  // Pair clock
+  logic pair_clk;
+
+  clock_gate u_pair_gate (
+    .clk         (clk),
+    .enable      (pair_valid),
+    .test_enable (scan_en),
+    .gated_clk   (pair_clk)
+  );
+
+  always_ff @(posedge pair_clk) begin
     if (pair_valid) begin
       accumulator <= next_syndrome;
     end
@@ -103,7 +114,8 @@ module syndrome_unit
     end
   end
 
-  always_ff @(posedge clk) begin
+  // A complete codeword ends with a pair, so its edge passes the pair gate.
+  always_ff @(posedge pair_clk) begin
     if (complete & handoff_free) begin
       syn_data <= next_syndrome;
       syn_slot <= write_slot;

@@ -7,6 +7,7 @@ module transmit_path (
   input  logic        clk,
   input  logic        gate_open,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        tx_clk,
   input  logic        tx_rst_n,
   output logic [31:0] tx_data,
@@ -123,6 +124,7 @@ module transmit_path (
   retransmit_buffer u_retransmit (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .commit_new      (commit_new),
     .newest_seq      (newest_seq),
     .lookup_distance (lookup_distance),
