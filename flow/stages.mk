@@ -46,9 +46,16 @@ export CLOCK_TRUNK_CELLS      = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASA
                                 BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
 export CLOCK_GATE_SPREAD      = 12
 
-# Memory clock drivers, and the leaf sizes taken by the latest leaves within
-# CLOCK_LEAF_WINDOW (ps) of their domain's latest arrival
-export CLOCK_MEMORY_CELL      = BUFx8_ASAP7_75t_SL
+# Leaf gates, which become SLVT with the other clock cells. A memory gate
+# drives one memory pin, as the BUFx8 driver before it did, and a register
+# gate drives the root of a tree of up to 2,800 registers, as a regional
+# gate does.
+export CLOCK_MEMORY_GATE      = ICGx4_ASAP7_75t_L
+export CLOCK_REGISTER_GATE    = ICGx4_ASAP7_75t_L
+export CLOCK_REGISTER_DRIVER  = BUFx4_ASAP7_75t_SL
+
+# Leaf sizes taken by the latest leaves within CLOCK_LEAF_WINDOW (ps) of
+# their domain's latest arrival
 export CLOCK_LEAF_CELLS       = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
 export CLOCK_LEAF_WINDOW      = 8
 

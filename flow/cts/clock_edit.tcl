@@ -49,3 +49,11 @@ proc add_clock_buffer {block master_name name net_name input_net loads x y} {
     move_cell $inst $x $y
     return $net
 }
+
+# A register or a memory ends a clock path. A clock gate passes it on.
+proc is_clock_sink {master} {
+    if {[$master isBlock]} {
+        return 1
+    }
+    return [expr {[$master isSequential] && ![string match ICG* [$master getName]]}]
+}

@@ -57,20 +57,20 @@ unset_dont_use [get_lib_cells {*/BUF*_ASAP7_75t_SL */ICG*_ASAP7_75t_SL}]
 estimate_parasitics -placement
 
 # ============================================================================
-# Memory clock pins
+# Leaf gates
 # ============================================================================
 
-# Each memory gets a driver of its own beside its clock pin. The driver hangs
-# on the net above the nearest leaf buffer of its region's tree, so that the
-# memory is clocked with the registers around it. A memory pin on a leaf net
-# (25 fF, as much as 55 register pins) slowed that leaf by 30 to 70 ps and
-# gave its registers 90 ps slews.
-proc tree_nets {net} {
+# Each memory gate goes beside its memory's clock pin and hangs on the net
+# above the nearest leaf buffer of its region's tree, so that the memory is
+# clocked with the registers around it. A memory pin on a leaf net (25 fF, as
+# much as 55 register pins) slowed that leaf by 30 to 70 ps and gave its
+# registers 90 ps slews.
+proc tree_nets {net {through_gates 1}} {
     set nets [list $net]
     for {set index 0} {$index < [llength $nets]} {incr index} {
         foreach iterm [input_iterms [lindex $nets $index]] {
             set master [[$iterm getInst] getMaster]
-            if {[$master isSequential] || [$master isBlock]} {
+            if {[is_clock_sink $master] || (!$through_gates && [string match ICG* [$master getName]])} {
                 continue
             }
             set output [output_iterm [$iterm getInst]]
@@ -82,19 +82,27 @@ proc tree_nets {net} {
     return $nets
 }
 
-set memory_index 0
-foreach entry $::memory_clocks {
-    lassign $entry inst_name pin_name net_name
-    set iterm [[$block findInst $inst_name] findITerm $pin_name]
+foreach entry $::memory_gates {
+    lassign $entry gate_name memory_name net_name
+    set gate   [$block findInst $gate_name]
+    set memory [$block findInst $memory_name]
+    set iterm  ""
+    foreach load [input_iterms [[$gate findITerm GCLK] getNet]] {
+        if {[$load getInst] eq $memory} {
+            set iterm $load
+        }
+    }
     set box   [$iterm getBBox]
     set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
     set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
     set best_leaf ""
     set best_dist 0
-    foreach net [tree_nets [$block findNet $net_name]] {
+    # A leaf behind a register gate would stop the memory with that gate
+    foreach net [tree_nets [$block findNet $net_name] 0] {
         set leaf 0
         foreach load [input_iterms $net] {
-            if {[[[$load getInst] getMaster] isSequential]} {
+            set master [[$load getInst] getMaster]
+            if {[is_clock_sink $master] && ![$master isBlock]} {
                 set leaf 1
                 break
             }
@@ -110,17 +118,55 @@ foreach entry $::memory_clocks {
             set best_dist $dist
         }
     }
-    set parent [[$best_leaf findITerm A] getNet]
-    set macro  [[$block findInst $inst_name] getBBox]
+    set macro [$memory getBBox]
     if {abs($pin_x - [$macro xMin]) < abs($pin_x - [$macro xMax])} {
         set x [expr {[$macro xMin] - 3 * $dbu}]
     } else {
         set x [expr {[$macro xMax] + 3 * $dbu}]
     }
-    add_clock_buffer $block $::env(CLOCK_MEMORY_CELL) clk_memory_$memory_index clknet_memory_$memory_index \
-        $parent [list $iterm] $x $pin_y
-    puts [format "Memory %s clocked beside %s, %.1f um away" $inst_name [$best_leaf getName] [expr {$best_dist / double($dbu)}]]
-    incr memory_index
+    move_cell $gate $x $pin_y
+    [$gate findITerm CLK] connect [[$best_leaf findITerm A] getNet]
+    puts [format "Memory %s gated beside %s, %.1f um away" $memory_name [$best_leaf getName] [expr {$best_dist / double($dbu)}]]
+}
+
+# Register gates take the clock at the root of their region's tree, through
+# a driver of their own beside the regional gate, so that the regional gate
+# sees one more pin rather than three gate pins and their wires. Their own
+# trees then match the rest of the region.
+dict for {region gate} $gates {
+    set gated_net [[$gate findITerm GCLK] getNet]
+    set clocks    {}
+    set emptied   {}
+    foreach entry $::register_gates {
+        lassign $entry gate_name net_name
+        if {$net_name eq [$gated_net getName]} {
+            set clock [[$block findInst $gate_name] findITerm CLK]
+            lappend emptied [$clock getNet]
+            lappend clocks $clock
+        }
+    }
+    if {[llength $clocks] == 0} {
+        continue
+    }
+    lassign [cell_centre $gate] x y
+    set row [[[lindex [$block getRows] 0] getSite] getHeight]
+    add_clock_buffer $block $::env(CLOCK_REGISTER_DRIVER) clk_leaf_$region core_leaf_$region \
+        $gated_net $clocks $x [expr {$y + $row}]
+
+    # A leaf buffer of the builder's that fed only a register gate is removed
+    foreach leaf [lsort -unique $emptied] {
+        if {[llength [input_iterms $leaf]] == 0 && [$leaf getName] ne [$gated_net getName]} {
+            set driver [[output_iterm $leaf] getInst]
+            foreach iterm [$driver getITerms] {
+                if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
+                    $iterm disconnect
+                }
+            }
+            odb::dbInst_destroy $driver
+            odb::dbNet_destroy $leaf
+        }
+    }
+    puts [format "Register gates of %-6s clocked from clk_leaf_%s: %d" $region $region [llength $clocks]]
 }
 
 estimate_parasitics -placement
@@ -140,7 +186,7 @@ proc clock_sinks {net} {
     set sinks {}
     foreach iterm [input_iterms $net] {
         set master [[$iterm getInst] getMaster]
-        if {[$master isSequential] || [$master isBlock]} {
+        if {[is_clock_sink $master]} {
             lappend sinks $iterm
         }
     }
@@ -228,7 +274,7 @@ proc sink_pins {net} {
     foreach tree_net [tree_nets $net] {
         foreach iterm [input_iterms $tree_net] {
             set master [[$iterm getInst] getMaster]
-            if {[$master isSequential] || [$master isBlock]} {
+            if {[is_clock_sink $master]} {
                 lappend pins [sta_pin $iterm]
             }
         }
@@ -312,7 +358,7 @@ proc trim_leaves {roots window label} {
             set pins {}
             foreach iterm [input_iterms $net] {
                 set master [[$iterm getInst] getMaster]
-                if {[$master isSequential] || [$master isBlock]} {
+                if {[is_clock_sink $master]} {
                     lappend pins [sta_pin $iterm]
                 }
             }
@@ -351,7 +397,7 @@ proc leaf_drivers {roots} {
             set pins {}
             foreach iterm [input_iterms $net] {
                 set master [[$iterm getInst] getMaster]
-                if {[$master isSequential] || [$master isBlock]} {
+                if {[is_clock_sink $master]} {
                     lappend pins [sta_pin $iterm]
                 }
             }

@@ -5,23 +5,57 @@
 source [file join [file dirname [info script]] trunk.tcl]
 
 # ============================================================================
-# Memory clock pins
+# Leaf gates
 # ============================================================================
 
-# The tree builder puts memories on a macro tree of their own, which clocks
-# them well ahead of their registers. Their clock pins leave the gated nets
-# here and get drivers of their own once the register tree is built.
-set ::memory_clocks {}
+# Every ICG behind a regional gate is a leaf gate: one in front of each
+# memory's clock pin, and one in front of each group of receive registers
+# that loads only on a pair or a result. Memory gates leave the gated net
+# here and are hung on the tree once it is built. The builder takes a
+# register gate as one more sink of its region and builds the gate's own
+# tree below it, and the gate is moved to the root of its region afterwards.
+set ::memory_gates {}
+set ::register_gates {}
 dict for {region gate} $gates {
     set gated_net [[$gate findITerm GCLK] getNet]
     foreach iterm [input_iterms $gated_net] {
-        if {[[[$iterm getInst] getMaster] isBlock]} {
-            lappend ::memory_clocks [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$gated_net getName]]
-            $iterm disconnect
+        set inst [$iterm getInst]
+        if {![string match ICG* [[$inst getMaster] getName]]} {
+            continue
         }
+        set leaf_net [[$inst findITerm GCLK] getNet]
+        set memory ""
+        foreach load [input_iterms $leaf_net] {
+            if {[[[$load getInst] getMaster] isBlock]} {
+                set memory [$load getInst]
+            }
+        }
+        $leaf_net setSigType CLOCK
+        if {$memory ne ""} {
+            $iterm disconnect
+            lappend ::memory_gates [list [$inst getName] [$memory getName] [$gated_net getName]]
+            replace_cell [$inst getName] $::env(CLOCK_MEMORY_GATE)
+            continue
+        }
+
+        # A register gate sits at the centre of its registers
+        set sum_x 0
+        set sum_y 0
+        set loads [input_iterms $leaf_net]
+        foreach load $loads {
+            lassign [cell_centre [$load getInst]] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        move_cell $inst [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
+        replace_cell [$inst getName] $::env(CLOCK_REGISTER_GATE)
+        lappend ::register_gates [list [$inst getName] [$gated_net getName]]
+        puts [format "Register gate %s at the centre of %d registers" [$inst getName] [llength $loads]]
     }
 }
-puts "Memory clock pins held back from the tree builder: [llength $::memory_clocks]"
+puts "Memory gates held back from the tree builder: [llength $::memory_gates]"
+puts "Register gates: [llength $::register_gates]"
+detailed_placement
 
 # ============================================================================
 # Tree settings
@@ -38,6 +72,9 @@ dict for {region gate} $gates {
     if {[$block findNet core_free_$region] ne "NULL"} {
         lappend tree_nets core_free_$region
     }
+}
+foreach entry $::register_gates {
+    lappend tree_nets [[[[$block findInst [lindex $entry 0]] findITerm GCLK] getNet] getName]
 }
 foreach port {rxa_clk rxb_clk tx_clk} {
     lappend tree_nets [[[output_iterm [dict get $roots $port]] getNet] getName]

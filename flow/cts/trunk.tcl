@@ -58,10 +58,16 @@ dict for {region gate} $gates {
         if {[[$inst getMaster] isBlock]} {
             continue
         }
+
+        # A leaf gate counts with the registers behind it
+        set weight 1
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            set weight [llength [input_iterms [[$inst findITerm GCLK] getNet]]]
+        }
         lassign [cell_centre $inst] x y
-        incr sum_x $x
-        incr sum_y $y
-        incr flops
+        incr sum_x [expr {$weight * $x}]
+        incr sum_y [expr {$weight * $y}]
+        incr flops $weight
     }
     set x [expr {$sum_x / $flops}]
     set y [expr {$sum_y / $flops}]

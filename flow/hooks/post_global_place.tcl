@@ -11,5 +11,8 @@ estimate_parasitics -placement
 buffer_scan_ports
 delay_data_outputs
 
+# Spare cells
+source [file join [file dirname [info script]] spare_cells.tcl]
+
 # Timing-driven placement adds buffers without supply connections.
 global_connect

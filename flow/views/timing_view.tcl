@@ -21,26 +21,6 @@ read_sdc $::env(VIEW_SDC)
 read_spef $::env(VIEW_SPEF)
 
 # ============================================================================
-# Tied gate enables
-# ============================================================================
-
-# OpenSTA passes no rising edge through the kit's ICG while its ENA is tied
-# high, so the transmit regions would go unclocked. The flow and sign-off
-# time them with the enable at don't-care, and so does the view.
-set block [ord::get_db_block]
-foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} {
-        continue
-    }
-    foreach iterm [[[$inst findITerm ENA] getNet] getITerms] {
-        if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
-            set_logic_dc [get_pins [$inst getName]/ENA]
-            puts "[$inst getName]: ENA tied high, set to don't-care"
-        }
-    }
-}
-
-# ============================================================================
 # Timing model
 # ============================================================================
 
