@@ -71,7 +71,7 @@ SYNTH_INPUTS        = $(wildcard rtl/*.sv) flow/config.mk flow/constraints/func.
 FLOORPLAN_INPUTS    = $(KEYS)/synth flow/floorplan.py flow/pdn.tcl flow/scan/swap_flops.tcl \
                       flow/hooks/post_floorplan.tcl flow/hooks/pre_tapcell.tcl flow/hooks/post_pdn.tcl
 GLOBAL_PLACE_INPUTS = $(KEYS)/floorplan flow/scan/stitch_chains.tcl flow/scan/port_buffers.tcl \
-                      flow/hooks/post_global_place.tcl
+                      flow/hooks/post_global_place.tcl flow/hooks/spare_cells.tcl
 PLACE_INPUTS        = $(KEYS)/global_place flow/stages.mk flow/hooks/pre_resize.tcl flow/hooks/post_detail_place.tcl
 CTS_INPUTS          = $(KEYS)/place flow/stages.mk $(wildcard flow/cts/*.tcl)
 GRT_INPUTS          = $(KEYS)/cts flow/route/pre_global_route.tcl flow/route/post_global_route.tcl \
@@ -156,7 +156,7 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 # placement leave this floorplan unchanged, so the script starts from it.
 CI_RESULTS         = $(FLOW_WORK)/results/asap7/repeater_pcs/ci
 QUICK_PLACE_INPUTS = $(KEYS)/floorplan flow/quick_place.tcl flow/scan/stitch_chains.tcl \
-                     flow/scan/port_buffers.tcl flow/hooks/post_global_place.tcl
+                     flow/scan/port_buffers.tcl flow/hooks/post_global_place.tcl flow/hooks/spare_cells.tcl
 
 $(KEYS)/quick_place: $(QUICK_PLACE_INPUTS)
 

@@ -1,0 +1,176 @@
+#!/usr/bin/env python3
+# ============================================================================
+# check_spares.py: spare cell groups of a placed database
+# ============================================================================
+
+import collections
+import fnmatch
+import os
+import re
+import sys
+
+import odb
+
+PROJECT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..")
+sys.path.insert(0, os.path.join(PROJECT, "scripts"))
+from spare_table import NAME, function_of, spare_rows  # noqa: E402
+
+SHARE_MIN     = 0.008
+SHARE_MAX     = 0.015
+GROUPS_MIN    = 3
+REGIONS       = ["solver", "rx_a", "rx_b", "tx_a", "tx_b", "config"]
+FUNCTIONS     = ["inv", "buf", "nand2", "nor2", "aoi22", "oai22", "xor2", "mux2", "dff"]
+HIGH_PINS     = {"SETN", "RESETN"}
+LOGIC_TYPES   = {"CORE", "CORE_TIEHIGH", "CORE_TIELOW"}
+
+
+def dont_use():
+    with open(os.path.join(PROJECT, "Makefile")) as makefile:
+        for line in makefile:
+            match = re.match(r"^DONT_USE\s*=\s*(.+)$", line)
+            if match:
+                return match.group(1).split()
+    sys.exit("check_spares.py: no DONT_USE in the Makefile")
+
+
+# A clock net is typed so by the tree builder, or before the tree is
+# driven by a regional gate or the core clock's test multiplexer.
+def clock_net(net):
+    if net.getSigType() == "CLOCK":
+        return True
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            inst = iterm.getInst()
+            return inst.getMaster().getName().startswith("ICG") or inst.getName().startswith("u_core_mux")
+    return False
+
+
+def tie_driver(net):
+    drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+    if len(drivers) != 1 or net.getBTerms():
+        return None
+    return drivers[0].getInst().getMaster().getName()
+
+
+def main():
+    if len(sys.argv) != 2:
+        sys.exit("usage: openroad -python check_spares.py DATABASE.odb")
+
+    db = odb.dbDatabase.create()
+    if odb.read_db(db, sys.argv[1]) is None:
+        sys.exit(f"check_spares.py: cannot read {sys.argv[1]}")
+    block = db.getChip().getBlock()
+
+    barred = dont_use()
+    failures = []
+    logic = 0
+    spares = []
+    groups = collections.defaultdict(set)
+    for inst in block.getInsts():
+        name = inst.getName()
+        if not name.startswith("spare_"):
+            if inst.getMaster().getType() in LOGIC_TYPES:
+                logic += 1
+            continue
+        match = NAME.match(name)
+        if not match:
+            failures.append(f"{name}: name does not give region and group")
+            continue
+        spares.append(inst)
+        cell = inst.getMaster().getName()
+        region, group = match.group("region"), int(match.group("group"))
+        if not cell.endswith("_ASAP7_75t_R"):
+            failures.append(f"{name}: {cell} is not RVT")
+        for pattern in barred:
+            if fnmatch.fnmatchcase(cell, pattern):
+                failures.append(f"{name}: {cell} is barred by {pattern}")
+        if inst.getPlacementStatus() != "PLACED":
+            failures.append(f"{name}: {inst.getPlacementStatus()}, not PLACED")
+        for iterm in inst.getITerms():
+            if iterm.getSigType() in ("POWER", "GROUND") and iterm.getNet() is None:
+                failures.append(f"{name}/{iterm.getMTerm().getName()}: supply not connected")
+
+        if cell.startswith("TIE"):
+            if not inst.isDoNotTouch():
+                failures.append(f"{name}: tie cell without dont_touch")
+            for iterm in inst.getITerms():
+                if iterm.isOutputSignal():
+                    net = iterm.getNet()
+                    if net is None:
+                        failures.append(f"{name}: tie output not connected")
+                    elif not net.isDoNotTouch():
+                        failures.append(f"{net.getName()}: tie net without dont_touch")
+            continue
+
+        function = function_of(cell)
+        if function is None:
+            failures.append(f"{name}: {cell} is no spare function")
+            continue
+        groups[(region, group)].add(function)
+        if function == "dff" and inst.isDoNotTouch():
+            failures.append(f"{name}: flop marked dont_touch")
+        if function != "dff" and not inst.isDoNotTouch():
+            failures.append(f"{name}: gate without dont_touch")
+
+        for iterm in inst.getITerms():
+            pin = iterm.getMTerm().getName()
+            if iterm.getSigType() in ("POWER", "GROUND"):
+                continue
+            if iterm.isOutputSignal():
+                if iterm.getNet() is not None:
+                    failures.append(f"{name}/{pin}: output connected to {iterm.getNet().getName()}")
+                continue
+            net = iterm.getNet()
+            if function == "dff" and pin == "CLK":
+                if net is None or not clock_net(net):
+                    failures.append(f"{name}/CLK: not on a clock net ({net.getName() if net else 'no net'})")
+                continue
+            expected = "TIEHI" if pin in HIGH_PINS else "TIELO"
+            driver = tie_driver(net) if net is not None else None
+            if driver is None or not driver.startswith(expected):
+                failures.append(f"{name}/{pin}: not tied by {expected} "
+                                f"({net.getName() if net else 'no net'}, driver {driver})")
+
+    # Count, regions and groups
+    functions = [function_of(inst.getMaster().getName()) for inst in spares]
+    count = sum(1 for function in functions if function is not None)
+    share = count / logic if logic else 0.0
+    if not SHARE_MIN <= share <= SHARE_MAX:
+        failures.append(f"{count} spare cells are {100 * share:.2f}% of {logic} logic cells, "
+                        f"outside {100 * SHARE_MIN:.1f}% to {100 * SHARE_MAX:.1f}%")
+    print(f"{'region':8} {'groups':>7} {'spares':>7}")
+    for region in REGIONS:
+        region_groups = [key for key in groups if key[0] == region]
+        region_spares = sum(1 for inst, function in zip(spares, functions)
+                            if function and NAME.match(inst.getName()).group("region") == region)
+        print(f"{region:8} {len(region_groups):7d} {region_spares:7d}")
+        if len(region_groups) < GROUPS_MIN:
+            failures.append(f"region {region}: {len(region_groups)} groups, fewer than {GROUPS_MIN}")
+    for region, group in sorted(groups):
+        if region not in REGIONS:
+            failures.append(f"group {region} {group}: unknown region")
+        missing = [function for function in FUNCTIONS if function not in groups[(region, group)]]
+        if missing:
+            failures.append(f"group {region} {group}: no {' '.join(missing)}")
+
+    # Table from this database
+    try:
+        rows = spare_rows(block)
+    except ValueError as error:
+        failures.append(f"spare_table.py: {error}")
+        rows = []
+    if len(rows) != count:
+        failures.append(f"spare_table.py gives {len(rows)} rows for {count} spare cells")
+
+    print(f"Spare cells: {count} in {len(groups)} groups, {100 * share:.2f}% of {logic} logic cells")
+    for failure in failures[:25]:
+        print(f"  {failure}")
+    if len(failures) > 25:
+        print(f"  ... {len(failures) - 25} more")
+    if failures:
+        print(f"spare cells check: FAIL ({len(failures)} failures)")
+        sys.exit(1)
+    print("spare cells check: PASS")
+
+
+main()
