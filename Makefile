@@ -37,6 +37,7 @@ help:
 	@echo "mutants        signoff mutant check of the bench"
 	@echo "mutant-proofs  proofs that two surviving mutants change nothing"
 	@echo "xcheck         four-state reset check in Icarus"
+	@echo "gates          leaf clock gate benches: kit memory read behaviour, lockstep units, reset and access events"
 	@echo "triage         failing and near-failing endpoints of the sign-off run, by class"
 	@echo "ci             everything that continuous integration runs"
 	@echo "clean-flow     remove build/flow"
@@ -358,6 +359,9 @@ own-checks:
 	tests/xcheck/run.sh > $(OWN_CHECKS)/xcheck.txt 2>&1 || status=1; \
 	python3 scripts/check_shift_exceptions.py $(FINAL_NETLIST) \
 	  > $(OWN_CHECKS)/shift_exceptions.txt 2>&1 || status=1; \
+	tests/spares/run.sh $(FINAL_ODB) > $(OWN_CHECKS)/spare_cells.txt 2>&1 || status=1; \
+	openroad -python -exit scripts/spare_table.py $(FINAL_ODB) $(OWN_CHECKS)/spare_cells.tsv \
+	  > /dev/null 2>&1 || status=1; \
 	tail -n 3 $(OWN_CHECKS)/*.txt; \
 	exit $$status
 
@@ -378,7 +382,7 @@ SIGNOFF_OUT    = $(CURDIR)/build/signoff
 BENCH_CORES   ?= 4
 MUTANT_CORES  ?= 8
 
-.PHONY: model model-test bench mutants mutant-proofs xcheck exceptions-test ci
+.PHONY: model model-test bench mutants mutant-proofs xcheck exceptions-test gates ci
 
 model-test:
 	python3 -m unittest model.test_model
@@ -402,6 +406,9 @@ xcheck:
 
 exceptions-test:
 	tests/shift_exceptions/run.sh
+
+gates:
+	tests/gates/run.sh
 
 .PHONY: triage-test
 triage-test:
@@ -555,7 +562,7 @@ CI_JOBS        ?= 15
 CI_FLOW_CORES   = $(shell expr \( $(CI_JOBS) + 1 \) / 4)
 CI_CHECK_CORES  = $(shell expr $(CI_JOBS) - $(CI_FLOW_CORES))
 CI_DIR          = $(CURDIR)/build/ci
-CI_PARTS        = quick-place check-flow mutants bench xcheck model-test exceptions-test early
+CI_PARTS        = quick-place check-flow mutants bench xcheck model-test exceptions-test gates early
 CI_MAKE         = $(MAKE) -j1 --no-print-directory
 
 # ci_part NAME,COMMAND. Wall and CPU time, children included, go to NAME.time.
@@ -611,6 +618,7 @@ ci-checks:
 	@$(call ci_part,xcheck,$(CI_MAKE) xcheck)
 	@$(call ci_part,model-test,OMP_NUM_THREADS=1 OPENBLAS_NUM_THREADS=1 $(CI_MAKE) model-test)
 	@$(call ci_part,exceptions-test,$(CI_MAKE) exceptions-test)
+	@$(call ci_part,gates,$(CI_MAKE) gates)
 
 # The early check takes all of CI_JOBS when check-flow has finished, and the
 # check lane's share otherwise.

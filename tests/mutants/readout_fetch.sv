@@ -84,6 +84,7 @@ endmodule
 
 module sram_256x64 (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        select,
   input  logic        write,
   input  logic [7:0]  address,
@@ -92,6 +93,18 @@ module sram_256x64 (
 );
   (* anyseq *) logic [63:0] free_data;
   assign read_data = free_data;
+endmodule
+
+// Every register behind a leaf gate of the two units loads only in a cycle in
+// which the gate's enable is high (specification section 18.3, and the
+// lockstep benches in tests/gates), so the stub passes the clock as it is.
+module clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clk
+);
+  assign gated_clk = clk;
 endmodule
 
 module readout_fetch (
@@ -145,6 +158,7 @@ module readout_fetch (
   codeword_buffer u_buffer (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (1'b0),
     .pair_valid      (pair_valid),
     .pair_data       (pair_data),
     .pair_first      (pair_first),
@@ -172,6 +186,7 @@ module readout_fetch (
   correction_unit u_correction (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (1'b0),
     .res_valid       (res_valid),
     .res_ready       (res_ready),
     .res_slot        (res_slot),

@@ -9,6 +9,7 @@ PYTHON  ?= python3
 SEED    ?= 1
 
 RTL := $(ROOT)/rtl/gf_pkg.sv \
+       $(ROOT)/rtl/clock_gate.sv \
        $(ROOT)/rtl/sram_256x64.sv \
        $(ROOT)/rtl/register_slice.sv \
        $(ROOT)/rtl/codeword_buffer.sv \
@@ -16,7 +17,8 @@ RTL := $(ROOT)/rtl/gf_pkg.sv \
        $(ROOT)/rtl/correction_chien.sv \
        $(ROOT)/rtl/correction_packer.sv \
        $(ROOT)/rtl/correction_unit.sv \
-       $(ROOT)/tb/fakeram_256x64.sv
+       $(ROOT)/tb/fakeram_256x64.sv \
+       $(ROOT)/tests/scan/icg_cells.sv
 
 VERILATOR_FLAGS := --binary --timing -j 2 --timescale 1ns/1ps --top-module correction_tb
 

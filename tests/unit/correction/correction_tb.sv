@@ -148,6 +148,7 @@ module correction_tb;
   codeword_buffer u_buffer (
     .clk             (unit_clk),
     .rst_n           (rst_n),
+    .scan_en         (1'b0),
     .pair_valid      (pair_valid),
     .pair_data       (pair_data),
     .pair_first      (pair_first),
@@ -175,6 +176,7 @@ module correction_tb;
   correction_unit u_correction (
     .clk             (unit_clk),
     .rst_n           (rst_n),
+    .scan_en         (1'b0),
     .res_valid       (res_valid),
     .res_ready       (res_ready),
     .res_slot        (res_slot),

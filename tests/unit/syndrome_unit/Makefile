@@ -9,7 +9,9 @@ SEED   ?= 1
 WORDS  ?= 200
 
 RTL := $(ROOT)/rtl/gf_pkg.sv \
-       $(ROOT)/rtl/syndrome_unit.sv
+       $(ROOT)/rtl/clock_gate.sv \
+       $(ROOT)/rtl/syndrome_unit.sv \
+       $(ROOT)/tests/xcheck/kit_cells.sv
 
 VERILATOR_FLAGS := --binary --timing -j 2 -Wno-fatal --top-module syndrome_unit_tb
 

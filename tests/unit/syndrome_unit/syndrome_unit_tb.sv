@@ -34,6 +34,7 @@ module syndrome_unit_tb;
   syndrome_unit u_syndrome (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (1'b0),
     .pair_valid (pair_valid),
     .pair_data  (pair_data),
     .pair_first (pair_first),

@@ -15,16 +15,17 @@ SYNTH_LIB := SEQ_RVT_SS:asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
 VERILATOR := verilator --binary --timing -j 2 -Wno-fatal
 
 ENCODER_RTL := $(addprefix $(ROOT)/rtl/,gf_pkg.sv transmit_encoder.sv)
-PATH_RTL    := $(addprefix $(ROOT)/rtl/,gf_pkg.sv bit_sync.sv async_fifo.sv sram_256x64.sv \
+PATH_RTL    := $(addprefix $(ROOT)/rtl/,gf_pkg.sv bit_sync.sv async_fifo.sv clock_gate.sv sram_256x64.sv \
                transmit_block_queue.sv transmit_block_select.sv transmit_replay_control.sv \
                transmit_encoder.sv transmit_scrambler.sv transmit_gearbox.sv transmit_unit.sv \
-               retransmit_buffer.sv transmit_path.sv) $(ROOT)/tb/fakeram_256x64.sv
+               retransmit_buffer.sv transmit_path.sv) $(ROOT)/tb/fakeram_256x64.sv \
+               $(ROOT)/tests/xcheck/kit_cells.sv
 
 TESTS       := latency traffic rules underrun margin replay reset hold
 HOLD_PHASES := 40 100 160 190 250
 
 # The same tests with the region on its real gate, and the gate's own
-GATE_RTL    := $(PATH_RTL) $(ROOT)/rtl/clock_gate.sv $(ROOT)/rtl/region_gate.sv $(ROOT)/tests/xcheck/kit_cells.sv
+GATE_RTL    := $(PATH_RTL) $(ROOT)/rtl/region_gate.sv
 GATE_TESTS  := gate_traffic gate_flush $(TESTS)
 
 .PHONY: run encoder path pace phases gate synth clean

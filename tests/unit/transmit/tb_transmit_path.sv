@@ -174,6 +174,7 @@ module tb_transmit_path;
     .clk                   (region_clk),
     .gate_open             (gate_open),
     .rst_n                 (rst_n),
+    .scan_en               (1'b0),
     .tx_clk                (tx_clk),
     .tx_rst_n              (tx_rst_n),
     .tx_data               (tx_data),
