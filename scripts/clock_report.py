@@ -6,6 +6,7 @@
 import argparse
 import json
 import os
+import re
 import subprocess
 import sys
 import tempfile
@@ -21,10 +22,19 @@ PLATFORM    = os.path.join(FLOW_HOME, "platforms", "asap7")
 INSERTION_MAX_PS   = 350.0    # every domain
 SKEW_MAX_PS        = 80.0     # every domain, spread of sink arrivals
 GATE_SPREAD_MAX_PS = 20.0     # the five gate outputs
-GATED_SHARE_MIN    = 0.70     # core_clk flops behind a regional gate
+GATED_SHARE_MIN    = 0.70     # core_clk flops behind a gate
 
 CLOCK_PORTS = ["core_clk", "rxa_clk", "rxb_clk", "tx_clk"]
 REGIONS     = ["rxa", "rxb", "solver", "txa", "txb"]
+
+# Leaf gates: one in front of each memory, and the syndrome, buffer and
+# correction register groups of each receive path
+MEMORY_GATES   = 16
+REGISTER_GATES = 2 * 3
+LEAF_GATES     = MEMORY_GATES + REGISTER_GATES
+
+# OpenSTA gives an unconstrained pin an infinite slack
+UNCONSTRAINED_PS = 1e9
 
 
 # ============================================================================
@@ -40,27 +50,36 @@ def output_iterm(owner, loads=False):
     return None
 
 
-def walk_tree(net, gate_of, region, sinks):
-    # Sinks below a net, each tagged with the regional gate above it (or
-    # None). Buffers and inverters are followed, and a clock gate starts its
-    # region.
-    stack = [(net, region)]
+def walk_tree(net, gate_of, sinks, leaves):
+    # Sinks below a net, each tagged with the regional gate and the leaf gate
+    # above it (or None). Buffers, inverters and every clock gate are
+    # followed. A regional gate starts its region, and a leaf gate keeps the
+    # region above it.
+    stack = [(net, None, None)]
     while stack:
-        net, region = stack.pop()
+        net, region, leaf = stack.pop()
         for iterm in net.getITerms():
             if not iterm.isInputSignal():
                 continue
             inst = iterm.getInst()
             master = inst.getMaster()
-            if inst.getName() in gate_of:
-                stack.append((output_iterm(inst).getNet(), gate_of[inst.getName()]))
+            name = inst.getName()
+            if master.getName().startswith("ICG"):
+                gated = output_iterm(inst).getNet()
+                if name in gate_of:
+                    below = (gate_of[name], None)
+                else:
+                    leaves[name] = region
+                    below = (region, name)
+                if gated is not None:
+                    stack.append((gated, *below))
                 continue
             if master.isBlock() or master.isSequential():
-                sinks.append((iterm, region))
+                sinks.append((iterm, region, leaf))
                 continue
             output = output_iterm(inst)
             if output is not None and output.getNet() is not None:
-                stack.append((output.getNet(), region))
+                stack.append((output.getNet(), region, leaf))
 
 
 def measure(args):
@@ -83,20 +102,17 @@ def measure(args):
         tcl("set_wire_rc -clock -layer M5")
         tcl("estimate_parasitics -placement")
 
+    # Regional gates by name, leaf gates as every other ICG
     gates = {}
+    leaf_names = []
     for inst in block.getInsts():
         name = inst.getName()
-        if inst.getMaster().getName().startswith("ICG") and name.startswith("u_gate_"):
+        if not inst.getMaster().getName().startswith("ICG"):
+            continue
+        if name.startswith("u_gate_"):
             gates[name] = name.split(".")[0][len("u_gate_"):]
-
-    # A tied enable holds the kit's ICG in a state that OpenSTA passes no
-    # rising edge through, so it is set to don't-care as in the flow.
-    tied = set()
-    for name, region in gates.items():
-        driver = output_iterm(block.findInst(name).findITerm("ENA").getNet())
-        if driver.getInst().getMaster().getName().startswith("TIE"):
-            tcl(f"set_logic_dc [get_pins {name}/ENA]")
-            tied.add(region)
+        else:
+            leaf_names.append(name)
 
     timing = Timing(design)
 
@@ -105,40 +121,63 @@ def measure(args):
         return 1e12 * timing.getPinArrival(iterm, Timing.Rise, Timing.Max)
 
     def slack(iterm, minmax):
-        return 1e12 * min(timing.getPinSlack(iterm, rf, minmax) for rf in (Timing.Rise, Timing.Fall))
+        value = 1e12 * min(timing.getPinSlack(iterm, rf, minmax) for rf in (Timing.Rise, Timing.Fall))
+        return None if abs(value) >= UNCONSTRAINED_PS else value
 
-    result = {"domains": {}, "gates": {}, "tied": sorted(tied)}
+    def enable_figures(inst, sinks):
+        enable = inst.findITerm("ENA")
+        arrivals = [arrival(iterm) for iterm in sinks]
+        return {
+            "clock_in":   arrival(inst.findITerm("CLK")),
+            "clock_out":  arrival(inst.findITerm("GCLK")),
+            "leaf_low":   min(arrivals) if arrivals else None,
+            "leaf_high":  max(arrivals) if arrivals else None,
+            "setup":      slack(enable, Timing.Max),
+            "hold":       slack(enable, Timing.Min),
+        }
+
+    result = {"domains": {}, "gates": {}, "leaf_gates": {}}
+    leaf_region = {}
+    leaf_sinks = {name: [] for name in leaf_names}
     for port in CLOCK_PORTS:
         mux = output_iterm(block.findBTerm(port).getNet(), loads=True).getInst()
         sinks = []
-        walk_tree(output_iterm(mux).getNet(), gates, None, sinks)
-        arrivals = [arrival(iterm) for iterm, _ in sinks]
+        walk_tree(output_iterm(mux).getNet(), gates, sinks, leaf_region)
+        arrivals = [arrival(iterm) for iterm, _, _ in sinks]
         if not sinks or min(arrivals) <= 0.0:
             sys.exit(f"clock_report.py: {port} has no propagated arrival at its sinks")
-        flops = [region for iterm, region in sinks if not iterm.getInst().getMaster().isBlock()]
+        flops = [(region, leaf) for iterm, region, leaf in sinks if not iterm.getInst().getMaster().isBlock()]
         result["domains"][port] = {
             "sinks":      len(sinks),
             "insertion":  max(arrivals),
             "earliest":   min(arrivals),
             "flops":      len(flops),
-            "gated":      sum(1 for region in flops if region is not None),
-            "closable":   sum(1 for region in flops if region is not None and region not in tied),
+            "gated":      sum(1 for region, leaf in flops if region is not None or leaf is not None),
+            "leaf_gated": sum(1 for region, leaf in flops if leaf is not None),
         }
+        for iterm, _, leaf in sinks:
+            if leaf is not None:
+                leaf_sinks[leaf].append(iterm)
         if port == "core_clk":
             for name, region in gates.items():
-                inst = block.findInst(name)
-                enable = inst.findITerm("ENA")
-                leaves = [arrival(iterm) for iterm, owner in sinks if owner == region]
-                result["gates"][region] = {
-                    "clock_in":   arrival(inst.findITerm("CLK")),
-                    "clock_out":  arrival(inst.findITerm("GCLK")),
-                    "leaf_low":   min(leaves),
-                    "leaf_high":  max(leaves),
-                    "setup":      None if region in tied else slack(enable, Timing.Max),
-                    "hold":       None if region in tied else slack(enable, Timing.Min),
-                }
-            free = [arrival(iterm) for iterm, owner in sinks if owner is None]
+                leaves = [iterm for iterm, owner, _ in sinks if owner == region]
+                result["gates"][region] = enable_figures(block.findInst(name), leaves)
+            free = [arrival(iterm) for iterm, owner, leaf in sinks if owner is None and leaf is None]
             result["ungated"] = {"count": len(free), "low": min(free), "high": max(free)}
+
+    for name in leaf_names:
+        memories = [iterm for iterm in leaf_sinks[name] if iterm.getInst().getMaster().isBlock()]
+        figures = enable_figures(block.findInst(name), leaf_sinks[name])
+        figures.update({
+            "kind":     "memory" if memories else "registers",
+            "region":   leaf_region.get(name),
+            "clocked":  name in leaf_region,
+            "sinks":    len(leaf_sinks[name]),
+            "memories": [[iterm.getInst().getName().replace("\\", ""), iterm.getMTerm().getName()]
+                         for iterm in memories],
+        })
+        # Reported without the escapes that the database may keep in bracketed names
+        result["leaf_gates"][name.replace("\\", "")] = figures
 
     with open(args.json, "w") as out:
         json.dump(result, out)
@@ -177,6 +216,33 @@ def run_corner(args, corner):
             return json.load(data)
 
 
+# Names in index order, g_memory[2] before g_memory[10]
+def natural(name):
+    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
+
+
+def slack_text(value):
+    return "none" if value is None else f"{value:.1f}"
+
+
+def leaf_range(gate):
+    if gate["leaf_low"] is None:
+        return "none"
+    return f"{gate['leaf_low']:.1f} to {gate['leaf_high']:.1f}"
+
+
+def leaf_count_misses(leaf_gates):
+    memory = sum(1 for gate in leaf_gates.values() if gate["kind"] == "memory")
+    registers = len(leaf_gates) - memory
+    if not leaf_gates:
+        return [f"no leaf clock gate in the database, the design has {LEAF_GATES} "
+                f"({MEMORY_GATES} memory, {REGISTER_GATES} register group)"]
+    if (memory, registers) != (MEMORY_GATES, REGISTER_GATES):
+        return [f"leaf gates: {memory} memory and {registers} register group found, "
+                f"the design has {MEMORY_GATES} and {REGISTER_GATES}"]
+    return []
+
+
 def report(args):
     misses = []
     lines = []
@@ -201,13 +267,12 @@ def report(args):
         for region in REGIONS:
             gate = figures["gates"][region]
             outputs.append(gate["clock_out"])
-            leaves = f"{gate['leaf_low']:.1f} to {gate['leaf_high']:.1f}"
-            if gate["setup"] is None:
-                setup, hold = "tied", "tied"
-            else:
-                setup, hold = f"{gate['setup']:.1f}", f"{gate['hold']:.1f}"
-                if gate["setup"] < 0 or gate["hold"] < 0:
-                    misses.append(f"{corner} {region} enable slack {setup} / {hold} ps")
+            leaves = leaf_range(gate)
+            setup, hold = slack_text(gate["setup"]), slack_text(gate["hold"])
+            if gate["setup"] is None or gate["hold"] is None:
+                misses.append(f"{corner} {region} enable unconstrained")
+            elif gate["setup"] < 0 or gate["hold"] < 0:
+                misses.append(f"{corner} {region} enable slack {setup} / {hold} ps")
             lines.append(f"  {region:<7} {gate['clock_in']:>9.1f} {gate['clock_out']:>10.1f} "
                          f"{leaves:>17} {setup:>13} {hold:>12}")
         spread = max(outputs) - min(outputs)
@@ -218,16 +283,42 @@ def report(args):
             misses.append(f"{corner} gate output spread {spread:.1f} ps")
         lines.append("")
 
+        leaf_gates = figures["leaf_gates"]
+        lines.append(f"Leaf gates at the {corner} corner (ps)")
+        width = max([len(name) for name in leaf_gates] + [4])
+        lines.append(f"  {'gate':<{width}} {'kind':<9} {'region':<7} {'sinks':>5} {'clock_in':>9} "
+                     f"{'clock_out':>10} {'leaves':>17} {'enable_setup':>13} {'enable_hold':>12}")
+        for name in sorted(leaf_gates, key=natural):
+            gate = leaf_gates[name]
+            region = gate["region"] or "free"
+            leaves = leaf_range(gate)
+            if not gate["sinks"]:
+                misses.append(f"{corner} {name} drives no register or memory")
+            setup, hold = slack_text(gate["setup"]), slack_text(gate["hold"])
+            if not gate["clocked"]:
+                misses.append(f"{corner} {name} is on no clock tree")
+            if gate["setup"] is None or gate["hold"] is None:
+                misses.append(f"{corner} {name} enable unconstrained")
+            elif gate["setup"] < 0 or gate["hold"] < 0:
+                misses.append(f"{corner} {name} enable slack {setup} / {hold} ps")
+            lines.append(f"  {name:<{width}} {gate['kind']:<9} {region:<7} {gate['sinks']:>5} "
+                         f"{gate['clock_in']:>9.1f} {gate['clock_out']:>10.1f} {leaves:>17} "
+                         f"{setup:>13} {hold:>12}")
+        if not leaf_gates:
+            lines.append("  none")
+        lines.append("")
+
+    misses += leaf_count_misses(figures["leaf_gates"])
+    memory = sum(1 for gate in figures["leaf_gates"].values() if gate["kind"] == "memory")
+    lines.append(f"Leaf gates: {len(figures['leaf_gates'])} ({memory} memory, "
+                 f"{len(figures['leaf_gates']) - memory} register group), the design has {LEAF_GATES}")
+
     core = figures["domains"]["core_clk"]
-    # Only a gate whose enable can close counts towards the share
-    share = core["closable"] / core["flops"]
-    lines.append(f"Flops behind any gate: {core['gated']} of {core['flops']} "
-                 f"({100 * core['gated'] / core['flops']:.1f}%)")
-    lines.append(f"Gated share of core_clk flops: {core['closable']} of {core['flops']} ({100 * share:.1f}%)")
+    share = core["gated"] / core["flops"]
+    lines.append(f"Gated share of core_clk flops: {core['gated']} of {core['flops']} ({100 * share:.1f}%)")
+    lines.append(f"core_clk flops behind a leaf gate: {core['leaf_gated']}")
     if share < GATED_SHARE_MIN:
         misses.append(f"gated share {100 * share:.1f}%")
-    if figures["tied"]:
-        lines.append(f"Gates with a tied enable: {' '.join(figures['tied'])}")
 
     lines.append("")
     lines += [f"MISS {miss}" for miss in misses] or ["All clock targets met"]

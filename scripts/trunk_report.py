@@ -32,11 +32,14 @@ def fail(message):
 # Inputs
 # ============================================================================
 
-# Toggles per second and probability of a 1 at each gate's clock, enable and
-# gated clock pins
-def read_activity(path):
-    wanted = {f"u_gate_{region}.u_gate.u_icg.{pin}": (region, pin)
-              for region in REGIONS for pin in ("CLK", "ENA", "GCLK")}
+# Activity names escape brackets, and the database may too
+def plain(name):
+    return name.replace("\\", "")
+
+
+# Toggles per second and probability of a 1 at each wanted pin, keyed as in
+# WANTED (activity name to key)
+def read_activity(path, wanted):
     found = {}
     lines = 0
     with open(path) as activity:
@@ -47,28 +50,63 @@ def read_activity(path):
             if match is None:
                 fail(f"{path}:{number}: unparsed activity line")
             lines += 1
-            name = match.group(1).replace("\\", "")
+            name = plain(match.group(1))
             if name in wanted:
                 found[wanted[name]] = (float(match.group(2)), float(match.group(3)))
-    missing = sorted(f"u_gate_{region}/{pin}" for region, pin in
-                     (wanted[name] for name in wanted) if (region, pin) not in found)
+    missing = sorted(name for name, key in wanted.items() if key not in found)
     if missing:
         fail(f"{path} has no activity for {', '.join(missing)}")
     return lines, found
 
 
-def closure(activity, region):
-    clock_toggles, _ = activity[(region, "CLK")]
-    _, enable_high = activity[(region, "ENA")]
-    gated_toggles, _ = activity[(region, "GCLK")]
+def regional_pins():
+    return {f"u_gate_{region}.u_gate.u_icg.{pin}": (region, pin)
+            for region in REGIONS for pin in ("CLK", "ENA", "GCLK")}
+
+
+# A memory gate's memory clock pin is keyed as its pin "memory"
+def leaf_pins(leaf_gates):
+    wanted = {}
+    for name, gate in leaf_gates.items():
+        for pin in ("CLK", "ENA", "GCLK"):
+            wanted[f"{plain(name)}.{pin}"] = (name, pin)
+        for memory, pin in gate["memories"]:
+            wanted[f"{plain(memory)}.{pin}"] = (name, "memory")
+    return wanted
+
+
+def closure(label, clock_toggles, enable_high, gated_toggles):
     if clock_toggles <= 0:
-        fail(f"u_gate_{region} has a still clock in the activity")
+        fail(f"{label} has a still clock in the activity")
     closed = 1.0 - enable_high
     from_clock = 1.0 - gated_toggles / clock_toggles
     if abs(closed - from_clock) > CLOSURE_AGREEMENT:
-        fail(f"u_gate_{region}: closed {100 * closed:.2f}% of the time by its enable but "
+        fail(f"{label}: closed {100 * closed:.2f}% of the time by its enable but "
              f"{100 * from_clock:.2f}% of the cycles by its gated clock")
     return closed, from_clock
+
+
+def regional_closure(activity, region):
+    clock_toggles, _ = activity[(region, "CLK")]
+    _, enable_high = activity[(region, "ENA")]
+    gated_toggles, _ = activity[(region, "GCLK")]
+    return closure(f"u_gate_{region}", clock_toggles, enable_high, gated_toggles)
+
+
+# A leaf gate's closed share is counted over core_clk cycles, like a regional
+# gate's, so its gated clock is divided by the free clock at the regional
+# gate above rather than by its own clock pin, which stops with the region.
+def leaf_closure(activity, leaf_activity, name, gate):
+    core_toggles, _ = activity[(gate["region"] or REGIONS[0], "CLK")]
+    clock_toggles, _ = leaf_activity[(name, "CLK")]
+    _, enable_high = leaf_activity[(name, "ENA")]
+    gated_toggles, _ = leaf_activity[(name, "GCLK")]
+    closed, from_clock = closure(plain(name), core_toggles, enable_high, gated_toggles)
+    passed = gated_toggles / clock_toggles if clock_toggles > 0 else None
+    memory_runs = None
+    if gate["kind"] == "memory":
+        memory_runs = leaf_activity[(name, "memory")][0] / core_toggles
+    return closed, from_clock, passed, memory_runs
 
 
 def measure(args):
@@ -83,12 +121,17 @@ def measure(args):
     for label, corner in figures.items():
         try:
             keys = [corner["domains"][port][key] for port in DOMAINS
-                    for key in ("sinks", "insertion", "earliest", "flops", "gated")]
+                    for key in ("sinks", "insertion", "earliest", "flops", "gated", "leaf_gated")]
             keys += [corner["gates"][region][key] for region in REGIONS
                      for key in ("clock_in", "clock_out", "setup", "hold")]
-            keys.append(corner["tied"])
+            keys += [gate[key] for gate in corner["leaf_gates"].values()
+                     for key in ("kind", "region", "clock_in", "clock_out", "setup", "hold", "memories")]
         except (KeyError, TypeError) as error:
             fail(f"the {label} measurement lacks {error}")
+    for miss in clock_report.leaf_count_misses(figures["SS"]["leaf_gates"]):
+        fail(miss)
+    if set(figures["SS"]["leaf_gates"]) != set(figures["FF"]["leaf_gates"]):
+        fail("the two corners find different leaf gates")
     return figures
 
 
@@ -97,10 +140,14 @@ def measure(args):
 # ============================================================================
 
 def slack_text(value):
-    return "tied" if value is None else f"{value:.1f}"
+    return "none" if value is None else f"{value:.1f}"
 
 
-def report(args, figures, activity_lines, activity):
+def share_text(value):
+    return "-" if value is None else f"{100 * value:.2f}%"
+
+
+def report(args, figures, activity_lines, activity, leaf_activity):
     lines = [f"core_clk trunk and clock domains of {args.run}",
              f"Parasitics: SS {os.path.basename(args.spef['SS'])}, FF {os.path.basename(args.spef['FF'])}."
              f" Constraints: {os.path.relpath(args.sdc, clock_report.PROJECT_DIR)}.", ""]
@@ -142,18 +189,31 @@ def report(args, figures, activity_lines, activity):
                                           figures["FF"]["domains"]["core_clk"]["flops"]):
         fail("the two corners count different core_clk flops")
     lines.append(f"Gated share of core_clk flops: {core['gated']} of {core['flops']} "
-                 f"({100 * core['gated'] / core['flops']:.1f}%)")
+                 f"({100 * core['gated'] / core['flops']:.1f}%), {core['leaf_gated']} behind a leaf gate")
     lines.append("")
 
-    tied = set(figures["SS"]["tied"])
     lines.append(f"Gate closure over the workload, from {os.path.relpath(args.activity, clock_report.PROJECT_DIR)}"
                  f" ({activity_lines} nets and pins)")
     lines.append("  closed is 1 - P(ENA = 1) at the gate; by_gclk is 1 - GCLK toggles / CLK toggles")
-    lines.append(f"  {'gate':<9}{'closed':>9}{'by_gclk':>9}  enable")
+    lines.append(f"  {'gate':<9}{'closed':>9}{'by_gclk':>9}")
     for region in REGIONS:
-        closed, from_clock = closure(activity, region)
-        kind = "tied high" if region in tied else "registered"
-        lines.append(f"  {region:<9}{100 * closed:>8.2f}%{100 * from_clock:>8.2f}%  {kind}")
+        closed, from_clock = regional_closure(activity, region)
+        lines.append(f"  {region:<9}{100 * closed:>8.2f}%{100 * from_clock:>8.2f}%")
+    lines.append("")
+
+    leaf_gates = figures["SS"]["leaf_gates"]
+    width = max(len(plain(name)) for name in leaf_gates)
+    lines.append("Leaf gate closure over the workload, in core_clk cycles")
+    lines.append("  by_gclk is 1 - GCLK toggles / core_clk toggles at the regional gate above; passed is")
+    lines.append("  GCLK toggles / CLK toggles at the leaf gate; memory_clock is the memory's clock pin")
+    lines.append("  toggles / core_clk toggles")
+    lines.append(f"  {'gate':<{width}} {'kind':<9} {'region':<7}{'closed':>9}{'by_gclk':>9}"
+                 f"{'passed':>9}{'memory_clock':>13}")
+    for name in sorted(leaf_gates, key=clock_report.natural):
+        gate = leaf_gates[name]
+        closed, from_clock, passed, memory_runs = leaf_closure(activity, leaf_activity, name, gate)
+        lines.append(f"  {plain(name):<{width}} {gate['kind']:<9} {gate['region'] or 'free':<7}{100 * closed:>8.2f}%"
+                     f"{100 * from_clock:>8.2f}%{share_text(passed):>9}{share_text(memory_runs):>13}")
     return "\n".join(lines) + "\n"
 
 
@@ -182,9 +242,10 @@ def main():
     args.config = os.path.abspath(args.config)
     args.spef = {label: os.path.abspath(path) for label, path in args.spef.items()}
 
-    activity_lines, activity = read_activity(args.activity)
+    activity_lines, activity = read_activity(args.activity, regional_pins())
     figures = measure(args)
-    text = report(args, figures, activity_lines, activity)
+    _, leaf_activity = read_activity(args.activity, leaf_pins(figures["SS"]["leaf_gates"]))
+    text = report(args, figures, activity_lines, activity, leaf_activity)
     sys.stdout.write(text)
     if args.out:
         with open(args.out, "w") as out:
