@@ -48,11 +48,12 @@ export CLOCK_GATE_SPREAD      = 12
 
 # Leaf gates, which become SLVT with the other clock cells. A memory gate
 # drives one memory pin, as the BUFx8 driver before it did, and a register
-# gate drives the root of a tree of up to 2,800 registers, as a regional
-# gate does.
+# gate drives the root of a tree of up to 2,728 registers, as a regional
+# gate does. The register gates of a region share one driver beside the
+# regional gate.
 export CLOCK_MEMORY_GATE      = ICGx4_ASAP7_75t_L
 export CLOCK_REGISTER_GATE    = ICGx4_ASAP7_75t_L
-export CLOCK_REGISTER_DRIVER  = BUFx4_ASAP7_75t_SL
+export CLOCK_REGISTER_DRIVER  = BUFx8_ASAP7_75t_SL
 
 # Leaf sizes taken by the latest leaves within CLOCK_LEAF_WINDOW (ps) of
 # their domain's latest arrival

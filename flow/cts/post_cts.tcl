@@ -129,10 +129,14 @@ foreach entry $::memory_gates {
     puts [format "Memory %s gated beside %s, %.1f um away" $memory_name [$best_leaf getName] [expr {$best_dist / double($dbu)}]]
 }
 
-# Register gates take the clock at the root of their region's tree, through
-# a driver of their own beside the regional gate, so that the regional gate
-# sees one more pin rather than three gate pins and their wires. Their own
-# trees then match the rest of the region.
+# The register gates of a region go beside its regional gate, where the
+# builder's moves leave them at their registers' centre, and take the clock
+# from one driver of their own there, so that the regional gate sees one
+# more pin and each gate drives its own wire to its tree. Far from the
+# gate, through one driver, the grouped registers came 40 to 50 ps after
+# the rest of the region, and with the three gates straight on the regional
+# gate's output its delay rose by 19 ps and the gate outputs spread by
+# 27 ps (run route-06, first three trees).
 dict for {region gate} $gates {
     set gated_net [[$gate findITerm GCLK] getNet]
     set clocks    {}
@@ -150,12 +154,17 @@ dict for {region gate} $gates {
     }
     lassign [cell_centre $gate] x y
     set row [[[lindex [$block getRows] 0] getSite] getHeight]
+    set offset 1
+    foreach clock $clocks {
+        move_cell [$clock getInst] $x [expr {$y + $offset * $row}]
+        incr offset
+    }
     add_clock_buffer $block $::env(CLOCK_REGISTER_DRIVER) clk_leaf_$region core_leaf_$region \
-        $gated_net $clocks $x [expr {$y + $row}]
+        $gated_net $clocks $x [expr {$y - $row}]
 
     # A leaf buffer of the builder's that fed only a register gate is removed
     foreach leaf [lsort -unique $emptied] {
-        if {[llength [input_iterms $leaf]] == 0 && [$leaf getName] ne [$gated_net getName]} {
+        if {[$leaf getName] ne [$gated_net getName] && [llength [input_iterms $leaf]] == 0} {
             set driver [[output_iterm $leaf] getInst]
             foreach iterm [$driver getITerms] {
                 if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {

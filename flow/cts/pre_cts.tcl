@@ -13,7 +13,8 @@ source [file join [file dirname [info script]] trunk.tcl]
 # that loads only on a pair or a result. Memory gates leave the gated net
 # here and are hung on the tree once it is built. The builder takes a
 # register gate as one more sink of its region and builds the gate's own
-# tree below it, and the gate is moved to the root of its region afterwards.
+# tree below it, and the gate is clocked from the regional gate's output
+# afterwards.
 set ::memory_gates {}
 set ::register_gates {}
 dict for {region gate} $gates {
@@ -38,19 +39,16 @@ dict for {region gate} $gates {
             continue
         }
 
-        # A register gate sits at the centre of its registers
-        set sum_x 0
-        set sum_y 0
-        set loads [input_iterms $leaf_net]
-        foreach load $loads {
-            lassign [cell_centre [$load getInst]] x y
-            incr sum_x $x
-            incr sum_y $y
-        }
-        move_cell $inst [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
+        # A register gate sits beside its regional gate, so that the trees
+        # below the two start together
+        lassign [cell_centre $gate] x y
+        set row [[[lindex [$block getRows] 0] getSite] getHeight]
+        set offset [expr {[llength [lsearch -all -index 1 $::register_gates [$gated_net getName]]] + 1}]
+        move_cell $inst $x [expr {$y + $offset * $row}]
         replace_cell [$inst getName] $::env(CLOCK_REGISTER_GATE)
         lappend ::register_gates [list [$inst getName] [$gated_net getName]]
-        puts [format "Register gate %s at the centre of %d registers" [$inst getName] [llength $loads]]
+        puts [format "Register gate %s beside u_gate_%s, %d registers" [$inst getName] $region \
+            [llength [input_iterms $leaf_net]]]
     }
 }
 puts "Memory gates held back from the tree builder: [llength $::memory_gates]"
