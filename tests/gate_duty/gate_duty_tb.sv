@@ -1,5 +1,5 @@
 // ============================================================================
-// gate_duty_tb.sv: transmit gate duty and block waits under the top bench
+// gate_duty_tb.sv: clock gate and memory duty under the top bench
 // ============================================================================
 
 module gate_duty_tb;
@@ -8,6 +8,13 @@ module gate_duty_tb;
   timeprecision 1ps;
 
   repeater_pcs_tb u_bench ();
+
+  // ==========================================================================
+  // Counters on every clock gate and memory
+  // ==========================================================================
+
+  bind clock_gate  gate_enable_counter   u_duty (.enable(enable), .test_enable(test_enable));
+  bind sram_256x64 memory_select_counter u_duty (.select(select), .write(write));
 
   // ==========================================================================
   // Enable duty over the measured window

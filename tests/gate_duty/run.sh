@@ -1,6 +1,6 @@
 #!/bin/bash
 # ============================================================================
-# run.sh: transmit gate duty and block waits in the top testbench
+# run.sh: clock gate and memory duty in the top testbench
 # ============================================================================
 
 set -euo pipefail
@@ -18,7 +18,8 @@ d = json.load(open('$root/design.json'))
 for f in d['files'] + d['bench']['files']:
     print('$root/' + f)
 ")
-sources=("$root/tb/fakeram_256x64.sv" "$root/tests/xcheck/kit_cells.sv" "${design[@]}" "$root/tests/gate_duty/gate_duty_tb.sv")
+sources=("$root/tb/fakeram_256x64.sv" "$root/tests/xcheck/kit_cells.sv" "${design[@]}"
+         "$root/tests/gate_duty/duty_counters.sv" "$root/tests/gate_duty/gate_duty_tb.sv")
 
 # The probe reads the enables through the hierarchy, which the sign-off
 # bench must not do, so it runs apart from it.
@@ -67,5 +68,44 @@ for gate in txa txb; do
     status=1
   fi
 done
+
+# Bound counters, one line per clock_gate and sram_256x64 instance
+window=$(awk '$1 == "DUTY" && $2 == "window_cycles" { print $3 }' "$build/$test.log")
+gates=$(grep -c "^GATE " "$build/$test.log" || true)
+memories=$(grep -c "^MEMORY " "$build/$test.log" || true)
+if [ "$gates" -eq 0 ] || [ "$memories" -eq 0 ]; then
+  echo "gate_duty: FAIL, the bound counters reported $gates clock gates and $memories memories"
+  status=1
+fi
+if awk -v w="$window" '($1 == "GATE" || $1 == "MEMORY") && $4 != w { exit 1 }' "$build/$test.log"; then :; else
+  echo "gate_duty: FAIL, a bound counter saw a window other than the probe's $window cycles"
+  status=1
+fi
+
+echo "gate_duty: clock gates over $window window cycles ($gates instances)"
+awk '$1 == "GATE" { sub(/\.u_duty$/, "", $2); printf "  %-72s enable %6.2f%%  closed %6.2f%%\n", $2, $6, $8 }' "$build/$test.log"
+echo "gate_duty: memories over $window window cycles ($memories instances)"
+awk '$1 == "MEMORY" { sub(/\.u_duty$/, "", $2); printf "  %-72s select %6.2f%%  write %6.2f%%  read %6.2f%%\n", $2, $6, $8, $10 }' "$build/$test.log"
+
+# The regional gates' bound counters must agree with the probe's own sums
+for gate in txa txb rxa solver; do
+  probe=$(awk -v key="${gate}_enable_pct" '$1 == "DUTY" && $2 == key { print $3 }' "$build/$test.log")
+  bound=$(awk -v g="u_gate_$gate.u_gate.u_duty" '$1 == "GATE" && substr($2, length($2) - length(g)) == "." g { print $6 }' "$build/$test.log")
+  if [ -n "$probe" ] && [ "$probe" != "$bound" ]; then
+    echo "gate_duty: FAIL, $gate enable ${bound:-missing} from the bound counter, $probe from the probe"
+    status=1
+  fi
+done
+
+# Mean select share of the memories in each region
+for group in rx_path_a:receive_a rx_path_b:receive_b solver:solver tx_path_a:transmit_a tx_path_b:transmit_b; do
+  awk -v unit=".u_${group%%:*}." -v name="${group##*:}" '
+    $1 == "MEMORY" && index($2, unit) { count++; select += $6; write += $8; read += $10 }
+    END {
+      if (count) printf "gate_duty: %-10s memories %2d  mean select %6.2f%%  write %6.2f%%  read %6.2f%%\n", name, count, select / count, write / count, read / count
+      else printf "gate_duty: %-10s memories  0\n", name
+    }' "$build/$test.log"
+done
+
 [ $status -eq 0 ] && echo "gate_duty: PASS"
 exit $status
