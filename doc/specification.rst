@@ -931,8 +931,77 @@ words arrive every 2.8 cycles.
 18.1 Power of release 1.0
 -------------------------
 
-The figures are filled in from the power check of run release-1.0 and its
-instance table (section 18.5 gives the method).
+The power of release 1.0 was measured on a rebuild of its commit (run
+power-01, which reproduced release-1.0's routed and ECO databases cell for
+cell) by the power check and its instance table, summed with
+scripts/power_breakdown.py. The groups of the power check are given in the
+table below. The memory group holds the fixed 2.5 mW of each memory (40
+mW), and leakage (2.1 mW) is part of the groups.
+
+=====================  =======  ==========================================
+Group                  mW       Content
+=====================  =======  ==========================================
+Memories (macro)       74.8     16 memories, 40.0 of it fixed
+Flip-flops             20.9     18,157 flops
+Clock network          9.8      881 clock buffers, gates and multiplexers
+Other logic            11.3     96,937 cells
+Total                  116.7
+=====================  =======  ==========================================
+
+By unit, the memories dominate. Each codeword-buffer memory drew 5.32 mW
+(2.82 mW of it its clock pin at nearly every edge) and each retransmit
+memory 4.46 mW (1.96 mW at the 68% of edges that its transmit gate
+passed). The units are given in the table below, with the memories in
+their units and the clock network apart.
+
+=====================  =====  ============================================
+Unit                   mW     Of which
+=====================  =====  ============================================
+Receive A              21.3   buffer 11.1, correction 7.2, syndrome 2.0,
+                              receive 0.9
+Receive B              21.4   buffer 11.2, correction 7.2, syndrome 2.0,
+                              receive 1.0
+Transmit A             29.9   retransmit buffer 27.2, transmit unit 2.8
+Transmit B             30.0   retransmit buffer 27.2, transmit unit 2.9
+Solver                 2.3
+Configuration          0.9
+Block crossings        1.1
+Clock network          9.8    receive A tree 3.2, receive B tree 3.2,
+                              free trees 1.3, transmit trees 1.5, other
+                              0.6
+=====================  =====  ============================================
+
+The duties over the workload's latency window (22,695 cycles) were
+measured with the probe of tests/gate_duty on the RTL of release 1.0 and on
+that of this release. They are given in the table below.
+
+=================================  =================  =====================
+Signal                             Release 1.0        This release
+=================================  =================  =====================
+Receive A and B gate enables       100.0%             100.0%
+Solver gate enable                 27.8%              27.8%
+Transmit A and B gate enables      68.2%              68.2%
+Codeword-buffer memory select      18.0% (9.4 write)  18.0%, its gate open
+                                                      18.0%
+Retransmit memory select           4.5% (no read)     4.5%, its gate open
+                                                      4.5%
+Syndrome and buffer pair gates     \-                 56.3%
+Correction result gates            \-                 0.3%
+=================================  =================  =====================
+
+The expected saving of each step is given in the table below, from these
+duties and the Liberty figures of sections 18.2 and 18.3.
+
+================================  ========  ===============================
+Step                              Saving    Basis
+================================  ========  ===============================
+Memory clock gates, retransmit    20.9 mW   12 x 2.69 mW x (0.68 - 0.05)
+Memory clock gates, codeword      8.7 mW    4 x 2.69 mW x (1.00 - 0.18)
+buffer
+Receive leaf gates                7.2 mW    clock pins of 7,392 flops,
+                                            and their leaf buffers on top
+Spare cells                       -0.3 mW   222 clocked spare flops
+================================  ========  ===============================
 
 18.2 Memory clock gates
 -----------------------
