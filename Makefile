@@ -360,8 +360,6 @@ own-checks:
 	python3 scripts/check_shift_exceptions.py $(FINAL_NETLIST) \
 	  > $(OWN_CHECKS)/shift_exceptions.txt 2>&1 || status=1; \
 	tests/spares/run.sh $(FINAL_ODB) > $(OWN_CHECKS)/spare_cells.txt 2>&1 || status=1; \
-	openroad -python -exit scripts/spare_table.py $(FINAL_ODB) $(OWN_CHECKS)/spare_cells.tsv \
-	  > /dev/null 2>&1 || status=1; \
 	tail -n 3 $(OWN_CHECKS)/*.txt; \
 	exit $$status
 
@@ -447,9 +445,10 @@ VIEW_FILES = $(VIEWS_DIR)/repeater_pcs.lef $(VIEW_LIBS) \
 .PHONY: views view-files views-test
 views:
 	$(MAKE) --no-print-directory -j$(VIEWS_JOBS) view-files
-	$(MAKE) --no-print-directory $(VIEWS_DIR)/trunk_report.txt $(VIEWS_DIR)/integration_tables.rst
+	$(MAKE) --no-print-directory $(VIEWS_DIR)/trunk_report.txt $(VIEWS_DIR)/integration_tables.rst \
+	  $(VIEWS_DIR)/repeater_pcs_spare_cells.tsv
 	@ls -l $(VIEW_FILES) $(VIEWS_DIR)/repeater_pcs_func.sdc $(VIEWS_DIR)/repeater_pcs_shift.sdc \
-	  $(VIEWS_DIR)/trunk_report.txt $(VIEWS_DIR)/integration_tables.rst
+	  $(VIEWS_DIR)/trunk_report.txt $(VIEWS_DIR)/integration_tables.rst $(VIEWS_DIR)/repeater_pcs_spare_cells.tsv
 
 view-files: $(VIEW_FILES)
 
@@ -535,6 +534,11 @@ views-test:
 	tests/views/run.sh $(VIEWS_DIR) $(VIEWS_ACTIVITY)
 
 # Pin, clock and scan tables for doc/integration.rst
+# Spare cells with their places on the routed block, for a metal-only ECO
+$(VIEWS_DIR)/repeater_pcs_spare_cells.tsv: $(VIEWS_DIR)/source.key scripts/spare_table.py
+	openroad -python -exit scripts/spare_table.py $(VIEWS_ODB) $@.new > /dev/null
+	mv $@.new $@
+
 $(VIEWS_DIR)/integration_tables.rst: $(VIEWS_DIR)/repeater_pcs.lef $(VIEW_LIBS) $(VIEWS_SCAN) $(VIEWS_SHIFT) \
                                      scripts/integration_tables.py
 	python3 scripts/integration_tables.py $(VIEWS_DIR) --scan $(VIEWS_SCAN) --shift $(VIEWS_SHIFT) \
