@@ -387,7 +387,16 @@ The cases below were worked through without a fault.
 
 signoff's mutant check leaves three mutants of the RTL as survivors: no run
 of the top testbench fails on them, and the check's own proof that they
-change no output does not finish. Each was worked through from the RTL, as
+change no output does not finish. Since the memory clock gates (section 7)
+the top testbench leaves a fourth, transmit B's memory 0 gate enable stuck
+at 0 (clock_gate.sv line 12). That memory is never written, and no run of
+the top testbench replays a codeword held in it. The extra bench
+replay_banks_tb (tests/gates) replays from every retransmit memory of both
+transmitters and checks each replay against the codeword first sent, and
+fails on that mutant and on the same fault in transmit A's memory 3. The
+sign-off configuration lists it as an extra bench, so the mutant check
+counts the mutant as caught, except in a release run, which counts the top
+testbench alone. Each was worked through from the RTL, as
 listed below. None changes a port of the block in any state that a reset
 leads to, so no testbench run can catch them, and none is given one.
 ``make mutant-proofs`` (tests/mutants/run.sh) proves the first two by
@@ -404,7 +413,7 @@ the twelve runs of the top testbench.
    * - Mutant
      - Why no port changes
      - Shown by
-   * - correction_unit.sv line 221, '!read_valid' stuck at 0 in fetch_make
+   * - correction_unit.sv line 234, '!read_valid' stuck at 0 in fetch_make
        (drawn in direction B)
      - The mutant changes fetch_make only in a cycle with fetch_more high
        and read_valid and read_ready low. read_ready is low only in the
@@ -423,7 +432,7 @@ the twelve runs of the top testbench.
        the mutant equals the design's.
      - tests/mutants, readout_fetch: codeword buffer and correction unit,
        with the root scan, Chien search, packer and memories free
-   * - codeword_buffer.sv line 55, overflow_pulse left out of the reset
+   * - codeword_buffer.sv line 56, overflow_pulse left out of the reset
        (drawn in direction B)
      - On each reset edge that the receive region passes, the mutant loads
        pair_valid && pair_first && !slot_open instead of 0. overflow_pulse

@@ -34,10 +34,10 @@ BUFFER_RTL     := rtl/clock_gate.sv rtl/sram_256x64.sv rtl/codeword_buffer.sv
 CORRECTION_RTL := rtl/gf_pkg.sv $(BUFFER_RTL) rtl/correction_root_scan.sv rtl/correction_chien.sv \
                   rtl/correction_packer.sv rtl/correction_unit.sv
 
-.PHONY: all top bypass reset units
+.PHONY: all top bypass reset replay units
 .DELETE_ON_ERROR:
 
-all: top bypass reset units
+all: top bypass reset replay units
 
 # ============================================================================
 # Builds
@@ -61,6 +61,13 @@ $(BUILD)/reset/obj/top: $(SOURCES)
 	cd $(ROOT) && $(VERILATOR) $(FAST_BUILD) --top-module gates_reset_tb --Mdir $(@D) -o top \
 	  $(MODEL) $(CHECKS) $(DESIGN) tb/bench_line_pkg.sv tb/bench_board_pkg.sv tb/far_end.sv \
 	  tests/gates/gates_reset_tb.sv $(BINDS) > $(BUILD)/reset/compile.log 2>&1
+
+# Replays from every retransmit memory
+$(BUILD)/replay_banks/obj/top: $(SOURCES)
+	@mkdir -p $(@D)
+	cd $(ROOT) && $(VERILATOR) $(FAST_BUILD) --top-module replay_banks_tb --Mdir $(@D) -o top \
+	  $(MODEL) $(CHECKS) $(DESIGN) tb/bench_line_pkg.sv tb/bench_board_pkg.sv tb/far_end.sv tb/line_monitor.sv \
+	  tests/gates/replay_banks_tb.sv $(BINDS) > $(BUILD)/replay_banks/compile.log 2>&1
 
 $(BUILD)/syndrome_gate/obj/top: $(SOURCES)
 	@mkdir -p $(@D)
@@ -96,6 +103,7 @@ UNIT_LOGS   := $(foreach bench,$(UNIT_BENCHES),$(BUILD)/$(bench)/run.log)
 top: $(TOP_LOGS)
 bypass: $(BYPASS_LOGS)
 reset: $(BUILD)/reset/run.log
+replay: $(BUILD)/replay_banks/run.log
 units: $(UNIT_LOGS)
 
 $(BUILD)/top/%.log: $(BUILD)/top/obj/top

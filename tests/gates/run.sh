@@ -108,7 +108,7 @@ fi
 # Builds and runs
 # ============================================================================
 
-for folder in top bypass reset buffer_reset syndrome_gate buffer_gate correction_gate; do
+for folder in top bypass reset replay_banks buffer_reset syndrome_gate buffer_gate correction_gate; do
   find "$build/$folder" -maxdepth 1 -name '*.log' ! -name compile.log -delete 2>/dev/null
 done
 gates_make all
@@ -181,6 +181,24 @@ for bench in reset buffer_reset syndrome_gate buffer_gate correction_gate; do
     echo "gates: $name PASS"
   fi
 done
+
+# ============================================================================
+# Replays from every retransmit memory
+# ============================================================================
+
+if built replay_banks; then
+  log=$build/replay_banks/run.log
+  grep "^REPLAYS" "$log" 2>/dev/null | sed 's/^REPLAYS/gates: replay_banks/'
+  if ! grep -q "^BENCH PASS" "$log" 2>/dev/null; then
+    fail "replay_banks: $(grep -m1 '^BENCH' "$log" 2>/dev/null || echo 'no result')"
+    grep -m5 "^ERROR" "$log" 2>/dev/null | sed 's/^/    /'
+  elif ! grep -q "^GATES CHECK PASS" "$log"; then
+    fail "replay_banks: $(grep -m1 '^GATES CHECK' "$log" || echo 'no gate check result')"
+    grep -m5 "^GATES ERROR" "$log" | sed 's/^/    /'
+  else
+    echo "gates: replay_banks PASS ($(count "$log" memory_edges_checked) memory edges, $(count "$log" takes) takes checked)"
+  fi
+fi
 
 # ============================================================================
 # Events

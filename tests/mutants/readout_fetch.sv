@@ -3,7 +3,7 @@
 // while the codeword buffer's staging register is full and no read is held
 // ============================================================================
 //
-// The mutant of rtl/correction_unit.sv line 221 drops '!read_valid' from
+// The mutant of rtl/correction_unit.sv line 234 drops '!read_valid' from
 //
 //   fetch_make = fetch_more && (!read_valid || read_ready)
 //

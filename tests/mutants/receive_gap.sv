@@ -3,7 +3,7 @@
 // region's gate request
 // ============================================================================
 //
-// The mutant of rtl/codeword_buffer.sv line 55 leaves overflow_pulse out of
+// The mutant of rtl/codeword_buffer.sv line 56 leaves overflow_pulse out of
 // the reset, so a reset edge of the receive region loads pair_valid &&
 // pair_first && !slot_open instead of 0. Once the region has passed one
 // reset edge, pair_valid is 0 and stays 0 until the reset ends. The region's
