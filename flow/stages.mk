@@ -46,6 +46,9 @@ export CLOCK_TRUNK_CELLS      = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASA
                                 BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
 export CLOCK_GATE_SPREAD      = 12
 
+# Buffers on the scan clock's branches to the port multiplexers
+export SCAN_CLOCK_CELL        = BUFx8_ASAP7_75t_L
+
 # Leaf gates, which become SLVT with the other clock cells. A memory gate
 # drives one memory pin, as the BUFx8 driver before it did, and a register
 # gate drives the root of a tree of up to 2,728 registers, as a regional

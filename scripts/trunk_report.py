@@ -75,12 +75,17 @@ def leaf_pins(leaf_gates):
     return wanted
 
 
-def closure(label, clock_toggles, enable_high, gated_toggles):
+# A leaf gate's clock stops with its region too, so its gated clock may be
+# closed more often than its own enable says, never less. A memory's select
+# can be high in a cycle whose edge the region's gate holds back.
+def closure(label, clock_toggles, enable_high, gated_toggles, leaf=False):
     if clock_toggles <= 0:
         fail(f"{label} has a still clock in the activity")
     closed = 1.0 - enable_high
     from_clock = 1.0 - gated_toggles / clock_toggles
-    if abs(closed - from_clock) > CLOSURE_AGREEMENT:
+    below = closed - from_clock > CLOSURE_AGREEMENT
+    above = from_clock - closed > CLOSURE_AGREEMENT
+    if below or (above and not leaf):
         fail(f"{label}: closed {100 * closed:.2f}% of the time by its enable but "
              f"{100 * from_clock:.2f}% of the cycles by its gated clock")
     return closed, from_clock
@@ -101,7 +106,7 @@ def leaf_closure(activity, leaf_activity, name, gate):
     clock_toggles, _ = leaf_activity[(name, "CLK")]
     _, enable_high = leaf_activity[(name, "ENA")]
     gated_toggles, _ = leaf_activity[(name, "GCLK")]
-    closed, from_clock = closure(plain(name), core_toggles, enable_high, gated_toggles)
+    closed, from_clock = closure(plain(name), core_toggles, enable_high, gated_toggles, leaf=True)
     passed = gated_toggles / clock_toggles if clock_toggles > 0 else None
     memory_runs = None
     if gate["kind"] == "memory":

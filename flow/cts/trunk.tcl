@@ -35,6 +35,25 @@ foreach port {core_clk rxa_clk rxb_clk tx_clk} {
 }
 
 # ============================================================================
+# Scan clock to the port multiplexers
+# ============================================================================
+
+# scan_clk runs from its pin buffer on the south edge to all four
+# multiplexers. Unbuffered, its branches to the receive multiplexers at the
+# west and east edges gave 335 and 399 ps of slew against the 320 ps limit
+# (run release-1.1), so each multiplexer beside a port pin takes scan_clk
+# through a buffer halfway along its branch.
+foreach port {rxa_clk rxb_clk tx_clk} {
+    set mux    [dict get $roots $port]
+    set driver [[output_iterm [[$mux findITerm B1] getNet]] getInst]
+    lassign [cell_centre $driver] driver_x driver_y
+    lassign [cell_centre $mux] mux_x mux_y
+    insert_buffer -buffer_cell $::env(SCAN_CLOCK_CELL) -load_pins [get_pins [$mux getName]/B1] \
+        -location [list [expr {($driver_x + $mux_x) / 2.0 / $dbu}] [expr {($driver_y + $mux_y) / 2.0 / $dbu}]] \
+        -buffer_name scan_clk_$port -net_name scan_clk_$port
+}
+
+# ============================================================================
 # Gates at their regions' centres
 # ============================================================================
 

@@ -31,5 +31,22 @@ if {[llength $unrouted] > 0 || $violations > 0} {
     error "the ECO route left [llength $unrouted] nets without a wire and $violations DRC violations"
 }
 
+# The DEF carries no dont_touch, so the spare gates and their tie nets get
+# it back, as the spare-cell hook set it (flops excepted).
+set marked 0
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && ![[$inst getMaster] isSequential]} {
+        $inst setDoNotTouch 1
+        incr marked
+    }
+}
+foreach net [$block getNets] {
+    if {[regexp {^spare_.*_(low|high)$} [$net getName]]} {
+        $net setDoNotTouch 1
+        incr marked
+    }
+}
+puts "Spare gates, tie cells and tie nets marked dont_touch again: $marked"
+
 check_placement
 write_db $::env(RESULTS_DIR)/6_1_fill.odb

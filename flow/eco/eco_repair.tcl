@@ -40,6 +40,42 @@ global_route -start_incremental
 
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
 
+# The resizer leaves nets that reach a clock pin alone. scan_clk runs from
+# its pin buffer on the south edge to the four clock multiplexers, and the
+# receive multiplexers at the west and east edges saw 335 and 399 ps there
+# against the 320 ps limit (run release-1.1, first pass). A pin still over
+# its limit gets a buffer halfway between its net's driver and itself.
+utl::teeStringBegin
+report_check_types -max_slew -violators
+set slew_report [utl::teeStringEnd]
+set slew_index 0
+set slew_pins  {}
+foreach line [split $slew_report "\n"] {
+    if {![regexp {^\s*(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin_name] ||
+        [dict exists $slew_pins $pin_name]} {
+        continue
+    }
+    dict set slew_pins $pin_name 1
+    set load   [sta::sta_to_db_pin [get_pins $pin_name]]
+    set driver ""
+    foreach iterm [[$load getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    if {$driver eq ""} {
+        continue
+    }
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    lassign [[$load getInst] getLocation] load_x load_y
+    set x [expr {($driver_x + $load_x) / 2.0 / $dbu}]
+    set y [expr {($driver_y + $load_y) / 2.0 / $dbu}]
+    insert_buffer -buffer_cell $::env(ECO_SLEW_CELL) -load_pins [get_pins $pin_name] \
+        -location [list $x $y] -buffer_name eco_slew_$slew_index -net_name eco_slew_net_$slew_index
+    puts [format "Slew buffer eco_slew_%d for %s at (%.1f, %.1f) um" $slew_index $pin_name $x $y]
+    incr slew_index
+}
+
 # ============================================================================
 # Hold
 # ============================================================================

@@ -66,10 +66,16 @@ proc place_spare_cells {} {
                 }
             }
         }
-        if {[string match u_core_mux.* $name]} {
-            foreach iterm [$inst getITerms] {
-                if {[$iterm isOutputSignal]} {
-                    dict set region_clocks config [$iterm getNet]
+    }
+
+    # The free core clock is the output of the cell that the core_clk pin
+    # drives. u_core_mux also holds the inverter of its select, whose output
+    # clocked the configuration group's flops in run release-1.1.
+    foreach iterm [[[$block findBTerm core_clk] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            foreach output [[$iterm getInst] getITerms] {
+                if {[$output isOutputSignal]} {
+                    dict set region_clocks config [$output getNet]
                 }
             }
         }

@@ -33,15 +33,30 @@ def dont_use():
     sys.exit("check_spares.py: no DONT_USE in the Makefile")
 
 
-# A clock net is typed so by the tree builder, or before the tree is
-# driven by a regional gate or the core clock's test multiplexer.
-def clock_net(net):
-    if net.getSigType() == "CLOCK":
-        return True
-    for iterm in net.getITerms():
-        if iterm.isOutputSignal():
-            inst = iterm.getInst()
-            return inst.getMaster().getName().startswith("ICG") or inst.getName().startswith("u_core_mux")
+# A clock net leads back, through buffers and clock gates, to the cell that
+# a clock pin drives (its test multiplexer).
+def clock_net(net, block):
+    roots = set()
+    for port in ("core_clk", "rxa_clk", "rxb_clk", "tx_clk"):
+        for iterm in block.findBTerm(port).getNet().getITerms():
+            if iterm.isInputSignal():
+                roots.add(iterm.getInst().getName())
+    for _ in range(64):
+        driver = None
+        for iterm in net.getITerms():
+            if iterm.isOutputSignal():
+                driver = iterm.getInst()
+        if driver is None:
+            return False
+        if driver.getName() in roots:
+            return True
+        master = driver.getMaster().getName()
+        if not master.startswith(("BUF", "ICG")):
+            return False
+        clock_pin = driver.findITerm("CLK") if master.startswith("ICG") else driver.findITerm("A")
+        if clock_pin is None or clock_pin.getNet() is None:
+            return False
+        net = clock_pin.getNet()
     return False
 
 
@@ -122,7 +137,7 @@ def main():
                 continue
             net = iterm.getNet()
             if function == "dff" and pin == "CLK":
-                if net is None or not clock_net(net):
+                if net is None or not clock_net(net, block):
                     failures.append(f"{name}/CLK: not on a clock net ({net.getName() if net else 'no net'})")
                 continue
             expected = "TIEHI" if pin in HIGH_PINS else "TIELO"
