@@ -41,6 +41,10 @@ eco-07        route-05 database               ECO, GDS    +6.3     0.0       +8.
 eco-08        route-05 database, f492fc4      ECO, GDS    +6.3     0.0       +8.2    \-        \-     no cell added; its views committed
 release-1.0   commit 3e4f4ba, clean clone     signoff     +6.3     0.0       +8.2    0         0      SIGNOFF PASS, route-05 reproduced
 ci-03         commit 3e4f4ba, clean clone     quick pl.   \-       \-        \-      \-        \-     .ci/run 8 of 8 in 9 min 37 s
+power-01      commit 3e4f4ba, clean clone     ECO, power  +6.3     0.0       +8.2    0         \-     release-1.0 reproduced, 116.7 mW
+route-06      commit beae8e4 (leaf gates)     global rt.  +11.2    0.0       +15.0   0         \-     116,500 synthesized, four trees
+release-1.1   commit 517991c, clean clone     signoff     +13.0    0.0       +6.1    0         0      SIGNOFF FAIL on 4, 77.5 mW
+eco-09        release-1.1 database            ECO, GDS    +13.0    0.0       +6.9    \-        \-     2 slew and 2 hold buffers
 ============  ==============================  ==========  =======  ========  ======  ========  =====  ==============================
 
 The records of these runs are place_01.rst, place_02.rst, grt_01.rst,
@@ -48,7 +52,10 @@ place_03.rst, route_01.rst, eco_03.rst (eco-03 and eco-04),
 route_02.rst (route-02a and route-02b), route_03.rst (route-03 and
 eco-vt-01), eco_05.rst, route_04.rst (grt-04a, route-04 and eco-06), ci_01.rst
 (ci-01, ci-02 and ci-03), route_05.rst (route-05, eco-07 and eco-08) and
-release_10.rst (release-1.0). Route-01's figures are the flow's own
+release_10.rst (release-1.0), power_01.rst (power-01), route_06.rst
+(route-06) and release_11.rst (release-1.1 and eco-09). The eco-09
+figures are the ECO stage's own sessions and its router's check, run on a
+copy of release-1.1's base database; sign-off did not judge its layout. Route-01's figures are the flow's own
 extraction after routing (hold at the fast corner, DRC from the detailed
 router); the sign-off figures are in route_01.rst and route_03.rst.
 Run grt-01 used clock tree and routing scripts that were not yet

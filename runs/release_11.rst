@@ -1,0 +1,110 @@
+..
+   ===========================================================================
+   release_11.rst: the first clean-clone run of release 1.1
+   ===========================================================================
+
+============================================================
+Run release-1.1: clean-clone ``make signoff``, FAIL on four
+============================================================
+
+1. What was run
+===============
+
+Run release-1.1 is ``make signoff NUM_CORES=12 SIGNOFF_ARGS=--record`` in
+a clean clone of commit 517991c, with no build folder, from 23:45 on 22
+December to 02:08 on 23 December, as one command. The commit holds the
+memory clock gates, the receive leaf gates and the spare cells of
+*repeater_pcs: Specification*, section 18, with an empty tb/pending. Its
+stages up to the clock tree reproduced route-06's fourth tree exactly
+(latest sink 346.6 ps at placement parasitics, gate outputs within 6.9 ps,
+4,119 hold buffers), although route-06 ran at four threads.
+
+The sign-off run inside it gave SIGNOFF FAIL: 24 checks passed, and rtl,
+electrical, constrained and rebuilt failed (runs/reports/release_11/
+signoff_summary.txt). The own checks then failed on the spare-cell check,
+and ``make views`` stopped at the trunk report. Release 1.1 is therefore
+not signed off.
+
+2. Figures
+==========
+
+The power goal is met: the workload drew 77.5 mW at the typical corner,
+against 116.7 mW in release-1.0 and the 90 mW goal (goals 4 of 4 passed).
+The figures of the run are given in the table below.
+
+==================================  ====================  ================================
+Figure                              release-1.1           release-1.0
+==================================  ====================  ================================
+Power, workload at TT               77.5 mW               116.7 mW
+Setup, SS func                      +13.0 ps              +6.3 ps
+Hold, FF func and shift             +6.1 ps               +8.2 ps
+Clock pin slew at TT                57.7 ps (limit 60)    49.3 ps
+core_clk insertion, skew at SS      316.3 ps, 60.2 ps     309.1 ps, 50.8 ps
+Gate output spread, SS              9.6 ps                11.8 ps
+Flops behind gates that close       91.2% (16,088)        91.1% (15,864)
+Static IR drop                      0.36%                 0.67%
+Cells placed, utilization           119,052, 57.6%        115,991, 57.0%
+Coverage, lines and branches        99.0%, 98.6%          99.0%, 98.9%
+Mutants                             26/30, 20/20          27/30, 20/20
+==================================  ====================  ================================
+
+By group, the memories fell from 74.8 to 45.1 mW (40.0 of it the fixed
+2.5 mW a memory), the flip-flops from 20.9 to 14.2 mW and the clock
+network from 9.8 to 6.9 mW, and other logic stayed at 11.4 mW
+(runs/reports/release_11/power_breakdown.txt). A codeword-buffer memory
+now draws 3.11 mW and a retransmit memory 2.72 mW. Over the workload the
+pair gates were closed in 44.0% of the cycles, the result gates in 99.7%,
+the codeword-buffer memory gates in 82.3 to 82.6% and the retransmit memory
+gates in 95.2 to 95.7% (trunk_report.txt). Every leaf gate's enable met
+setup by 254 ps and hold by 92 ps or more at both corners (clocks.txt).
+Scan shift through the 16 chains, the four-state check and the shift
+exception proof passed.
+
+3. The four failures
+====================
+
+electrical: two pins over the 320 ps slew limit, the test inputs (B1) of
+the receive clock multiplexers, at 398.6 and 334.7 ps at SS. scan_clk runs
+unbuffered from its pin buffer on the south edge to all four multiplexers,
+and the resizer leaves a net that reaches a clock pin alone. The clock
+tree stage now buffers the branches to the three port multiplexers
+halfway (trunk.tcl), and the ECO stage buffers any pin that the resizer
+leaves over its limit. That ECO rule was run on this run's routed block
+as eco-09: both pins came under the limit, the router's check of the ECO
+route was clean, and hold rose to +6.9 ps.
+
+constrained: the eight spare flops of the configuration unit were clocked
+in no mode. The spare-cell hook took the last output net of any instance
+named u_core_mux, which was the inverter of the multiplexer's select, not
+the clock. The hook now takes the output of the cell that the core_clk pin
+drives, and the spare-cell check now traces every spare flop's clock back
+to a clock pin; on this run's database it fails on those eight flops. The
+same check showed that the ECO stage's DEF round trip drops the spare
+gates' dont_touch, which eco_merge.tcl now sets again.
+
+rebuilt: the committed LEF and Liberty views are release-1.0's, and no
+layout of this RTL had written views before the run.
+
+rtl: the comparison of the final netlist with the RTL found 2,540 of
+18,335 registers whose next states differ, most in the transmit units, the
+receive units, the correction units and the configuration unit, and the
+output status_uncorrect_a. equiv (final netlist against synthesis) passed,
+and gatesim passed all 24 runs on the synthesized and the final netlist.
+The same check on the placed database of route-06, before the clock tree,
+fails in the same way (2,540 registers), so the difference arises at
+synthesis or in the check's reading of the new RTL, not in the layout.
+Its cause has not been found.
+
+The trunk report stopped on the memory gates of the transmit regions: a
+memory's select can be high in a cycle whose edge the transmit gate holds
+back, so its gated clock is closed more often than its enable says. The
+report now fails a leaf gate only when its gated clock runs more often
+than its enable allows.
+
+4. Not done
+===========
+
+No run of the fixed flow has been made from an empty build, and the views
+of this RTL are not committed. The next run must first write them from a
+layout of the fixed flow, then reproduce it from a clean clone. CI was not
+timed on this commit.
