@@ -843,9 +843,12 @@ Synthesis           Cells     Area, um2 (memories included)  Flops
 First               121,363   26,970                         17,135
 Later               115,173   26,586                         17,904
 Frozen RTL          116,279   26,781                         \-
+Release 1.1         116,484   \-                             \-
 ==================  ========  =============================  ============
 
-The 16 memories take 11,236 um2 of the area. The planned size is corrected
+The 16 memories take 11,236 um2 of the area. Release 1.1 adds 1,110 spare
+cells and 222 tie cells after synthesis (section 18.4), which the placed
+count of 119,052 cells in run release-1.1 includes. The planned size is corrected
 to about 121,000 cells, and no function is cut to reach a size. The
 correction unit alone is about 22,900 cells per direction at its unit
 synthesis, mostly the eight per-slot copies of Lambda and Omega (section
@@ -1139,3 +1142,24 @@ Power is the sign-off command's power check on the sign-off workload at the
 typical corner. Its instance table is summed by unit and by cell class with
 scripts/power_breakdown.py, and the enable and select duties come from the
 workload run under the probe in tests/gate_duty.
+
+18.6 Results
+------------
+
+Run release-1.1 measured 77.5 mW on the workload at the typical corner,
+against 116.7 mW for release 1.0 and the 90 mW goal. The memories fell by
+29.7 mW (the 29.6 mW expected), the flip-flops by 6.7 mW and the clock
+network by 2.9 mW. The pair gates were closed in 44.0% of the cycles, the
+result gates in 99.7%, the codeword-buffer memory gates in 82.3 to 82.6%
+and the retransmit memory gates in 95.2 to 95.7%. A retransmit memory's
+gated clock is closed about 1.5 points more often than its enable says,
+because its select can be high in a cycle whose edge the transmit gate
+holds back.
+
+At the slow corner the latest core_clk sink arrived at 316.3 ps, the
+grouped registers behind the register gates at 266.2 to 316.3 ps and the
+memory pins at 280.6 to 310.8 ps. Every leaf gate's enable met setup by
+254 ps and hold by 92 ps or more. The register gates' branch runs from the
+receive gate's output through one BUFx8 driver and the gate to a tree of
+its own, in place of the region tree's root buffer, so it fits the region
+tree's segment of the insertion budget of section 14.5.
