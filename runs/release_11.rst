@@ -90,10 +90,22 @@ rtl: the comparison of the final netlist with the RTL found 2,540 of
 receive units, the correction units and the configuration unit, and the
 output status_uncorrect_a. equiv (final netlist against synthesis) passed,
 and gatesim passed all 24 runs on the synthesized and the final netlist.
-The same check on the placed database of route-06, before the clock tree,
-fails in the same way (2,540 registers), so the difference arises at
-synthesis or in the check's reading of the new RTL, not in the layout.
-Its cause has not been found.
+The check was repeated with ``signoff run --only rtl`` on earlier
+databases of the same RTL, as given in the table below. It passes on the
+synthesized netlist and fails in the same way from placement on, with the
+spare cells and without them, so the difference comes in with the floorplan
+or placement stages (scan swap and stitching, port buffers, design repair)
+acting on the new RTL, and not from the spare cells or the clock tree. Its
+cause has not been found.
+
+==============================================  ==================================
+Database                                        rtl
+==============================================  ==================================
+Synthesized netlist (route-06)                  PASS, 7 of 7 items
+Placed, route-06 (spare flops as in this run)   FAIL, 2,540 registers
+Clock tree stage, fixed spare hook (route-07)   FAIL, 2,540 registers
+The same with every spare and tie cell removed  FAIL, 2,540 registers
+==============================================  ==================================
 
 The trunk report stopped on the memory gates of the transmit regions: a
 memory's select can be high in a cycle whose edge the transmit gate holds
@@ -104,7 +116,11 @@ than its enable allows.
 4. Not done
 ===========
 
-No run of the fixed flow has been made from an empty build, and the views
+Run route-07 took the fixed flow in the main checkout through the clock
+tree stage (latest sink 343.2 ps at placement parasitics, gate outputs
+within 7.3 ps, the spare-cell check passing) and was stopped in detailed
+routing, because the rtl failure would change the layout again. No run of
+the fixed flow has been made from an empty build, and the views
 of this RTL are not committed. The next run must first write them from a
 layout of the fixed flow, then reproduce it from a clean clone. CI was not
 timed on this commit.
