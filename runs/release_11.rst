@@ -92,16 +92,17 @@ output status_uncorrect_a. equiv (final netlist against synthesis) passed,
 and gatesim passed all 24 runs on the synthesized and the final netlist.
 The check was repeated with ``signoff run --only rtl`` on earlier
 databases of the same RTL, as given in the table below. It passes on the
-synthesized netlist and fails in the same way from placement on, with the
-spare cells and without them, so the difference comes in with the floorplan
-or placement stages (scan swap and stitching, port buffers, design repair)
-acting on the new RTL, and not from the spare cells or the clock tree. Its
+synthesized netlist and fails in the same way from the floorplan stage on,
+with the spare cells and without them, so the difference comes in with the
+floorplan stage (the flow's buffer removal, the scan swap) acting on the
+new RTL, and not from the spare cells, placement or the clock tree. Its
 cause has not been found.
 
 ==============================================  ==================================
 Database                                        rtl
 ==============================================  ==================================
 Synthesized netlist (route-06)                  PASS, 7 of 7 items
+Floorplan, after the scan swap (route-07)       FAIL, 2,479 registers
 Placed, route-06 (spare flops as in this run)   FAIL, 2,540 registers
 Clock tree stage, fixed spare hook (route-07)   FAIL, 2,540 registers
 The same with every spare and tie cell removed  FAIL, 2,540 registers
