@@ -120,7 +120,9 @@ than its enable allows.
 Run route-07 took the fixed flow in the main checkout through the clock
 tree stage (latest sink 343.2 ps at placement parasitics, gate outputs
 within 7.3 ps, the spare-cell check passing) and was stopped in detailed
-routing, because the rtl failure would change the layout again. No run of
+routing, because the rtl failure would change the layout again. signoff
+--early on its global placement passed constrained with 19 of 19 items,
+so every register, the spare flops included, is clocked there. No run of
 the fixed flow has been made from an empty build, and the views
 of this RTL are not committed. The next run must first write them from a
 layout of the fixed flow, then reproduce it from a clean clone. CI was not
