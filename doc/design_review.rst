@@ -393,10 +393,12 @@ at 0 (clock_gate.sv line 12). That memory is never written, and no run of
 the top testbench replays a codeword held in it. The extra bench
 replay_banks_tb (tests/gates) replays from every retransmit memory of both
 transmitters and checks each replay against the codeword first sent, and
-fails on that mutant and on the same fault in transmit A's memory 3. The
-sign-off configuration lists it as an extra bench, so the mutant check
-counts the mutant as caught, except in a release run, which counts the top
-testbench alone. Each was worked through from the RTL, as
+fails on that mutant and on the same fault in transmit A's memory 3. It runs in
+``make gates``. As an extra bench of the sign-off configuration it passed
+the coverage check, but the mutant check's Verilator build of it fails on
+a fork inside a task (an undeclared fork variable in the generated C++), so
+it is not listed there and the mutant check still counts the mutant as a
+survivor. Each was worked through from the RTL, as
 listed below. None changes a port of the block in any state that a reset
 leads to, so no testbench run can catch them, and none is given one.
 ``make mutant-proofs`` (tests/mutants/run.sh) proves the first two by

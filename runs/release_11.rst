@@ -125,5 +125,12 @@ routing, because the rtl failure would change the layout again. signoff
 so every register, the spare flops included, is clocked there. No run of
 the fixed flow has been made from an empty build, and the views
 of this RTL are not committed. The next run must first write them from a
-layout of the fixed flow, then reproduce it from a clean clone. CI was not
-timed on this commit.
+layout of the fixed flow, then reproduce it from a clean clone.
+
+Run ci-04 was ``.ci/run`` in a clean clone of commit a643f55 with an empty
+HOME and ``CI_JOBS=15``: 8 of its 9 parts passed in 9 min 12 s, gates
+among them (2 min 59 s). The mutants part failed, because the mutant
+check's Verilator build of the extra bench replay_banks_tb stops on a fork
+inside a task. The extra bench was then taken out of the sign-off
+configuration; it stays in ``make gates``. CI was not run again after that
+change.
