@@ -534,12 +534,12 @@ $(VIEWS_DIR)/trunk_report.txt: $(VIEWS_DIR)/source.key $(VIEWS_ACTIVITY) flow/co
 views-test:
 	tests/views/run.sh $(VIEWS_DIR) $(VIEWS_ACTIVITY)
 
-# Pin, clock and scan tables for doc/integration.rst
 # Spare cells with their places on the routed block, for a metal-only ECO
 $(VIEWS_DIR)/repeater_pcs_spare_cells.tsv: $(VIEWS_DIR)/source.key scripts/spare_table.py
 	openroad -python -exit scripts/spare_table.py $(VIEWS_ODB) $@.new > /dev/null
 	mv $@.new $@
 
+# Pin, clock and scan tables for doc/integration.rst
 $(VIEWS_DIR)/integration_tables.rst: $(VIEWS_DIR)/repeater_pcs.lef $(VIEW_LIBS) $(VIEWS_SCAN) $(VIEWS_SHIFT) \
                                      scripts/integration_tables.py
 	python3 scripts/integration_tables.py $(VIEWS_DIR) --scan $(VIEWS_SCAN) --shift $(VIEWS_SHIFT) \

@@ -33,14 +33,18 @@ def dont_use():
     sys.exit("check_spares.py: no DONT_USE in the Makefile")
 
 
-# A clock net leads back, through buffers and clock gates, to the cell that
-# a clock pin drives (its test multiplexer).
-def clock_net(net, block):
+# The cells that the clock pins drive (their test multiplexers)
+def clock_roots(block):
     roots = set()
     for port in ("core_clk", "rxa_clk", "rxb_clk", "tx_clk"):
         for iterm in block.findBTerm(port).getNet().getITerms():
             if iterm.isInputSignal():
                 roots.add(iterm.getInst().getName())
+    return roots
+
+
+# A clock net leads back, through buffers and clock gates, to a clock root.
+def clock_net(net, roots):
     for _ in range(64):
         driver = None
         for iterm in net.getITerms():
@@ -75,6 +79,7 @@ def main():
     if odb.read_db(db, sys.argv[1]) is None:
         sys.exit(f"check_spares.py: cannot read {sys.argv[1]}")
     block = db.getChip().getBlock()
+    roots = clock_roots(block)
 
     barred = dont_use()
     failures = []
@@ -137,7 +142,7 @@ def main():
                 continue
             net = iterm.getNet()
             if function == "dff" and pin == "CLK":
-                if net is None or not clock_net(net, block):
+                if net is None or not clock_net(net, roots):
                     failures.append(f"{name}/CLK: not on a clock net ({net.getName() if net else 'no net'})")
                 continue
             expected = "TIEHI" if pin in HIGH_PINS else "TIELO"
