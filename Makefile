@@ -361,6 +361,8 @@ own-checks:
 	python3 scripts/check_shift_exceptions.py $(FINAL_NETLIST) \
 	  > $(OWN_CHECKS)/shift_exceptions.txt 2>&1 || status=1; \
 	tests/spares/run.sh $(FINAL_ODB) > $(OWN_CHECKS)/spare_cells.txt 2>&1 || status=1; \
+	RTL_STANDIN_CORES=$(NUM_CORES) tests/rtl_standin/run.sh $(FINAL_ODB) \
+	  > $(OWN_CHECKS)/rtl_standin.txt 2>&1 || status=1; \
 	tail -n 3 $(OWN_CHECKS)/*.txt; \
 	exit $$status
 
@@ -408,6 +410,18 @@ exceptions-test:
 
 gates:
 	tests/gates/run.sh
+
+# signoff's rtl check on the final netlist with the scan swap undone, which
+# stands in while that check fails on the scan flops (README, open items);
+# the -test target changes one gate as well and must fail
+.PHONY: rtl-standin rtl-standin-test
+rtl-standin:
+	RTL_STANDIN_CORES=$(NUM_CORES) tests/rtl_standin/run.sh $(FINAL_ODB)
+
+rtl-standin-test:
+	@if RTL_STANDIN_CORES=$(NUM_CORES) tests/rtl_standin/run.sh $(FINAL_ODB) --mutate; then \
+	  echo "rtl stand-in test: FAIL (the mutated netlist passed)"; exit 1; \
+	else echo "rtl stand-in test: PASS (the mutated netlist failed)"; fi
 
 .PHONY: triage-test
 triage-test:
