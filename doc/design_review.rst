@@ -394,11 +394,15 @@ the top testbench replays a codeword held in it. The extra bench
 replay_banks_tb (tests/gates) replays from every retransmit memory of both
 transmitters and checks each replay against the codeword first sent, and
 fails on that mutant and on the same fault in transmit A's memory 3. It runs in
-``make gates``. As an extra bench of the sign-off configuration it passed
-the coverage check, but the mutant check's Verilator build of it fails on
-a fork inside a task (an undeclared fork variable in the generated C++), so
-it is not listed there and the mutant check still counts the mutant as a
-survivor. Each was worked through from the RTL, as
+``make gates``, and it is an extra bench of the sign-off configuration.
+The mutant check's Verilator build of it first failed on a fork inside a
+task (an undeclared fork variable in the generated C++, run ci-04); its
+bring-up now hands the steps that run side by side to processes of their
+own, with the same log apart from a line number. With it the mutant check
+caught 27 of 30 mutants, the memory gate mutant among them, and 20 of 20
+in control logic (``make mutants`` after commit e81daef, 2 threads, 1,401
+s); the top testbench alone still catches 26 of 30. The three survivors
+of release 1.0 remain. Each was worked through from the RTL, as
 listed below. None changes a port of the block in any state that a reset
 leads to, so no testbench run can catch them, and none is given one.
 ``make mutant-proofs`` (tests/mutants/run.sh) proves the first two by

@@ -17,6 +17,14 @@ model = ["tb/fakeram_256x64.sv"]
 [power]
 workload = "test=workload"
 
+# Replays from every retransmit memory of both transmitters, each checked
+# against the codeword first sent, for the memory clock gates
+[[extra_bench]]
+top      = "replay_banks_tb"
+files    = ["tb/bench_line_pkg.sv", "tb/bench_board_pkg.sv", "tb/far_end.sv", "tb/line_monitor.sv",
+            "tests/gates/replay_banks_tb.sv"]
+plusargs = ["+test=replay_banks"]
+
 # ============================================================================
 # Implementation results
 # ============================================================================

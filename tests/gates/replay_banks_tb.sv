@@ -304,6 +304,69 @@ module replay_banks_tb;
     line_window[d] = 1'b0;
   endtask
 
+  // Side processes of the bring-up. The mutant check's Verilator build of
+  // this bench fails on a fork inside a task ("'__Vfork_3__sync' was not
+  // declared"), so the bring-up hands the steps that run side by side to
+  // these processes, one for each port and one for each reset release, and
+  // waits until each has acknowledged its request. Requests and
+  // acknowledgements are counts, so that no request is missed the way an
+  // event can be.
+  typedef enum int {JOB_RELEASE, JOB_LOCK, JOB_SETTLE} job_kind_t;
+  job_kind_t job_kind [2];
+  int        job_arg  [2];
+  bit        job_ok   [2];
+  int        job_req  [2];
+  int        job_ack  [2];
+  int        resets_req;
+  int        core_ack;
+  int        tx_ack;
+
+  task automatic run_job(int port);
+    case (job_kind[port])
+      JOB_RELEASE: release_port(port, job_arg[port]);
+      JOB_LOCK:    wait_lock(port, job_arg[port], job_ok[port]);
+      default:     settle(port, job_arg[port]);
+    endcase
+  endtask
+
+  for (genvar p = 0; p < 2; p++) begin : g_job
+    initial forever begin
+      wait (job_req[p] != job_ack[p]);
+      run_job(p);
+      job_ack[p] = job_req[p];
+    end
+  end
+
+  initial forever begin
+    wait (resets_req != core_ack);
+    @(posedge core_clk);
+    #0.1;
+    rst_n        = 1'b1;
+    status_watch = 1'b1;
+    core_ack     = resets_req;
+  end
+
+  initial forever begin
+    wait (resets_req != tx_ack);
+    @(posedge tx_clk);
+    #0.25;
+    tx_rst_n = 1'b1;
+    tx_ack   = resets_req;
+  end
+
+  function automatic void start_jobs(job_kind_t kind, int arg_a, int arg_b);
+    job_kind[0] = kind;
+    job_kind[1] = kind;
+    job_arg[0]  = arg_a;
+    job_arg[1]  = arg_b;
+    job_req[0]  = job_req[0] + 1;
+    job_req[1]  = job_req[1] + 1;
+  endfunction
+
+  task automatic wait_jobs();
+    wait (job_ack[0] == job_req[0] && job_ack[1] == job_req[1]);
+  endtask
+
   // Every domain out of reset together, both streams restarted with it
   task automatic bring_up();
     int lead     [2];
@@ -334,28 +397,17 @@ module replay_banks_tb;
       lock_falls[0]    = 0;
       lock_falls[1]    = 0;
       pinned_edge(0);
-      fork
-        begin
-          @(posedge core_clk);
-          #0.1;
-          rst_n        = 1'b1;
-          status_watch = 1'b1;
-        end
-        begin
-          @(posedge tx_clk);
-          #0.25;
-          tx_rst_n = 1'b1;
-        end
-        release_port(0, lead[0]);
-        release_port(1, lead[1]);
-      join
+      resets_req = resets_req + 1;
+      start_jobs(JOB_RELEASE, lead[0], lead[1]);
+      wait (core_ack == resets_req && tx_ack == resets_req);
+      wait_jobs();
       #1.0;
       new_epoch(0, restart_first[0] + 2);
       new_epoch(1, restart_first[1] + 2);
-      fork
-        wait_lock(0, 2, ok[0]);
-        wait_lock(1, 2, ok[1]);
-      join
+      start_jobs(JOB_LOCK, 2, 2);
+      wait_jobs();
+      ok[0] = job_ok[0];
+      ok[1] = job_ok[1];
       for (int p = 0; p < 2; p++) begin
         if (ok[p]) begin
           lead_full[p] = lead[p];
@@ -370,10 +422,8 @@ module replay_banks_tb;
       finish_bench();
     end
     note($sformatf("locked with %0d and %0d words of lead-in", lead[0], lead[1]));
-    fork
-      settle(0, restart_first[0] + 2);
-      settle(1, restart_first[1] + 2);
-    join
+    start_jobs(JOB_SETTLE, restart_first[0] + 2, restart_first[1] + 2);
+    wait_jobs();
   endtask
 
   // ==========================================================================
