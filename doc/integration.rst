@@ -19,19 +19,19 @@ the chip's PHY-to-PHY routes. The block runs its core at 1.0 GHz and its
 port clocks at 351.5625 MHz, as given in *repeater_pcs: Specification*,
 section 2.
 
-Every figure in this datasheet is taken from run release-1.0, the
-``make signoff`` of release 1.0 in a clean clone of commit 3e4f4ba (its
+Every figure in this datasheet is taken from run release-1.1b, the
+``make signoff`` of release 1.1 in a clean clone of commit e81daef (its
 routed database after the ECO stage, its sign-off run and ``make views``
 on it), unless another run is named. Tables marked as generated are
 copied from the output of scripts/integration_tables.py, which ``make
 views`` writes to build/views/integration_tables.rst.
 
-Release-1.0 is signed off: SIGNOFF PASS in both modes at every corner,
-and the release run of the sign-off command passed with no bar open. Its
-routed block is that of route-05, the first layout of the transmit gates
-that close between pacing steps (*repeater_pcs: Specification*, section
-14.2), which it reproduced exactly; its LEF and Liberty views are byte for
-byte those in views/.
+Release-1.1b gave SIGNOFF OPEN: every check passed in both modes at
+every corner but the rtl check, which stands open as a fault of the check
+itself (the README, section 3). Its routed block is that of route-08,
+which it reproduced exactly; its LEF and Liberty views are byte for byte
+those in views/. Release 1.0 (commit 3e4f4ba, run release-1.0) is signed
+off and has the same outline, pins and LEF.
 
 2. Views
 ========
@@ -41,7 +41,8 @@ without rerunning any stage, each with its use at chip level. It reads the
 flow's database by default, and VIEWS_ODB and VIEWS_DIR point it at an ECO
 variant or a copy. On route-05 the view files took about 8 minutes at six
 jobs, and on release-1.0 about 7 minutes at two. The LEF and the Liberty
-files are also committed under views/.
+files are also committed under views/, and so is the spare-cell table,
+which scripts/spare_table.py writes from the routed database.
 
 ==============================  =================================  ===============================================
 File                            Content                            Use
@@ -59,6 +60,9 @@ repeater_pcs_func.sdc, _shift   Mode constraints, resolved on      The block's o
 repeater_pcs.gds                Layout                             GDS merge, chip DRC and LVS
 repeater_pcs.odb                Routed database                    ECO on the block in OpenROAD
 repeater_pcs_scan_chains.tsv    Chain order, flop by flop          Pattern generation and chain tests
+repeater_pcs_spare_cells.tsv    Spare cells: name, cell,           Metal-only functional ECO
+                                function, region, group, place,
+                                tied inputs
 trunk_report.txt                core_clk trunk, domains, gates     The clock figures of section 4
 ==============================  =================================  ===============================================
 
@@ -132,36 +136,40 @@ skew is the spread between the earliest and latest sink.
 ==========  ==========  ==============  ==========  ==============  ==========
 Clock       Period      Insertion, SS   Skew, SS    Insertion, FF   Skew, FF
 ==========  ==========  ==============  ==========  ==============  ==========
-core_clk    1.000 ns    309.1 ps        50.8 ps     212.3 ps        47.0 ps
-rxa_clk     2.844 ns    114.0 ps        8.1 ps      71.9 ps         6.5 ps
-rxb_clk     2.844 ns    112.9 ps        6.3 ps      71.2 ps         5.7 ps
-tx_clk      2.844 ns    181.7 ps        24.0 ps     125.4 ps        20.4 ps
+core_clk    1.000 ns    325.9 ps        66.6 ps     218.1 ps        55.6 ps
+rxa_clk     2.844 ns    113.6 ps        8.0 ps      72.4 ps         8.3 ps
+rxb_clk     2.844 ns    114.4 ps        7.9 ps      72.7 ps         7.4 ps
+tx_clk      2.844 ns    185.2 ps        25.7 ps     126.7 ps        20.8 ps
 ==========  ==========  ==============  ==========  ==============  ==========
+
+Behind the regional gates sit 22 leaf gates: one in front of each memory,
+enabled by its select, and the pair and result gates of the receive
+units (*repeater_pcs: Specification*, section 18). At SS their register
+leaves arrive at 271.1 to 312.6 ps and the memory clock pins at 282.2 to
+318.8 ps, and every leaf gate's enable meets setup by 281.9 ps (SS) and
+hold by 88.8 ps (FF) or more (scripts/clock_report.py).
 
 The Liberty views give each clock port's clock tree path, from the port
 without a driver to the block's registers, as listed in the table below
 (generated). The chip's clock tree balances against these figures. For
-core_clk at SS the latest path, 275.1 ps, lies 34.0 ps below the trunk
-report. The latest sink (a flop of the solver's inverse unit) reads
-309.1 ps in OpenSTA with the sign-off constraints and 288.8 ps with the
-view's constraints, so the port driver of the sign-off constraints
-accounts for 20.3 ps. The remaining 13.7 ps lie between that sink's
-arrival and the tree path that write_timing_model writes, and have not
-been traced further.
+core_clk at SS the latest path, 290.8 ps, lies 35.1 ps below the trunk
+report's 325.9 ps, which is measured with the sign-off constraints' port
+driver. In release-1.0 that driver accounted for 20.3 of a 34.0 ps gap;
+the gap was not traced again in release-1.1b.
 
 ==========  =====  ===================  ===================
 Clock port  Mode   SS, ps (min to max)  FF, ps (min to max)
 ==========  =====  ===================  ===================
-core_clk    func   213.1 to 275.1       143.8 to 194.8
-rxa_clk     func   83.9 to 98.7         54.8 to 64.4
-rxb_clk     func   83.9 to 97.1         54.9 to 63.5
-scan_clk    shift  169.9 to 345.9       122.6 to 237.8
-tx_clk      func   128.8 to 159.5       90.0 to 114.0
+core_clk    func   213.1 to 290.8       140.1 to 200.2
+rxa_clk     func   84.5 to 97.9         54.4 to 64.7
+rxb_clk     func   84.5 to 98.7         55.2 to 65.0
+scan_clk    shift  183.0 to 313.5       121.0 to 213.7
+tx_clk      func   130.9 to 162.8       91.2 to 115.2
 ==========  =====  ===================  ===================
 
-The five gate outputs arrive within 11.8 ps of each other at SS and
-7.0 ps at FF, and 91.1% of the core_clk flops (15,864 of 17,419) are
-behind a gate. Over the sign-off workload (test=workload) the gates were
+The five gate outputs arrive within 5.2 ps of each other at SS and
+9.0 ps at FF, and 91.1% of the core_clk flops (16,088 of 17,651) are
+behind a gate, 7,232 of them behind a leaf gate as well. Over the sign-off workload (test=workload) the gates were
 closed for the share of cycles in the table below.
 It is read from the sign-off run's gate-level activity as 1 - P(ENA = 1)
 at each gate, the static probability of its enable, and checked against
@@ -182,7 +190,10 @@ its force bit in CONTROL, as *repeater_pcs: Specification*, section 14
 gives it. The workload receives on both ports throughout, so the receive
 gates close in about one cycle in a thousand. Each transmit gate opens
 for its unit's pacing steps and for offers that the unit can take, so it
-is closed in about a third of the cycles.
+is closed in about a third of the cycles. Behind the receive gates, the
+pair gates were closed in 43.96% of the cycles, the result gates in
+99.69%, the codeword-buffer memory gates in 82.3 to 82.6% and the
+retransmit memory gates in 95.2 to 95.7% (trunk_report.txt of the views).
 
 5. Resets
 =========
@@ -254,27 +265,27 @@ Chain  Input        Output        Domain    Flops  Polarity
 =====  ===========  ============  ========  =====  =========
 0      scan_in[0]   scan_out[0]   tx_clk    112    true
 1      scan_in[1]   scan_out[1]   rxa_clk   310    true
-2      scan_in[2]   scan_out[2]   core_clk  1340   true
-3      scan_in[3]   scan_out[3]   core_clk  1340   true
-4      scan_in[4]   scan_out[4]   core_clk  1340   true
-5      scan_in[5]   scan_out[5]   core_clk  1340   true
-6      scan_in[6]   scan_out[6]   core_clk  1340   true
-7      scan_in[7]   scan_out[7]   core_clk  1340   true
-8      scan_in[8]   scan_out[8]   core_clk  1340   true
-9      scan_in[9]   scan_out[9]   core_clk  1340   true
-10     scan_in[10]  scan_out[10]  core_clk  1340   true
-11     scan_in[11]  scan_out[11]  core_clk  1340   true
-12     scan_in[12]  scan_out[12]  core_clk  1340   true
-13     scan_in[13]  scan_out[13]  core_clk  1340   true
-14     scan_in[14]  scan_out[14]  core_clk  1337   inverting
+2      scan_in[2]   scan_out[2]   core_clk  1341   inverting
+3      scan_in[3]   scan_out[3]   core_clk  1341   inverting
+4      scan_in[4]   scan_out[4]   core_clk  1341   inverting
+5      scan_in[5]   scan_out[5]   core_clk  1341   inverting
+6      scan_in[6]   scan_out[6]   core_clk  1341   inverting
+7      scan_in[7]   scan_out[7]   core_clk  1341   inverting
+8      scan_in[8]   scan_out[8]   core_clk  1341   inverting
+9      scan_in[9]   scan_out[9]   core_clk  1341   inverting
+10     scan_in[10]  scan_out[10]  core_clk  1341   inverting
+11     scan_in[11]  scan_out[11]  core_clk  1341   inverting
+12     scan_in[12]  scan_out[12]  core_clk  1341   inverting
+13     scan_in[13]  scan_out[13]  core_clk  1341   inverting
+14     scan_in[14]  scan_out[14]  core_clk  1335   inverting
 15     scan_in[15]  scan_out[15]  rxb_clk   310    true
 =====  ===========  ============  ========  =====  =========
 
-The 16 chains hold 18,149 flops, and the longest needs 1,340 shift
+The 16 chains hold 18,159 flops, and the longest needs 1,341 shift
 cycles. ASAP7's scan flop has only an inverted output, so whether a
 chain inverts depends on its length and on the inverters in its links.
 The polarity column is the one that scripts/scan_shift.py measured
-through the final netlist of release-1.0's ECO stage, where every chain
+through the final netlist of release-1.1b's ECO stage, where every chain
 shifted clean.
 repeater_pcs_scan_chains.tsv lists each chain's flops by position,
 position 0 being the flop next to scan_in.
@@ -293,16 +304,16 @@ VDD  power   M7     56      0.032      5.76       2.208 to 319.008  2.151 to 160
 VSS  ground  M7     55      0.032      5.76       5.088 to 316.128  2.151 to 160.929
 ===  ======  =====  ======  =========  =========  ================  ================
 
-The sign-off run of release-1.0 gives the static IR drop in the table below,
-at the power of the sustained workload (116.7 mW at the typical corner). The supplies were ideal at every M7
+The sign-off run of release-1.1b gives the static IR drop in the table below,
+at the power of the sustained workload (77.5 mW at the typical corner). The supplies were ideal at every M7
 strap, so the drop in the chip's own grid down to the straps comes on
 top of these figures.
 
 ====  ==========  ==============  =================================
 Rail  Limit       Drop            Worst instance
 ====  ==========  ==============  =================================
-VDD   3% (21 mV)  0.67%, 4.67 mV  clkbuf_leaf_23_txb_gclk
-VSS   3% (21 mV)  0.61%, 4.24 mV  clkbuf_leaf_103_rxb_gclk
+VDD   3% (21 mV)  0.35%, 2.45 mV  clkbuf_leaf_69_rxa_gclk_regs
+VSS   3% (21 mV)  0.36%, 2.54 mV  clkbuf_leaf_69_rxa_gclk_regs
 ====  ==========  ==============  =================================
 
 8. Reserved M7 tracks
@@ -327,8 +338,8 @@ not a whole number of tracks wide.
 scripts/check_lef_reservation.py reads the LEF and the database and
 confirms that no obstruction or pin lies within the minimum spacing of a
 reserved track, and that every M7 shape of the block lies under an
-obstruction or a supply pin. On release-1.0 it found all 1,677 tracks open
-and all 3,475 M7 shapes covered. On the abstract as write_abstract_lef
+obstruction or a supply pin. On release-1.1b it found all 1,677 tracks open
+and all 3,486 M7 shapes covered. On the abstract as write_abstract_lef
 gives it, with the whole die obstructed on M7, it fails on every reserved
 track. scripts/check_m7_reservation.py confirms on the database itself
 that the block put no shape on a reserved track.
@@ -344,7 +355,7 @@ Figure                              Why it is an estimate
 ==================================  ===================================================================
 Memory timing                       fakeram_256x64 has only a typical Liberty view, timed at both
                                     corners with a cell derate of 0.90 and 1.10. No port's arc in
-                                    the views of release-1.0 starts or ends at a memory, as each
+                                    the views of release-1.1b starts or ends at a memory, as each
                                     view's comment attribute says, so the estimate lies in the
                                     block's internal slack.
 FF timing and SPEF                  ASAP7 has one set of extraction rules, so the SS and FF SPEF
@@ -358,10 +369,10 @@ IR drop                             Ideal supplies at every M7 strap (section 7)
 
 The open items are these:
 
-* Hold at FF is met by 8.2 ps in both modes, above the 5 ps that the ECO
+* Hold at FF is met by 6.0 ps in both modes, above the 5 ps that the ECO
   stage keeps for the chip's flat timing.
-* 13.7 ps of the gap between the Liberty's core_clk tree path and the
-  trunk report's insertion (section 4) are not traced to their cause.
+* Part of the gap between the Liberty's core_clk tree path and the
+  trunk report's insertion (section 4) is not traced to its cause.
 * Capture (test_mode 1, scan_en 0) is neither constrained nor modeled.
 * The LEF carries no antenna figures, since write_abstract_lef writes
   none. Chip nets into the block's pins are checked for antennas only in

@@ -848,7 +848,7 @@ Release 1.1         116,484   \-                             \-
 
 The 16 memories take 11,236 um2 of the area. Release 1.1 adds 1,110 spare
 cells and 222 tie cells after synthesis (section 18.4), which the placed
-count of 119,052 cells in run release-1.1 includes. The planned size is corrected
+count of 118,817 cells in run release-1.1b (119,052 in release-1.1) includes. The planned size is corrected
 to about 121,000 cells, and no function is cut to reach a size. The
 correction unit alone is about 22,900 cells per direction at its unit
 synthesis, mostly the eight per-slot copies of Lambda and Omega (section
@@ -1163,3 +1163,12 @@ memory pins at 280.6 to 310.8 ps. Every leaf gate's enable met setup by
 receive gate's output through one BUFx8 driver and the gate to a tree of
 its own, in place of the region tree's root buffer, so it fits the region
 tree's segment of the insertion budget of section 14.5.
+
+Run release-1.1b, the clean-clone layout of the mended flow (scan_clk
+branches buffered, spare flops on their region's clock), measured 77.5 mW
+again, within 0.03 mW of release-1.1 in every group. There the latest
+core_clk sink arrived at 325.9 ps at the slow corner with 66.6 ps of skew,
+the regional gate outputs lay within 5.2 ps (slow) and 9.0 ps (fast), the
+register-gate leaves at 271.1 to 312.6 ps and the memory clock pins at
+282.2 to 318.8 ps. Every leaf gate's enable met setup by 281.9 ps (slow)
+and hold by 88.8 ps (fast) or more.
