@@ -121,7 +121,15 @@ LEF reservation check found all 1,677 tracks open.
 ``signoff run --release`` was not run, since it allows nothing open and
 the rtl row is. The run recorded its figures in runs/signoff.csv.
 
-4. Not done
+4. Ci-06
+========
+
+Run ci-06 is ``.ci/run`` in a clean clone of commit 7f60709 (the extra
+bench back in the sign-off configuration, and these records) with an
+empty HOME and ``CI_JOBS=15``, on an otherwise idle machine. All nine
+parts passed in 12 min 13 s; mutants took 339 s with the extra bench.
+
+5. Not done
 ===========
 
 * The rtl check's failure on the scan flops is not understood from the
