@@ -418,10 +418,14 @@ gates:
 rtl-standin:
 	RTL_STANDIN_CORES=$(NUM_CORES) tests/rtl_standin/run.sh $(FINAL_ODB)
 
+# Only a failed item of the rtl check counts: a crash, a missing tool or an
+# unread report fails the test as well
 rtl-standin-test:
-	@if RTL_STANDIN_CORES=$(NUM_CORES) tests/rtl_standin/run.sh $(FINAL_ODB) --mutate; then \
-	  echo "rtl stand-in test: FAIL (the mutated netlist passed)"; exit 1; \
-	else echo "rtl stand-in test: PASS (the mutated netlist failed)"; fi
+	@output=$$(RTL_STANDIN_CORES=$(NUM_CORES) tests/rtl_standin/run.sh $(FINAL_ODB) --mutate); \
+	echo "$$output"; \
+	if echo "$$output" | grep -qE '^rtl stand-in: FAIL \((ports|outputs|registers|clocks|resets|macros|random):'; then \
+	  echo "rtl stand-in test: PASS (the mutated netlist failed the rtl check)"; \
+	else echo "rtl stand-in test: FAIL (the mutated netlist did not fail an item of the rtl check)"; exit 1; fi
 
 .PHONY: triage-test
 triage-test:
