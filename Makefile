@@ -72,14 +72,15 @@ SYNTH_INPUTS        = $(wildcard rtl/*.sv) flow/config.mk flow/constraints/func.
 FLOORPLAN_INPUTS    = $(KEYS)/synth flow/floorplan.py flow/pdn.tcl flow/scan/swap_flops.tcl \
                       flow/hooks/post_floorplan.tcl flow/hooks/pre_tapcell.tcl flow/hooks/post_pdn.tcl
 GLOBAL_PLACE_INPUTS = $(KEYS)/floorplan flow/scan/stitch_chains.tcl flow/scan/port_buffers.tcl \
-                      flow/hooks/post_global_place.tcl flow/hooks/spare_cells.tcl
+                      flow/hooks/post_global_place.tcl flow/hooks/spare_cells.tcl flow/hooks/spare_marks.tcl
 PLACE_INPUTS        = $(KEYS)/global_place flow/stages.mk flow/hooks/pre_resize.tcl flow/hooks/post_detail_place.tcl
 CTS_INPUTS          = $(KEYS)/place flow/stages.mk $(wildcard flow/cts/*.tcl)
 GRT_INPUTS          = $(KEYS)/cts flow/route/pre_global_route.tcl flow/route/post_global_route.tcl \
                       flow/route/slack_table.tcl
 ROUTE_INPUTS        = $(KEYS)/grt flow/route/pre_detail_route.tcl
 FINAL_INPUTS        = $(KEYS)/route flow/route/pre_final_report.tcl flow/route/final_timing.tcl
-ECO_INPUTS          = $(KEYS)/final $(wildcard flow/eco/*) flow/constraints/func.sdc flow/constraints/shift.sdc
+ECO_INPUTS          = $(KEYS)/final $(wildcard flow/eco/*) flow/constraints/func.sdc flow/constraints/shift.sdc \
+                      flow/cts/clock_edit.tcl flow/hooks/spare_marks.tcl
 
 $(KEYS)/synth:        $(SYNTH_INPUTS)
 $(KEYS)/floorplan:    $(FLOORPLAN_INPUTS)
@@ -157,7 +158,8 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 # placement leave this floorplan unchanged, so the script starts from it.
 CI_RESULTS         = $(FLOW_WORK)/results/asap7/repeater_pcs/ci
 QUICK_PLACE_INPUTS = $(KEYS)/floorplan flow/quick_place.tcl flow/scan/stitch_chains.tcl \
-                     flow/scan/port_buffers.tcl flow/hooks/post_global_place.tcl flow/hooks/spare_cells.tcl
+                     flow/scan/port_buffers.tcl flow/hooks/post_global_place.tcl flow/hooks/spare_cells.tcl \
+                     flow/hooks/spare_marks.tcl
 
 $(KEYS)/quick_place: $(QUICK_PLACE_INPUTS)
 
@@ -361,8 +363,7 @@ own-checks:
 	python3 scripts/check_shift_exceptions.py $(FINAL_NETLIST) \
 	  > $(OWN_CHECKS)/shift_exceptions.txt 2>&1 || status=1; \
 	tests/spares/run.sh $(FINAL_ODB) > $(OWN_CHECKS)/spare_cells.txt 2>&1 || status=1; \
-	RTL_STANDIN_CORES=$(NUM_CORES) tests/rtl_standin/run.sh $(FINAL_ODB) \
-	  > $(OWN_CHECKS)/rtl_standin.txt 2>&1 || status=1; \
+	$(RTL_STANDIN) > $(OWN_CHECKS)/rtl_standin.txt 2>&1 || status=1; \
 	tail -n 3 $(OWN_CHECKS)/*.txt; \
 	exit $$status
 
@@ -413,15 +414,18 @@ gates:
 
 # signoff's rtl check on the final netlist with the scan swap undone, which
 # stands in while that check fails on the scan flops (README, open items);
-# the -test target changes one gate as well and must fail
+# the -test target changes one gate as well and must fail. own-checks runs
+# the same command line.
+RTL_STANDIN = RTL_STANDIN_CORES=$(NUM_CORES) tests/rtl_standin/run.sh $(FINAL_ODB)
+
 .PHONY: rtl-standin rtl-standin-test
 rtl-standin:
-	RTL_STANDIN_CORES=$(NUM_CORES) tests/rtl_standin/run.sh $(FINAL_ODB)
+	$(RTL_STANDIN)
 
 # Only a failed item of the rtl check counts: a crash, a missing tool or an
 # unread report fails the test as well
 rtl-standin-test:
-	@output=$$(RTL_STANDIN_CORES=$(NUM_CORES) tests/rtl_standin/run.sh $(FINAL_ODB) --mutate); \
+	@output=$$($(RTL_STANDIN) --mutate); \
 	echo "$$output"; \
 	if echo "$$output" | grep -qE '^rtl stand-in: FAIL \((ports|outputs|registers|clocks|resets|macros|random):'; then \
 	  echo "rtl stand-in test: PASS (the mutated netlist failed the rtl check)"; \

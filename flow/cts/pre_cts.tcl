@@ -39,8 +39,13 @@ dict for {region gate} $gates {
             continue
         }
 
-        # A register gate sits beside its regional gate, so that the trees
-        # below the two start together
+        # A register gate goes beside its regional gate. The builder gave
+        # the gate's tree the same first buffer with and without this move,
+        # and post_cts.tcl puts the gate here again, so the move only shifts
+        # the cells that legalization displaces. Without it the tree stage's
+        # gate output spread was 10.7 ps for 7.3, and its latest core_clk
+        # sink came at 350.7 ps for 343.2 (run cts-01, same placement), so it
+        # stays until the layout changes for another reason.
         lassign [cell_centre $gate] x y
         set row [[[lindex [$block getRows] 0] getSite] getHeight]
         set offset [expr {[llength [lsearch -all -index 1 $::register_gates [$gated_net getName]]] + 1}]

@@ -44,13 +44,10 @@ foreach port {core_clk rxa_clk rxb_clk tx_clk} {
 # (run release-1.1), so each multiplexer beside a port pin takes scan_clk
 # through a buffer halfway along its branch.
 foreach port {rxa_clk rxb_clk tx_clk} {
-    set mux    [dict get $roots $port]
-    set driver [[output_iterm [[$mux findITerm B1] getNet]] getInst]
-    lassign [cell_centre $driver] driver_x driver_y
-    lassign [cell_centre $mux] mux_x mux_y
-    insert_buffer -buffer_cell $::env(SCAN_CLOCK_CELL) -load_pins [get_pins [$mux getName]/B1] \
-        -location [list [expr {($driver_x + $mux_x) / 2.0 / $dbu}] [expr {($driver_y + $mux_y) / 2.0 / $dbu}]] \
-        -buffer_name scan_clk_$port -net_name scan_clk_$port
+    set mux [dict get $roots $port]
+    if {![buffer_halfway [$mux getName]/B1 $::env(SCAN_CLOCK_CELL) scan_clk_$port scan_clk_$port]} {
+        error "trunk.tcl: scan_clk has no driver at [$mux getName]/B1"
+    }
 }
 
 # ============================================================================

@@ -32,20 +32,9 @@ if {[llength $unrouted] > 0 || $violations > 0} {
 }
 
 # The DEF carries no dont_touch, so the spare gates and their tie nets get
-# it back, as the spare-cell hook set it (flops excepted).
-set marked 0
-foreach inst [$block getInsts] {
-    if {[string match spare_* [$inst getName]] && ![[$inst getMaster] isSequential]} {
-        $inst setDoNotTouch 1
-        incr marked
-    }
-}
-foreach net [$block getNets] {
-    if {[regexp {^spare_.*_(low|high)$} [$net getName]]} {
-        $net setDoNotTouch 1
-        incr marked
-    }
-}
+# it back by the spare-cell hook's rule.
+source [file join [file dirname [info script]] .. hooks spare_marks.tcl]
+set marked [mark_spare_cells $block]
 puts "Spare gates, tie cells and tie nets marked dont_touch again: $marked"
 
 check_placement

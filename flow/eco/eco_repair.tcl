@@ -5,6 +5,7 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source [file join [file dirname [info script]] eco_common.tcl]
+source [file join [file dirname [info script]] .. cts clock_edit.tcl]
 set block [open_eco_session $::env(FUNC_SDC_FILE) [list slow $::env(SPEF_SLOW) fast $::env(SPEF_FAST)]]
 set dbu   [$block getDbUnitsPerMicron]
 
@@ -44,7 +45,8 @@ repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_M
 # its pin buffer on the south edge to the four clock multiplexers, and the
 # receive multiplexers at the west and east edges saw 335 and 399 ps there
 # against the 320 ps limit (run release-1.1, first pass). A pin still over
-# its limit gets a buffer halfway between its net's driver and itself.
+# its limit gets a buffer halfway between its net's driver and itself
+# (buffer_halfway in flow/cts/clock_edit.tcl, which the trunk uses too).
 utl::teeStringBegin
 report_check_types -max_slew -violators
 set slew_report [utl::teeStringEnd]
@@ -56,23 +58,9 @@ foreach line [split $slew_report "\n"] {
         continue
     }
     dict set slew_pins $pin_name 1
-    set load   [sta::sta_to_db_pin [get_pins $pin_name]]
-    set driver ""
-    foreach iterm [[$load getNet] getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver $iterm
-        }
-    }
-    if {$driver eq ""} {
+    if {![buffer_halfway $pin_name $::env(ECO_SLEW_CELL) eco_slew_$slew_index eco_slew_net_$slew_index]} {
         continue
     }
-    lassign [[$driver getInst] getLocation] driver_x driver_y
-    lassign [[$load getInst] getLocation] load_x load_y
-    set x [expr {($driver_x + $load_x) / 2.0 / $dbu}]
-    set y [expr {($driver_y + $load_y) / 2.0 / $dbu}]
-    insert_buffer -buffer_cell $::env(ECO_SLEW_CELL) -load_pins [get_pins $pin_name] \
-        -location [list $x $y] -buffer_name eco_slew_$slew_index -net_name eco_slew_net_$slew_index
-    puts [format "Slew buffer eco_slew_%d for %s at (%.1f, %.1f) um" $slew_index $pin_name $x $y]
     incr slew_index
 }
 

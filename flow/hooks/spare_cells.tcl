@@ -2,6 +2,8 @@
 # spare_cells.tcl: tied spare cell groups for metal-only ECOs
 # ============================================================================
 
+source [file join [file dirname [info script]] spare_marks.tcl]
+
 # The flow sources hooks inside one of its procedures, whose variables the
 # scan scripts share, so the insertion runs in a procedure of its own.
 proc place_spare_cells {} {
@@ -274,11 +276,14 @@ proc place_spare_cells {} {
     }
 
     # global_connect skips a dont_touch instance (ODB-0383), so the supplies are
-    # connected before the marking. The flops stay unmarked, because the clock
-    # tree builder stops on a dont_touch flop (ODB-0370).
+    # connected before the marking. The rule (spare_marks.tcl) leaves the flops
+    # unmarked, and must mark just the gates, tie cells and tie nets made here.
     global_connect
-    set_dont_touch [get_cells $marked]
-    set_dont_touch [get_nets $tie_nets]
+    set count [mark_spare_cells $block]
+    if {$count != [llength $marked] + [llength $tie_nets]} {
+        error "spare_cells.tcl: the dont_touch rule marked $count, not the\
+            [expr {[llength $marked] + [llength $tie_nets]}] spare gates, tie cells and tie nets made here"
+    }
 
     # ============================================================================
     # Table
