@@ -56,6 +56,8 @@ rtl-02        route-08 ECO database           rtl check   \-       \-        \- 
 cts-01        route-08 placed database        clock tree  +10.5    \-        +14.8   \-        \-     no pre_cts move: worse spread
 route-09      commit fbb31e4 (review notes)   ECO         \-       \-        \-      \-        \-     exit 0, databases lost
 ci-07         commit fbb31e4, clean clone     quick pl.   \-       \-        \-      \-        \-     .ci/run 9 of 9 in 30 min (3 jobs)
+rtl-03        commit 41fe0ef floorplan db     rtl check   \-       \-        \-      \-        \-     same 2,479 registers differ
+release-1.1c  commit fbb31e4, clean clone     signoff     +9.1     0.0       +6.0    0         0      SIGNOFF OPEN (rtl tool), 77.5 mW
 ============  ==============================  ==========  =======  ========  ======  ========  =====  ==============================
 
 The records of these runs are place_01.rst, place_02.rst, grt_01.rst,
@@ -66,7 +68,8 @@ eco-vt-01), eco_05.rst, route_04.rst (grt-04a, route-04 and eco-06), ci_01.rst
 release_10.rst (release-1.0), power_01.rst (power-01), route_06.rst
 (route-06), release_11.rst (release-1.1, eco-09, route-07 and ci-04),
 rtl_01.rst (rtl-01) and release_11b.rst (route-08, ci-05, release-1.1b and
-ci-06) and route_09.rst (rtl-02, cts-01, route-09 and ci-07). Cts-01's
+ci-06) and route_09.rst (rtl-02, cts-01, route-09 and ci-07) and release_11c.rst
+(rtl-03 and release-1.1c). Cts-01's
 slack is the clock tree stage's own log. Route-08's and release-1.1b's slack is sign-off's on the
 same ECO database; ci-05 ran at ``CI_JOBS=6`` beside route-08. The eco-09
 figures are the ECO stage's own sessions and its router's check, run on a
