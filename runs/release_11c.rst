@@ -76,12 +76,13 @@ behind gates that close, all clock targets met), the M7 reservation, the
 layout figures, the four-state reset check, the shift exception proof and
 the spare-cell check (1,110 cells in 111 groups, 0.94%) passed with equal
 text, and scan shift through all 16 chains passed with equal text but for
-its run time (378 s). The rtl stand-in had put the 18,159
-scan flops back to their DFFHQN twins (SE traced through 1,067 nets of the
-scan_en tree) and was still in signoff's rtl check when these records
-were written, 25 minutes in; its result, and the trunk report of ``make
-views`` that follows it, are not part of this record. The stand-in's last
-result is release-1.1b's (PASS, 7 of 7 items).
+its run time (378 s). The rtl stand-in put the 18,159 scan flops back
+to their DFFHQN twins (SE traced through 1,067 nets of the scan_en tree),
+and signoff's rtl check passed 7 of 7 items on that netlist; 61 of 55,993
+compare points rest on its random runs, as in release-1.1b
+(runs/reports/release_11c/rtl_standin.txt). The trunk report of ``make
+views``, which follows it, was still running when these records were
+written and is not part of this record.
 
 ``signoff run --release`` was not run, since it allows nothing open and
 the rtl row is.
@@ -90,8 +91,8 @@ the rtl row is.
 ===========
 
 * The rtl check's scripts were not read; the row stays a tool item.
-* The rtl stand-in and ``make views`` of release-1.1c did not finish
-  before these records (section 3).
+* ``make views`` of release-1.1c (the trunk report) did not finish before
+  these records (section 3).
 * The databases of release-1.1c could not be compared with release-1.1b's,
   which are gone with the old machine; the flow's log gives the first 20
   characters of each database's SHA-1, and of the earlier runs only global
