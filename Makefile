@@ -31,7 +31,7 @@ help:
 	@echo "eco            VT swaps, slew and hold repair on the routed block (variant eco)"
 	@echo "signoff        synthesis to GDS, the ECO stage, the sign-off run on its database, own checks and views"
 	@echo "views          LEF, Liberty, netlist, SPEF, SDC and trunk report of the routed block"
-	@echo "views-test     the view checks on faulty LEF and activity files"
+	@echo "views-test     the view checks on faulty LEF, Liberty and activity files"
 	@echo "model          reference model tests and the Murphi replay models"
 	@echo "bench          signoff lock, design, bench and coverage checks"
 	@echo "mutants        signoff mutant check of the bench"
@@ -528,7 +528,8 @@ $(VIEW_WORK)/%.sdc: flow/constraints/%.sdc flow/views/view_sdc.py
 # $(1) mode, $(2) corner label, $(3) flow corner, $(4) SPEF. The SS session
 # also writes the mode's SDC with the port drivers and loads put back.
 define timing_view
-$(VIEWS_DIR)/repeater_pcs_$(1)_$(2).lib: $(VIEWS_DIR)/source.key $(VIEW_WORK)/$(1).sdc flow/views/timing_view.tcl
+$(VIEWS_DIR)/repeater_pcs_$(1)_$(2).lib: $(VIEWS_DIR)/source.key $(VIEW_WORK)/$(1).sdc flow/views/timing_view.tcl \
+                                         $(VIEWS_DIR)/repeater_pcs.lef scripts/check_view_lib.tcl
 	rm -f $$@
 	VIEW_MODE=$(1) VIEW_LABEL=$(2) VIEW_CORNER=$(3) VIEW_ODB=$(VIEWS_ODB) VIEW_SPEF=$(4) \
 	VIEW_SDC=$(VIEW_WORK)/$(1).sdc VIEW_PORTS_SDC=$(VIEW_WORK)/$(1)_ports.sdc VIEW_LIB=$$@ \
@@ -536,6 +537,9 @@ $(VIEWS_DIR)/repeater_pcs_$(1)_$(2).lib: $(VIEWS_DIR)/source.key $(VIEW_WORK)/$(
 	  $(ORFS) NUM_CORES=1 CORNERS=$(3) LOG_DIR=$(VIEW_LOGS) run \
 	  RUN_SCRIPT=$(CURDIR)/flow/views/timing_view.tcl RUN_LOG_NAME_STEM=$(1)_$(2) > /dev/null
 	@test -s $$@ || { echo "views: $$@ was not written"; exit 1; }
+	@VIEW_LIB=$$@ VIEW_LEF=$(VIEWS_DIR)/repeater_pcs.lef openroad -no_splash -exit -threads 1 \
+	  scripts/check_view_lib.tcl 2>&1 | grep "^view lib:" | tee $(VIEW_LOGS)/check_$(1)_$(2).log | grep -q PASS \
+	  || { cat $(VIEW_LOGS)/check_$(1)_$(2).log; rm -f $$@; exit 1; }
 endef
 
 $(foreach mode,func shift,$(eval $(call timing_view,$(mode),ss,slow,$(VIEWS_SPEF_SS))))
@@ -552,7 +556,7 @@ $(VIEWS_DIR)/trunk_report.txt: $(VIEWS_DIR)/source.key $(VIEWS_ACTIVITY) flow/co
 	  --activity $(VIEWS_ACTIVITY) --run '$(VIEWS_RUN)' --out $@.new > /dev/null
 	mv $@.new $@
 
-# The LEF and trunk report checks on faulty copies of the views
+# The LEF, Liberty and trunk report checks on faulty copies of the views
 views-test:
 	tests/views/run.sh $(VIEWS_DIR) $(VIEWS_ACTIVITY)
 

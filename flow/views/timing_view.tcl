@@ -53,9 +53,37 @@ set caveat "fakeram_256x64 has a typical view only. Its [llength $memories] memo
 timed at this corner with the SDC's cell derate (0.90 early, 1.10 late), $reach."
 puts "Ports timed through a memory: [llength $ports]"
 
+# ============================================================================
+# Area and leakage
+# ============================================================================
+
+# write_timing_model gives the cell the sum of its instances' areas, with no
+# semicolon, and no leakage. A hard block takes the area of its outline, as
+# in the LEF, and the leakage of all its cells and memories at this corner
+# (the memories' from their typical view), in the library's unit of 1 pW.
+set block   [ord::get_db_block]
+set die     [$block getDieArea]
+set dbu     [$block getDbUnitsPerMicron]
+set outline [expr {double([$die dx]) * [$die dy] / $dbu / $dbu}]
+sta::redirect_string_begin
+report_power -corner $corner -digits 6
+set report [sta::redirect_string_end]
+if {![regexp -line {^Total +(\S+) +(\S+) +(\S+) +(\S+)} $report -> - - leakage -]
+    || ![string is double -strict $leakage] || $leakage <= 0.0} {
+    error "timing_view.tcl: no leakage power in the power report at corner $corner:\n$report"
+}
+puts [format "Outline area %.3f um2, leakage %.4f mW" $outline [expr {$leakage * 1e3}]]
+
 set input  [open $raw]
 set text   [read $input]
 close $input
+if {![regexp -indices -line {^    area : ([0-9.]+) *;?$} $text found cells]} {
+    error "timing_view.tcl: no cell area in $raw"
+}
+set cells [string range $text {*}$cells]
+set text  [string replace $text {*}$found [format \
+    "    area : %.3f;\n    cell_leakage_power : %.0f;" $outline [expr {$leakage * 1e12}]]]
+
 # The caveat goes into the library's own comment attribute, which
 # write_timing_model leaves empty.
 if {![regexp -indices -line {^  comment +: "";$} $text found]} {
@@ -70,6 +98,8 @@ puts $output "   Constraints [file tail $::env(VIEW_SDC)] from flow/constraints/
 puts $output "   by flow/views/view_sdc.py, without port drivers and loads"
 puts $output "   fakeram_256x64 has a typical view only: see the comment attribute for the"
 puts $output "   ports whose arcs start or end at a memory ([llength $ports] in this view)."
+puts $output "   area is the outline's (its cells and memories take $cells um2);"
+puts $output "   cell_leakage_power is that of every cell and memory at this corner."
 puts $output "   ========================================================================= */"
 puts -nonewline $output [string replace $text {*}$found "  comment : \"$caveat\";"]
 close $output

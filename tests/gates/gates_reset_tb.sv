@@ -169,29 +169,12 @@ module gates_reset_tb;
   logic        status_config_error;
   logic [15:0] scan_out;
 
+  // Every port but the scan inputs has a signal of its own name here
   repeater_pcs dut (
-    .core_clk            (core_clk),
-    .rst_n               (rst_n),
-    .rxa_clk             (rxa_clk),
-    .rxa_rst_n           (rxa_rst_n),
-    .rxa_data            (rxa_data),
-    .rxb_clk             (rxb_clk),
-    .rxb_rst_n           (rxb_rst_n),
-    .rxb_data            (rxb_data),
-    .tx_clk              (tx_clk),
-    .tx_rst_n            (tx_rst_n),
-    .txa_data            (txa_data),
-    .txb_data            (txb_data),
-    .status_lock_a       (status_lock_a),
-    .status_lock_b       (status_lock_b),
-    .status_uncorrect_a  (status_uncorrect_a),
-    .status_uncorrect_b  (status_uncorrect_b),
-    .status_config_error (status_config_error),
-    .scan_clk            (scan_clk),
-    .scan_en             (1'b0),
-    .test_mode           (1'b0),
-    .scan_in             (16'd0),
-    .scan_out            (scan_out)
+    .*,
+    .scan_en   (1'b0),
+    .test_mode (1'b0),
+    .scan_in   (16'd0)
   );
 
   far_end #(.PORT(0)) u_far_a (

@@ -9,7 +9,7 @@ activity=${2:-build/signoff/full/activity/activity.tcl}
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
 
-for file in "$views/repeater_pcs.lef" "$views/repeater_pcs.odb" "$activity"; do
+for file in "$views/repeater_pcs.lef" "$views/repeater_pcs.odb" "$views/repeater_pcs_func_ss.lib" "$activity"; do
     [ -s "$file" ] || { echo "views test: no $file"; exit 1; }
 done
 
@@ -61,6 +61,40 @@ expect lef_good  pass check_lef good
 expect lef_whole fail check_lef whole
 expect lef_edge  fail check_lef edge
 expect lef_bare  fail check_lef bare
+
+# ============================================================================
+# Liberty view
+# ============================================================================
+
+# LIB NAME: the func SS view rewritten by the Python expression EDIT on its text
+lib() {
+    python3 - "$views/repeater_pcs_func_ss.lib" "$work/$1.lib" "$2" <<'PYTHON'
+import re, sys
+text = open(sys.argv[1]).read()
+text = eval(sys.argv[3])
+open(sys.argv[2], "w").write(text)
+PYTHON
+}
+
+check_lib() {
+    VIEW_LIB="$work/$1.lib" VIEW_LEF="$views/repeater_pcs.lef" openroad -no_splash -exit -threads 1 \
+        scripts/check_view_lib.tcl
+}
+
+lib good      'text'
+# Cut off inside the first pin group
+lib truncated 'text[:text.index("pin(")] + "pin(\"core_clk\") {\n"'
+# The sum of the cells' areas, as write_timing_model gives it
+lib cells     're.sub(r"area : [0-9.]+;", "area : 28823.650;", text, count=1)'
+# No leakage, and a leakage of zero
+lib leakless  're.sub(r"\n *cell_leakage_power : [^;]*;", "", text)'
+lib zero      're.sub(r"cell_leakage_power : [^;]*;", "cell_leakage_power : 0;", text)'
+
+expect lib_good      pass check_lib good
+expect lib_truncated fail check_lib truncated
+expect lib_cells     fail check_lib cells
+expect lib_leakless  fail check_lib leakless
+expect lib_zero      fail check_lib zero
 
 # ============================================================================
 # Trunk report inputs
