@@ -29,8 +29,11 @@ views`` writes to build/views/integration_tables.rst.
 Release-1.1b gave SIGNOFF OPEN: every check passed in both modes at
 every corner but the rtl check, which stands open as a fault of the check
 itself (the README, section 3). Its routed block is that of route-08,
-which it reproduced exactly; its LEF and Liberty views are byte for byte
-those in views/. Release 1.0 (commit 3e4f4ba, run release-1.0) is signed
+which it reproduced exactly; its LEF is byte for byte that in views/.
+The Liberty views in views/ were written by run views-02 from the ECO
+database of run release-1.1c, the same command in a clean clone of commit
+fbb31e4, whose views equalled release-1.1b's; views-02 added the area and
+leakage of section 2 and changed nothing else in them. Release 1.0 (commit 3e4f4ba, run release-1.0) is signed
 off and has the same outline, pins and LEF.
 
 2. Views
@@ -75,6 +78,21 @@ counts a port's driving cell into every arc and the load belongs to the
 chip. The mode SDC in the views has them put back. A gate enable tied
 high would be set to don't-care, as OpenSTA passes no clock through such a
 gate, but no enable is tied since the transmit gate change.
+
+write_timing_model gives the cell the sum of its instances' areas
+(28,823.7 um2) and no leakage. flow/views/timing_view.tcl puts in the
+outline's area, 52,485.7 um2 as in the LEF, and a cell_leakage_power taken
+from OpenSTA's power report at the view's corner over every cell and
+memory (the memories' from their typical view): 2.517 mW in func SS,
+2.095 mW in func FF, 2.511 and 2.095 mW in shift (run views-02). The FF
+figure is the lower one because the kit's FF libraries are at 0 C and its
+SS libraries at 100 C. The views
+carry no internal or switching power, which follow the chip's activity:
+the block's sign-off figure is 77.5 mW at TT on the workload.
+scripts/check_view_lib.tcl reads each view back in a session of its own
+and fails ``make views`` on a view that OpenSTA cannot read, on another
+area or on a missing or zero leakage; ``make views-test`` shows it failing
+on four such faulty copies.
 
 The committed LEF and Liberty files are listed under ``[[rebuilt]]`` in
 the sign-off configuration, so after a new run sign-off fails its rebuilt
@@ -377,4 +395,4 @@ The open items are these:
 * The LEF carries no antenna figures, since write_abstract_lef writes
   none. Chip nets into the block's pins are checked for antennas only in
   the chip's GDS.
-* The Liberty views hold timing only, with no power figures.
+* The Liberty views carry leakage but no internal or switching power.
