@@ -1,10 +1,10 @@
 ..
    ===========================================================================
-   rtl_04.rst: record of runs rtl-04 to rtl-08
+   rtl_04.rst: record of runs rtl-04 to rtl-09
    ===========================================================================
 
 ==========================================
-repeater_pcs: Runs rtl-04 to rtl-08
+repeater_pcs: Runs rtl-04 to rtl-09
 ==========================================
 
 1. Why
@@ -28,10 +28,10 @@ release-1.1c in its clean clone. The others judge a floorplan database
 scan_en and SI open, as in runs rtl-01 and rtl-03), put where the
 variant's 6_final.odb is read (``-D variant=...``). Rtl-05 edits the
 floorplan database of commit 41fe0ef by tests/rtl_standin/tie_scan_enable.py.
-Rtl-06 to rtl-08 are ``make floorplan`` in scratch clones of commit
+Rtl-06 to rtl-09 are ``make floorplan`` in scratch clones of commit
 ec9354f whose RTL was edited as the table says, so that the check
 compares each netlist with its own RTL; those edits are probes and are
-not committed.
+not committed. The checks ran with 4 threads (``-j 4``), rtl-09 with 8.
 
 =======  ==================================================  =====  ==========================  ======
 Run      Netlist                                             ICGs   rtl check                   Time
@@ -45,14 +45,18 @@ rtl-06   floorplan, memory clock pins on the region's        11     OPEN: 2,528 
 rtl-07   floorplan, the six leaf register gates' flops on    21     OPEN: 2,484 of 18,325       1,177 s
          the region's clock
 rtl-08   floorplan, both edits of rtl-06 and rtl-07          5      PASS, 7 of 7 items          2,868 s
+rtl-09   floorplan, no gate edited, but the receive and      23     OPEN: 2,005 of 18,333       1,860 s
+         transmit paths clocked from core_root, so that no                  registers differ
+         leaf gate stands behind a regional gate
 =======  ==================================================  =====  ==========================  ======
 
 ICGs counts the kit's clock gate cells in the netlist that the check
 writes: the five regional gates, the six leaf register gates (pair gates
 of the syndrome unit and codeword buffer and the correction unit's
 result gate, in each receive path) and the sixteen memory gates. The
-edits of rtl-06 and rtl-07 leave the gate instances in the RTL with their
-outputs unread, and synthesis removes them. Each failing run names 133 to
+edits of rtl-06, rtl-07 and rtl-09 leave gate instances in the RTL with
+their outputs unread, and synthesis removes them (in rtl-09 the four
+regional gates of the paths). Each failing run names 133 to
 142 registers of the RTL, such as u_config.u_parser_a.remainder[4], and
 40 of the netlist, such as u_config.u_parser_a.address[0], as having no
 partner, although each name stands in both netlists. In rtl-03's list of
@@ -74,6 +78,9 @@ Excerpts: runs/reports/rtl_04/.
   the five regional gates (rtl-08), as release 1.0 did. With DFFHQN flops
   it passes with all 27 gates (rtl-01). The failure needs both the SDFH
   flops and the leaf gates.
+* Rtl-09: it fails as well when the leaf gates hang on the root clock
+  instead of behind a regional gate, so gates in series are not the
+  cause; a design change that put them there would not mend the check.
 
 Both are what the specification asks for: the scan flops are the kit's
 only scan cell for rising-edge flops, and the leaf gates are the power

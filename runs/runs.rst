@@ -63,9 +63,11 @@ rtl-05        41fe0ef floorplan, SE tied low  rtl probe   \-       \-        \- 
 rtl-06        floorplan, memory gates out     rtl probe   \-       \-        \-      \-        \-     2,528 registers differ
 rtl-07        floorplan, register gates out   rtl probe   \-       \-        \-      \-        \-     2,484 registers differ
 rtl-08        floorplan, all leaf gates out   rtl probe   \-       \-        \-      \-        \-     PASS: SDFH with leaf gates fails
+rtl-09        floorplan, paths on core_root   rtl probe   \-       \-        \-      \-        \-     2,005 differ: not gates in series
 views-01      release-1.1c database           views       \-       \-        \-      \-        \-     trunk report = release-1.1b's
 views-02      release-1.1c ECO database       views       \-       \-        \-      \-        \-     area, leakage; rebuilt 5 of 5
 tb-01         commit ec9354f                  benches     \-       \-        \-      \-        \-     bench 19/19, mutants 27/30, 20/20
+ci-08         commit bc3e175, clean clone     quick pl.   \-       \-        \-      \-        \-     .ci/run 9 of 9 in 33 min (6 jobs)
 ============  ==============================  ==========  =======  ========  ======  ========  =====  ==============================
 
 The records of these runs are place_01.rst, place_02.rst, grt_01.rst,
@@ -77,8 +79,8 @@ release_10.rst (release-1.0), power_01.rst (power-01), route_06.rst
 (route-06), release_11.rst (release-1.1, eco-09, route-07 and ci-04),
 rtl_01.rst (rtl-01) and release_11b.rst (route-08, ci-05, release-1.1b and
 ci-06) and route_09.rst (rtl-02, cts-01, route-09 and ci-07) and release_11c.rst
-(rtl-03 and release-1.1c), rtl_04.rst (rtl-04 to rtl-08) and views_02.rst
-(views-01, views-02 and tb-01). Cts-01's
+(rtl-03 and release-1.1c), rtl_04.rst (rtl-04 to rtl-09) and views_02.rst
+(views-01, views-02, tb-01 and ci-08). Cts-01's
 slack is the clock tree stage's own log. Route-08's and release-1.1b's slack is sign-off's on the
 same ECO database; ci-05 ran at ``CI_JOBS=6`` beside route-08. The eco-09
 figures are the ECO stage's own sessions and its router's check, run on a

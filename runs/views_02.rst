@@ -1,11 +1,11 @@
 ..
    ===========================================================================
-   views_02.rst: record of runs views-01, views-02 and tb-01
+   views_02.rst: record of runs views-01, views-02, tb-01 and ci-08
    ===========================================================================
 
-==============================================
-repeater_pcs: Runs views-01, views-02 and tb-01
-==============================================
+=======================================================
+repeater_pcs: Runs views-01, views-02, tb-01 and ci-08
+=======================================================
 
 1. Why
 ======
@@ -91,3 +91,15 @@ list (commit ec9354f). Run tb-01 judges the changed benches:
   8``: bench 19 of 19 items in 204 s, coverage 99.0% of lines and 98.6% of
   branches in 228 s, mutants 27 of 30 and 20 of 20 in control logic in 657
   s, the figures of run release-1.1c's commit.
+
+5. Ci-08
+========
+
+Run ci-08 is ``.ci/run`` in a clean clone of commit bc3e175 with an empty
+HOME and ``CI_JOBS=6``, from 20:58 to 21:31 on 23 December, while run
+rtl-09 (runs/rtl_04.rst) used eight threads beside it. All 9 parts passed
+in 33 min 13 s: mutants 1,004 s, quick placement 1,305 s (one thread, in
+the flow lane beside the checks), gates 366 s, early 274 s, bench 252 s,
+check-flow 152 s, xcheck 94 s, model-test and exceptions-test under 2 s.
+The CI of the landing of commit fe37d7c had passed in 1,377 s on the CI
+machine.
