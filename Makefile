@@ -538,7 +538,7 @@ $(VIEWS_DIR)/repeater_pcs_$(1)_$(2).lib: $(VIEWS_DIR)/source.key $(VIEW_WORK)/$(
 	  RUN_SCRIPT=$(CURDIR)/flow/views/timing_view.tcl RUN_LOG_NAME_STEM=$(1)_$(2) > /dev/null
 	@test -s $$@ || { echo "views: $$@ was not written"; exit 1; }
 	@VIEW_LIB=$$@ VIEW_LEF=$(VIEWS_DIR)/repeater_pcs.lef openroad -no_splash -exit -threads 1 \
-	  scripts/check_view_lib.tcl 2>&1 | grep "^view lib:" | tee $(VIEW_LOGS)/check_$(1)_$(2).log | grep -q PASS \
+	  scripts/check_view_lib.tcl 2>&1 | grep "^view lib:" | tee $(VIEW_LOGS)/check_$(1)_$(2).log | grep -q "^view lib: PASS" \
 	  || { cat $(VIEW_LOGS)/check_$(1)_$(2).log; rm -f $$@; exit 1; }
 endef
 
