@@ -336,10 +336,10 @@ and none later.
 The runs named in the fix column were made on the RTL of commit 90aeb51,
 with a copy of the top testbench and a monitor of internal signals outside
 the committed bench. The tests of the last column are now part of the
-testbenches. R16, R18 and R19 are closed by them. R17 stays listed: the
-unit bench's gate_due run at 458 cycles fails as the finding predicts, and
-is kept as a miss, while the specification now puts the lower bound of
-FORWARD_DELAY at 459 cycles, where the run passes.
+testbenches. R16, R18 and R19 are closed by them. R17 stayed listed in
+release 1.1, where the unit bench's gate_due run at 458 cycles failed as
+the finding predicts. Release 1.2 closes it with the block coming term of
+section 8 below, and gate_due passes at 458 and 459 cycles (run tb-02).
 
 The cases below were worked through without a fault.
 
@@ -577,3 +577,121 @@ reset to 0. It found that both buffers take read data on the edge after
 the read and use it nowhere later, so the kit model's unknown read data on
 an idle edge is never seen, and that the memory selects are known after
 reset.
+
+8. Release 1.2: block coming term on spare cells
+================================================
+
+Release 1.2 fixes R17 by a metal-only change of release 1.1's layout
+(*repeater_pcs: Specification*, sections 14.2 and 18.4). The change was
+reviewed from the specification, the RTL diff, the proposed spare mapping
+and the synthesis netlist and clock tree database of release 1.1's rebuild
+(run release-1.1d). The reviewer ran the twelve top-testbench runs on the
+RTL before and after the change with a probe of offers, gate edges and due
+margins outside the committed testbench, the four-state check on the new
+RTL, and OpenSTA what-ifs of both mappings at the slow and fast corners on
+the clock tree database with placement parasitics, edited in memory. The
+cases in the table below fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 33 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R27
+     - The proposed mapping took the middle slice's valid from its flop's
+       QN, which carries its complement. The term then reads
+       !middle_valid & !out_valid and holds the gate open whenever the
+       crossing is empty, while R17 stays: 29 blocks of each unit in the
+       workload run were still not taken on their first edge, and the
+       closed share fell to 26.3% in random traffic. The testbench passes
+       either way.
+     - Major
+     - The term is NOR2 of the middle flop's QN and the inverted output
+       flop's QN, so every input's polarity follows from the kit's
+       QN-only flops.
+     - equiv against the new synthesis and the rtl stand-in on the
+       patched database
+   * - R28
+     - An x1 AO22 beside the enable flop, with 114 to 137 um wires from
+       the crossing's QN pins, drove those nets to 341 to 486 ps slew
+       (limit 320 ps) and cost the crossing's own paths up to 236 ps. An
+       AO22 beside the crossing, with the enable's cone run out to it and
+       back, failed the enable's setup by 184.0 and 171.8 ps.
+     - Major
+     - The term is built beside the crossing and driven across by the
+       group's BUFx2, and the AO22 nearest the enable's OR cell ORs it
+       into that cell's input with the most setup slack. In the what-if
+       the enable's setup stays at 113.7 and 155.1 ps, the new legs have
+       471 and 374 ps, hold at the fast corner is at least 89.5 ps and no
+       pin exceeds the slew limit.
+     - Patch stage timing table and sign-off's slack, electrical and
+       corners checks on the patched database
+   * - R29
+     - Rows 2 to 5 take 457 cycles in the east direction, one more than
+       the table's 456: the solve takes 84 cycles from the edge that takes
+       the syndromes. With the gates held open and FORWARD_DELAY at 458, 4
+       of 16 block 0s of direction A were taken a cycle after their due
+       cycle. The old row 6 of 3 cycles hid the missing cycle, so release
+       1.1's true bound was 460 cycles.
+     - Minor
+     - Row 4 is 84 cycles and the lower bound stays at 459 cycles; the
+       reset value of 476 keeps 17 above it.
+     - tests/due_margin/run.sh (run due-01)
+   * - R30
+     - No committed top-testbench run needs the new term. In gate_edges
+       every block 0 waits behind a full queue, the term opens no edge and
+       the line output equals the old RTL's, so a mutant that removes the
+       term survives the top testbench.
+     - Minor
+     - The transmit unit bench's gate_coming run is an extra bench of the
+       sign-off configuration.
+     - Unit bench gate_coming; mutants of the new lines (run tb-02)
+   * - R31
+     - Section 14.2 said that a block behind a full queue does not touch
+       row 6 because the queue's entries are all due before it. In dense
+       traffic block 0 itself waits so, and is taken 7 to 10 cycles after
+       its due cycle. The latency holds only because it is needed after
+       the three entries ahead of it are sent.
+     - Minor
+     - The section gives that reason, and that the bound is set by a
+       block 0 that finds room.
+     - Review probe, gate_edges (509.1 ns with and without the gates
+       held open)
+   * - R32
+     - Section 14.3's closed shares were measured before the change. The
+       term also opens some edges on which the queue is full (20 and 16
+       in the workload run).
+     - Note
+     - The shares are measured again. The wasted edges are at most one a
+       block and a few tenths of a point of duty, so the term is not
+       qualified with block_room.
+     - tests/gate_duty/run.sh (run duty-01)
+   * - R33
+     - Section 10.1 left out that a block is taken on its first edge only
+       if the queue has room.
+     - Note
+     - Added.
+     - None
+   * - R34
+     - The enable flops capture a new function with scan_en at 0, so a
+       pattern set made from release 1.1's netlist mismatches at them.
+       Shift is unchanged.
+     - Note
+     - Patterns, when made, come from the patched netlist. The capture
+       mode stays an open item of the integration datasheet.
+     - Scan shift through all 16 chains on the patched database
+
+The reviewer found no fault in these cases: the loop rule of section 14
+(both inputs are free-clock registers of the crossing), a block entering
+the empty output with room (taken on its first edge in every run of the
+new RTL, where the old one missed 2 to 126 a run), each reset alone, a
+replay and a FIFO flush while blocks arrive, core_clk 100 ppm either way
+against tx_clk, the transfer table of section 14.2 (every waiting block
+taken at most one edge after room rose), row 7, the counters, the upper
+bound of FORWARD_DELAY, and the polarity of the enable's D net. Scan
+capture, the equivalence check's treatment of the patch and the counters
+were reasoned, not run.

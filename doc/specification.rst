@@ -341,16 +341,14 @@ arrival stamp.
        the solver (up to three cycles)
      - 4.00
    * - 4
-     - Solve (section 8)
-     - 83.00
+     - Solve (section 8), with the cycle that takes the syndromes
+     - 84.00
    * - 5
      - Result transfer, root scan and first block (section 9)
      - 49.00
    * - 6
-     - Two register slices across the die, and one cycle while the
-       transmit gate holds back the edge on which block 0 is offered
-       (section 14.2)
-     - 3.00
+     - Two register slices across the die (section 14.2)
+     - 2.00
    * - 7
      - Transmit unit, from acceptance or due time to the first bit at
        tx_data: two cycles to the queue head, a frame phase of up to 474
@@ -365,24 +363,30 @@ arrival stamp.
 The total is the latency with FORWARD_DELAY at its lower bound. The limit
 applies without replay and without solver contention. The solver has no
 contention by construction, so the latency is the same with both
-directions loaded. The transmit unit's testbench measures row 7 at 16.8 to
-55.7 ns over 400 isolated blocks.
+directions loaded. The transmit unit's testbench measures row 7 at 15.9 to
+55.7 ns over 400 isolated blocks (run tb-02).
 
-A block that reaches the crossing output in a cycle whose coming edge
-pacing leaves shut raises active in that cycle, and so the gate's enable
-only for the edge after. It is accepted one cycle later than with the gate
-open, and row 6 counts that cycle.
-The gate adds nothing to row 7, because every step and the edge after
-every accepted block pass the gate (section 14.2).
+The transmit gate adds nothing to row 6. A block that enters the empty
+crossing output opens the gate for the edge that ends its first cycle
+there, so it is accepted on that edge if the queue has room, whether or
+not pacing would have opened it (section 14.2). The gate adds nothing to row 7 either, because
+every step and the edge after every accepted block pass the gate.
 
 10.2 Forwarding delay
 ---------------------
 
 A block is due FORWARD_DELAY core cycles after its arrival stamp. Block 0
 must reach the transmit unit by then, which takes rows 2 to 6, so
-FORWARD_DELAY must be at least 459 cycles. The port-to-port latency is
-row 1, FORWARD_DELAY and row 7, so FORWARD_DELAY must be at most 489
-cycles to stay within the specification's 560 ns.
+FORWARD_DELAY must be at least 459 cycles. The probe tests/due_margin/run.sh
+measures the rows in the top testbench (run due-01, gate_edges): block 0
+entered the east crossing at most 457 cycles after its stamp and the west
+crossing at most 456, so it reached transmit B 459 cycles after its stamp.
+A stage probe of the design review (*repeater_pcs: Design Review*, section
+8) split rows 3 to 5 into 1 + 3, 84 and 49 cycles. Row 4 is one cycle more
+than the count of section 8, which starts at the edge that takes the
+syndromes. The port-to-port latency is row 1, FORWARD_DELAY and row 7, so
+FORWARD_DELAY must be at most 489 cycles to stay within the
+specification's 560 ns.
 
 The reset value of FORWARD_DELAY is 476 cycles. It leaves 17 cycles above
 the lower bound and gives a derived worst-case latency of 546.6 ns, which
@@ -488,6 +492,47 @@ The replay and replay_window runs of the testbench cover the colliding
 cases, which are a request at either edge of the window, a request for the
 codeword still being written, the same number twice, five outstanding
 replays and a sixth request.
+
+12.3 Clock margin
+-----------------
+
+The replay benches were run with core_clk off its nominal period against
+tx_clk, from 0.970 to 1.030 ns in steps of 0.005 ns, with tx_clk at its
+nominal period and 100 ppm fast and slow (tests/replay_margin/run.sh, run
+replay-01 on the RTL of release 1.1). The table below gives the largest
+and smallest core period at which every run of a bench passed, walking out
+from 1.000 ns.
+
+========================================  ============  ============  ===============================
+Bench and runs                            Largest (ns)  Smallest (ns) Slow-side limit
+========================================  ============  ============  ===============================
+Top testbench, replay and gate_edges      >= 1.030      0.980         none in the range
+Top testbench, replay_window              1.015         0.980         transmit FIFO underflow
+replay_banks_tb                           1.000         0.980         the bench's arrival estimate
+Transmit unit bench, replay runs          >= 1.030      <= 0.970      none in the range
+========================================  ============  ============  ===============================
+
+The design's limit on the slow side is an underflow of the transmit FIFO
+while the replay debt is paid back. A block position then takes four to
+eight core cycles, one for each idle block deleted, one for a block still
+arriving and one for an inserted idle, against 5.78 ns of line for a
+position. Only the pacing lead of 192 bits (PACE_LIMIT) covers such a run
+of positions. The shortest time from a FIFO write to its read falls from
+5.91 ns at 1.000 ns to 5.72 ns at 1.015 ns, against the 5.69 ns of the two
+tx_clk cycles of the pointer synchronizer, and the FIFO runs dry at
+1.020 ns. core_clk may therefore be at least 15,000 ppm slower than tx_clk
+and at least 20,000 ppm faster. The fast side fails at 0.970 ns
+in the runs without replay as well, so it is no replay limit.
+
+replay_banks_tb fails from 1.005 ns with a replay sent one codeword later
+than its far end expects. The replay matches the codeword first sent. The
+far end's estimate of a request's arrival most likely leaves out a
+codeword that waits behind the other transmitter's replay, which the run
+shows at the same time, but this was not traced to the end.
+
+No section gives a tolerance between the chip PLL and the transmit PLL.
+The cases of section 14.3 take tx_clk 100 ppm off core_clk, which the
+margin of 15,000 ppm covers 150 times, so the margin is not a miss.
 
 13. Ordering
 ============
@@ -605,7 +650,16 @@ Block offer        block_valid of the crossing is high and the queue has a
 Replay offer       replay_valid is high and no request is held (replay_room)
 Message offer      msg_valid is high and the OAM field is the next part of the
                    codeword to be loaded (msg_room)
+Block coming       the crossing's output slice is empty and its middle slice
+                   holds a block, which the output shows in cycle n + 1
+                   (out_coming of the crossing)
 =================  ===========================================================
+
+The first four terms are the unit's own active output. The transmit path
+ORs in the fifth, so that a block first shown in cycle n + 1 is taken on
+the edge that ends that cycle even when pacing leaves the edge shut. Both
+of its inputs are registers of the crossing on the free clock. No term
+depends on the enable, so there is no loop through the gate.
 
 pace_ok is registered from pace_next on the free clock, on the same edge
 that registers the enable. The enable in any cycle is therefore at least
@@ -624,9 +678,12 @@ ANDs each valid with its room signal. A room signal falls only when its
 offer is taken, so an offer once shown holds until its transfer. A full
 queue that keeps the crossing waiting therefore leaves the gate shut. Each
 ready is the room signal ANDed with the registered enable, so every
-transfer falls on an edge that the gate passes. The cycles of a block
-transfer are given in the table below, counted from the edge p on which a
-block leaves a full queue.
+transfer falls on an edge that the gate passes. A block that enters the
+empty crossing output is taken on the edge that ends its first cycle there
+if the queue has room, because block coming opened that edge. A block that
+waits at the crossing output for room is offered only once room rises. The
+cycles of its transfer are given in the table below, counted from the edge
+p on which an entry of the full queue is freed.
 
 =========  ==================================================================
 Cycle      Event
@@ -639,9 +696,12 @@ p + 2      Edge p + 2 passes because of the offer. A block not yet taken is
 =========  ==================================================================
 
 A block taken on edge p + 2 is accepted one cycle later than with the
-gate open, and row 6 of section 10.1 counts that cycle for block 0. The
-edge after every transfer passes, so an accepted block still reaches the
-queue head two cycles after its acceptance, as row 7 assumes.
+gate open. Such a block, block 0 among them in dense traffic, is needed
+only after the three entries ahead of it have been sent, so its transfer
+cycle does not set the latency. The lower bound of section 10.2 is set by
+a block 0 that finds room. The edge after every transfer passes, so an
+accepted block still reaches the queue head two cycles after its
+acceptance, as row 7 assumes.
 
 The logic that runs on the free core clock is listed in the table below.
 The FIFO words stay behind the gate, because a word is written only on an
@@ -696,9 +756,13 @@ no blocks a gate approaches 43.75%.
 
 The closed share is measured as the duty of each transmit gate's enable in
 the workload run (``+test=workload``), over the window in which that run
-measures latency. On the RTL of commit 90aeb51 a monitor of the two enables,
-outside the committed testbench, counted transmit A shut in 31.82% and
-transmit B in 31.80% of the 22,695 cycles of that window.
+measures latency. With the block coming term of section 14.2 the probe in
+tests/gate_duty counted transmit A shut in 31.69% and transmit B in 31.64%
+of the 22,695 cycles of that window (run duty-01), against 31.82% and
+31.80% on the RTL of commit 90aeb51 without the term. Of 3,547 block
+offers to each unit, 1,902 (A) and 1,919 (B) were taken on the second
+edge and none later. Nearly all of these waited for room in a full queue,
+which the term leaves as it was.
 
 Nothing at the ports changes where *repeater_pcs: Interface and Rules*
 fixes it. The FIFO's read side, its priming after a flush and the output
@@ -1134,6 +1198,31 @@ The kit has no scan flop with an asynchronous reset, so a spare flop that
 an ECO puts to use is not on a scan chain, and its reset pins must be
 driven from a synchronized reset (section 3). That ECO's own review
 decides whether a flop without scan is acceptable where it is used.
+
+Release 1.2 adds the block coming term of section 14.2 to the enables of
+the two transmit gates in metal only. The crossing's valid flops lie 110 to
+140 um from the gate's enable flop, so each gate's term is built in the
+spare group nearest to its crossing and driven across by that group's
+buffer, and the AO22 of the spare group nearest to the enable's OR cell
+ORs it into that cell's input with the most setup slack. The connections
+are given in the table below.
+
+===========  ================================================================
+Pin          Connection
+===========  ================================================================
+INV A        QN of the crossing's output valid flop
+INV Y        NOR2 B (the output slice's valid)
+NOR2 A       QN of the crossing's middle valid flop
+NOR2 Y       BUF A (block coming)
+BUF Y        AO22 A1 and A2
+AO22 B1, B2  the net that drove the chosen input of the enable's OR cell
+AO22 Y       that input
+===========  ================================================================
+
+Nine nets of each gate are routed again: the two QN nets, the OR input's
+old net, the four new nets and the tie-low nets of the two groups. The
+patch therefore reroutes 18 nets and adds, removes, moves and resizes no
+cell. Its nets are routed on M2 to M4.
 
 18.5 Measurement
 ----------------

@@ -10,7 +10,8 @@ module block_crossing (
   input  logic [82:0] in_payload,
   output logic        out_valid,
   input  logic        out_ready,
-  output logic [82:0] out_payload
+  output logic [82:0] out_payload,
+  output logic        out_coming
 );
 
   logic        middle_valid;
@@ -40,5 +41,11 @@ module block_crossing (
     .out_ready (out_ready),
     .out_data  (out_payload)
   );
+
+  // A block enters the empty output at the coming edge. An empty output
+  // slice always takes its input, and both terms are registers on this free
+  // clock, so the receiving side can open its clock gate for the edge on
+  // which the block is first offered without a path through its own enable.
+  assign out_coming = middle_valid && !out_valid;
 
 endmodule

@@ -314,9 +314,11 @@ module repeater_pcs (
 
   // Direction A runs west to east into transmit B, direction B the other way.
   logic        east_valid;
+  logic        east_coming;
   logic        east_ready;
   logic [82:0] east_payload;
   logic        west_valid;
+  logic        west_coming;
   logic        west_ready;
   logic [82:0] west_payload;
 
@@ -328,7 +330,8 @@ module repeater_pcs (
     .in_payload   ({block_index_a, block_stamp_a, block_data_a}),
     .out_valid    (east_valid),
     .out_ready    (east_ready),
-    .out_payload  (east_payload)
+    .out_payload  (east_payload),
+    .out_coming   (east_coming)
   );
 
   block_crossing u_cross_west (
@@ -339,7 +342,8 @@ module repeater_pcs (
     .in_payload   ({block_index_b, block_stamp_b, block_data_b}),
     .out_valid    (west_valid),
     .out_ready    (west_ready),
-    .out_payload  (west_payload)
+    .out_payload  (west_payload),
+    .out_coming   (west_coming)
   );
 
   // ==========================================================================
@@ -381,6 +385,7 @@ module repeater_pcs (
     .tx_rst_n              (tx_domain_rst_n),
     .tx_data               (txa_data),
     .block_valid           (west_valid),
+    .block_coming          (west_coming),
     .block_ready           (west_ready),
     .block_data            (west_payload[64:0]),
     .block_stamp           (west_payload[76:65]),
@@ -415,6 +420,7 @@ module repeater_pcs (
     .tx_rst_n              (tx_domain_rst_n),
     .tx_data               (txb_data),
     .block_valid           (east_valid),
+    .block_coming          (east_coming),
     .block_ready           (east_ready),
     .block_data            (east_payload[64:0]),
     .block_stamp           (east_payload[76:65]),

@@ -14,6 +14,7 @@ module transmit_path (
 
   // Block stream
   input  logic        block_valid,
+  input  logic        block_coming,
   output logic        block_ready,
   input  logic [64:0] block_data,
   input  logic [11:0] block_stamp,
@@ -72,7 +73,14 @@ module transmit_path (
   assign msg_offered    = msg_valid && msg_room;
 
   // The buffer shares the unit's region and moves only with the unit, so
-  // the unit's active output covers both.
+  // the unit's active output covers both. A block that the crossing shows
+  // in the next cycle opens the gate for that cycle's edge as well, so that
+  // a block offered in a cycle that pacing leaves shut is still taken on
+  // the edge that ends it (specification, section 14.2).
+  logic unit_active;
+
+  assign active = unit_active | block_coming;
+
   transmit_unit u_transmit (
     .clk                   (clk),
     .free_clk              (core_clk),
@@ -118,7 +126,7 @@ module transmit_path (
     .replay_refused_pulse  (replay_refused_pulse),
     .replay_ignored_pulse  (replay_ignored_pulse),
     .outstanding           (outstanding),
-    .active                (active)
+    .active                (unit_active)
   );
 
   retransmit_buffer u_retransmit (

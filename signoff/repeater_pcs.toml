@@ -25,6 +25,16 @@ files    = ["tb/bench_line_pkg.sv", "tb/bench_board_pkg.sv", "tb/far_end.sv", "t
             "tests/gates/replay_banks_tb.sv"]
 plusargs = ["+test=replay_banks"]
 
+# Blocks entering the empty crossing output on edges that pacing leaves shut,
+# each taken on that edge: the top bench's dense traffic never needs the
+# block coming term, so this bench is what catches a fault in it
+[[extra_bench]]
+top       = "tb_transmit_path"
+files     = ["tests/unit/transmit/tb_transmit_path.sv"]
+defines   = ["GATE_IN_LOOP"]
+timescale = "1ns/1fs"
+plusargs  = ["+test=gate_coming +ppm=100"]
+
 # ============================================================================
 # Implementation results
 # ============================================================================

@@ -16,9 +16,9 @@ VERILATOR := verilator --binary --timing -j 2 -Wno-fatal
 
 ENCODER_RTL := $(addprefix $(ROOT)/rtl/,gf_pkg.sv transmit_encoder.sv)
 PATH_RTL    := $(addprefix $(ROOT)/rtl/,gf_pkg.sv bit_sync.sv async_fifo.sv clock_gate.sv sram_256x64.sv \
-               transmit_block_queue.sv transmit_block_select.sv transmit_replay_control.sv \
-               transmit_encoder.sv transmit_scrambler.sv transmit_gearbox.sv transmit_unit.sv \
-               retransmit_buffer.sv transmit_path.sv) $(ROOT)/tb/fakeram_256x64.sv \
+               register_slice.sv block_crossing.sv transmit_block_queue.sv transmit_block_select.sv \
+               transmit_replay_control.sv transmit_encoder.sv transmit_scrambler.sv transmit_gearbox.sv \
+               transmit_unit.sv retransmit_buffer.sv transmit_path.sv) $(ROOT)/tb/fakeram_256x64.sv \
                $(ROOT)/tests/xcheck/kit_cells.sv
 
 TESTS       := latency traffic rules underrun margin replay reset hold
@@ -51,15 +51,18 @@ pace: $(BUILD)/tb_transmit_path/Vtb_transmit_path
 phases: $(BUILD)/tb_transmit_path/Vtb_transmit_path
 	for phase in $(HOLD_PHASES); do $< +test=hold +phase=$$phase || exit 1; done
 
-# Offers and replay requests in cycles whose edge the gate holds back, and
-# block 0 offered at its due time with FORWARD_DELAY at 459 and at 458. The
-# run at 458 leaves no cycle for the wait for a passed edge, so it comes last.
+# Offers and replay requests in cycles whose edge the gate holds back, block 0
+# shown at its due time with FORWARD_DELAY at 459 and at the lower bound of
+# 458, and blocks entering the crossing output on edges that pacing leaves
+# shut with the transmit clock 100 ppm either side
 gate: $(BUILD)/tb_transmit_gate/Vtb_transmit_path
 	for test in $(GATE_TESTS); do $< +test=$$test || exit 1; done
 	$< +test=replay +closed_offers
 	$< +test=traffic +ppm=200
 	$< +test=gate_due +forward_delay=459
 	$< +test=gate_due +forward_delay=458
+	$< +test=gate_coming +ppm=100
+	$< +test=gate_coming +ppm=-100
 
 $(BUILD)/encoder_vectors.hex: make_vectors.py $(ROOT)/model/rs_code.py
 	$(PYTHON) make_vectors.py $@

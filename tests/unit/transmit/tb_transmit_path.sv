@@ -127,11 +127,18 @@ module tb_transmit_path;
   // Device under test
   // ==========================================================================
 
-  logic        block_valid   = 1'b0;
+  logic        source_valid  = 1'b0;
+  logic        source_ready;
+  block_t      source_data   = '0;
+  logic [11:0] source_stamp  = '0;
+  logic [5:0]  source_index  = '0;
+  logic        block_valid;
+  logic        block_coming;
   logic        block_ready;
-  block_t      block_data    = '0;
-  logic [11:0] block_stamp   = '0;
-  logic [5:0]  block_index   = '0;
+  logic [82:0] block_payload;
+  block_t      block_data;
+  logic [11:0] block_stamp;
+  logic [5:0]  block_index;
   logic [11:0] forward_delay = 12'd0;
   logic [7:0]  delete_margin = 8'd6;
   logic        replay_valid  = 1'b0;
@@ -153,7 +160,7 @@ module tb_transmit_path;
   logic        gate_open;
 
   // With GATE_IN_LOOP the region runs on the real gate, opened by the
-  // unit's active output, otherwise on the free clock
+  // path's active output, otherwise on the free clock
 `ifdef GATE_IN_LOOP
   region_gate u_gate (
     .clk        (clk),
@@ -169,6 +176,25 @@ module tb_transmit_path;
   assign gate_open  = 1'b1;
 `endif
 
+  // Blocks reach the unit through the crossing, as in the device
+  localparam int CROSSING_CYCLES = 2;
+
+  block_crossing u_cross (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .in_valid    (source_valid),
+    .in_ready    (source_ready),
+    .in_payload  ({source_index, source_stamp, source_data}),
+    .out_valid   (block_valid),
+    .out_ready   (block_ready),
+    .out_payload (block_payload),
+    .out_coming  (block_coming)
+  );
+
+  assign block_data  = block_payload[64:0];
+  assign block_stamp = block_payload[76:65];
+  assign block_index = block_payload[82:77];
+
   transmit_path u_dut (
     .core_clk              (clk),
     .clk                   (region_clk),
@@ -179,6 +205,7 @@ module tb_transmit_path;
     .tx_rst_n              (tx_rst_n),
     .tx_data               (tx_data),
     .block_valid           (block_valid),
+    .block_coming          (block_coming),
     .block_ready           (block_ready),
     .block_data            (block_data),
     .block_stamp           (block_stamp),
@@ -206,8 +233,9 @@ module tb_transmit_path;
   // Block source
   // ==========================================================================
 
-  // Each entry is offered from cycle not_before, stamped delta cycles from
-  // the cycle of its offer, or at stamp when that is not negative.
+  // Each entry is offered to the crossing from cycle not_before, stamped
+  // delta cycles from the cycle of its offer, or at stamp when that is not
+  // negative.
   typedef struct {
     block_t block;
     int     delta;
@@ -219,7 +247,10 @@ module tb_transmit_path;
   source_entry_t source [$];
   block_t        accepted_blocks [$];
   realtime       accepted_time [block_t];
-  int            offered_cycle [block_t];
+  int            shown_cycle [block_t];
+  int            shown_age [block_t];
+  bit            shown_paced [block_t];
+  bit            shown_room [block_t];
   int            taken_cycle [block_t];
   bit            offer_closed = 1'b0;
   int            accepted_cycle_first = -1;
@@ -274,30 +305,45 @@ module tb_transmit_path;
     end
   endfunction
 
+  // First cycle in which the unit is shown each block, and its acceptance
+  always @(posedge clk) begin
+    if (block_valid && !shown_cycle.exists(block_data)) begin
+      shown_cycle[block_data] = core_cycle;
+      shown_age[block_data]   = int'(12'(cycle - block_stamp));
+      shown_paced[block_data] = u_dut.u_transmit.pace_ok;
+      shown_room[block_data]  = u_dut.block_room;
+    end
+    if (block_valid && block_ready) begin
+      accepted_blocks.push_back(block_data);
+      accepted_time[block_data] = $realtime;
+      taken_cycle[block_data]   = core_cycle;
+      if (accepted_cycle_first < 0) begin
+        accepted_cycle_first = core_cycle;
+      end
+    end
+  end
+
+  // A block that enters the empty crossing is shown to the unit two edges
+  // later. At the line rate two paced edges in a row are mostly followed by
+  // a shut one, so closed offers enter the crossing in a cycle whose own and
+  // next edges are paced, and the tests count the blocks that pacing
+  // actually left shut.
   initial begin
     bit taken;
     forever begin
       @(posedge clk);
-      taken = block_valid && block_ready;
-      if (taken) begin
-        accepted_blocks.push_back(block_data);
-        accepted_time[block_data] = $realtime;
-        taken_cycle[block_data]   = core_cycle;
-        if (accepted_cycle_first < 0) begin
-          accepted_cycle_first = core_cycle;
-        end
-      end
+      taken = source_valid && source_ready && rst_n;
       @(negedge clk);
-      if (taken || !block_valid) begin
-        block_valid = 1'b0;
-        if (source.size() > 0 && core_cycle >= source[0].not_before && (!offer_closed || !gate_open)) begin
+      if (taken || !source_valid) begin
+        source_valid = 1'b0;
+        if (source.size() > 0 && core_cycle >= source[0].not_before &&
+            (!offer_closed || (u_dut.u_transmit.pace_ok && u_dut.u_transmit.pace_next))) begin
           source_entry_t entry;
           entry = source.pop_front();
-          offered_cycle[entry.block] = core_cycle;
-          block_valid = 1'b1;
-          block_data  = entry.block;
-          block_stamp = entry.stamp >= 0 ? 12'(entry.stamp) : 12'(int'(cycle) + entry.delta);
-          block_index = 6'(entry.index);
+          source_valid = 1'b1;
+          source_data  = entry.block;
+          source_stamp = entry.stamp >= 0 ? 12'(entry.stamp) : 12'(int'(cycle) + entry.delta);
+          source_index = 6'(entry.index);
         end
       end
     end
@@ -695,7 +741,9 @@ module tb_transmit_path;
   // Every transfer, step and FIFO word falls on a passed edge, an offer
   // shown to the unit keeps the enable and is taken by the second edge, a
   // room signal falls only with its transfer, and the edge after a transfer
-  // passes. Shares are counted from gate_from on.
+  // passes. A block that enters the empty crossing output with room is
+  // taken on its first edge, and a block that waits there for room opens
+  // no edge by itself. Shares are counted from gate_from on.
   int gate_from      = -1;
   int gate_cycles    = 0;
   int gate_closed    = 0;
@@ -706,15 +754,19 @@ module tb_transmit_path;
   bit block_room_last  = 1'b0;
   bit replay_room_last = 1'b0;
   bit block_taken_last  = 1'b0;
+  bit block_valid_last  = 1'b0;
   bit replay_taken_last = 1'b0;
   int block_wait     = 0;
   int replay_wait    = 0;
+  int quiet_waits    = 0;
 
   always @(posedge clk) begin
     bit block_shown;
     bit replay_shown;
-    block_shown  = block_valid && u_dut.block_room;
-    replay_shown = replay_valid && u_dut.replay_room;
+    bit block_waits_alone;
+    block_shown       = block_valid && u_dut.block_room;
+    replay_shown      = replay_valid && u_dut.replay_room;
+    block_waits_alone = block_valid && !u_dut.block_room && !u_dut.u_transmit.active;
     if (rst_n && rst_n_held) begin
       check(!(block_ready || replay_ready || msg_ready) || gate_open, "ready only on a passed edge");
       check(!u_dut.u_transmit.pace_ok || gate_open, "enable at least pace_ok");
@@ -724,6 +776,9 @@ module tb_transmit_path;
       check(!block_shown || active, "block offer keeps the enable");
       check(!replay_shown || active, "replay offer keeps the enable");
       check(!(msg_valid && u_dut.msg_room) || active, "message offer keeps the enable");
+      check(!(block_shown && !block_valid_last) || block_ready,
+            "block entering the empty crossing output taken on its first edge");
+      check(!block_waits_alone || !active, "gate shut while a block waits for room");
       check(!(block_room_last && !u_dut.block_room) || block_taken_last, "block_room falls only with a transfer");
       check(!(replay_room_last && !u_dut.replay_room) || replay_taken_last, "replay_room falls only with a transfer");
       if (block_shown) begin
@@ -738,6 +793,7 @@ module tb_transmit_path;
       end else begin
         replay_wait = 0;
       end
+      quiet_waits += int'(block_waits_alone);
       if (gate_from >= 0 && core_cycle >= gate_from) begin
         gate_cycles++;
         gate_closed  += int'(!gate_open);
@@ -749,6 +805,7 @@ module tb_transmit_path;
     block_room_last   = u_dut.block_room;
     replay_room_last  = u_dut.replay_room;
     block_taken_last  = block_valid && block_ready;
+    block_valid_last  = block_valid;
     replay_taken_last = replay_valid && replay_ready;
     rst_n_held        = rst_n;
   end
@@ -896,7 +953,7 @@ module tb_transmit_path;
     wait_codewords(codewords);
     msg_run = 1'b0;
 
-    check(accepted_cycle_first == release_cycle, "first block taken in the first cycle after reset");
+    check(accepted_cycle_first == release_cycle + CROSSING_CYCLES, "first block taken on the first edge after it crossed");
     compared = compare_without_idles();
     check(compared > 40 * codewords, $sformatf("%0d blocks compared", compared));
     check_packets();
@@ -1015,9 +1072,9 @@ module tb_transmit_path;
 
   // Received codewords at the line rate, with the phase of their OAM and
   // parity gap against the transmitted one set by +phase. Block j of
-  // codeword k is stamped 320k + floor(185j/32) and offered 457 + 3.25j
-  // cycles after the stamp of its codeword, as the correction unit releases
-  // it. Packets cross both codeword boundaries.
+  // codeword k is stamped 320k + floor(185j/32) and enters the crossing
+  // 456 + 3.25j cycles after the stamp of its codeword, as the correction
+  // unit releases it. Packets cross both codeword boundaries.
   task automatic test_hold(input int codewords);
     block_t stream [$];
     int     phase;
@@ -1046,7 +1103,7 @@ module tb_transmit_path;
     first = 300 + phase;
     for (int k = 0; k < stream.size() / 50; k++) begin
       for (int j = 0; j < 50; j++) begin
-        push_stamped(stream[50 * k + j], first + 320 * k + 185 * j / 32, j, first + 320 * k + 457 + 13 * j / 4);
+        push_stamped(stream[50 * k + j], first + 320 * k + 185 * j / 32, j, first + 320 * k + 456 + 13 * j / 4);
       end
     end
     start();
@@ -1213,11 +1270,12 @@ module tb_transmit_path;
     check(closed_share() > 0.25 && closed_share() < 1.0 - STEP_SHARE, "closed share at line rate");
   endtask
 
-  // Block 0 of a codeword reaches the unit at the end of rows 2 to 6, 458
-  // cycles after its stamp, in a cycle whose coming edge the gate holds
-  // back. With FORWARD_DELAY at F it must be taken within F - 458 cycles of
-  // that, which is on the first edge at the lower bound of 458, and its first
-  // bit must leave within row 7 of its due time.
+  // Block 0 of a codeword enters the crossing two cycles before the end of
+  // rows 2 to 6, so that the unit is shown it 458 cycles after its stamp,
+  // mostly in a cycle whose coming edge pacing leaves shut. With
+  // FORWARD_DELAY at F it must be taken within F - 458 cycles of that, which
+  // is on its first edge at the lower bound of 458, and its first bit must
+  // leave within row 7 of its due time.
   localparam int      ROWS_2_TO_6 = 458;
   localparam realtime ROW_7       = 59.78;
 
@@ -1225,7 +1283,9 @@ module tb_transmit_path;
     int      delay;
     int      next_cycle;
     int      blocks;
+    int      shut;
     int      late;
+    int      misplaced;
     int      wait_most;
     realtime due_time;
     realtime worst;
@@ -1238,32 +1298,88 @@ module tb_transmit_path;
     next_cycle    = 300;
     for (int i = 0; i < blocks; i++) begin
       next_cycle += $urandom_range(30, 700);
-      push(data_block(), -ROWS_2_TO_6, next_cycle);
+      push(data_block(), CROSSING_CYCLES - ROWS_2_TO_6, next_cycle);
     end
     start();
     wait_source_empty();
     wait_core(1500);
 
+    shut      = 0;
     late      = 0;
+    misplaced = 0;
     wait_most = 0;
     worst     = 0.0;
     foreach (sent_blocks[i]) begin
       block_t block;
       block = sent_blocks[i];
-      if (block != IDLE_BLOCK && offered_cycle.exists(block) && taken_cycle.exists(block)) begin
+      if (block != IDLE_BLOCK && shown_cycle.exists(block) && taken_cycle.exists(block)) begin
         int waited;
-        waited    = taken_cycle[block] - offered_cycle[block];
-        wait_most = waited > wait_most ? waited : wait_most;
-        late     += int'(waited > delay - ROWS_2_TO_6);
-        due_time  = accepted_time[block] - real'(waited) + real'(delay - ROWS_2_TO_6);
-        worst     = sent_time[i] - due_time > worst ? sent_time[i] - due_time : worst;
+        waited     = taken_cycle[block] - shown_cycle[block];
+        wait_most  = waited > wait_most ? waited : wait_most;
+        late      += int'(waited > delay - ROWS_2_TO_6);
+        shut      += int'(!shown_paced[block]);
+        misplaced += int'(shown_age[block] != ROWS_2_TO_6);
+        due_time   = accepted_time[block] - real'(waited) + real'(delay - ROWS_2_TO_6);
+        worst      = sent_time[i] - due_time > worst ? sent_time[i] - due_time : worst;
       end
     end
-    $display("gate_due: FORWARD_DELAY %0d, %0d of %0d blocks offered on a held edge taken after their due cycle, wait up to %0d cycles, due to first bit up to %0.1f ns",
-             delay, late, blocks, wait_most, worst);
+    $display("gate_due: FORWARD_DELAY %0d, %0d of %0d blocks shown on an edge that pacing leaves shut, %0d taken after their due cycle, wait up to %0d cycles, due to first bit up to %0.1f ns",
+             delay, shut, blocks, late, wait_most, worst);
     check(compare_without_idles() == blocks, "blocks in order");
+    check(misplaced == 0, $sformatf("every block shown %0d cycles after its stamp, %0d not", ROWS_2_TO_6, misplaced));
+    check(shut > blocks / 2, "most blocks shown on an edge that pacing leaves shut");
     check(late == 0, $sformatf("block taken by its due cycle with FORWARD_DELAY at %0d", delay));
     check(worst <= ROW_7, $sformatf("first bit within %0.2f ns of the due time", ROW_7));
+  endtask
+
+  // Isolated blocks entering the empty crossing output, mostly in a cycle
+  // whose coming edge pacing leaves shut, then bursts behind a queue whose
+  // head is not yet due, which wait at the crossing output for room
+  task automatic test_gate_coming();
+    block_t isolated [$];
+    int     next_cycle;
+    int     shut;
+    int     missed;
+    forward_delay = 12'd40;
+    offer_closed  = 1'b1;
+    next_cycle    = 300;
+    for (int i = 0; i < 300; i++) begin
+      next_cycle += $urandom_range(20, 300);
+      isolated.push_back(data_block());
+      push(isolated[i], 0, next_cycle);
+    end
+    start();
+    wait_source_empty();
+    wait_core(500);
+
+    offer_closed  = 1'b0;
+    forward_delay = 12'd300;
+    next_cycle    = core_cycle;
+    for (int burst = 0; burst < 20; burst++) begin
+      next_cycle += 700;
+      for (int i = 0; i < 10; i++) begin
+        push(data_block(), 0, next_cycle);
+      end
+    end
+    wait_source_empty();
+    wait_core(1500);
+
+    shut   = 0;
+    missed = 0;
+    foreach (isolated[i]) begin
+      block_t block;
+      block = isolated[i];
+      if (shown_cycle.exists(block) && shown_room[block] && !shown_paced[block]) begin
+        shut++;
+        missed += int'(!taken_cycle.exists(block) || taken_cycle[block] != shown_cycle[block]);
+      end
+    end
+    $display("gate_coming: %0d of %0d isolated blocks shown with room on an edge that pacing leaves shut, %0d not taken on it, %0d cycles of waiting for room with the unit inactive",
+             shut, isolated.size(), missed, quiet_waits);
+    check(compare_without_idles() == isolated.size() + 200, "blocks in order");
+    check(shut > isolated.size() / 2, "most isolated blocks shown on an edge that pacing leaves shut");
+    check(missed == 0, "isolated blocks taken on the edge that ends their first cycle");
+    check(quiet_waits > 0, "blocks wait for room while the unit is inactive");
   endtask
 
   // tx_rst_n alone for 10 us at full load: the unit keeps stepping at the
@@ -1335,6 +1451,7 @@ module tb_transmit_path;
 `ifdef GATE_IN_LOOP
       "gate_traffic": test_gate_traffic(120);
       "gate_due":     test_gate_due();
+      "gate_coming":  test_gate_coming();
       "gate_flush":   test_gate_flush();
 `endif
       default:    $fatal(1, "unknown test %s", test);

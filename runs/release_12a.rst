@@ -1,0 +1,150 @@
+..
+   ===========================================================================
+   release_12a.rst: record of the release 1.2 RTL runs and replay-01
+   ===========================================================================
+
+=====================================================================
+repeater_pcs: Runs review-01, tb-02, rtl12-01, due-01, duty-01, replay-01
+=====================================================================
+
+1. Why
+======
+
+Release 1.2 adds the block coming term to the two transmit gate enables
+(*repeater_pcs: Specification*, section 14.2), so that a block that enters
+the empty crossing output in a cycle that pacing leaves shut is taken on
+that cycle's edge (review finding R17). The change goes into release 1.1's
+layout through spare cells. The runs below judge the RTL change, its
+review and the replay clock margin that the README named without a run.
+All ran on 23 and 24 December on the machine of run release-1.1d, beside
+it, at two or three threads each.
+
+2. Review-01
+============
+
+A review of the change by a reviewer who had not written it, from the
+requirements, the specification, the RTL diff and a proposed spare mapping
+(*repeater_pcs: Design Review*, section 8). It ran the twelve top-bench
+runs on the RTL before and after the change with a probe outside the
+committed testbench, and OpenSTA what-ifs of two mappings on release-1.1d's
+clock tree database. Its findings R27 to R34 changed the mapping (the term
+is built beside the crossing and buffered to an AO22 beside the enable's
+OR cell), the latency table (row 4 is 84 cycles, so FORWARD_DELAY stays
+at least 459) and section 14.2's text, and added the extra bench below.
+
+3. Tb-02
+========
+
+The transmit unit bench now puts the real ``block_crossing`` between its
+block source and the transmit path, so the crossing's own out_coming
+drives the new input. ``make -C tests/unit/transmit run`` passed all 36
+runs in 402 s. Lines of the gate build:
+
+.. code-block:: text
+
+   gate_due: FORWARD_DELAY 459, 159 of 200 blocks shown on an edge that pacing leaves shut, 0 taken after their due cycle, wait up to 0 cycles, due to first bit up to 53.1 ns
+   gate_due: FORWARD_DELAY 458, 159 of 200 blocks shown on an edge that pacing leaves shut, 0 taken after their due cycle, wait up to 0 cycles, due to first bit up to 54.1 ns
+   gate_coming: 251 of 300 isolated blocks shown with room on an edge that pacing leaves shut, 0 not taken on it, 2858 cycles of waiting for room with the unit inactive
+
+Without the change (the term removed in a scratch copy of rtl/) the new
+run gate_coming reported 251 of 251 blocks not taken on their edge and
+gate_due at 458 took 159 blocks a cycle late. The committed bench on
+release 1.1's RTL failed gate_due at 458 as before (200 of 200 late).
+Three mutants of the new lines, each built from a scratch copy of rtl/,
+were caught:
+
+===================================  ===============================================
+Mutant                               Caught by
+===================================  ===============================================
+out_coming = middle_valid            gate shut while a block waits for room:
+                                     gate_coming, gate_traffic, traffic and six more
+out_coming = 0                       block entering the empty output taken on its
+                                     first edge: gate_due, gate_coming, latency
+active = unit_active                 as out_coming = 0
+===================================  ===============================================
+
+Row 7 from acceptance to the first bit measured 15.9 to 55.7 ns over 400
+blocks (section 10.1 of the specification).
+
+4. Rtl12-01
+===========
+
+On the release 1.2 RTL: ``signoff run --only bench,coverage,mutants -j 6``
+gave bench 19 of 19, coverage 99.0% of lines and 98.6% of branches, and
+mutants 27 of 30 and 20 of 20 with the three survivors of release 1.0
+(runs/reports/release_12a/). ``make model-test``, ``make xcheck`` (945,406
+samples, 0 unknown), ``make exceptions-test`` and ``make gates`` (326 s)
+passed. With the transmit unit bench added as an extra bench
+(gate_coming at +100 ppm), ``--only coverage`` passed in 413 s and the
+bench's own run gave BENCH PASS. The mutant check with the extra bench was
+not run again in this record.
+
+5. Due-01
+=========
+
+tests/due_margin/run.sh binds a probe into the top testbench and takes,
+over the latency window of a run, the most cycles from a block 0's arrival
+stamp to its entry into each crossing. On gate_edges (FORWARD_DELAY 458 in
+that run) block 0 entered the east crossing at most 457 cycles after its
+stamp and the west crossing at most 456, so it reached transmit B 459
+cycles after its stamp. The probe passes with a bound of 459 and fails
+with 458:
+
+.. code-block:: text
+
+   due_margin: east, 16 block 0s, stamp to transmit unit at most 459 cycles, bound 458
+   due_margin: FAIL, east arrives after 458 cycles
+
+FORWARD_DELAY therefore stays at least 459 cycles in release 1.2
+(specification, section 10.2). Release 1.2 removes the gate's cycle,
+without which release 1.1 needed 460.
+
+6. Duty-01
+==========
+
+``tests/gate_duty/run.sh workload`` on the release 1.2 RTL: transmit A
+shut in 31.69% and transmit B in 31.64% of 22,695 cycles (31.82% and
+31.80% before the term), block offers taken on the first, second and a
+later edge 1,645, 1,902 and 0 (A) and 1,628, 1,919 and 0 (B), PASS.
+
+7. Replay-01 and replay-02
+==========================
+
+tests/replay_margin/run.sh runs the top testbench's replay, replay_window
+and gate_edges runs, replay_banks_tb and the transmit unit bench's replay
+runs at core periods of 0.970 to 1.030 ns in steps of 0.005 ns, with
+tx_clk nominal and 100 ppm fast and slow (273 runs, two at a time). It
+runs copies of the benches with a tx_clk plusarg added by sed, and stops
+if a bench no longer matches. Replay-01 ran on a clean clone of release
+1.1 (commit 2ffaabd) in 26 min, replay-02 on the release 1.2 RTL in
+25 min. Both gave the same passing ranges but for one unit-bench case:
+
+========================================  =========  =========  =========
+Largest passing period (ns)               tx 0       tx +100    tx -100
+========================================  =========  =========  =========
+top/replay, top/gate_edges                >= 1.030   >= 1.030   >= 1.030
+top/replay_window                         1.015      1.020      1.015
+replay_banks                              1.000      1.000      1.000
+transmit unit bench, replay runs          >= 1.030   >= 1.030   >= 1.030
+========================================  =========  =========  =========
+
+replay_window fails at 1.020 ns with a word of zeros on transmit A's line,
+an underflow of its FIFO while the replay debt is paid back (section 12.3
+of the specification). replay_banks fails from 1.005 ns with a replay one
+codeword later than its far end expects; the replay itself matches. At
+0.970 ns every top-level run fails, the ones without replay too. The
+README's earlier line (replay benches failing at 1.02 ns) had no run
+behind it. In replay-02 the unit bench's closed_offers run at tx 0 failed
+at 0.985 ns and below, which replay-01 did not; it was not traced.
+
+The script fails on a missing bench ("no bench tests/gates/replay_banks_tb.sv"),
+on a bench that no longer matches its sed edits, and on runs that print
+no verdict (SIM_TIMEOUT=1).
+
+8. Not run
+==========
+
+No gate-level simulation of the change. The top-bench side finding that
+``+test=tx_flush`` fails at core periods of 0.98 and 1.02 ns (its line
+model paces at 45 words per 128 core cycles, exact at 1.0 ns) was not
+traced further.

@@ -1,0 +1,46 @@
+#!/bin/bash
+# ============================================================================
+# run.sh: rows 2 to 6 of the latency table in the top testbench
+# ============================================================================
+set -uo pipefail
+root=$(cd "$(dirname "$0")/../.." && pwd)
+build=${BUILD_DIR:-$root/build/due_margin}
+test=${1:-gate_edges}
+bound=${2:-459}
+mkdir -p "$build"
+
+fail() {
+  echo "due_margin: FAIL, $*"
+  exit 1
+}
+
+mapfile -t design < <(python3 -c "
+import json
+d = json.load(open('$root/design.json'))
+for f in d['files'] + d['bench']['files']:
+    print('$root/' + f)
+") || fail "design.json not read"
+[ ${#design[@]} -gt 0 ] || fail "design.json lists no files"
+verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -O1 --top-module due_margin_tb --Mdir "$build/obj" -o due_margin \
+  "$root/tb/fakeram_256x64.sv" "$root/tests/xcheck/kit_cells.sv" "${design[@]}" \
+  "$root/tests/due_margin/due_margin_tb.sv" > "$build/compile.log" 2>&1 \
+  || { tail -5 "$build/compile.log"; fail "Verilator did not build the bench"; }
+cd "$root"
+timeout 1800 "$build/obj/due_margin" +test="$test" +period_ns=1 > "$build/$test.log" 2>&1
+grep -q "^BENCH PASS" "$build/$test.log" || fail "the bench run $test did not pass"
+
+# Block 0 must reach the transmit unit, two register slices after the
+# crossing input, by FORWARD_DELAY's lower bound
+status=0
+for direction in east west; do
+  line=$(grep "^DUE $direction " "$build/$test.log") || fail "no figure for $direction"
+  count=$(echo "$line" | awk '{ print $3 }')
+  worst=$(echo "$line" | awk '{ print $7 }')
+  [[ $count =~ ^[0-9]+$ && $worst =~ ^[0-9]+$ ]] || fail "unreadable line: $line"
+  [ "$count" -gt 0 ] || fail "no block 0 crossed $direction in the latency window"
+  echo "due_margin: $direction, $count block 0s, stamp to transmit unit at most $((worst + 2)) cycles, bound $bound"
+  [ $((worst + 2)) -le "$bound" ] || { echo "due_margin: FAIL, $direction arrives after $bound cycles"; status=1; }
+done
+[ $status -eq 0 ] && echo "due_margin: PASS"
+exit $status
