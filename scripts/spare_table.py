@@ -22,7 +22,7 @@ FUNCTIONS = {
 }
 
 NAME = re.compile(r"^spare_(?P<region>.+)_(?P<group>\d+)_(?P<member>[a-z0-9]+)$")
-HEADER = ["instance", "cell", "function", "region", "group", "x_um", "y_um", "inputs"]
+HEADER = ["instance", "cell", "function", "region", "group", "x_um", "y_um", "inputs", "output"]
 
 
 def function_of(cell):
@@ -45,14 +45,17 @@ def spare_rows(block):
             raise ValueError(f"{inst.getName()} has an unknown cell {cell}")
         box = inst.getBBox()
         inputs = []
+        output = "-"
         for iterm in inst.getITerms():
+            net = iterm.getNet()
             if iterm.isInputSignal():
-                net = iterm.getNet()
                 inputs.append(f"{iterm.getMTerm().getName()}={net.getName() if net else '-'}")
+            elif iterm.isOutputSignal() and net is not None:
+                output = f"{iterm.getMTerm().getName()}={net.getName()}"
         rows.append((match.group("region"), int(match.group("group")), inst.getName(), [
             inst.getName(), cell, function, match.group("region"), match.group("group").lstrip("0") or "0",
             f"{(box.xMin() + box.xMax()) / 2 / dbu:.3f}", f"{(box.yMin() + box.yMax()) / 2 / dbu:.3f}",
-            ",".join(inputs)]))
+            ",".join(inputs), output]))
     return [row for *_, row in sorted(rows)]
 
 

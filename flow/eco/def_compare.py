@@ -28,7 +28,15 @@ def main():
     print(f"Nets removed:                {len(removed)} {removed[:5]}")
     print(f"Nets with other text:        {len(changed)} {changed[:5]}")
     print(f"Of these, not routed again:  {len(unexpected)} {unexpected[:5]}")
-    if unexpected:
+
+    # The power grid and every other special net must keep its text
+    _, base_special, _ = net_blocks(base_path, "SPECIALNETS")
+    _, eco_special, _ = net_blocks(eco_path, "SPECIALNETS")
+    special = sorted(name for name in set(base_special) | set(eco_special)
+                     if base_special.get(name) != eco_special.get(name))
+    print(f"Special nets in the base:    {len(base_special)}")
+    print(f"Special nets changed:        {len(special)} {special[:5]}")
+    if unexpected or special:
         sys.exit(1)
 
 

@@ -6,8 +6,8 @@
 import sys
 
 
-def net_blocks(path):
-    """Lines before NETS, each net's text by name, and lines after END NETS"""
+def net_blocks(path, section_name="NETS"):
+    """Lines before the section, each net's text by name, and lines after its END"""
     head, nets, tail = [], {}, []
     section = "head"
     current = []
@@ -16,10 +16,10 @@ def net_blocks(path):
             stripped = line.strip()
             if section == "head":
                 head.append(line)
-                if stripped.startswith("NETS ") and stripped.endswith(";"):
+                if stripped.startswith(section_name + " ") and stripped.endswith(";"):
                     section = "nets"
             elif section == "nets":
-                if stripped == "END NETS":
+                if stripped == "END " + section_name:
                     tail.append(line)
                     section = "tail"
                     continue
@@ -33,7 +33,7 @@ def net_blocks(path):
             else:
                 tail.append(line)
     if section != "tail" or current:
-        sys.exit(f"eco_splice: no complete NETS section in {path}")
+        sys.exit(f"eco_splice: no complete {section_name} section in {path}")
     return head, nets, tail
 
 

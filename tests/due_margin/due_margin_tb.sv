@@ -18,20 +18,21 @@ module due_margin_tb;
     return int'(12'(now - payload[76:65]));
   endfunction
 
+  task automatic take(input int side, input logic valid, input logic ready, input logic [82:0] payload);
+    if (valid && ready && payload[82:77] == 6'd0) begin
+      count[side]++;
+      if (since(u_bench.dut.cycle, payload) > worst[side]) begin
+        worst[side] = since(u_bench.dut.cycle, payload);
+      end
+    end
+  endtask
+
   always @(negedge u_bench.core_clk) begin
     if (bench_board_pkg::latency_on) begin
-      if (u_bench.dut.u_cross_east.in_valid && u_bench.dut.u_cross_east.in_ready &&
-          u_bench.dut.u_cross_east.in_payload[82:77] == 6'd0) begin
-        count[0]++;
-        worst[0] = since(u_bench.dut.cycle, u_bench.dut.u_cross_east.in_payload) > worst[0] ?
-                   since(u_bench.dut.cycle, u_bench.dut.u_cross_east.in_payload) : worst[0];
-      end
-      if (u_bench.dut.u_cross_west.in_valid && u_bench.dut.u_cross_west.in_ready &&
-          u_bench.dut.u_cross_west.in_payload[82:77] == 6'd0) begin
-        count[1]++;
-        worst[1] = since(u_bench.dut.cycle, u_bench.dut.u_cross_west.in_payload) > worst[1] ?
-                   since(u_bench.dut.cycle, u_bench.dut.u_cross_west.in_payload) : worst[1];
-      end
+      take(0, u_bench.dut.u_cross_east.in_valid, u_bench.dut.u_cross_east.in_ready,
+           u_bench.dut.u_cross_east.in_payload);
+      take(1, u_bench.dut.u_cross_west.in_valid, u_bench.dut.u_cross_west.in_ready,
+           u_bench.dut.u_cross_west.in_payload);
     end
   end
 

@@ -72,8 +72,20 @@ def tie_driver(net):
 
 
 def main():
-    if len(sys.argv) != 2:
-        sys.exit("usage: openroad -python check_spares.py DATABASE.odb")
+    if len(sys.argv) not in (2, 3):
+        sys.exit("usage: openroad -python check_spares.py DATABASE.odb [SPARES_USED.txt]")
+
+    # Spares that a metal patch put to use keep their place and dont_touch,
+    # and must drive a net instead of being tied
+    used = set()
+    if len(sys.argv) == 3:
+        try:
+            with open(sys.argv[2]) as listing:
+                used = set(listing.read().split())
+        except OSError as error:
+            sys.exit(f"check_spares.py: cannot read {sys.argv[2]}: {error}")
+        if not used:
+            sys.exit(f"check_spares.py: {sys.argv[2]} names no spare")
 
     db = odb.dbDatabase.create()
     if odb.read_db(db, sys.argv[1]) is None:
@@ -85,6 +97,7 @@ def main():
     failures = []
     logic = 0
     spares = []
+    found_used = set()
     groups = collections.defaultdict(set)
     for inst in block.getInsts():
         name = inst.getName()
@@ -131,6 +144,12 @@ def main():
             failures.append(f"{name}: flop marked dont_touch")
         if function != "dff" and not inst.isDoNotTouch():
             failures.append(f"{name}: gate without dont_touch")
+
+        if name in used:
+            found_used.add(name)
+            if not any(iterm.isOutputSignal() and iterm.getNet() is not None for iterm in inst.getITerms()):
+                failures.append(f"{name}: listed as used, but its output is open")
+            continue
 
         for iterm in inst.getITerms():
             pin = iterm.getMTerm().getName()
@@ -182,7 +201,11 @@ def main():
     if len(rows) != count:
         failures.append(f"spare_table.py gives {len(rows)} rows for {count} spare cells")
 
+    for name in sorted(used - found_used):
+        failures.append(f"{name}: listed as used, but no such spare gate")
     print(f"Spare cells: {count} in {len(groups)} groups, {100 * share:.2f}% of {logic} logic cells")
+    if used:
+        print(f"In use by the patch: {len(found_used)} ({' '.join(sorted(found_used))})")
     for failure in failures[:25]:
         print(f"  {failure}")
     if len(failures) > 25:
