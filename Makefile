@@ -325,7 +325,7 @@ PATCH_INPUTS      = $(KEYS)/release_11 $(wildcard flow/patch/*) flow/eco/eco_com
                     flow/eco/def_compare.py flow/hooks/spare_marks.tcl flow/constraints/func.sdc \
                     flow/constraints/shift.sdc
 
-$(KEYS)/release_11:
+$(KEYS)/release_11: $(RELEASE_11_SHA1)
 $(KEYS)/patch: $(PATCH_INPUTS)
 
 PATCH_ENV = ODB_FILE=$(BASE_ODB) FUNC_SDC_FILE=$(CURDIR)/flow/constraints/func.sdc \
@@ -372,6 +372,22 @@ $(PATCH_RESULTS)/6_final.gds: $(PATCH_RESULTS)/6_1_fill.odb
 	$(call eco_timing,base,$(BASE_ODB),$(BASE_FLOW)/eco/6_final.spef,$(BASE_FLOW)/eco/6_final.spef,patch)
 	$(call eco_timing,final,$(PATCH_RESULTS)/6_final.odb,$(PATCH_RESULTS)/6_final.spef,$(PATCH_RESULTS)/6_final.spef,patch)
 	python3 flow/eco/eco_table.py $(PATCH_REPORTS) --stages base,final | tee $(PATCH_REPORTS)/patch_table.txt
+	$(call patch_paths,base,$(BASE_ODB),$(BASE_FLOW)/eco/6_final.spef)
+	$(call patch_paths,final,$(PATCH_RESULTS)/6_final.odb,$(PATCH_RESULTS)/6_final.spef)
+	cat $(PATCH_REPORTS)/paths_*.txt
+
+# $(call patch_paths,NAME,ODB,SPEF): slack at the enable and crossing valid
+# flops, setup at the slow corner and hold at the fast one
+patch_paths = status=0; pids=; \
+    for corner in slow fast; do \
+      MODE_SDC_FILE=$(CURDIR)/flow/constraints/func.sdc ODB_FILE=$(2) SPEF_FILE=$(3) \
+      FIGURES_FILE=$(PATCH_REPORTS)/paths_$(1)_$$corner.txt \
+        $(PATCH_ORFS) NUM_CORES=1 CORNERS=$$corner run RUN_SCRIPT=$(CURDIR)/flow/patch/patch_paths.tcl \
+        RUN_LOG_NAME_STEM=paths_$(1)_$$corner > /dev/null & \
+      pids="$$pids $$!"; \
+    done; \
+    for pid in $$pids; do wait $$pid || status=1; done; \
+    exit $$status
 
 # ----------------------------------------------------------------------------
 # Checks and reports

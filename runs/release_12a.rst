@@ -1,11 +1,11 @@
 ..
    ===========================================================================
-   release_12a.rst: record of the release 1.2 RTL runs and replay-01
+   release_12a.rst: record of the release 1.2 runs and replay-01
    ===========================================================================
 
-=====================================================================
-repeater_pcs: Runs review-01, tb-02, rtl12-01, due-01, duty-01, replay-01
-=====================================================================
+==============================================================================
+repeater_pcs: Runs review-01, tb-02, rtl12-01, due-01, duty-01, replay, patch
+==============================================================================
 
 1. Why
 ======
@@ -141,8 +141,73 @@ The script fails on a missing bench ("no bench tests/gates/replay_banks_tb.sv"),
 on a bench that no longer matches its sed edits, and on runs that print
 no verdict (SIM_TIMEOUT=1).
 
-8. Not run
-==========
+8. Ci-09
+========
+
+``.ci/run`` in a clean clone of commit fb2dcde (the patch stage's first
+commit) with an empty HOME and CI_JOBS=6, beside run release-1.1d's
+sign-off: 9 of 9 parts passed in 1,800 s. mutants took 865 s with the
+extra bench.
+
+9. Patch-01 to patch-04
+=======================
+
+``make patch PATCH_CORES=4`` in the working tree, on release-1.1d's ECO
+database (SHA-1 ee89c0a5, copied into build/release_11 instead of being
+rebuilt there) and the synthesis of the release 1.2 RTL.
+
+* Patch-01: the incremental global router gave the buffered term a guide
+  on M5, the detailed router refused it (DRT-0155), and the merge's own
+  check stopped the stage on 18 nets without a wire. spare_patch.tcl now
+  checks every guide of a touched net against the patch's layers and
+  stops on one above M4 (patch-02 and patch-03 stopped there). The
+  router's grid reaches the top of the clock range, which the database
+  keeps at M7, so the script now sets the clock range to M2 to M4 as well
+  and routes globally only the nets left without a wire.
+* Patch-04 passed every step. spare_patch.tcl chose groups rx_b_15 and
+  config_02 beside the crossings (19.4 and 22.7 um from their two flops)
+  and rx_a_33 and rx_b_27 beside the enables' OR cells (12.6 and 7.9 um),
+  and ORed the term into the OR inputs with 344 and 605 ps of setup slack
+  (runs/reports/release_12a/spare_patch.txt). The router routed the 18
+  nets in two passes to 0 violations, and the DEF comparison found 8 nets
+  added, 10 with other text, none outside the patch's list and both
+  special nets unchanged (patch_def_compare.txt).
+
+The timing table of the patched block against release-1.1d's
+(patch_table.txt), one corner a session:
+
+======================================  ==========  ==========
+Figure                                  before      after
+======================================  ==========  ==========
+Setup worst slack, SS func (ps)         +9.06       +9.06
+Hold worst slack, FF func (ps)          +6.04       +6.04
+Hold worst slack, FF shift (ps)         +11.29      +11.34
+Pins over slew or cap limit             0           0
+Signal nets                             118,638     118,646
+Instances                               295,289     295,289
+======================================  ==========  ==========
+
+Slack at the enable flops' D pins (patch_paths.txt, func mode):
+
+=======================  ===============  ===============
+Pin                      setup SS (ps)    hold FF (ps)
+=======================  ===============  ===============
+u_gate_txa enable D      186.2 to 185.9   97.2 to 109.5
+u_gate_txb enable D      170.3 to 167.2   88.3 to 88.2
+=======================  ===============  ===============
+
+signoff on the patched database (``--only
+frozen,equiv,goals,placement,slack,electrical,corners,drc,lvs,routing``,
+run patch-04, build/signoff/patch_04): placement passed. frozen passed 7
+of 13 items (ports, clock tree, placement, base layers, pins, pin order
+and outline) and failed the six layer items V1, M2, V2, M3, V3 and M4,
+with 15 to 18 changed nets each, all of them the patch's. The check takes
+``layers`` as the layers that must stay unchanged, so the configuration
+listed the patch's own layers the wrong way round. It now lists the
+layers that the patch must not touch (M1, V4 to V8 and M5 to M9).
+
+10. Not run
+===========
 
 No gate-level simulation of the change. The top-bench side finding that
 ``+test=tx_flush`` fails at core periods of 0.98 and 1.02 ns (its line

@@ -68,6 +68,17 @@ views-01      release-1.1c database           views       \-       \-        \- 
 views-02      release-1.1c ECO database       views       \-       \-        \-      \-        \-     area, leakage; rebuilt 5 of 5
 tb-01         commit ec9354f                  benches     \-       \-        \-      \-        \-     bench 19/19, mutants 27/30, 20/20
 ci-08         commit bc3e175, clean clone     quick pl.   \-       \-        \-      \-        \-     .ci/run 9 of 9 in 33 min (6 jobs)
+release-1.1d  commit 2ffaabd, clean clone     signoff     +9.1     0.0       +6.0    0         0      SIGNOFF OPEN (rtl tool), 77.5 mW
+review-01     release 1.2 RTL, probe          top bench   \-       \-        \-      \-        \-     R27 to R34; rows 2 to 5 take 457
+tb-02         release 1.2 RTL                 unit bench  \-       \-        \-      \-        \-     36 of 36, gate_due 458 passes
+rtl12-01      release 1.2 RTL                 benches     \-       \-        \-      \-        \-     bench 19/19, mutants 27/30, 20/20
+due-01        release 1.2 RTL                 top bench   \-       \-        \-      \-        \-     block 0 at unit 459 cycles
+duty-01       release 1.2 RTL                 top bench   \-       \-        \-      \-        \-     tx gates shut 31.69%, 31.64%
+replay-01     commit 2ffaabd                  benches     \-       \-        \-      \-        \-     replay margin >= 15,000 ppm
+replay-02     release 1.2 RTL                 benches     \-       \-        \-      \-        \-     same ranges as replay-01
+ci-09         commit fb2dcde, clean clone     quick pl.   \-       \-        \-      \-        \-     .ci/run 9 of 9 in 30 min (6 jobs)
+patch-01      release-1.1d ECO database       ECO route   \-       \-        \-      \-        \-     guide on M5, 18 nets unrouted
+patch-04      release-1.1d ECO database       patch GDS   +9.1     0.0       +6.0    \-       0      8 spares, 18 nets; frozen layers
 ============  ==============================  ==========  =======  ========  ======  ========  =====  ==============================
 
 The records of these runs are place_01.rst, place_02.rst, grt_01.rst,
@@ -80,7 +91,9 @@ release_10.rst (release-1.0), power_01.rst (power-01), route_06.rst
 rtl_01.rst (rtl-01) and release_11b.rst (route-08, ci-05, release-1.1b and
 ci-06) and route_09.rst (rtl-02, cts-01, route-09 and ci-07) and release_11c.rst
 (rtl-03 and release-1.1c), rtl_04.rst (rtl-04 to rtl-09) and views_02.rst
-(views-01, views-02, tb-01 and ci-08). Cts-01's
+(views-01, views-02, tb-01 and ci-08), release_11d.rst (release-1.1d) and
+release_12a.rst (review-01, tb-02, rtl12-01, due-01, duty-01, replay-01,
+replay-02, ci-09 and patch-01 to patch-04). Cts-01's
 slack is the clock tree stage's own log. Route-08's and release-1.1b's slack is sign-off's on the
 same ECO database; ci-05 ran at ``CI_JOBS=6`` beside route-08. The eco-09
 figures are the ECO stage's own sessions and its router's check, run on a

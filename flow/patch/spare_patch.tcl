@@ -204,9 +204,13 @@ proc release_group {block prefix insts} {
     }
 }
 
-# The patch's nets stay below the power grid's M5 straps and the M7 trunk
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-global_route -start_incremental
+# The patch's nets stay below the power grid's M5 straps and the M7 trunk.
+# The global router's grid reaches the top of the clock range too, which the
+# database keeps at M7, so both ranges are set. It routes only the nets
+# left without a wire.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set top_layer [[[ord::get_db_tech] findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
 set touched {}
 set used {}
 foreach {region enable_pattern middle_pattern output_pattern} $cones {
@@ -269,8 +273,26 @@ dict for {name net} $touched {
         incr destroyed
     }
 }
-global_route -end_incremental
+global_route -allow_congestion -congestion_iterations 5
 write_guides $::env(RESULTS_DIR)/eco_route.guide
+
+# Every guide of a touched net must lie within the patch's layers
+set allowed {}
+foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] <= $top_layer} {
+        lappend allowed [$layer getName]
+    }
+}
+set channel [open $::env(RESULTS_DIR)/eco_route.guide r]
+set net ""
+while {[gets $channel line] >= 0} {
+    if {[llength $line] == 1 && $line ni {( )}} {
+        set net $line
+    } elseif {[llength $line] == 5 && [dict exists $touched $net] && [lindex $line 4] ni $allowed} {
+        error "spare_patch: the global route of $net uses [lindex $line 4], above $::env(MAX_ROUTING_LAYER)"
+    }
+}
+close $channel
 say "\nNets touched: [dict size $touched], wires removed: $destroyed"
 
 set channel [open $::env(RESULTS_DIR)/eco_nets.txt w]
