@@ -33,7 +33,11 @@ which it reproduced exactly; its LEF is byte for byte that in views/.
 The Liberty views in views/ were written by run views-02 from the ECO
 database of run release-1.1c, the same command in a clean clone of commit
 fbb31e4, whose views equalled release-1.1b's; views-02 added the area and
-leakage of section 2 and changed nothing else in them. Release 1.0 (commit 3e4f4ba, run release-1.0) is signed
+leakage of section 2 and changed nothing else in them. Run release-1.1d,
+the same command in a clean clone of commit 2ffaabd, the release 1.1
+commit, rebuilt the LEF and the four Liberty views equal to those in
+views/ and gave the same recorded figures, ECO table and clock report as
+release-1.1b, so every figure here holds for it as well. Release 1.0 (commit 3e4f4ba, run release-1.0) is signed
 off and has the same outline, pins and LEF.
 
 2. Views

@@ -1255,7 +1255,8 @@ tree's segment of the insertion budget of section 14.5.
 
 Run release-1.1b, the clean-clone layout of the mended flow (scan_clk
 branches buffered, spare flops on their region's clock), measured 77.5 mW
-again, within 0.03 mW of release-1.1 in every group. There the latest
+again (as did run release-1.1d on the release 1.1 commit, with the same
+clock report), within 0.03 mW of release-1.1 in every group. There the latest
 core_clk sink arrived at 325.9 ps at the slow corner with 66.6 ps of skew,
 the regional gate outputs lay within 5.2 ps (slow) and 9.0 ps (fast), the
 register-gate leaves at 271.1 to 312.6 ps and the memory clock pins at

@@ -60,10 +60,13 @@ Own checks that had finished when this record was written: the clock
 report (all clock targets met, core_clk insertion 325.9 ps and skew
 66.6 ps at SS, 16,088 of 17,651 core_clk flops behind gates that close,
 91.1%; equal to release-1.1c's but for run times), the M7 reservation (1,677 tracks open), the
-layout figures (SLVT share 0.7%) and scan shift through all 16 chains
-(PASS, 475 s) (runs/reports/release_11d/). The four-state check, the
-shift exception proof, the spare-cell check, the rtl stand-in and ``make
-views`` were still running when the session's results were committed.
+layout figures (SLVT share 0.7%), scan shift through all 16 chains
+(PASS, 475 s), the four-state reset check (PASS), the shift exception
+proof (PASS, 114 flops) and the spare-cell check (PASS, 1,110 cells in
+111 groups, 0.94%) (runs/reports/release_11d/). The rtl stand-in (which
+had put the 18,159 scan flops back to their plain twins) and ``make
+views`` were still running when the session's results were committed, and
+their results are not recorded.
 
 4. Not done
 ===========

@@ -171,7 +171,11 @@ rebuilt there) and the synthesis of the release 1.2 RTL.
   (runs/reports/release_12a/spare_patch.txt). The router routed the 18
   nets in two passes to 0 violations, and the DEF comparison found 8 nets
   added, 10 with other text, none outside the patch's list and both
-  special nets unchanged (patch_def_compare.txt).
+  special nets unchanged (patch_def_compare.txt). On a copy of the patched
+  DEF with one followpin segment of VDD moved from M2 to M3 it fails, on
+  VDD (def_compare_bad_special.txt). tests/spares/run.sh fails on a list
+  of used spares that names an open spare and a missing one
+  (spares_bad_list.txt).
 
 The timing table of the patched block against release-1.1d's
 (patch_table.txt), one corner a session:
