@@ -207,8 +207,16 @@ of 13 items (ports, clock tree, placement, base layers, pins, pin order
 and outline) and failed the six layer items V1, M2, V2, M3, V3 and M4,
 with 15 to 18 changed nets each, all of them the patch's. The check takes
 ``layers`` as the layers that must stay unchanged, so the configuration
-listed the patch's own layers the wrong way round. It now lists the
-layers that the patch must not touch (M1, V4 to V8 and M5 to M9).
+listed the patch's own layers the wrong way round. Run patch-04b
+(``--only frozen,goals``) with M1, V4 to V8 and M5 to M9 listed passed
+17 of 18 frozen items and failed M1 alone: each VIA12 of the patch has
+its lower enclosure on M1. The goals cells_added, cells_removed,
+cells_resized and cells_moved were 0 and nets_rerouted 18, each within
+its bar (the run's other goals had no figure under ``--only``). The
+configuration now lists V4 to V8 and M5 to M9, and run patch-04c
+(``--only frozen``) gave frozen PASS, 17 of 17 items. In run patch-04 lvs,
+electrical (13 of 13), slack (48 of 48) and corners (11 of 11) passed on
+the patched database (runs/reports/release_12a/patch_signoff.txt).
 
 10. Not run
 ===========

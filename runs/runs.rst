@@ -79,6 +79,8 @@ replay-02     release 1.2 RTL                 benches     \-       \-        \- 
 ci-09         commit fb2dcde, clean clone     quick pl.   \-       \-        \-      \-        \-     .ci/run 9 of 9 in 30 min (6 jobs)
 patch-01      release-1.1d ECO database       ECO route   \-       \-        \-      \-        \-     guide on M5, 18 nets unrouted
 patch-04      release-1.1d ECO database       patch GDS   +9.1     0.0       +6.0    \-       0      8 spares, 18 nets; frozen layers
+patch-04b     patch-04 database               frozen      \-       \-        \-      \-        \-     17 of 18; goals 0 cells, 18 nets
+patch-04c     patch-04 database               frozen      \-       \-        \-      \-        \-     frozen PASS, 17 of 17
 ============  ==============================  ==========  =======  ========  ======  ========  =====  ==============================
 
 The records of these runs are place_01.rst, place_02.rst, grt_01.rst,
@@ -93,7 +95,7 @@ ci-06) and route_09.rst (rtl-02, cts-01, route-09 and ci-07) and release_11c.rst
 (rtl-03 and release-1.1c), rtl_04.rst (rtl-04 to rtl-09) and views_02.rst
 (views-01, views-02, tb-01 and ci-08), release_11d.rst (release-1.1d) and
 release_12a.rst (review-01, tb-02, rtl12-01, due-01, duty-01, replay-01,
-replay-02, ci-09 and patch-01 to patch-04). Cts-01's
+replay-02, ci-09, patch-01 to patch-04, patch-04b and patch-04c). Cts-01's
 slack is the clock tree stage's own log. Route-08's and release-1.1b's slack is sign-off's on the
 same ECO database; ci-05 ran at ``CI_JOBS=6`` beside route-08. The eco-09
 figures are the ECO stage's own sessions and its router's check, run on a

@@ -56,16 +56,17 @@ gds   = "build/flow/results/asap7/repeater_pcs/$variant/6_final.gds"
 
 # Every cell and its place, the clock tree, pins and outline are release
 # 1.1's, and so is every wire, via and fill on the layers listed, which hold
-# the cell rails (M1), the power straps (M5, M6 and their vias) and the
-# clock trunk (M7). The patch's nets are routed on M2 to M4 and reach the
-# cell pins through V1, so those layers and V1 to V3 may differ. M2 also
-# holds the followpin rails and V1 to V3 the grid's stacked vias, which no
-# signal route can avoid; make patch requires the grid's special nets
-# unchanged in the DEF (flow/eco/def_compare.py).
+# the power straps (M5, M6 and their vias) and the clock trunk (M7). The
+# patch's nets are routed on M2 to M4 and reach the cell pins through V1,
+# whose lower enclosure lies on M1, so M1 to M4 and V1 to V3 may differ
+# (run patch-04). M1 and M2 also hold the followpin rails and V1 to V3 the
+# grid's stacked vias, which no signal route can avoid; make patch
+# requires the grid's special nets unchanged in the DEF
+# (flow/eco/def_compare.py).
 [frozen]
 start  = "build/release_11/build/flow/results/asap7/repeater_pcs/eco/6_final.odb"
 keep   = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["M1", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 reason = "release 1.2 changes the transmit gate enables through spare cells, in metal only"
 
 [[goal]]
