@@ -342,7 +342,7 @@ patch: $(PATCH_RESULTS)/6_final.gds
 $(BASE_ODB): $(KEYS)/release_11
 	rm -rf $(BASE_TREE) && mkdir -p $(BASE_TREE)
 	git archive $(RELEASE_11) | tar -x -C $(BASE_TREE)
-	env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -C $(BASE_TREE) NUM_CORES=$(NUM_CORES) \
+	env -u MAKEFLAGS -u MAKELEVEL make --no-print-directory -C $(BASE_TREE) NUM_CORES=$(NUM_CORES) \
 	  build/flow/results/asap7/repeater_pcs/eco/6_final.gds
 	sha1sum $@ | tee $(BASE_TREE)/eco_odb.sha1
 	@test "$$(cut -d' ' -f1 $(BASE_TREE)/eco_odb.sha1)" = "$$(cut -d' ' -f1 $(RELEASE_11_SHA1))" || \
