@@ -29,9 +29,7 @@ help:
 	@echo "final          metal fill, extraction and final report (6_final.odb)"
 	@echo "gds            stream the final GDS"
 	@echo "eco            VT swaps, slew and hold repair on the routed block (variant eco)"
-	@echo "release-11     release 1.1's routed database, built by its own commit in build/release_11"
-	@echo "patch          release 1.2's spare-cell patch on that database, routed on M2 to M4 (variant patch)"
-	@echo "signoff        release 1.1's layout, the patch, the sign-off run on its database, own checks and views"
+	@echo "signoff        synthesis to GDS, the ECO stage, the sign-off run on its database, own checks and views"
 	@echo "views          LEF, Liberty, netlist, SPEF, SDC and trunk report of the routed block"
 	@echo "views-test     the view checks on faulty LEF, Liberty and activity files"
 	@echo "model          reference model tests and the Murphi replay models"
@@ -227,14 +225,14 @@ ECO_ENV = FUNC_SDC_FILE=$(CURDIR)/flow/constraints/func.sdc \
           ECO_ROUTE_WAIT_MINUTES=$(ECO_ROUTE_WAIT_MINUTES) \
           ECO_ROUTE_ATTEMPTS=4
 
-# $(call eco_timing,NAME,ODB,SLOW_SPEF,FAST_SPEF,VARIANT): setup at the slow corner
+# $(call eco_timing,NAME,ODB,SLOW_SPEF,FAST_SPEF): setup at the slow corner
 # in func, hold at the fast corner in func and shift, one session each
-eco_timing = mkdir -p $(FLOW_WORK)/reports/asap7/repeater_pcs/$(5); status=0; pids=; \
+eco_timing = mkdir -p $(ECO_REPORTS); status=0; pids=; \
     for session in slow:func:$(3) fast:func:$(4) fast:shift:$(4); do \
       IFS=: read corner mode spef <<< "$$session"; \
       ODB_FILE=$(2) SPEF_FILE=$$spef MODE_SDC_FILE=$(CURDIR)/flow/constraints/$$mode.sdc \
-      FIGURES_FILE=$(FLOW_WORK)/reports/asap7/repeater_pcs/$(5)/$(1)_$${corner}_$$mode.txt \
-        $(ORFS) FLOW_VARIANT=$(5) NUM_CORES=1 CORNERS=$$corner run RUN_SCRIPT=$(CURDIR)/flow/eco/eco_timing.tcl \
+      FIGURES_FILE=$(ECO_REPORTS)/$(1)_$${corner}_$$mode.txt \
+        $(ECO_ORFS) NUM_CORES=1 CORNERS=$$corner run RUN_SCRIPT=$(CURDIR)/flow/eco/eco_timing.tcl \
         RUN_LOG_NAME_STEM=eco_timing_$(1)_$${corner}_$$mode > /dev/null & \
       pids="$$pids $$!"; \
     done; \
@@ -245,7 +243,7 @@ eco_timing = mkdir -p $(FLOW_WORK)/reports/asap7/repeater_pcs/$(5); status=0; pi
 eco: $(ECO_REPORTS)/eco_signoff.txt
 
 $(ECO_REPORTS)/base_slow_func.txt: $(KEYS)/eco $(RESULTS)/6_final.gds
-	$(call eco_timing,base,$(RESULTS)/6_final.odb,$(ECO_SPEF_SLOW),$(ECO_SPEF_FAST),eco)
+	$(call eco_timing,base,$(RESULTS)/6_final.odb,$(ECO_SPEF_SLOW),$(ECO_SPEF_FAST))
 
 $(ECO_RESULTS)/eco_swaps.tsv: $(ECO_REPORTS)/base_slow_func.txt
 	@mkdir -p $(ECO_RESULTS)
@@ -260,7 +258,7 @@ $(ECO_RESULTS)/eco_vt.odb: $(ECO_RESULTS)/eco_swaps.tsv
 	  RUN_SCRIPT=$(CURDIR)/flow/eco/eco_vt_apply.tcl RUN_LOG_NAME_STEM=eco_vt_apply
 	python3 flow/eco/spef_compare.py $(RESULTS)/6_final.spef $(ECO_RESULTS)/eco_vt.spef \
 	  | tee $(ECO_REPORTS)/eco_vt_spef.txt
-	$(call eco_timing,vt,$(ECO_RESULTS)/eco_vt.odb,$(ECO_SPEF_SLOW),$(ECO_SPEF_FAST),eco)
+	$(call eco_timing,vt,$(ECO_RESULTS)/eco_vt.odb,$(ECO_SPEF_SLOW),$(ECO_SPEF_FAST))
 	python3 flow/eco/eco_table.py $(ECO_REPORTS) --hold-margin $(ECO_HOLD_FLOOR)
 
 # New cells are placed in one session and their nets routed in a second,
@@ -290,7 +288,7 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 	python3 flow/eco/def_compare.py $(RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def \
 	  $(ECO_RESULTS)/eco_nets.txt | tee $(ECO_REPORTS)/eco_def_compare.txt
 	$(ECO_ORFS) NUM_CORES=$(ECO_CORES) do-gds
-	$(call eco_timing,final,$(ECO_RESULTS)/6_final.odb,$(ECO_RESULTS)/6_final.spef,$(ECO_RESULTS)/6_final.spef,eco)
+	$(call eco_timing,final,$(ECO_RESULTS)/6_final.odb,$(ECO_RESULTS)/6_final.spef,$(ECO_RESULTS)/6_final.spef)
 	python3 flow/eco/eco_table.py $(ECO_REPORTS) | tee $(ECO_REPORTS)/eco_table.txt
 
 $(ECO_REPORTS)/eco_signoff.txt: $(ECO_RESULTS)/6_final.gds
@@ -298,96 +296,6 @@ $(ECO_REPORTS)/eco_signoff.txt: $(ECO_RESULTS)/6_final.gds
 	  --out $(SIGNOFF_OUT)/eco > $(ECO_REPORTS)/eco_signoff.log 2>&1; \
 	python3 flow/eco/eco_table.py $(ECO_REPORTS) --signoff $(SIGNOFF_OUT)/eco/report.json | tee $@.new
 	mv $@.new $@
-
-# ----------------------------------------------------------------------------
-# Release 1.1 layout and the release 1.2 metal patch
-# ----------------------------------------------------------------------------
-
-# Release 1.2 keeps release 1.1's base layers and changes metal only. The
-# release 1.1 layout is built by that commit's own Makefile from its own
-# files, in a tree of its own, and must have the SHA-1 that run release-1.1d
-# recorded for its ECO database. The patch then connects spare cells to the
-# changed cones and routes only the nets that it touches, on M2 to M4.
-RELEASE_11        = 2ffaabd2e7ae839c0cf531d1ec3b6680a13d70f8
-RELEASE_11_SHA1  ?= flow/patch/release_11.sha1
-BASE_TREE         = $(CURDIR)/build/release_11
-BASE_FLOW         = $(BASE_TREE)/build/flow/results/asap7/repeater_pcs
-BASE_ODB          = $(BASE_FLOW)/eco/6_final.odb
-PATCH_RESULTS     = $(FLOW_WORK)/results/asap7/repeater_pcs/patch
-PATCH_REPORTS     = $(FLOW_WORK)/reports/asap7/repeater_pcs/patch
-PATCH_ORFS        = $(ORFS) FLOW_VARIANT=patch
-PATCH_CORES      ?= 4
-PATCH_TOP_LAYER  ?= M4
-KEY_VARS_release_11 = $(RELEASE_11)
-KEY_VARS_patch      = $(PATCH_TOP_LAYER)
-PATCH_INPUTS      = $(KEYS)/release_11 $(wildcard flow/patch/*) flow/eco/eco_common.tcl flow/eco/eco_route.py \
-                    flow/eco/eco_splice.py flow/eco/eco_merge.tcl flow/eco/eco_timing.tcl flow/eco/eco_table.py \
-                    flow/eco/def_compare.py flow/hooks/spare_marks.tcl flow/constraints/func.sdc \
-                    flow/constraints/shift.sdc
-
-$(KEYS)/release_11: $(RELEASE_11_SHA1)
-$(KEYS)/patch: $(PATCH_INPUTS)
-
-PATCH_ENV = ODB_FILE=$(BASE_ODB) FUNC_SDC_FILE=$(CURDIR)/flow/constraints/func.sdc \
-            SPEF_SLOW=$(BASE_FLOW)/eco/6_final.spef SPEF_FAST=$(BASE_FLOW)/eco/6_final.spef \
-            SPARE_TABLE=$(BASE_TREE)/views/repeater_pcs_spare_cells.tsv \
-            ECO_ROUTE_MEMORY_GB=$(ECO_ROUTE_MEMORY_GB) ECO_ROUTE_WAIT_MINUTES=$(ECO_ROUTE_WAIT_MINUTES) \
-            ECO_ROUTE_ATTEMPTS=1
-
-.PHONY: release-11 patch
-release-11: $(BASE_ODB)
-patch: $(PATCH_RESULTS)/6_final.gds
-
-# The tree is taken from git, so a clean clone needs its history
-$(BASE_ODB): $(KEYS)/release_11
-	rm -rf $(BASE_TREE) && mkdir -p $(BASE_TREE)
-	git archive $(RELEASE_11) | tar -x -C $(BASE_TREE)
-	env -u MAKEFLAGS -u MAKELEVEL make --no-print-directory -C $(BASE_TREE) NUM_CORES=$(NUM_CORES) \
-	  build/flow/results/asap7/repeater_pcs/eco/6_final.gds
-	sha1sum $@ | tee $(BASE_TREE)/eco_odb.sha1
-	@test "$$(cut -d' ' -f1 $(BASE_TREE)/eco_odb.sha1)" = "$$(cut -d' ' -f1 $(RELEASE_11_SHA1))" || \
-	  { echo "release-11: the ECO database differs from run release-1.1d's ($(RELEASE_11_SHA1))"; exit 1; }
-
-# Spares are connected in one session and their nets routed in a second with
-# every other wire held, as in the ECO stage
-$(PATCH_RESULTS)/6_1_fill.odb: $(KEYS)/patch $(BASE_ODB)
-	rm -rf $(PATCH_RESULTS) $(PATCH_REPORTS) && mkdir -p $(PATCH_RESULTS) $(PATCH_REPORTS)
-	for name in 5_route 6_1_fill 6_final; do cp $(BASE_FLOW)/eco/6_final.sdc $(PATCH_RESULTS)/$$name.sdc; done
-	$(PATCH_ENV) $(PATCH_ORFS) NUM_CORES=$(PATCH_CORES) MAX_ROUTING_LAYER=$(PATCH_TOP_LAYER) run \
-	  RUN_SCRIPT=$(CURDIR)/flow/patch/spare_patch.tcl RUN_LOG_NAME_STEM=spare_patch
-	$(PATCH_ENV) flow/eco/run_guarded.sh $(ECO_MEMORY_FLOOR_GB) \
-	  $(PATCH_ORFS) NUM_CORES=$(PATCH_CORES) MAX_ROUTING_LAYER=$(PATCH_TOP_LAYER) run \
-	  RUN_SCRIPT=$(CURDIR)/flow/eco/eco_route.py RUN_LOG_NAME_STEM=eco_route
-	python3 flow/eco/eco_splice.py $(PATCH_RESULTS)/eco_placed.def $(PATCH_RESULTS)/eco_routed.def \
-	  $(PATCH_RESULTS)/eco_nets.txt $(PATCH_RESULTS)/eco_spliced.def
-	$(PATCH_ORFS) NUM_CORES=$(PATCH_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco/eco_merge.tcl RUN_LOG_NAME_STEM=eco_merge
-
-# Every net outside the patch's list keeps the base's DEF text, and so does
-# the power grid
-$(PATCH_RESULTS)/6_final.gds: $(PATCH_RESULTS)/6_1_fill.odb
-	$(PATCH_ORFS) NUM_CORES=$(PATCH_CORES) PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/route/pre_final_report.tcl do-6_report
-	python3 flow/eco/def_compare.py $(BASE_FLOW)/eco/6_final.def $(PATCH_RESULTS)/6_final.def \
-	  $(PATCH_RESULTS)/eco_nets.txt | tee $(PATCH_REPORTS)/patch_def_compare.txt
-	$(PATCH_ORFS) NUM_CORES=$(PATCH_CORES) do-gds
-	$(call eco_timing,base,$(BASE_ODB),$(BASE_FLOW)/eco/6_final.spef,$(BASE_FLOW)/eco/6_final.spef,patch)
-	$(call eco_timing,final,$(PATCH_RESULTS)/6_final.odb,$(PATCH_RESULTS)/6_final.spef,$(PATCH_RESULTS)/6_final.spef,patch)
-	python3 flow/eco/eco_table.py $(PATCH_REPORTS) --stages base,final | tee $(PATCH_REPORTS)/patch_table.txt
-	$(call patch_paths,base,$(BASE_ODB),$(BASE_FLOW)/eco/6_final.spef)
-	$(call patch_paths,final,$(PATCH_RESULTS)/6_final.odb,$(PATCH_RESULTS)/6_final.spef)
-	cat $(PATCH_REPORTS)/paths_*.txt
-
-# $(call patch_paths,NAME,ODB,SPEF): slack at the enable and crossing valid
-# flops, setup at the slow corner and hold at the fast one
-patch_paths = status=0; pids=; \
-    for corner in slow fast; do \
-      MODE_SDC_FILE=$(CURDIR)/flow/constraints/func.sdc ODB_FILE=$(2) SPEF_FILE=$(3) \
-      FIGURES_FILE=$(PATCH_REPORTS)/paths_$(1)_$$corner.txt \
-        $(PATCH_ORFS) NUM_CORES=1 CORNERS=$$corner run RUN_SCRIPT=$(CURDIR)/flow/patch/patch_paths.tcl \
-        RUN_LOG_NAME_STEM=paths_$(1)_$$corner > /dev/null & \
-      pids="$$pids $$!"; \
-    done; \
-    for pid in $$pids; do wait $$pid || status=1; done; \
-    exit $$status
 
 # ----------------------------------------------------------------------------
 # Checks and reports
@@ -423,16 +331,15 @@ clean-flow:
 # Sign-off of the routed block
 # ----------------------------------------------------------------------------
 
-# The command's own run on the patched release 1.1 database, then the figures
-# that it does not measure. Every step runs; the target fails if any of them
-# failed. equiv compares the layout with the synthesis of the present RTL.
-FINAL_ODB  = $(PATCH_RESULTS)/6_final.odb
-FINAL_SPEF = $(PATCH_RESULTS)/6_final.spef
-FINAL_NETLIST = $(PATCH_RESULTS)/6_final.v
+# The command's own run on the ECO stage's database, then the figures that it
+# does not measure. Every step runs; the target fails if any of them failed.
+FINAL_ODB  = $(ECO_RESULTS)/6_final.odb
+FINAL_SPEF = $(ECO_RESULTS)/6_final.spef
+FINAL_NETLIST = $(ECO_RESULTS)/6_final.v
 OWN_CHECKS = $(CURDIR)/build/checks
 
 .PHONY: signoff own-checks
-signoff: $(PATCH_RESULTS)/6_final.gds $(RESULTS)/1_synth.odb
+signoff: $(ECO_RESULTS)/6_final.gds
 	status=0; \
 	$(MAKE) --no-print-directory view-files || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/full || status=1; \
@@ -455,7 +362,7 @@ own-checks:
 	tests/xcheck/run.sh > $(OWN_CHECKS)/xcheck.txt 2>&1 || status=1; \
 	python3 scripts/check_shift_exceptions.py $(FINAL_NETLIST) \
 	  > $(OWN_CHECKS)/shift_exceptions.txt 2>&1 || status=1; \
-	tests/spares/run.sh $(FINAL_ODB) $(PATCH_RESULTS)/spares_used.txt > $(OWN_CHECKS)/spare_cells.txt 2>&1 || status=1; \
+	tests/spares/run.sh $(FINAL_ODB) > $(OWN_CHECKS)/spare_cells.txt 2>&1 || status=1; \
 	$(RTL_STANDIN) > $(OWN_CHECKS)/rtl_standin.txt 2>&1 || status=1; \
 	tail -n 3 $(OWN_CHECKS)/*.txt; \
 	exit $$status
@@ -544,7 +451,7 @@ VIEWS_NETLIST  ?= $(VIEWS_SOURCE)/6_final.v
 VIEWS_SPEF_SS  ?= $(VIEWS_SOURCE)/6_final.spef
 VIEWS_SPEF_FF  ?= $(VIEWS_SOURCE)/6_final.spef
 VIEWS_ACTIVITY ?= $(SIGNOFF_OUT)/full/activity/activity.tcl
-VIEWS_SCAN     ?= $(BASE_FLOW)/base/scan_chains.tsv
+VIEWS_SCAN     ?= $(RESULTS)/scan_chains.tsv
 VIEWS_SHIFT    ?= $(OWN_CHECKS)/scan_shift.txt
 VIEWS_DIR      ?= $(CURDIR)/build/views
 VIEWS_RUN      ?= $(patsubst $(CURDIR)/%,%,$(VIEWS_ODB))

@@ -34,12 +34,21 @@ module transmit_block_queue (
   output logic        head_start,
   output logic        head_terminate,
   output logic        head_trailing_idle,
-  output logic [5:0]  head_index
+  output logic [5:0]  head_index,
+  output logic        head_followed
 );
 
   localparam logic [64:0] IDLE_BLOCK  = {56'd0, 8'h1E, 1'b1};
   localparam logic [64:0] ERROR_BLOCK = {{8{7'h1E}}, 8'h1E, 1'b1};
   localparam logic [11:0] HOLD_CYCLES = 12'd32;
+
+  // Block 0 of a codeword reaches the queue up to 459 cycles after its
+  // stamp, and a packet can need a block up to four cycles before it is due.
+  // A start block is therefore due no earlier than 466 cycles after its
+  // stamp while FORWARD_DELAY lies in its range. Below the range the
+  // register is taken as written.
+  localparam logic [11:0] DELAY_LOWEST = 12'd459;
+  localparam logic [11:0] START_FLOOR  = 12'd466;
 
   // ==========================================================================
   // Time limits of a block
@@ -118,6 +127,7 @@ module transmit_block_queue (
   logic [11:0] soon;
   logic [11:0] soon_hold;
   logic [12:0] late_offset;
+  logic [11:0] start_delay;
   logic [6:0]  late_low;
 
   assign late_low = {1'b0, forward_delay[5:0]} + {1'b0, delete_margin[5:0]} + 7'd1;
@@ -125,6 +135,7 @@ module transmit_block_queue (
   always_ff @(posedge free_clk) begin
     soon        <= cycle + 12'd2;
     soon_hold   <= cycle + 12'd2 - HOLD_CYCLES;
+    start_delay <= forward_delay >= DELAY_LOWEST && forward_delay < START_FLOOR ? START_FLOOR : forward_delay;
     late_offset <= late_low[6] ? {{1'b0, forward_delay[11:6]} + {5'd0, delete_margin[7:6]} + 7'd1, late_low[5:0]}
                                : {{1'b0, forward_delay[11:6]} + {5'd0, delete_margin[7:6]}, late_low[5:0]};
   end
@@ -141,11 +152,15 @@ module transmit_block_queue (
   limits_t     staged_limits;
   logic [7:0]  staged_type;
   logic [12:0] due_sum;
+  logic [12:0] start_due_sum;
+  logic        start_in;
   logic [12:0] late_sum;
   entry_t      arrival;
   logic [2:0]  arrival_flags;
 
-  assign due_sum     = add_split(block_stamp, forward_delay);
+  assign due_sum       = add_split(block_stamp, forward_delay);
+  assign start_due_sum = add_split(block_stamp, start_delay);
+  assign start_in      = block_data[0] && (block_data[8:1] == 8'h78 || block_data[8:1] == 8'h33);
   assign late_sum    = add_split(block_stamp, late_offset[11:0]);
   assign staged_type = staged_data[8:1];
 
@@ -236,8 +251,8 @@ module transmit_block_queue (
         staged_data              <= block_data;
         staged_index             <= block_index;
         staged_limits.stamp      <= block_stamp;
-        staged_limits.due_at     <= due_sum[11:0];
-        staged_limits.due_wrap   <= due_sum[12];
+        staged_limits.due_at     <= start_in ? start_due_sum[11:0] : due_sum[11:0];
+        staged_limits.due_wrap   <= start_in ? start_due_sum[12] : due_sum[12];
         staged_limits.late_at    <= late_sum[11:0];
         staged_limits.late_wrap  <= late_sum[12];
         staged_limits.late_never <= late_offset[12];
@@ -265,5 +280,6 @@ module transmit_block_queue (
   assign head_terminate     = head.terminate;
   assign head_trailing_idle = head.trailing_idle;
   assign head_index         = head.index;
+  assign head_followed      = second.valid || staged_valid;
 
 endmodule

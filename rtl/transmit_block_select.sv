@@ -25,6 +25,7 @@ module transmit_block_select (
   input  logic        head_terminate,
   input  logic        head_trailing_idle,
   input  logic [5:0]  head_index,
+  input  logic        head_followed,
   output logic        pop,
 
   // Block for the next position
@@ -39,6 +40,7 @@ module transmit_block_select (
 
   localparam logic [64:0] IDLE_BLOCK  = {56'd0, 8'h1E, 1'b1};
   localparam logic [64:0] ERROR_BLOCK = {{8{7'h1E}}, 8'h1E, 1'b1};
+  localparam logic [5:0]  LAST_POSITION = 6'd49;
 
   // ==========================================================================
   // Rules at one position
@@ -51,6 +53,7 @@ module transmit_block_select (
 
   logic busy;
   logic hold;
+  logic alone;
   logic send_head;
   logic send_error;
   logic send_idle;
@@ -66,6 +69,14 @@ module transmit_block_select (
   // next received codeword arrives only a few cycles before it is due.
   assign hold = head_start && !head_past_hold && head_index > position;
 
+  // A start block also waits for the block behind it. Late blocks reach the
+  // queue only as fast as the correction unit releases them, and a packet
+  // that opened on its start block alone would need the next block within
+  // one position. The last position is followed by the OAM and parity gap,
+  // which leaves time for it, and a start block left alone when its
+  // direction loses lock is sent there and closed by rule 1.
+  assign alone = head_start && !head_followed && position != LAST_POSITION;
+
   always_comb begin
     send_head   = 1'b0;
     send_error  = 1'b0;
@@ -77,7 +88,7 @@ module transmit_block_select (
         send_error = !head_valid;
       end else if (head_valid && head_idle && idle_enough && head_late && deleted != 2'd2) begin
         delete_head = 1'b1;
-      end else if (!head_valid || !head_due || hold) begin
+      end else if (!head_valid || !head_due || hold || alone) begin
         send_idle = 1'b1;
       end else begin
         send_head = 1'b1;

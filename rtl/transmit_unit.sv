@@ -139,6 +139,7 @@ module transmit_unit (
   logic        head_terminate;
   logic        head_trailing_idle;
   logic [5:0]  head_index;
+  logic        head_followed;
 
   transmit_block_queue u_queue (
     .clk                (clk),
@@ -166,7 +167,8 @@ module transmit_unit (
     .head_start         (head_start),
     .head_terminate     (head_terminate),
     .head_trailing_idle (head_trailing_idle),
-    .head_index         (head_index)
+    .head_index         (head_index),
+    .head_followed      (head_followed)
   );
 
   logic        block_wanted;
@@ -195,6 +197,7 @@ module transmit_unit (
     .head_terminate      (head_terminate),
     .head_trailing_idle  (head_trailing_idle),
     .head_index          (head_index),
+    .head_followed       (head_followed),
     .pop                 (queue_pop),
     .next_valid          (next_valid),
     .next_block          (next_block),

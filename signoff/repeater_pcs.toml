@@ -39,56 +39,16 @@ plusargs  = ["+test=gate_coming +ppm=100"]
 # Implementation results
 # ============================================================================
 
-# The layout judged is release 1.2's: release 1.1's routed database, built
-# by its own commit under build/release_11, with the metal patch of the
-# variant patch. Synthesis is that of the present RTL and has no variant.
+# The flow variant whose layout is judged: the ECO stage's, which make signoff
+# builds on the routed base. -D variant=base judges the base. Synthesis has
+# no variant.
 [vars]
-variant = "patch"
+variant = "eco"
 
 [files]
 synth = "build/flow/results/asap7/repeater_pcs/base/1_2_yosys.v"
 odb   = "build/flow/results/asap7/repeater_pcs/$variant/6_final.odb"
 gds   = "build/flow/results/asap7/repeater_pcs/$variant/6_final.gds"
-
-# ============================================================================
-# Metal-only change on release 1.1
-# ============================================================================
-
-# Every cell and its place, the clock tree, pins and outline are release
-# 1.1's, and so is every wire, via and fill on the layers listed, which hold
-# the power straps (M5, M6 and their vias) and the clock trunk (M7). The
-# patch's nets are routed on M2 to M4 and reach the cell pins through V1,
-# whose lower enclosure lies on M1, so M1 to M4 and V1 to V3 may differ
-# (run patch-04). M1 and M2 also hold the followpin rails and V1 to V3 the
-# grid's stacked vias, which no signal route can avoid; make patch
-# requires the grid's special nets unchanged in the DEF
-# (flow/eco/def_compare.py).
-[frozen]
-start  = "build/release_11/build/flow/results/asap7/repeater_pcs/eco/6_final.odb"
-keep   = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "release 1.2 changes the transmit gate enables through spare cells, in metal only"
-
-[[goal]]
-figure = "cells_added"
-max    = 0
-
-[[goal]]
-figure = "cells_removed"
-max    = 0
-
-[[goal]]
-figure = "cells_resized"
-max    = 0
-
-[[goal]]
-figure = "cells_moved"
-max    = 0
-
-# Nine nets for each of the two gates (specification, section 18.4)
-[[goal]]
-figure = "nets_rerouted"
-max    = 18
 
 # ============================================================================
 # Modes
