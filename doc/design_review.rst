@@ -348,8 +348,10 @@ The cases below were worked through without a fault.
   share moves by 0.006 points. The limit of 48 fours keeps at most six
   words on the write side of the eight-word FIFO. A completed word waits in
   the gearbox only until the next passed edge, and pacing counts it as lead
-  meanwhile. Receive clocks 100 ppm off give one idle block deleted or
-  inserted in about 200 codewords, as stated.
+  meanwhile. Receive clocks 100 ppm off change the difference of idle
+  blocks deleted and inserted by one in about 200 codewords. The gross
+  rates are larger, since the received and transmitted gaps need not line
+  up (specification, section 14.3, run ports-01).
 * Enable timing. pace_ok and the enable are registered on the same edge,
   and the enable is at least pace_ok, so every step falls on a passed
   edge. No term of active depends on enabled, so there is no loop through
@@ -375,9 +377,9 @@ The cases below were worked through without a fault.
 * Latency and margins. Row 7 is 59.78 ns, the total 528.62 ns, and
   FORWARD_DELAY lies between 458 and 489 cycles before R17. A position
   decision can only move later against a fixed line time, so the gate
-  cannot lengthen row 7. The start-block hold of 32 cycles against a
-  shortfall of about 20 cycles keeps about 12 cycles, of which R17 takes
-  one.
+  cannot lengthen row 7. The start-block hold of 32 cycles leaves
+  less than a cycle against the received gap of 31.2 to 31.7 cycles, which
+  R36 covers.
 * Flop counts. 22 + 13 + 40 + 1 = 76 flops per unit, 1,609 - 76 = 1,533,
   1,216 + 152 = 1,368, and 15,796 of 17,164 core flops (92.0%) are behind
   the gates.
@@ -582,7 +584,10 @@ reset.
 ================================================
 
 Release 1.2 fixes R17 by a metal-only change of release 1.1's layout
-(*repeater_pcs: Specification*, sections 14.2 and 18.4). The change was
+(*repeater_pcs: Specification*, sections 14.2 and 18.4). The layout of
+release 1.3 synthesizes the term from the RTL, so the spare mapping of R27
+and R28 applies only to the metal patch, whose scripts run at commit
+3ef4bc6. The change was
 reviewed from the specification, the RTL diff, the proposed spare mapping
 and the synthesis netlist and clock tree database of release 1.1's rebuild
 (run release-1.1d). The reviewer ran the twelve top-testbench runs on the
@@ -695,3 +700,49 @@ taken at most one edge after room rose), row 7, the counters, the upper
 bound of FORWARD_DELAY, and the polarity of the enable's D net. Scan
 capture, the equivalence check's treatment of the patch and the counters
 were reasoned, not run.
+
+9. Open packets that run dry
+============================
+
+Two legal inputs made a transmit unit close an open packet with an error
+block although every block of the packet had been decoded in time. Both
+were found in simulations of the RTL of commit 3ef4bc6 and are reproduced
+by the transmit unit bench. The fix is in the start rule of *repeater_pcs:
+Interface and Rules*, section 7.3, rule 3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 33 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R35
+     - Catch-up after a replay. Every head block is late, the queue is
+       limited by the correction unit's supply, and rule 2 deletes two idle
+       heads at one position. A start block that arrives alone is sent at
+       once, the next position is decided three cycles later with the
+       queue empty, and rule 1 sends an error block inside the packet.
+     - Serious
+     - A start block waits until the block behind it has reached the
+       transmit unit, except at position 49, which the transmitter's OAM
+       and parity gap follows.
+     - Transmit unit bench, test catchup
+   * - R36
+     - FORWARD_DELAY at its lower bound of 459. A packet crosses the
+       transmitter's gap and then the received one, or starts on the
+       32-cycle hold. The received gap is 31.2 to 31.7 cycles against the
+       transmitter's 31.1, and positions are decided up to two cycles ahead
+       of the due schedule, so block 0 of the next received codeword is
+       needed up to two cycles before it is due, while at 459 it reaches
+       the queue only in its due cycle.
+     - Serious
+     - A start block is due no earlier than 466 cycles after its stamp while
+       FORWARD_DELAY lies between 459 and 465 (*repeater_pcs:
+       Specification*, section 10.2). From 466 on the forwarding delay
+       itself covers the lowest lag of -4 cycles.
+     - Transmit unit bench, test boundary at FORWARD_DELAY 459 to 489;
+       hold runs at 16 phases (run tb-03)
+

@@ -55,7 +55,11 @@ scan_out             out   16      scan_clk   Scan chain outputs
 ===================  ====  ======  =========  =====================================================
 
 Every status output is driven by a register. status_lock_a and
-status_lock_b follow the receiver's LOCKED state one core cycle later. In
+status_lock_b follow the receiver's LOCKED state one core cycle later. status_uncorrect_a, status_uncorrect_b and status_config_error pulse in
+the cycle after the correction unit presents the 50th block of the
+codeword concerned (the failed codeword, or the one that carries CRC_LO).
+That is one cycle before a configuration write from that codeword changes
+its register. In
 functional mode test_mode and scan_en are 0. scan_out is 0 until the scan
 chains are stitched after synthesis.
 
@@ -165,7 +169,8 @@ Type     Message              Nibbles   Nibbles in order
 other    (unknown)            0         opens no message
 =======  ===================  ========  ================================================
 
-CRC_HI is {0, 0, CRC[5], CRC[4]} and CRC_LO is CRC[3:0].
+CRC_HI is {0, 0, CRC[5], CRC[4]} and CRC_LO is CRC[3:0]. A packet whose
+CRC_HI has bit 3 or 2 set fails the CRC-6 check.
 
 4.2 CRC-6
 ---------
@@ -193,8 +198,10 @@ Status of 0x00000000 from address 0x0                0x1A
 -----------------
 
 Each received port has its own message parser. It takes the OAM field of
-every codeword that decodes and is forwarded (section 6), and only while
-its direction is locked. The rules are:
+every codeword that decodes and is forwarded (section 6). The parser takes
+a codeword's OAM field in the cycle in which its 50th block is presented,
+and only if the direction is locked in that cycle. Otherwise the field is
+dropped and the open message is abandoned. The rules are:
 
 * A codeword that fails to decode, or a loss of lock, abandons the open
   message. The abandoned message is not counted as dropped, and the parser
@@ -221,7 +228,8 @@ its direction is locked. The rules are:
 Each transmit unit numbers the new codewords it sends SEQ = 0, 1 ... 31, 0
 and so on from its reset, and keeps each in one of the 24 slots of its
 retransmit buffer. A new codeword is committed four pair steps (about
-7 ns) before its first symbol pair is encoded. At the commit it takes the
+7 ns) before its first symbol pair is encoded, which is between 11.7 and
+25.6 ns before its first bit leaves tx_data. At the commit it takes the
 slot of the oldest codeword, which leaves the window then. The window is
 therefore the committed codeword and up to 23 before it. SEQ 0 is committed
 at reset.
@@ -285,7 +293,10 @@ costs two codeword times, and a hunt over all 3,600 boundaries takes about
 
 A FIFO flush (section 9) or 16 core cycles without a PMA word return the
 receiver to HUNT from any state at once. The partial codeword is discarded,
-and assembly restarts at bit 0 of the next word read from the FIFO. Each
+and assembly restarts at bit 0 of the next word read from the FIFO. A
+received word enters the FIFO on the rx_clk edge after the one that
+captures it, so the word captured on the last edge before the receive
+clock stops is discarded with the partial codeword. Each
 return from LOCKED to HUNT is counted in LOCK_LOSS.
 
 A codeword is forwarded when the receiver is LOCKED at the codeword's last
@@ -348,8 +359,11 @@ The transmitter keeps a flag that shows at least four idle characters since
 the last terminate character. A terminate block sets the flag when four or
 more control characters follow T (types 0x87, 0x99, 0xAA and 0xB4) and
 clears it otherwise. A sent idle block sets it, and a sent start or error
-block clears it. At each block position the transmitter applies these rules
-in order.
+block clears it. Each block position is decided between 9.7 and 25.6 ns
+before the block's first bit leaves tx_data, a bound set by the pacing
+limit of 192 bits, the message buffer of up to 55 bits and the path to
+tx_data. At each block position the transmitter applies these rules in
+order.
 
 1. If a packet is open (a start block has been sent and no terminate or
    error block since), the head block is sent when present. If the queue is
@@ -362,15 +376,31 @@ in order.
 3. If no packet is open and the head block is missing or not yet due, an
    idle block is inserted and counted in IDLE_INSERTED. This includes a
    queue that a deletion has left empty. A start block (type 0x78 or 0x33)
-   whose position j in its received codeword is greater than the block
-   position being filled counts as due only FORWARD_DELAY + 32 cycles
-   after its arrival, because its packet would otherwise meet the received
-   codeword's OAM and parity gap before the transmitter's own and run dry
-   at the next received block 0.
+   is due D cycles after its stamp, where D is FORWARD_DELAY, or 466 while
+   FORWARD_DELAY lies between 459 and 465. A start block whose position j
+   in its received codeword is greater than the block position being
+   filled counts as due only D + 32 cycles after its stamp, because its
+   packet would otherwise meet the received codeword's OAM and parity gap
+   before the transmitter's own and run dry at the next received block 0.
+   At every position but the last (49), a start block also waits until the
+   block behind it has reached the transmit unit, so that the packet's
+   second block can follow at the next position.
 4. Otherwise the head block is sent.
 
 While its direction is out of lock the queue receives nothing, so an open
 packet is closed by rule 1 and idle blocks follow by rule 3.
+
+The received and transmitted OAM and parity gaps need not line up, so the
+age of the head block swings by about one gap (31 ns) every codeword, more
+than DELETE_MARGIN at its reset value. A transmitter therefore also
+deletes late idle blocks by rule 2 and inserts idle blocks by rule 3 where
+the two gaps do not line up. With every clock nominal and the registers
+at their reset values, each transmitter deletes and inserts about 0.19
+idle blocks per codeword in packet traffic, and more in idle traffic
+(*repeater_pcs: Specification*, section 14.3). IDLE_INSERTED and IDLE_DELETED alone are
+therefore no measure of clock offset. Their difference over a long window
+is, because the queue is bounded: at 100 ppm it grows by one in about 200
+codewords.
 
 8. Registers
 ============

@@ -388,6 +388,19 @@ syndromes. The port-to-port latency is row 1, FORWARD_DELAY and row 7, so
 FORWARD_DELAY must be at most 489 cycles to stay within the
 specification's 560 ns.
 
+A packet that has started runs at the line rate, and the transmitter's OAM
+and parity gap and the received one need not line up, so a packet can need
+a block a few cycles before it is due. The transmit unit bench's hold runs
+measure a lowest lag of -4 cycles over 16 phases at 0 and 100 ppm either
+way (run tb-03). Block 0 is in the queue's arrival stage one cycle after
+it reaches the transmit unit, so a start block is due no earlier than 466
+cycles after its stamp: 459, one cycle for the arrival stage, four for the
+lag and two of margin. Between 459 and 465 the start block, and with it
+the packet, waits for that floor (*repeater_pcs: Interface and Rules*,
+section 7.3, rule 3), and packet data leaves as it would at 466. From 466
+the forwarding delay alone gives the margin, so the floor costs nothing at
+the reset value or at the upper bound.
+
 The reset value of FORWARD_DELAY is 476 cycles. It leaves 17 cycles above
 the lower bound and gives a derived worst-case latency of 546.6 ns, which
 is 13.4 ns under the limit. The testbench's workload run (``+test=workload``)
@@ -425,6 +438,15 @@ unit carries. Eight slots hold about three codewords in steady state, so
 five slots are free for the backlog. Each accepted replay is recovered by
 deleting 50 idle blocks, which takes about 62 us at full load with
 1,518-byte frames.
+
+While the backlog is paid back, every head block is late and the queue is
+limited by supply: the correction unit releases a block every 3.25 to 5
+cycles, and a position can take a start block and delete two idle blocks
+ahead of it within 5.78 cycles. A start block that opened its packet alone
+would then find the queue empty at the next position, which can be decided
+three cycles later. A start block therefore waits until the block behind
+it has reached the transmit unit, except at position 49, which the
+transmitter's own OAM and parity gap follows.
 
 The requirement to replay any of the last 24 codewords is therefore met
 with the limit in the table below.
@@ -778,12 +800,21 @@ judged a few core cycles after it is taken.
 
 The cases below can be worked through with the rules of section 14.2.
 
+* Idle insertion and deletion. Because the received and transmitted OAM
+  and parity gaps need not line up, each transmitter deletes and inserts
+  idle blocks even with every clock nominal. The probe
+  tests/port_timing/run.sh counted 47 and 48 of each over 254 codewords
+  of the config run (0.185 and 0.189 per codeword, transmit A and B), and
+  10 and 10 to 11 over the 61 codewords of the workload run that carry
+  payload (run ports-01). In the workload's idle-only tail, with the
+  receive clocks 50 ppm off, the rate rises to about seven per codeword. Each deletion frees an entry for one more
+  transfer and each insertion is one transfer fewer, so at nominal clocks
+  they cancel, and the measured closed share of run duty-01 includes them.
 * Receive clocks 100 ppm fast or slow against tx_clk (ppm_fast, ppm_slow).
   Steps follow tx_clk alone, so the step share does not change. At
-  +100 ppm the transmitter deletes one idle block in about 200 codewords,
-  and each deletion frees an entry for one more transfer. At -100 ppm it
-  inserts one idle block in about 200 codewords, which is one transfer
-  fewer. The closed share moves by less than 0.01 points. A tx_clk 100 ppm
+  +100 ppm the transmitter deletes one idle block more than it inserts in
+  about 200 codewords, and at -100 ppm it inserts one more than it
+  deletes. The closed share moves by less than 0.01 points. A tx_clk 100 ppm
   off core_clk moves the step share by 100 ppm of itself (0.006 points),
   and pacing follows the FIFO level as before.
 * A replay. The request is offered while no request is held and is taken

@@ -24,13 +24,17 @@ PATH_RTL    := $(addprefix $(ROOT)/rtl/,gf_pkg.sv bit_sync.sv async_fifo.sv cloc
 TESTS       := latency traffic rules underrun margin replay reset hold
 HOLD_PHASES := 40 100 160 190 250
 
+# Phases at which block 0 of a received codeword meets an open packet
+UNDERRUN_PHASES := 35 105 240 310
+UNDERRUN_DELAYS := 459 460 462 476 489
+
 # The same tests with the region on its real gate, and the gate's own
 GATE_RTL    := $(PATH_RTL) $(ROOT)/rtl/region_gate.sv
 GATE_TESTS  := gate_traffic gate_flush $(TESTS)
 
-.PHONY: run encoder path pace phases gate synth clean
+.PHONY: run encoder path pace phases gate underrun_cases synth clean
 
-run: encoder path pace phases gate
+run: encoder path pace phases gate underrun_cases
 
 encoder: $(BUILD)/tb_transmit_encoder/Vtb_transmit_encoder $(BUILD)/encoder_vectors.hex
 	$< +vectors=$(BUILD)/encoder_vectors.hex
@@ -63,6 +67,14 @@ gate: $(BUILD)/tb_transmit_gate/Vtb_transmit_path
 	$< +test=gate_due +forward_delay=458
 	$< +test=gate_coming +ppm=100
 	$< +test=gate_coming +ppm=-100
+
+# Open packets fed in time: catch-up after replays, and block 0 taken as
+# late as FORWARD_DELAY = 459 allows, across the range of the register
+underrun_cases: $(BUILD)/tb_transmit_path/Vtb_transmit_path
+	for delay in $(UNDERRUN_DELAYS); do \
+	  $< +test=catchup +forward_delay=$$delay || exit 1; \
+	  for phase in $(UNDERRUN_PHASES); do $< +test=boundary +forward_delay=$$delay +phase=$$phase || exit 1; done; \
+	done
 
 $(BUILD)/encoder_vectors.hex: make_vectors.py $(ROOT)/model/rs_code.py
 	$(PYTHON) make_vectors.py $@

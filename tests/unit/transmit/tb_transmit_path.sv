@@ -233,13 +233,15 @@ module tb_transmit_path;
   // Block source
   // ==========================================================================
 
-  // Each entry is offered to the crossing from cycle not_before, stamped
-  // delta cycles from the cycle of its offer, or at stamp when that is not
+  // Each entry is offered to the crossing from cycle not_before, and no
+  // sooner than spacing cycles after the previous offer, stamped delta
+  // cycles from the cycle of its offer, or at stamp when that is not
   // negative.
   typedef struct {
     block_t block;
     int     delta;
     int     not_before;
+    int     spacing;
     int     stamp;
     int     index;
   } source_entry_t;
@@ -252,6 +254,8 @@ module tb_transmit_path;
   bit            shown_paced [block_t];
   bit            shown_room [block_t];
   int            taken_cycle [block_t];
+  int            taken_index [block_t];
+  int            taken_age [block_t];
   bit            offer_closed = 1'b0;
   int            accepted_cycle_first = -1;
   int            tag = 0;
@@ -276,6 +280,7 @@ module tb_transmit_path;
     entry.block      = block;
     entry.delta      = delta;
     entry.not_before = not_before;
+    entry.spacing    = 0;
     entry.stamp      = -1;
     entry.index      = 0;
     source.push_back(entry);
@@ -286,9 +291,16 @@ module tb_transmit_path;
     entry.block      = block;
     entry.delta      = 0;
     entry.not_before = not_before;
+    entry.spacing    = 0;
     entry.stamp      = stamp;
     entry.index      = index;
     source.push_back(entry);
+  endfunction
+
+  function automatic void push_spaced(input block_t block, input int stamp, input int index, input int not_before,
+                                      input int spacing);
+    push_stamped(block, stamp, index, not_before);
+    source[$].spacing = spacing;
   endfunction
 
   function automatic void push_packet(input int data_blocks, input int octets, input int delta);
@@ -317,6 +329,8 @@ module tb_transmit_path;
       accepted_blocks.push_back(block_data);
       accepted_time[block_data] = $realtime;
       taken_cycle[block_data]   = core_cycle;
+      taken_index[block_data]   = int'(block_index);
+      taken_age[block_data]     = int'(12'(cycle - block_stamp));
       if (accepted_cycle_first < 0) begin
         accepted_cycle_first = core_cycle;
       end
@@ -330,16 +344,19 @@ module tb_transmit_path;
   // actually left shut.
   initial begin
     bit taken;
+    int offer_cycle;
+    offer_cycle = 0;
     forever begin
       @(posedge clk);
       taken = source_valid && source_ready && rst_n;
       @(negedge clk);
       if (taken || !source_valid) begin
         source_valid = 1'b0;
-        if (source.size() > 0 && core_cycle >= source[0].not_before &&
+        if (source.size() > 0 && core_cycle >= source[0].not_before && core_cycle >= offer_cycle + source[0].spacing &&
             (!offer_closed || (u_dut.u_transmit.pace_ok && u_dut.u_transmit.pace_next))) begin
           source_entry_t entry;
           entry = source.pop_front();
+          offer_cycle  = core_cycle;
           source_valid = 1'b1;
           source_data  = entry.block;
           source_stamp = entry.stamp >= 0 ? 12'(entry.stamp) : 12'(int'(cycle) + entry.delta);
@@ -458,15 +475,22 @@ module tb_transmit_path;
     if (rst_n && u_dut.u_transmit.head_valid && core_cycle > fields_changed + 200) begin
       logic [11:0] elapsed;
       int          age;
+      int          delay;
       elapsed = cycle - u_dut.u_transmit.u_queue.head.limits.stamp;
       age     = int'(elapsed);
-      check(u_dut.u_transmit.head_due == (age >= int'(forward_delay)), $sformatf("due flag at age %0d", age));
+      // A start block is due no earlier than 466 cycles while FORWARD_DELAY
+      // lies between 459 and 465
+      delay   = int'(forward_delay);
+      if (u_dut.u_transmit.head_start && delay >= 459 && delay < 466) begin
+        delay = 466;
+      end
+      check(u_dut.u_transmit.head_due == (age >= delay), $sformatf("due flag at age %0d", age));
       check(u_dut.u_transmit.head_late == (age > int'(forward_delay) + int'(delete_margin)),
             $sformatf("late flag at age %0d", age));
       // The hold flag assumes a block older than its hold, as every block in
       // the device is, and some blocks here are younger.
       if (age >= 32) begin
-        check(u_dut.u_transmit.head_past_hold == (age >= int'(forward_delay) + 32), $sformatf("hold flag at age %0d", age));
+        check(u_dut.u_transmit.head_past_hold == (age >= delay + 32), $sformatf("hold flag at age %0d", age));
       end
     end
   end
@@ -489,6 +513,19 @@ module tb_transmit_path;
     end
     if (rst_n && u_dut.u_transmit.u_select.send_idle && u_dut.u_transmit.u_select.hold && u_dut.u_transmit.head_due) begin
       hold_idles++;
+    end
+  end
+
+  // Each error block when it is chosen, with the block taken on that edge
+  realtime error_chosen_time [$];
+  int      error_chosen_position [$];
+  block_t  error_same_edge [$];
+
+  always @(posedge clk) begin
+    if (rst_n && u_dut.u_transmit.u_select.send_error) begin
+      error_chosen_time.push_back($realtime);
+      error_chosen_position.push_back(int'(u_dut.u_transmit.decided));
+      error_same_edge.push_back(block_valid && block_ready ? block_data : '0);
     end
   end
 
@@ -731,6 +768,85 @@ module tb_transmit_path;
       end
     end
     return compared;
+  endfunction
+
+  // Packet of length octets and the idle blocks after it. Its start block
+  // carries seven octets and its terminate block up to seven, and a gap is
+  // at least one idle block, as the far end sends.
+  function automatic void append_packet(ref block_t stream [$], input int length, input int extra_idles);
+    stream.push_back(start_block());
+    repeat ((length - 7) / 8) begin
+      stream.push_back(data_block());
+    end
+    stream.push_back(terminate_block((length - 7) % 8));
+    repeat (1 + extra_idles) begin
+      stream.push_back(IDLE_BLOCK);
+    end
+  endfunction
+
+  function automatic string describe(input block_t block);
+    string kind;
+    if (block == IDLE_BLOCK) begin
+      return "idle block";
+    end
+    if (block == ERROR_BLOCK) begin
+      return "error block";
+    end
+    kind = is_start(block) ? "start" : trailing_idles(block) >= 0 ? "terminate" : "data";
+    if (!taken_index.exists(block)) begin
+      return {kind, " block"};
+    end
+    return $sformatf("%s block, received block %0d, taken at %0t %0d cycles after its stamp", kind,
+                     taken_index[block], accepted_time[block], taken_age[block]);
+  endfunction
+
+  // Every error block on the line, when it was chosen and what surrounds it
+  function automatic void report_underruns(input int limit);
+    int found;
+    int after_start;
+    found       = 0;
+    after_start = 0;
+    foreach (sent_blocks[i]) begin
+      if (sent_blocks[i] == ERROR_BLOCK) begin
+        after_start += int'(i > 0 && is_start(sent_blocks[i - 1]));
+        if (found < limit && i > 0 && i + 1 < sent_blocks.size()) begin
+          $display("UNDERRUN codeword %0d position %0d, first bit at tx_data %0t", i / 50, i % 50, sent_time[i]);
+          if (found < error_chosen_time.size()) begin
+            $display("  chosen at %0t for position %0d, %s", error_chosen_time[found], error_chosen_position[found],
+                     error_same_edge[found] == 0 ? "no block taken on that edge" :
+                     {"taken on that edge: ", describe(error_same_edge[found])});
+          end
+          $display("  position %0d before it: %s", (i + 49) % 50, describe(sent_blocks[i - 1]));
+          $display("  position %0d after it: %s", (i + 1) % 50, describe(sent_blocks[i + 1]));
+        end
+        found++;
+      end
+    end
+    if (found > 0) begin
+      $display("%0d error blocks on the line, %0d of them right after the start block of their packet", found,
+               after_start);
+    end
+  endfunction
+
+  // Packet blocks sent outside a packet
+  function automatic int orphan_count();
+    bit open;
+    int count;
+    open  = 1'b0;
+    count = 0;
+    foreach (sent_blocks[i]) begin
+      if (is_start(sent_blocks[i])) begin
+        open = 1'b1;
+      end else if (sent_blocks[i] == ERROR_BLOCK) begin
+        open = 1'b0;
+      end else if (trailing_idles(sent_blocks[i]) >= 0) begin
+        count += int'(!open);
+        open   = 1'b0;
+      end else if (sent_blocks[i] != IDLE_BLOCK) begin
+        count += int'(!open);
+      end
+    end
+    return count;
   endfunction
 
 `ifdef GATE_IN_LOOP
@@ -1125,6 +1241,112 @@ module tb_transmit_path;
              hold_idles);
   endtask
 
+  // Received codewords at the line rate with the forwarded stream made late
+  // by replay requests, for a codeword 2 to 11 behind the newest one every
+  // 6 to 15 codewords. Blocks enter the crossing no faster than one every 4
+  // or 5 cycles, as the correction unit releases a backlog, so in catch-up
+  // the deletion of late idle heads can leave the queue empty and a start
+  // block can arrive alone. FORWARD_DELAY is at its reset value unless
+  // +forward_delay sets it, and +codewords sets the length of the run.
+  task automatic test_catchup(input int codewords);
+    block_t stream [$];
+    int     first;
+    int     request_at;
+    int     packet_blocks;
+    int     delay;
+    void'($value$plusargs("codewords=%d", codewords));
+    if (!$value$plusargs("forward_delay=%d", delay)) begin
+      delay = 476;
+    end
+    $timeformat(-9, 1, " ns", 0);
+    forward_delay = 12'(delay);
+    delete_margin = 8'd6;
+    while (stream.size() < 50 * codewords) begin
+      append_packet(stream, $urandom_range(64, 200), $urandom_range(0, 10));
+    end
+    while (stream.size() % 50 != 0) begin
+      stream.push_back(IDLE_BLOCK);
+    end
+    packet_blocks = stream.size() - count_idles(stream);
+    first = 300;
+    for (int k = 0; k < stream.size() / 50; k++) begin
+      for (int j = 0; j < 50; j++) begin
+        push_spaced(stream[50 * k + j], first + 320 * k + 185 * j / 32, j, first + 320 * k + 456 + 13 * j / 4,
+                    $urandom_range(4, 5));
+      end
+    end
+    start();
+
+    request_at = $urandom_range(6, 15);
+    while (request_at < codewords - 10) begin
+      wait_codewords(request_at);
+      offer_request(int'(u_dut.u_retransmit.newest_seq) - $urandom_range(2, 11));
+      request_at += $urandom_range(6, 15);
+    end
+    wait_source_empty();
+    wait_core(3000);
+
+    report_underruns(5);
+    check(underrun_count == 0, $sformatf("no underrun, %0d counted", underrun_count));
+    check(compare_without_idles() == packet_blocks, $sformatf("all %0d packet blocks in order", packet_blocks));
+    check_packets();
+    check(orphan_count() == 0, $sformatf("every packet block inside its packet, %0d outside", orphan_count()));
+    check(replay_count > 0 && deleted_count > 0, "replays sent and idle blocks deleted");
+    $display("catchup: FORWARD_DELAY %0d, %0d replays, %0d idle blocks deleted, %0d inserted, %0d underruns", delay,
+             replay_count, deleted_count, inserted_count, underrun_count);
+  endtask
+
+  // Received codewords at the line rate as in test_hold, with packets of 64
+  // to 300 octets and FORWARD_DELAY at 459 or set by +forward_delay. Block 0
+  // of each codeword enters the crossing 456 cycles after its stamp and is
+  // shown to the unit at 458, the latest that rows 2 to 6 of the latency
+  // table allow at 459.
+  task automatic test_boundary(input int codewords);
+    block_t stream [$];
+    int     phase;
+    int     delay;
+    int     first;
+    int     packet_blocks;
+    if (!$value$plusargs("phase=%d", phase)) begin
+      phase = 0;
+    end
+    if (!$value$plusargs("forward_delay=%d", delay)) begin
+      delay = 459;
+    end
+    $timeformat(-9, 1, " ns", 0);
+    forward_delay = 12'(delay);
+    delete_margin = 8'd6;
+    while (stream.size() < 50 * codewords - 60) begin
+      append_packet(stream, $urandom_range(64, 300), $urandom_range(0, 2));
+    end
+    while (stream.size() < 50 * codewords || stream.size() % 50 != 0) begin
+      stream.push_back(IDLE_BLOCK);
+    end
+    packet_blocks = stream.size() - count_idles(stream);
+    first = 300 + phase;
+    for (int k = 0; k < stream.size() / 50; k++) begin
+      for (int j = 0; j < 50; j++) begin
+        push_stamped(stream[50 * k + j], first + 320 * k + 185 * j / 32, j, first + 320 * k + 456 + 13 * j / 4);
+      end
+    end
+    start();
+    lag_watch = 1'b1;
+    wait_source_empty();
+    wait_core(1500);
+
+    report_underruns(5);
+    check(underrun_count == 0, $sformatf("no underrun, %0d counted", underrun_count));
+    check(compare_without_idles() == packet_blocks, $sformatf("all %0d packet blocks in order", packet_blocks));
+    check_packets();
+    check(orphan_count() == 0, $sformatf("every packet block inside its packet, %0d outside", orphan_count()));
+    // Row 7 of the latency table leaves 474 line bits, 42 cycles, from the
+    // due time to the choice of a block. Packets start on the floor of 466
+    // cycles where the delay lies below it, so the lag counts from there.
+    check(lag_high - (delay < 466 ? 466 - delay : 0) <= 42, $sformatf("lag within row 7, highest lag %0d", lag_high));
+    $display("boundary: FORWARD_DELAY %0d, phase %0d, lag %0d to %0d cycles, %0d idle blocks for held starts", delay,
+             phase, lag_low, lag_high, hold_idles);
+  endtask
+
   // Window edges, the newest codeword, six requests and the debt
   task automatic test_replay();
     int newest;
@@ -1448,6 +1670,8 @@ module tb_transmit_path;
       "margin":   test_margin();
       "reset":    test_reset();
       "hold":     test_hold(300);
+      "catchup":  test_catchup(1000);
+      "boundary": test_boundary(300);
 `ifdef GATE_IN_LOOP
       "gate_traffic": test_gate_traffic(120);
       "gate_due":     test_gate_due();
