@@ -21,7 +21,7 @@ PATH_RTL    := $(addprefix $(ROOT)/rtl/,gf_pkg.sv bit_sync.sv async_fifo.sv cloc
                transmit_unit.sv retransmit_buffer.sv transmit_path.sv) $(ROOT)/tb/fakeram_256x64.sv \
                $(ROOT)/tests/xcheck/kit_cells.sv
 
-TESTS       := latency traffic rules underrun margin replay reset hold
+TESTS       := latency traffic rules underrun margin replay reset hold start_alone
 HOLD_PHASES := 40 100 160 190 250
 
 # Phases at which block 0 of a received codeword meets an open packet

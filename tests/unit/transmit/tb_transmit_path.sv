@@ -1347,6 +1347,190 @@ module tb_transmit_path;
              phase, lag_low, lag_high, hold_idles);
   endtask
 
+  // Decisions with a start block at the head. An idle block is inserted
+  // while the block behind it has not been accepted, at every position but
+  // 49, and the start block is sent otherwise. The block behind is the next
+  // one pushed.
+  block_t alone_behind [block_t];
+  block_t alone_pushed [$];
+  int     alone_waits [block_t];
+  bit     alone_watch    = 1'b0;
+  int     alone_idles    = 0;
+  int     alone_last     = 0;
+  int     alone_staged   = 0;
+  int     alone_unstable = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && alone_watch && gate_open && u_dut.u_transmit.u_select.busy && u_dut.u_transmit.head_valid &&
+        u_dut.u_transmit.head_start) begin
+      block_t head;
+      int     position;
+      bit     behind;
+      head     = u_dut.u_transmit.head_data;
+      position = int'(u_dut.u_transmit.decided);
+      behind   = alone_behind.exists(head) && taken_cycle.exists(alone_behind[head]) &&
+                 taken_cycle[alone_behind[head]] < core_cycle;
+      alone_unstable += int'(!u_dut.u_transmit.head_due || u_dut.u_transmit.u_select.hold);
+      if (behind) begin
+        check(u_dut.u_transmit.u_select.send_head,
+              $sformatf("start block sent at position %0d once the block behind it is accepted", position));
+      end else if (position == 49) begin
+        check(u_dut.u_transmit.u_select.send_head, "start block sent alone at position 49");
+      end else begin
+        check(u_dut.u_transmit.u_select.send_idle,
+              $sformatf("idle block inserted at position %0d ahead of a start block alone", position));
+      end
+      if (!alone_waits.exists(head)) begin
+        alone_waits[head] = 0;
+      end
+      alone_waits[head] += int'(u_dut.u_transmit.u_select.send_idle);
+      alone_idles       += int'(u_dut.u_transmit.u_select.send_idle);
+      alone_last        += int'(u_dut.u_transmit.u_select.send_head && position == 49 && !behind);
+      alone_staged      += int'(behind && taken_cycle[alone_behind[head]] == core_cycle - 1);
+    end
+  end
+
+  // Stamped 520 cycles before its offer, so due and past its hold on arrival
+  function automatic void push_behind(input block_t block, input int not_before, input int index);
+    push(block, -520, not_before);
+    source[$].index = index;
+    if (alone_pushed.size() > 0 && is_start(alone_pushed[$])) begin
+      alone_behind[alone_pushed[$]] = block;
+    end
+    alone_pushed.push_back(block);
+  endfunction
+
+  task automatic wait_position(input int position);
+    do begin
+      @(negedge clk);
+    end while (int'(u_dut.u_transmit.decided) != position);
+  endtask
+
+  function automatic int sent_index(input block_t block);
+    foreach (sent_blocks[i]) begin
+      if (sent_blocks[i] == block) begin
+        return i;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Start blocks due at once and never held. A lone start block is the last
+  // block of its direction, as after a loss of lock, offered when each of
+  // the 50 positions is next, half of them right behind a short packet. A
+  // followed start block has the rest of its packet offered 1 to 210
+  // cycles after it.
+  task automatic test_start_alone();
+    block_t lone [$];
+    block_t followed [$];
+    int     gaps [$];
+    int     lengths [$];
+    int     errors;
+    int     wait_low;
+    int     wait_high;
+    $timeformat(-9, 1, " ns", 0);
+    forward_delay = 12'd476;
+    delete_margin = 8'd6;
+    start();
+    alone_watch = 1'b1;
+    wait_codewords(3);
+
+    // Lone start blocks
+    for (int round = 0; round < 50; round++) begin
+      int limit;
+      wait_position(round * 7 % 50);
+      if (round % 2 == 1) begin
+        push_behind(start_block(), core_cycle, 0);
+        push_behind(data_block(), 0, 1);
+        push_behind(terminate_block(round % 8), 0, 2);
+      end
+      lone.push_back(start_block());
+      push_behind(lone[$], core_cycle, 49 - round);
+      errors = underrun_count;
+      limit  = core_cycle + 1000;
+      while (underrun_count == errors && core_cycle < limit) begin
+        @(negedge clk);
+      end
+      check(underrun_count == errors + 1, $sformatf("lone start block %0d closed by one underrun", round));
+      wait_core(200);
+    end
+
+    // Followed start blocks
+    for (int gap = 1; gap <= 40; gap++) begin
+      gaps.push_back(gap);
+    end
+    for (int gap = 60; gap <= 210; gap += 30) begin
+      gaps.push_back(gap);
+    end
+    foreach (gaps[round]) begin
+      int now;
+      wait_position(round % 6);
+      now = core_cycle;
+      followed.push_back(start_block());
+      lengths.push_back(2 + round % 5);
+      push_behind(followed[$], now, 49 - round % 50);
+      push_behind(data_block(), now + gaps[round], 0);
+      repeat (round % 5) begin
+        push_behind(data_block(), 0, 0);
+      end
+      push_behind(terminate_block(round % 8), 0, 0);
+      wait_source_empty();
+      wait_core(300);
+    end
+    wait_core(1500);
+
+    // Lone start blocks on the line
+    wait_low  = 99;
+    wait_high = -1;
+    foreach (lone[round]) begin
+      int index;
+      index = sent_index(lone[round]);
+      check(index >= 0 && index % 50 == 49, $sformatf("lone start block %0d sent at position 49", round));
+      if (index >= 0 && index + 21 < sent_blocks.size()) begin
+        check(sent_blocks[index + 1] == ERROR_BLOCK, $sformatf("error block after lone start block %0d", round));
+        for (int k = 2; k < 22; k++) begin
+          check(sent_blocks[index + k] == IDLE_BLOCK, $sformatf("idle blocks after the error block %0d", round));
+        end
+      end
+      if (alone_waits.exists(lone[round])) begin
+        wait_low  = alone_waits[lone[round]] < wait_low ? alone_waits[lone[round]] : wait_low;
+        wait_high = alone_waits[lone[round]] > wait_high ? alone_waits[lone[round]] : wait_high;
+      end
+    end
+    foreach (error_chosen_position[i]) begin
+      check(error_chosen_position[i] == 0, $sformatf("error block %0d at position 0", i));
+    end
+    check(underrun_count == lone.size(), $sformatf("%0d underruns for %0d lone start blocks", underrun_count,
+          lone.size()));
+
+    // Followed start blocks on the line
+    foreach (followed[round]) begin
+      int index;
+      int first;
+      index = sent_index(followed[round]);
+      first = 0;
+      while (first < alone_pushed.size() && alone_pushed[first] != followed[round]) begin
+        first++;
+      end
+      check(index >= 0, $sformatf("followed start block %0d sent", round));
+      for (int k = 1; k <= lengths[round]; k++) begin
+        check(index >= 0 && index + k < sent_blocks.size() && sent_blocks[index + k] == alone_pushed[first + k],
+              $sformatf("packet %0d whole, gap %0d cycles", round, gaps[round]));
+      end
+    end
+
+    check(compare_without_idles() == alone_pushed.size(), $sformatf("all %0d blocks in order", alone_pushed.size()));
+    check_packets();
+    check(orphan_count() == 0, $sformatf("every packet block inside its packet, %0d outside", orphan_count()));
+    check(alone_unstable == 0, $sformatf("start blocks due and not held, %0d decisions not", alone_unstable));
+    check(alone_last == lone.size(), $sformatf("%0d start blocks sent alone at position 49", alone_last));
+    check(alone_idles > 0, "idle blocks inserted for start blocks alone");
+    check(alone_staged > 0, "decision with the block behind in the arrival stage");
+    check(wait_high >= 40 && wait_low <= 10, "lone start blocks arrive across the codeword");
+    $display("start_alone: %0d lone and %0d followed start blocks, %0d idle blocks for them, lone waits of %0d to %0d positions, %0d decisions with the block behind arriving, %0d underruns",
+             lone.size(), followed.size(), alone_idles, wait_low, wait_high, alone_staged, underrun_count);
+  endtask
+
   // Window edges, the newest codeword, six requests and the debt
   task automatic test_replay();
     int newest;
@@ -1672,6 +1856,7 @@ module tb_transmit_path;
       "hold":     test_hold(300);
       "catchup":  test_catchup(1000);
       "boundary": test_boundary(300);
+      "start_alone": test_start_alone();
 `ifdef GATE_IN_LOOP
       "gate_traffic": test_gate_traffic(120);
       "gate_due":     test_gate_due();
