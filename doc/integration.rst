@@ -40,6 +40,13 @@ views/ and gave the same recorded figures, ECO table and clock report as
 release-1.1b, so every figure here holds for it as well. Release 1.0 (commit 3e4f4ba, run release-1.0) is signed
 off and has the same outline, pins and LEF.
 
+The views in views/ are now those of release 1.3, written from the ECO
+database of run release-1.3a (commit cffdfa9), a new layout with the same
+outline. This datasheet's figures are release 1.1's and have not yet been
+taken again from release 1.3, and the new views' pins, obstructions,
+timing arcs and clock figures were not compared with those given here.
+Release 1.3 is not signed off (the README).
+
 2. Views
 ========
 

@@ -805,8 +805,8 @@ The cases below can be worked through with the rules of section 14.2.
   idle blocks even with every clock nominal. The probe
   tests/port_timing/run.sh counted 47 and 48 of each over 254 codewords
   of the config run (0.185 and 0.189 per codeword, transmit A and B), and
-  10 and 10 to 11 over the 61 codewords of the workload run that carry
-  payload (run ports-01). In the workload's idle-only tail, with the
+  10 inserted with 10 deleted (A) and 10 with 11 (B) over the 61 codewords
+  of the workload run that carry payload (run ports-01). In the workload's idle-only tail, with the
   receive clocks 50 ppm off, the rate rises to about seven per codeword. Each deletion frees an entry for one more
   transfer and each insertion is one transfer fewer, so at nominal clocks
   they cancel, and the measured closed share of run duty-01 includes them.

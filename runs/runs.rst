@@ -81,6 +81,13 @@ patch-01      release-1.1d ECO database       ECO route   \-       \-        \- 
 patch-04      release-1.1d ECO database       patch GDS   +9.1     0.0       +6.0    \-       0      8 spares, 18 nets; frozen layers
 patch-04b     patch-04 database               frozen      \-       \-        \-      \-        \-     17 of 18; goals 0 cells, 18 nets
 patch-04c     patch-04 database               frozen      \-       \-        \-      \-        \-     frozen PASS, 17 of 17
+tb-03         commit cffdfa9                  unit bench  \-       \-        \-      \-        \-     hold at 16 phases: lag -4 to 41
+tb-04         3ef4bc6 and cffdfa9             unit bench  \-       \-        \-      \-        \-     underruns before, none after
+tb-05         commit cffdfa9                  unit bench  \-       \-        \-      \-        \-     boundary 256 of 256 at 459 to 464
+tb-06         cffdfa9, five mutants           unit bench  \-       \-        \-      \-        \-     all five caught
+rtl13-01      commit cffdfa9                  benches     \-       \-        \-      \-        \-     bench 19/19, mutants 27/30, 20/20
+ports-01      commit cffdfa9                  top bench   \-       \-        \-      \-        \-     lead 10.3 to 20.5 ns, idle 0.19/cw
+release-1.3a  commit cffdfa9, clean clone     signoff     +8.0     0.0       +5.2    0         0      SIGNOFF FAIL (rebuilt), 77.5 mW
 ============  ==============================  ==========  =======  ========  ======  ========  =====  ==============================
 
 The records of these runs are place_01.rst, place_02.rst, grt_01.rst,
@@ -95,7 +102,9 @@ ci-06) and route_09.rst (rtl-02, cts-01, route-09 and ci-07) and release_11c.rst
 (rtl-03 and release-1.1c), rtl_04.rst (rtl-04 to rtl-09) and views_02.rst
 (views-01, views-02, tb-01 and ci-08), release_11d.rst (release-1.1d) and
 release_12a.rst (review-01, tb-02, rtl12-01, due-01, duty-01, replay-01,
-replay-02, ci-09, patch-01 to patch-04, patch-04b and patch-04c). Cts-01's
+replay-02, ci-09, patch-01 to patch-04, patch-04b and patch-04c),
+release_13a.rst (tb-03 to tb-06, rtl13-01, ports-01, release-1.3a and
+release-1.3b). Cts-01's
 slack is the clock tree stage's own log. Route-08's and release-1.1b's slack is sign-off's on the
 same ECO database; ci-05 ran at ``CI_JOBS=6`` beside route-08. The eco-09
 figures are the ECO stage's own sessions and its router's check, run on a
