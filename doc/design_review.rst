@@ -729,7 +729,8 @@ Interface and Rules*, section 7.3, rule 3.
      - A start block waits until the block behind it has reached the
        transmit unit, except at position 49, which the transmitter's OAM
        and parity gap follows.
-     - Transmit unit bench, test catchup
+     - Transmit unit bench, tests catchup and start_alone (runs tb-04 and
+       tb-06)
    * - R36
      - FORWARD_DELAY at its lower bound of 459. A packet crosses the
        transmitter's gap and then the received one, or starts on the
@@ -743,6 +744,6 @@ Interface and Rules*, section 7.3, rule 3.
        FORWARD_DELAY lies between 459 and 465 (*repeater_pcs:
        Specification*, section 10.2). From 466 on the forwarding delay
        itself covers the lowest lag of -4 cycles.
-     - Transmit unit bench, test boundary at FORWARD_DELAY 459 to 489;
-       hold runs at 16 phases (run tb-03)
+     - Transmit unit bench, test boundary at FORWARD_DELAY 459 to 489
+       (runs tb-04 and tb-05); hold runs at 16 phases (run tb-03)
 

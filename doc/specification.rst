@@ -939,11 +939,14 @@ First               121,363   26,970                         17,135
 Later               115,173   26,586                         17,904
 Frozen RTL          116,279   26,781                         \-
 Release 1.1         116,484   \-                             \-
+Release 1.3         117,198   26,859                         \-
 ==================  ========  =============================  ============
 
 The 16 memories take 11,236 um2 of the area. Release 1.1 adds 1,110 spare
 cells and 222 tie cells after synthesis (section 18.4), which the placed
-count of 118,817 cells in run release-1.1b (119,052 in release-1.1) includes. The planned size is corrected
+count of 118,817 cells in run release-1.1b (119,052 in release-1.1) includes.
+Release 1.3 places 118,936 logic cells with 1,120 spare cells (run
+release-1.3a). The planned size is corrected
 to about 121,000 cells, and no function is cut to reach a size. The
 correction unit alone is about 22,900 cells per direction at its unit
 synthesis, mostly the eight per-slot copies of Lambda and Omega (section
@@ -1231,7 +1234,10 @@ driven from a synchronized reset (section 3). That ECO's own review
 decides whether a flop without scan is acceptable where it is used.
 
 Release 1.2 adds the block coming term of section 14.2 to the enables of
-the two transmit gates in metal only. The crossing's valid flops lie 110 to
+the two transmit gates in metal only, on release 1.1's layout. Its scripts
+run at commit 3ef4bc6. Release 1.3 synthesizes the term from the RTL, and
+its layout has 1,120 spare cells in 112 groups, none in use (run
+release-1.3a). The crossing's valid flops lie 110 to
 140 um from the gate's enable flop, so each gate's term is built in the
 spare group nearest to its crossing and driven across by that group's
 buffer, and the AO22 of the spare group nearest to the enable's OR cell
