@@ -141,9 +141,28 @@ Own checks on the ECO database
   the change does not touch, and equiv proved the same layout equal to
   the synthesis. On release-1.1c's database the stand-in had passed.
 
-Run rtl13-02, signoff's rtl check on the synthesized netlist of the same
-run (1_synth.odb as its own variant, three threads), was still running
-when this record was written.
+Run rtl13-02 put the synthesized netlist of the same run (1_synth.odb, as
+a variant of its own) through signoff's rtl check at three threads. It
+failed the same way, with 2,558 of 18,351 registers and the two
+status_uncorrect outputs (runs/reports/release_13a/rtl13_02_synth.txt).
+The check's point list gives 2,013 registers without a partner (among
+them 260 and 233 of the two block queues, 265 of each receive FIFO and
+160 of each correction unit), 683 undecided, and 545 that differ: 261 in
+each transmit FIFO, pace_ok and modeled_level of each transmit unit, both
+transmit gate enables and five configuration registers.
+
+Run rtl13-03 made the same check on the synthesized netlist of commit
+3ef4bc6, the RTL before the start rule, in a clone of its own: PASS, 7 of
+7, with no register unmatched and 70 undecided
+(runs/reports/release_13a/rtl13_03_synth_3ef4bc6.txt). The failure
+therefore comes with the start rule's change. Whether signoff's matching
+fails on it, as it failed on the scan netlists of release 1.1, or the
+synthesis of the new RTL differs from the RTL was not settled. What
+speaks for the netlist: equiv proves the layout equal to its synthesis,
+gatesim ran all 24 runs of the top bench on the final netlist and passed,
+and the differing registers are the free-clock pacing and FIFO registers
+whose inputs come from the unmatched queue registers. What is missing is
+a proof of the new RTL against its netlist.
 
 5. Release-1.3b
 ===============
