@@ -164,6 +164,16 @@ and the differing registers are the free-clock pacing and FIFO registers
 whose inputs come from the unmatched queue registers. What is missing is
 a proof of the new RTL against its netlist.
 
+Run rtl13-04 made the check on the synthesis of cffdfa9 with the select
+and the transmit unit of 3ef4bc6, so with the floor alone and no waiting
+for the block behind: it failed too, with 2,330 registers
+(runs/reports/release_13a/rtl13_04_floor_only.txt). The floor half is
+enough to trip it. In rtl13-02 the bits 3 to 10 of transmit A's new
+start_delay register are listed as only in the RTL, so synthesis removed
+or merged them (both units compute the same start_delay from the same
+register field). That is the likeliest start of the unmatched registers,
+but it was not shown.
+
 5. Release-1.3b
 ===============
 
