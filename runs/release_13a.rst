@@ -168,11 +168,13 @@ Run rtl13-04 made the check on the synthesis of cffdfa9 with the select
 and the transmit unit of 3ef4bc6, so with the floor alone and no waiting
 for the block behind: it failed too, with 2,330 registers
 (runs/reports/release_13a/rtl13_04_floor_only.txt). The floor half is
-enough to trip it. In rtl13-02 the bits 3 to 10 of transmit A's new
-start_delay register are listed as only in the RTL, so synthesis removed
-or merged them (both units compute the same start_delay from the same
-register field). That is the likeliest start of the unmatched registers,
-but it was not shown.
+enough to trip it. The synthesized netlist of cffdfa9 holds only
+transmit B's start_delay flops: synthesis merged transmit A's, which
+compute the same value, into them. It did the same with late_offset,
+soon and soon_hold on 3ef4bc6, where the check passed, so the merge alone
+does not explain the failure. start_delay is mapped to flops with a
+synchronous set and reset (the window's condition), which late_offset is
+not. The cause was not found.
 
 5. Release-1.3b
 ===============
