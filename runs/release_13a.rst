@@ -174,7 +174,17 @@ compute the same value, into them. It did the same with late_offset,
 soon and soon_hold on 3ef4bc6, where the check passed, so the merge alone
 does not explain the failure. start_delay is mapped to flops with a
 synchronous set and reset (the window's condition), which late_offset is
-not. The cause was not found.
+not.
+
+Run rtl13-05 tried that difference: in a scratch copy of cffdfa9 the
+start_delay register was replaced by a one-bit register of the window
+condition and a multiplexer after it, and the synthesized netlist failed
+the check again (2,552 registers; runs/reports/release_13a/rtl13_05_flag.txt).
+In every failing run the check lists 133 to 155 registers of the RTL
+without a partner, starting with the configuration parsers' remainder
+registers, which the change does not touch; in the passing run rtl13-03
+it lists none. The same note came with release 1.1's scan netlists. The
+cause was not found. The scratch change was not kept.
 
 5. Release-1.3b
 ===============

@@ -91,6 +91,7 @@ release-1.3a  commit cffdfa9, clean clone     signoff     +8.0     0.0       +5.
 rtl13-02      release-1.3a synthesis          rtl check   \-       \-        \-      \-        \-     2,558 differ on synthesized netlist
 rtl13-03      3ef4bc6 synthesis               rtl check   \-       \-        \-      \-        \-     PASS 7 of 7: failure comes with cffdfa9
 rtl13-04      cffdfa9, floor half only        rtl check   \-       \-        \-      \-        \-     2,330 differ: the floor trips it
+rtl13-05      cffdfa9, floor as one-bit flag  rtl check   \-       \-        \-      \-        \-     2,552 differ: not the SDFF mapping
 ============  ==============================  ==========  =======  ========  ======  ========  =====  ==============================
 
 The records of these runs are place_01.rst, place_02.rst, grt_01.rst,
@@ -106,7 +107,7 @@ ci-06) and route_09.rst (rtl-02, cts-01, route-09 and ci-07) and release_11c.rst
 (views-01, views-02, tb-01 and ci-08), release_11d.rst (release-1.1d) and
 release_12a.rst (review-01, tb-02, rtl12-01, due-01, duty-01, replay-01,
 replay-02, ci-09, patch-01 to patch-04, patch-04b and patch-04c),
-release_13a.rst (tb-03 to tb-06, rtl13-01 to rtl13-04, ports-01,
+release_13a.rst (tb-03 to tb-06, rtl13-01 to rtl13-05, ports-01,
 release-1.3a and release-1.3b). Cts-01's
 slack is the clock tree stage's own log. Route-08's and release-1.1b's slack is sign-off's on the
 same ECO database; ci-05 ran at ``CI_JOBS=6`` beside route-08. The eco-09
