@@ -191,8 +191,13 @@ cause was not found. The scratch change was not kept.
 
 ``make NUM_CORES=12 .../eco/6_final.gds``, ``make view-files`` and
 ``signoff run --only rebuilt`` in a clean clone of cf37434 with an empty
-HOME, started at 20:36 to show that the committed views are rebuilt from
-the committed files. It was still running when this record was written.
+HOME, started at 20:36 beside the rtl runs above, ended at 22:54. The ECO
+database has release-1.3a's SHA-1 (94bb3c38), and so has the global
+placement; the ECO table is equal line for line; rebuilt passed 5 of 5,
+so the committed LEF and Liberty views are those that the committed
+files build (runs/reports/release_13a/release_13b_rebuilt.txt). Detailed
+route took 62 min at 44.2 GB. Only rebuilt was run on this database; the
+other checks are release-1.3a's on the identical database.
 
 6. Not run
 ==========

@@ -88,6 +88,7 @@ tb-06         cffdfa9, five mutants           unit bench  \-       \-        \- 
 rtl13-01      commit cffdfa9                  benches     \-       \-        \-      \-        \-     bench 19/19, mutants 27/30, 20/20
 ports-01      commit cffdfa9                  top bench   \-       \-        \-      \-        \-     lead 10.3 to 20.5 ns, idle 0.19/cw
 release-1.3a  commit cffdfa9, clean clone     signoff     +8.0     0.0       +5.2    0         0      SIGNOFF FAIL (rebuilt), 77.5 mW
+release-1.3b  commit cf37434, clean clone     views       +8.0     0.0       +5.2    0         0      rebuilt 5 of 5; ECO db = 1.3a's
 rtl13-02      release-1.3a synthesis          rtl check   \-       \-        \-      \-        \-     2,558 differ on synthesized netlist
 rtl13-03      3ef4bc6 synthesis               rtl check   \-       \-        \-      \-        \-     PASS 7 of 7: failure comes with cffdfa9
 rtl13-04      cffdfa9, floor half only        rtl check   \-       \-        \-      \-        \-     2,330 differ: the floor trips it
