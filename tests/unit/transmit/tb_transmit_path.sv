@@ -1186,6 +1186,21 @@ module tb_transmit_path;
     check_packets();
   endtask
 
+  // Received codewords at the line rate from cycle first. The stream is
+  // padded to whole codewords rather than cut, since the last packet can end
+  // past block 50 * codewords, and a cut would leave it open to be closed by
+  // an underrun once the queue runs dry.
+  task automatic push_codewords(ref block_t stream [$], input int codewords, input int first);
+    while (stream.size() < 50 * codewords || stream.size() % 50 != 0) begin
+      stream.push_back(IDLE_BLOCK);
+    end
+    for (int k = 0; k < stream.size() / 50; k++) begin
+      for (int j = 0; j < 50; j++) begin
+        push_stamped(stream[50 * k + j], first + 320 * k + 185 * j / 32, j, first + 320 * k + 456 + 13 * j / 4);
+      end
+    end
+  endtask
+
   // Received codewords at the line rate, with the phase of their OAM and
   // parity gap against the transmitted one set by +phase. Block j of
   // codeword k is stamped 320k + floor(185j/32) and enters the crossing
@@ -1194,7 +1209,6 @@ module tb_transmit_path;
   task automatic test_hold(input int codewords);
     block_t stream [$];
     int     phase;
-    int     first;
     if (!$value$plusargs("phase=%d", phase)) begin
       phase = 0;
     end
@@ -1210,18 +1224,7 @@ module tb_transmit_path;
         stream.push_back(IDLE_BLOCK);
       end
     end
-    // Pad the stream to whole codewords rather than cut it. The last packet
-    // can end past block 50 * codewords, and a cut would leave it open to be
-    // closed by an underrun once the queue runs dry.
-    while (stream.size() < 50 * codewords || stream.size() % 50 != 0) begin
-      stream.push_back(IDLE_BLOCK);
-    end
-    first = 300 + phase;
-    for (int k = 0; k < stream.size() / 50; k++) begin
-      for (int j = 0; j < 50; j++) begin
-        push_stamped(stream[50 * k + j], first + 320 * k + 185 * j / 32, j, first + 320 * k + 456 + 13 * j / 4);
-      end
-    end
+    push_codewords(stream, codewords, 300 + phase);
     start();
     lag_watch = 1'b1;
     wait_source_empty();
@@ -1305,7 +1308,6 @@ module tb_transmit_path;
     block_t stream [$];
     int     phase;
     int     delay;
-    int     first;
     int     packet_blocks;
     if (!$value$plusargs("phase=%d", phase)) begin
       phase = 0;
@@ -1319,16 +1321,8 @@ module tb_transmit_path;
     while (stream.size() < 50 * codewords - 60) begin
       append_packet(stream, $urandom_range(64, 300), $urandom_range(0, 2));
     end
-    while (stream.size() < 50 * codewords || stream.size() % 50 != 0) begin
-      stream.push_back(IDLE_BLOCK);
-    end
     packet_blocks = stream.size() - count_idles(stream);
-    first = 300 + phase;
-    for (int k = 0; k < stream.size() / 50; k++) begin
-      for (int j = 0; j < 50; j++) begin
-        push_stamped(stream[50 * k + j], first + 320 * k + 185 * j / 32, j, first + 320 * k + 456 + 13 * j / 4);
-      end
-    end
+    push_codewords(stream, codewords, 300 + phase);
     start();
     lag_watch = 1'b1;
     wait_source_empty();
