@@ -39,6 +39,7 @@ help:
 	@echo "xcheck         four-state reset check in Icarus"
 	@echo "gates          leaf clock gate benches: kit memory read behaviour, lockstep units, reset and access events"
 	@echo "triage         failing and near-failing endpoints of the sign-off run, by class"
+	@echo "rtl-lockstep   the final netlist and the RTL side by side under the top bench (-test: a mutated netlist must fail)"
 	@echo "ci             everything that continuous integration runs"
 	@echo "clean-flow     remove build/flow"
 
@@ -364,6 +365,7 @@ own-checks:
 	  > $(OWN_CHECKS)/shift_exceptions.txt 2>&1 || status=1; \
 	tests/spares/run.sh $(FINAL_ODB) > $(OWN_CHECKS)/spare_cells.txt 2>&1 || status=1; \
 	$(RTL_STANDIN) > $(OWN_CHECKS)/rtl_standin.txt 2>&1 || status=1; \
+	$(RTL_LOCKSTEP) > $(OWN_CHECKS)/rtl_lockstep.txt 2>&1 || status=1; \
 	tail -n 3 $(OWN_CHECKS)/*.txt; \
 	exit $$status
 
@@ -430,6 +432,29 @@ rtl-standin-test:
 	if echo "$$output" | grep -qE '^rtl stand-in: FAIL \((ports|outputs|registers|clocks|resets|macros|random):'; then \
 	  echo "rtl stand-in test: PASS (the mutated netlist failed the rtl check)"; \
 	else echo "rtl stand-in test: FAIL (the mutated netlist did not fail an item of the rtl check)"; exit 1; fi
+
+# The final netlist and the RTL side by side under every run of the top
+# bench, with their outputs compared every 100 ps: the stand-in that passes
+# while signoff's rtl check, and the rtl stand-in above, fail on this RTL's
+# netlists (README, open items). The -test target gives one gate of the
+# configuration unit the complement function, and must fail.
+RTL_LOCKSTEP = python3 tests/rtl_lockstep/lockstep.py $(FINAL_ODB) --out $(CURDIR)/build/rtl_lockstep \
+               --jobs $(NUM_CORES)
+
+.PHONY: rtl-lockstep rtl-lockstep-test
+rtl-lockstep:
+	$(RTL_LOCKSTEP)
+
+# Only a run that finishes with output mismatches counts: a crash, a missing
+# tool or a failed compile fails the test as well
+rtl-lockstep-test:
+	@output=$$(python3 tests/rtl_lockstep/lockstep.py $(FINAL_ODB) --out $(CURDIR)/build/rtl_lockstep_mutant \
+	  --jobs $(NUM_CORES) --mutate); \
+	echo "$$output"; \
+	if echo "$$output" | grep -qE '^run .* [1-9][0-9]* mismatches, bench (PASS|FAIL), [0-9]+ s  FAIL$$' && \
+	   echo "$$output" | grep -q '^RTL LOCKSTEP FAIL$$'; then \
+	  echo "rtl lockstep test: PASS (the mutated netlist's outputs differ from the RTL's)"; \
+	else echo "rtl lockstep test: FAIL (no run of the mutated netlist ended with mismatches)"; exit 1; fi
 
 .PHONY: triage-test
 triage-test:
