@@ -19,33 +19,28 @@ the chip's PHY-to-PHY routes. The block runs its core at 1.0 GHz and its
 port clocks at 351.5625 MHz, as given in *repeater_pcs: Specification*,
 section 2.
 
-Every figure in this datasheet is taken from run release-1.1b, the
-``make signoff`` of release 1.1 in a clean clone of commit e81daef (its
-routed database after the ECO stage, its sign-off run and ``make views``
-on it), unless another run is named. Tables marked as generated are
-copied from the output of scripts/integration_tables.py, which ``make
-views`` writes to build/views/integration_tables.rst.
+Every figure in this datasheet is taken from run release-1.3a unless
+another run is named. That run is ``make signoff NUM_CORES=12
+SIGNOFF_ARGS=--record`` in a clean clone of commit cffdfa9, and the
+figures come from its ECO database, its sign-off run and ``make views``
+on that database. Tables marked as generated are copied unchanged from
+the output of scripts/integration_tables.py, which ``make views`` writes
+to build/views/integration_tables.rst.
 
-Release-1.1b gave SIGNOFF OPEN: every check passed in both modes at
-every corner but the rtl check, which stands open as a fault of the check
-itself (the README, section 3). Its routed block is that of route-08,
-which it reproduced exactly; its LEF is byte for byte that in views/.
-The Liberty views in views/ were written by run views-02 from the ECO
-database of run release-1.1c, the same command in a clean clone of commit
-fbb31e4, whose views equalled release-1.1b's; views-02 added the area and
-leakage of section 2 and changed nothing else in them. Run release-1.1d,
-the same command in a clean clone of commit 2ffaabd, the release 1.1
-commit, rebuilt the LEF and the four Liberty views equal to those in
-views/ and gave the same recorded figures, ECO table and clock report as
-release-1.1b, so every figure here holds for it as well. Release 1.0 (commit 3e4f4ba, run release-1.0) is signed
-off and has the same outline, pins and LEF.
+Release-1.3a gave SIGNOFF FAIL with 26 checks passed. Its one failed
+check was rebuilt, because the views committed at the time were still
+release 1.1's. The views in views/ were then committed from this run
+(commit cf37434), and run release-1.3b, a clean clone of that commit,
+rebuilt the same ECO database (SHA-1 94bb3c38 in both runs) and passed
+rebuilt 5 of 5. The rtl check is an open tool item. It also fails on the
+synthesized netlist of cffdfa9, while the lockstep simulation of that
+netlist and of the ECO netlist against the RTL finds no difference, so
+release 1.3 is not signed off (the README, section 3).
 
-The views in views/ are now those of release 1.3, written from the ECO
-database of run release-1.3a (commit cffdfa9), a new layout with the same
-outline. This datasheet's figures are release 1.1's and have not yet been
-taken again from release 1.3, and the new views' pins, obstructions,
-timing arcs and clock figures were not compared with those given here.
-Release 1.3 is not signed off (the README).
+The LEF of release 1.3 holds the same pins, supply straps and
+obstructions as that of release 1.1 (commit 2ffaabd, run release-1.1d)
+and release 1.0 (commit 3e4f4ba), with the two supply pins written in
+another order. Its Liberty views, clock figures and scan chains are new.
 
 2. Views
 ========
@@ -53,10 +48,11 @@ Release 1.3 is not signed off (the README).
 ``make views`` writes the views in the table below from a routed database
 without rerunning any stage, each with its use at chip level. It reads the
 flow's database by default, and VIEWS_ODB and VIEWS_DIR point it at an ECO
-variant or a copy. On route-05 the view files took about 8 minutes at six
-jobs, and on release-1.0 about 7 minutes at two. The LEF and the Liberty
-files are also committed under views/, and so is the spare-cell table,
-which scripts/spare_table.py writes from the routed database.
+variant or a copy. In release-1.3a, where ``make signoff`` wrote them one
+at a time, the view files took about 10 minutes, and in run release-1.0
+about 7 minutes at two jobs. The LEF and the Liberty files are also
+committed under views/, and so is the spare-cell table, which
+scripts/spare_table.py writes from the routed database.
 
 ==============================  =================================  ===============================================
 File                            Content                            Use
@@ -91,15 +87,15 @@ high would be set to don't-care, as OpenSTA passes no clock through such a
 gate, but no enable is tied since the transmit gate change.
 
 write_timing_model gives the cell the sum of its instances' areas
-(28,823.7 um2) and no leakage. flow/views/timing_view.tcl puts in the
+(28,872.2 um2) and no leakage. flow/views/timing_view.tcl puts in the
 outline's area, 52,485.7 um2 as in the LEF, and a cell_leakage_power taken
 from OpenSTA's power report at the view's corner over every cell and
-memory (the memories' from their typical view): 2.517 mW in func SS,
-2.095 mW in func FF, 2.511 and 2.095 mW in shift (run views-02). The FF
-figure is the lower one because the kit's FF libraries are at 0 C and its
-SS libraries at 100 C. The views
-carry no internal or switching power, which follow the chip's activity:
-the block's sign-off figure is 77.5 mW at TT on the workload.
+memory (the memories' from their typical view): 2.509 mW in func SS,
+2.094 mW in func FF, 2.503 and 2.095 mW in shift. The FF figure is the
+lower one because the kit's FF libraries are at 0 C and its SS libraries
+at 100 C. The views carry no internal or switching power, which follow
+the chip's activity. The block's sign-off figure is 77.5 mW at TT on the
+workload.
 scripts/check_view_lib.tcl reads each view back in a session of its own
 and fails ``make views`` on a view that OpenSTA cannot read, on another
 area or on a missing or zero leakage; ``make views-test`` shows it failing
@@ -165,41 +161,42 @@ skew is the spread between the earliest and latest sink.
 ==========  ==========  ==============  ==========  ==============  ==========
 Clock       Period      Insertion, SS   Skew, SS    Insertion, FF   Skew, FF
 ==========  ==========  ==============  ==========  ==============  ==========
-core_clk    1.000 ns    325.9 ps        66.6 ps     218.1 ps        55.6 ps
-rxa_clk     2.844 ns    113.6 ps        8.0 ps      72.4 ps         8.3 ps
-rxb_clk     2.844 ns    114.4 ps        7.9 ps      72.7 ps         7.4 ps
-tx_clk      2.844 ns    185.2 ps        25.7 ps     126.7 ps        20.8 ps
+core_clk    1.000 ns    324.4 ps        61.2 ps     209.4 ps        44.5 ps
+rxa_clk     2.844 ns    112.4 ps        6.5 ps      70.6 ps         5.5 ps
+rxb_clk     2.844 ns    113.8 ps        4.5 ps      71.3 ps         4.6 ps
+tx_clk      2.844 ns    176.4 ps        17.5 ps     120.4 ps        15.2 ps
 ==========  ==========  ==============  ==========  ==============  ==========
 
 Behind the regional gates sit 22 leaf gates: one in front of each memory,
 enabled by its select, and the pair and result gates of the receive
 units (*repeater_pcs: Specification*, section 18). At SS their register
-leaves arrive at 271.1 to 312.6 ps and the memory clock pins at 282.2 to
-318.8 ps, and every leaf gate's enable meets setup by 281.9 ps (SS) and
-hold by 88.8 ps (FF) or more (scripts/clock_report.py).
+leaves arrive at 280.0 to 321.0 ps and the memory clock pins at 278.6 to
+316.8 ps, and every leaf gate's enable meets setup by 307.5 ps (SS) and
+hold by 95.8 ps (FF) or more (scripts/clock_report.py).
 
 The Liberty views give each clock port's clock tree path, from the port
 without a driver to the block's registers, as listed in the table below
 (generated). The chip's clock tree balances against these figures. For
-core_clk at SS the latest path, 290.8 ps, lies 35.1 ps below the trunk
-report's 325.9 ps, which is measured with the sign-off constraints' port
-driver. In release-1.0 that driver accounted for 20.3 of a 34.0 ps gap;
-the gap was not traced again in release-1.1b.
+core_clk at SS the latest path, 286.4 ps, lies 38.0 ps below the trunk
+report's 324.4 ps, which is measured with the sign-off constraints' port
+driver. In run release-1.0 that driver accounted for 20.3 ps of a 34.0 ps
+gap, and the gap has not been traced in a later run.
 
 ==========  =====  ===================  ===================
 Clock port  Mode   SS, ps (min to max)  FF, ps (min to max)
 ==========  =====  ===================  ===================
-core_clk    func   213.1 to 290.8       140.1 to 200.2
-rxa_clk     func   84.5 to 97.9         54.4 to 64.7
-rxb_clk     func   84.5 to 98.7         55.2 to 65.0
-scan_clk    shift  183.0 to 313.5       121.0 to 213.7
-tx_clk      func   130.9 to 162.8       91.2 to 115.2
+core_clk    func   214.7 to 286.4       142.1 to 191.2
+rxa_clk     func   85.0 to 97.9         55.2 to 63.5
+rxb_clk     func   85.9 to 96.9         55.8 to 63.2
+scan_clk    shift  190.7 to 323.1       128.1 to 216.9
+tx_clk      func   129.1 to 153.4       90.2 to 108.8
 ==========  =====  ===================  ===================
 
-The five gate outputs arrive within 5.2 ps of each other at SS and
-9.0 ps at FF, and 91.1% of the core_clk flops (16,088 of 17,651) are
-behind a gate, 7,232 of them behind a leaf gate as well. Over the sign-off workload (test=workload) the gates were
-closed for the share of cycles in the table below.
+The five gate outputs arrive within 12.0 ps of each other at SS and
+9.1 ps at FF, and 91.1% of the core_clk flops (16,090 of 17,665) are
+behind a gate, 7,232 of them behind a leaf gate as well. Over the sign-off
+workload (test=workload) the gates were closed for the share of cycles in
+the table below.
 It is read from the sign-off run's gate-level activity as 1 - P(ENA = 1)
 at each gate, the static probability of its enable, and checked against
 1 minus the ratio of gated to ungated clock toggles.
@@ -210,8 +207,8 @@ Gate           Closed  Enable
 u_gate_rxa     0.09%   Registered
 u_gate_rxb     0.08%   Registered
 u_gate_solver  72.34%  Registered
-u_gate_txa     32.26%  Registered
-u_gate_txb     32.24%  Registered
+u_gate_txa     32.14%  Registered
+u_gate_txb     32.09%  Registered
 =============  ======  ==========
 
 A registered enable is the OR of the region's units' active outputs and
@@ -294,37 +291,37 @@ Chain  Input        Output        Domain    Flops  Polarity
 =====  ===========  ============  ========  =====  =========
 0      scan_in[0]   scan_out[0]   tx_clk    112    true
 1      scan_in[1]   scan_out[1]   rxa_clk   310    true
-2      scan_in[2]   scan_out[2]   core_clk  1341   inverting
-3      scan_in[3]   scan_out[3]   core_clk  1341   inverting
-4      scan_in[4]   scan_out[4]   core_clk  1341   inverting
-5      scan_in[5]   scan_out[5]   core_clk  1341   inverting
-6      scan_in[6]   scan_out[6]   core_clk  1341   inverting
-7      scan_in[7]   scan_out[7]   core_clk  1341   inverting
-8      scan_in[8]   scan_out[8]   core_clk  1341   inverting
-9      scan_in[9]   scan_out[9]   core_clk  1341   inverting
-10     scan_in[10]  scan_out[10]  core_clk  1341   inverting
-11     scan_in[11]  scan_out[11]  core_clk  1341   inverting
-12     scan_in[12]  scan_out[12]  core_clk  1341   inverting
-13     scan_in[13]  scan_out[13]  core_clk  1341   inverting
+2      scan_in[2]   scan_out[2]   core_clk  1342   true
+3      scan_in[3]   scan_out[3]   core_clk  1342   true
+4      scan_in[4]   scan_out[4]   core_clk  1342   true
+5      scan_in[5]   scan_out[5]   core_clk  1342   true
+6      scan_in[6]   scan_out[6]   core_clk  1342   true
+7      scan_in[7]   scan_out[7]   core_clk  1342   true
+8      scan_in[8]   scan_out[8]   core_clk  1342   true
+9      scan_in[9]   scan_out[9]   core_clk  1342   true
+10     scan_in[10]  scan_out[10]  core_clk  1342   true
+11     scan_in[11]  scan_out[11]  core_clk  1342   true
+12     scan_in[12]  scan_out[12]  core_clk  1342   true
+13     scan_in[13]  scan_out[13]  core_clk  1342   true
 14     scan_in[14]  scan_out[14]  core_clk  1335   inverting
 15     scan_in[15]  scan_out[15]  rxb_clk   310    true
 =====  ===========  ============  ========  =====  =========
 
-The 16 chains hold 18,159 flops, and the longest needs 1,341 shift
+The 16 chains hold 18,171 flops, and the longest needs 1,342 shift
 cycles. ASAP7's scan flop has only an inverted output, so whether a
 chain inverts depends on its length and on the inverters in its links.
 The polarity column is the one that scripts/scan_shift.py measured
-through the final netlist of release-1.1b's ECO stage, where every chain
-shifted clean.
-repeater_pcs_scan_chains.tsv lists each chain's flops by position,
-position 0 being the flop next to scan_in.
+through a netlist written from the ECO database, where every chain
+shifted clean. repeater_pcs_scan_chains.tsv lists each chain's flops by
+position, position 0 being the flop next to scan_in.
 
 7. Power
 ========
 
 The supply pins are the M7 straps in the table below (generated). The
 chip joins them from M8. They alternate VDD and VSS every 2.88 um, each
-on one of the two free M7 tracks between reserved tracks.
+in the middle of the gap between two reserved tracks and 0.064 um from
+either reserved wire.
 
 ===  ======  =====  ======  =========  =========  ================  ================
 Pin  Use     Layer  Straps  Width, um  Pitch, um  x, um             y, um
@@ -333,16 +330,16 @@ VDD  power   M7     56      0.032      5.76       2.208 to 319.008  2.151 to 160
 VSS  ground  M7     55      0.032      5.76       5.088 to 316.128  2.151 to 160.929
 ===  ======  =====  ======  =========  =========  ================  ================
 
-The sign-off run of release-1.1b gives the static IR drop in the table below,
-at the power of the sustained workload (77.5 mW at the typical corner). The supplies were ideal at every M7
-strap, so the drop in the chip's own grid down to the straps comes on
-top of these figures.
+The sign-off run gives the static IR drop in the table below, at the
+power of the sustained workload (77.5 mW at the typical corner). The
+supplies were ideal at every M7 strap, so the drop in the chip's own
+grid down to the straps comes on top of these figures.
 
 ====  ==========  ==============  =================================
 Rail  Limit       Drop            Worst instance
 ====  ==========  ==============  =================================
-VDD   3% (21 mV)  0.35%, 2.45 mV  clkbuf_leaf_69_rxa_gclk_regs
-VSS   3% (21 mV)  0.36%, 2.54 mV  clkbuf_leaf_69_rxa_gclk_regs
+VDD   3% (21 mV)  0.61%, 4.27 mV  clkbuf_2_2_0_core_free_txa
+VSS   3% (21 mV)  0.49%, 3.42 mV  clkbuf_0_core_free_txa
 ====  ==========  ==============  =================================
 
 8. Reserved M7 tracks
@@ -367,8 +364,8 @@ not a whole number of tracks wide.
 scripts/check_lef_reservation.py reads the LEF and the database and
 confirms that no obstruction or pin lies within the minimum spacing of a
 reserved track, and that every M7 shape of the block lies under an
-obstruction or a supply pin. On release-1.1b it found all 1,677 tracks open
-and all 3,486 M7 shapes covered. On the abstract as write_abstract_lef
+obstruction or a supply pin. On release-1.3a it found all 1,677 tracks
+open and all 3,532 M7 shapes covered. On the abstract as write_abstract_lef
 gives it, with the whole die obstructed on M7, it fails on every reserved
 track. scripts/check_m7_reservation.py confirms on the database itself
 that the block put no shape on a reserved track.
@@ -384,7 +381,7 @@ Figure                              Why it is an estimate
 ==================================  ===================================================================
 Memory timing                       fakeram_256x64 has only a typical Liberty view, timed at both
                                     corners with a cell derate of 0.90 and 1.10. No port's arc in
-                                    the views of release-1.1b starts or ends at a memory, as each
+                                    the views of release-1.3a starts or ends at a memory, as each
                                     view's comment attribute says, so the estimate lies in the
                                     block's internal slack.
 FF timing and SPEF                  ASAP7 has one set of extraction rules, so the SS and FF SPEF
@@ -398,8 +395,8 @@ IR drop                             Ideal supplies at every M7 strap (section 7)
 
 The open items are these:
 
-* Hold at FF is met by 6.0 ps in both modes, above the 5 ps that the ECO
-  stage keeps for the chip's flat timing.
+* Hold at FF is met by 5.2 ps in both modes, just above the 5 ps that the
+  ECO stage keeps for the chip's flat timing.
 * Part of the gap between the Liberty's core_clk tree path and the
   trunk report's insertion (section 4) is not traced to its cause.
 * Capture (test_mode 1, scan_en 0) is neither constrained nor modeled.

@@ -117,8 +117,9 @@ release 1.1's, with this layout's; rtl is the tool item of tb/pending
 equiv proved the layout equal to the synthesis of cffdfa9. Power was
 77.51 mW against the goal of 90, IR drop 0.61%, setup +7.99 ps and hold
 +5.16 ps, coverage 99.0% and 98.5%, mutants 27 of 30 and 20 of 20. The
-record step does not run on a failing verdict, so runs/signoff.csv is not
-rewritten. The views were then committed from this run (commit cf37434).
+record step wrote the run's figures to runs/signoff.csv in the clone
+(hold 0.005158 ns, setup 0.007986 ns, power 77.5108 mW), but that file
+was not committed from this run. The views were then committed from this run (commit cf37434).
 
 Own checks on the ECO database
 (runs/reports/release_13a/own_checks.txt):
