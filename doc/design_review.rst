@@ -745,5 +745,7 @@ Interface and Rules*, section 7.3, rule 3.
        Specification*, section 10.2). From 466 on the forwarding delay
        itself covers the lowest lag of -4 cycles.
      - Transmit unit bench, test boundary at FORWARD_DELAY 459 to 489
-       (runs tb-04 and tb-05); hold runs at 16 phases (run tb-03)
+       (runs tb-04 and tb-05); hold runs at 16 phases (run tb-03); the
+       netlists of release 1.3 against the RTL in lockstep, with the
+       config run at 459 (runs lockstep-03 and lockstep-04)
 

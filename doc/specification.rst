@@ -525,14 +525,14 @@ replay-01 on the RTL of release 1.1). The table below gives the largest
 and smallest core period at which every run of a bench passed, walking out
 from 1.000 ns.
 
-========================================  ============  ============  ===============================
-Bench and runs                            Largest (ns)  Smallest (ns) Slow-side limit
-========================================  ============  ============  ===============================
-Top testbench, replay and gate_edges      >= 1.030      0.980         none in the range
-Top testbench, replay_window              1.015         0.980         transmit FIFO underflow
-replay_banks_tb                           1.000         0.980         the bench's arrival estimate
-Transmit unit bench, replay runs          >= 1.030      <= 0.970      none in the range
-========================================  ============  ============  ===============================
+========================================  ============  =============  ===============================
+Bench and runs                            Largest (ns)  Smallest (ns)  Slow-side limit
+========================================  ============  =============  ===============================
+Top testbench, replay and gate_edges      >= 1.030      0.980          none in the range
+Top testbench, replay_window              1.015         0.980          transmit FIFO underflow
+replay_banks_tb                           1.000         0.980          the bench's arrival estimate
+Transmit unit bench, replay runs          >= 1.030      <= 0.970       none in the range
+========================================  ============  =============  ===============================
 
 The design's limit on the slow side is an underflow of the transmit FIFO
 while the replay debt is paid back. A block position then takes four to

@@ -78,7 +78,7 @@ replay-01     commit 2ffaabd                  benches     \-       \-        \- 
 replay-02     release 1.2 RTL                 benches     \-       \-        \-      \-        \-     same ranges as replay-01
 ci-09         commit fb2dcde, clean clone     quick pl.   \-       \-        \-      \-        \-     .ci/run 9 of 9 in 30 min (6 jobs)
 patch-01      release-1.1d ECO database       ECO route   \-       \-        \-      \-        \-     guide on M5, 18 nets unrouted
-patch-04      release-1.1d ECO database       patch GDS   +9.1     0.0       +6.0    \-       0      8 spares, 18 nets; frozen layers
+patch-04      release-1.1d ECO database       patch GDS   +9.1     0.0       +6.0    \-        0      8 spares, 18 nets; frozen layers
 patch-04b     patch-04 database               frozen      \-       \-        \-      \-        \-     17 of 18; goals 0 cells, 18 nets
 patch-04c     patch-04 database               frozen      \-       \-        \-      \-        \-     frozen PASS, 17 of 17
 tb-03         commit cffdfa9                  unit bench  \-       \-        \-      \-        \-     hold at 16 phases: lag -4 to 41
@@ -93,6 +93,15 @@ rtl13-02      release-1.3a synthesis          rtl check   \-       \-        \- 
 rtl13-03      3ef4bc6 synthesis               rtl check   \-       \-        \-      \-        \-     PASS 7 of 7: failure comes with cffdfa9
 rtl13-04      cffdfa9, floor half only        rtl check   \-       \-        \-      \-        \-     2,330 differ: the floor trips it
 rtl13-05      cffdfa9, floor as one-bit flag  rtl check   \-       \-        \-      \-        \-     2,552 differ: not the SDFF mapping
+rtl13-06      cffdfa9, patience 32            rtl check   \-       \-        \-      \-        \-     2,558 differ: not a time-out
+rtl13-07      3ef4bc6, HOLD_CYCLES 31         rtl check   \-       \-        \-      \-        \-     PASS 7 of 7
+rtl13-08      cffdfa9, no floor register      rtl check   \-       \-        \-      \-        \-     2,543 differ
+rtl13-09      cffdfa9, floor for every block  rtl check   \-       \-        \-      \-        \-     2,553 differ
+lockstep-01   release-1.3a ECO netlist        lockstep    \-       \-        \-      \-        \-     12 of 12 runs, no mismatch
+lockstep-02   the same, one gate mutated      lockstep    \-       \-        \-      \-        \-     FAIL as it must (4 runs)
+lockstep-03   release-1.3a synthesis          lockstep    \-       \-        \-      \-        \-     12 of 12 runs, no mismatch
+lockstep-04   release-1.3c ECO netlist        lockstep    \-       \-        \-      \-        \-     12 of 12 runs, no mismatch
+release-1.3c  commit 990aaf8, clean clone     signoff     +8.0     0.0       +5.2    0         0      SIGNOFF OPEN (rtl), 77.5 mW
 ============  ==============================  ==========  =======  ========  ======  ========  =====  ==============================
 
 The records of these runs are place_01.rst, place_02.rst, grt_01.rst,
@@ -109,7 +118,8 @@ ci-06) and route_09.rst (rtl-02, cts-01, route-09 and ci-07) and release_11c.rst
 release_12a.rst (review-01, tb-02, rtl12-01, due-01, duty-01, replay-01,
 replay-02, ci-09, patch-01 to patch-04, patch-04b and patch-04c),
 release_13a.rst (tb-03 to tb-06, rtl13-01 to rtl13-05, ports-01,
-release-1.3a and release-1.3b). Cts-01's
+release-1.3a and release-1.3b), release_13c.rst (rtl13-06 to rtl13-09,
+lockstep-01 to lockstep-04 and release-1.3c). Cts-01's
 slack is the clock tree stage's own log. Route-08's and release-1.1b's slack is sign-off's on the
 same ECO database; ci-05 ran at ``CI_JOBS=6`` beside route-08. The eco-09
 figures are the ECO stage's own sessions and its router's check, run on a
