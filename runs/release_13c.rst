@@ -3,9 +3,9 @@
    release_13c.rst: record of the rtl check's failure and release 1.3's run
    ===========================================================================
 
-========================================================================
-repeater_pcs: Runs rtl13-06 to rtl13-09, lockstep-01 to 04, release-1.3c
-========================================================================
+================================================================================
+repeater_pcs: Runs rtl13-06 to rtl13-09, lockstep-01 to 04, release-1.3c, ci-10
+================================================================================
 
 1. Why
 ======
@@ -95,8 +95,12 @@ it through the lock status. The sample count of the config
 run was 828,799 in lockstep-01 and lockstep-02 and 828,806 in lockstep-03
 and lockstep-04, although lockstep-01 and lockstep-04 read the same
 database, so that run does not always end at the same time. The cause was
-not traced. Reports: runs/reports/release_13c/lockstep_01_release13a.txt,
-lockstep_02_mutant.txt and lockstep_03_synth_cffdfa9.txt.
+not traced. ``make rtl-lockstep-test`` on release-1.3c's database, after ci-10,
+gave the same four failing runs and printed its PASS line (the mutated
+netlist's outputs differ from the RTL's). Reports:
+runs/reports/release_13c/lockstep_01_release13a.txt,
+lockstep_02_mutant.txt, lockstep_03_synth_cffdfa9.txt,
+lockstep_04_release13c.txt and lockstep_test_target.txt.
 
 4. Release-1.3c
 ===============
@@ -137,3 +141,11 @@ spare-cell check (1,120 spares in 112 groups) passed. The rtl stand-in
 failed as in release-1.3a (2,558 registers). The commit predates
 tests/rtl_lockstep, so its command line was run on this database beside
 the run (lockstep-04, section 3) and passed.
+
+5. CI
+=====
+
+Run ci-10 ran ``.ci/run`` in a clean clone of commit d7cec90 with an
+empty HOME and ``CI_JOBS=15``, after release-1.3c had finished, on an
+otherwise idle machine. All 9 parts passed in 14 min 58 s (mutants 408
+s, quick-place 482 s, bench 156 s, gates 182 s).

@@ -102,6 +102,7 @@ lockstep-02   the same, one gate mutated      lockstep    \-       \-        \- 
 lockstep-03   release-1.3a synthesis          lockstep    \-       \-        \-      \-        \-     12 of 12 runs, no mismatch
 lockstep-04   release-1.3c ECO netlist        lockstep    \-       \-        \-      \-        \-     12 of 12 runs, no mismatch
 release-1.3c  commit 990aaf8, clean clone     signoff     +8.0     0.0       +5.2    0         0      SIGNOFF OPEN (rtl), 77.5 mW
+ci-10         commit d7cec90, clean clone     quick pl.   \-       \-        \-      \-        \-     .ci/run 9 of 9 in 15 min (15 jobs)
 ============  ==============================  ==========  =======  ========  ======  ========  =====  ==============================
 
 The records of these runs are place_01.rst, place_02.rst, grt_01.rst,
@@ -119,7 +120,7 @@ release_12a.rst (review-01, tb-02, rtl12-01, due-01, duty-01, replay-01,
 replay-02, ci-09, patch-01 to patch-04, patch-04b and patch-04c),
 release_13a.rst (tb-03 to tb-06, rtl13-01 to rtl13-05, ports-01,
 release-1.3a and release-1.3b), release_13c.rst (rtl13-06 to rtl13-09,
-lockstep-01 to lockstep-04 and release-1.3c). Cts-01's
+lockstep-01 to lockstep-04, release-1.3c and ci-10). Cts-01's
 slack is the clock tree stage's own log. Route-08's and release-1.1b's slack is sign-off's on the
 same ECO database; ci-05 ran at ``CI_JOBS=6`` beside route-08. The eco-09
 figures are the ECO stage's own sessions and its router's check, run on a
