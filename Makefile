@@ -438,8 +438,8 @@ rtl-standin-test:
 # while signoff's rtl check, and the rtl stand-in above, fail on this RTL's
 # netlists (README, open items). The -test target gives one gate of the
 # configuration unit the complement function, and must fail.
-RTL_LOCKSTEP = python3 tests/rtl_lockstep/lockstep.py $(FINAL_ODB) --out $(CURDIR)/build/rtl_lockstep \
-               --jobs $(NUM_CORES)
+RTL_LOCKSTEP = python3 tests/rtl_lockstep/lockstep.py $(FINAL_ODB) --jobs $(NUM_CORES) \
+               --out $(CURDIR)/build/rtl_lockstep
 
 .PHONY: rtl-lockstep rtl-lockstep-test
 rtl-lockstep:
@@ -448,8 +448,7 @@ rtl-lockstep:
 # Only a run that finishes with output mismatches counts: a crash, a missing
 # tool or a failed compile fails the test as well
 rtl-lockstep-test:
-	@output=$$(python3 tests/rtl_lockstep/lockstep.py $(FINAL_ODB) --out $(CURDIR)/build/rtl_lockstep_mutant \
-	  --jobs $(NUM_CORES) --mutate); \
+	@output=$$($(RTL_LOCKSTEP)_mutant --mutate); \
 	echo "$$output"; \
 	if echo "$$output" | grep -qE '^run .* [1-9][0-9]* mismatches, bench (PASS|FAIL), [0-9]+ s  FAIL$$' && \
 	   echo "$$output" | grep -q '^RTL LOCKSTEP FAIL$$'; then \

@@ -163,6 +163,17 @@ def read_netlist(path):
     return netlist
 
 
+def write_netlist(database, netlist_path):
+    out_dir = os.path.dirname(netlist_path)
+    script  = os.path.join(out_dir, "write_netlist.tcl")
+    with open(script, "w") as output:
+        output.write(f"read_db {{{database}}}\nwrite_verilog {{{netlist_path}}}\n")
+    run(["openroad", "-no_init", "-no_splash", "-exit", script], os.path.join(out_dir, "write_netlist.log"))
+    if not os.path.isfile(netlist_path):
+        raise CheckError(f"openroad wrote no {netlist_path}")
+    return netlist_path
+
+
 # ============================================================================
 # Chain tracing
 # ============================================================================
@@ -385,13 +396,7 @@ def main():
         if not os.path.isfile(design):
             raise CheckError(f"no file {design}")
         if design.endswith(".odb"):
-            netlist_path = os.path.join(out_dir, "netlist.v")
-            script       = os.path.join(out_dir, "write_netlist.tcl")
-            with open(script, "w") as output:
-                output.write(f"read_db {{{design}}}\nwrite_verilog {{{netlist_path}}}\n")
-            run(["openroad", "-no_init", "-no_splash", "-exit", script], os.path.join(out_dir, "write_netlist.log"))
-            if not os.path.isfile(netlist_path):
-                raise CheckError(f"openroad wrote no {netlist_path}")
+            netlist_path = write_netlist(design, os.path.join(out_dir, "netlist.v"))
         else:
             netlist_path = design
         netlist = read_netlist(netlist_path)

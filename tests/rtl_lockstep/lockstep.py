@@ -31,15 +31,14 @@ import time
 PROJECT_DIR = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 sys.path.insert(0, os.path.join(PROJECT_DIR, "scripts"))
 
-from scan_shift import CheckError, read_netlist, run, write_cell_models  # noqa: E402
+from scan_shift import CheckError, read_netlist, run, write_cell_models, write_netlist  # noqa: E402
 
 HERE      = os.path.join(PROJECT_DIR, "tests", "rtl_lockstep")
 TOP       = "repeater_pcs"
-RUN_LIMIT = 1800
 
 RESULT   = re.compile(r"^LOCKSTEP samples (\d+) mismatches (\d+)$", re.M)
 MISMATCH = re.compile(r"^LOCKSTEP MISMATCH .*$", re.M)
-FAILURE  = re.compile(r"BENCH FAIL|%Error|Assertion failed|\$error|^\[\d+\] %Error", re.M)
+FAILURE  = re.compile(r"BENCH FAIL|%Error|Assertion failed|\$error")
 
 
 def renamed(source, target, old, new):
@@ -83,13 +82,7 @@ def main():
             with open(os.path.join(out_dir, "mutate.log")) as log:
                 print("".join(line for line in log if line.startswith("unswap: mutated")), end="")
             database = mutated
-        netlist_path = os.path.join(out_dir, "final.v")
-        script = os.path.join(out_dir, "write_netlist.tcl")
-        with open(script, "w") as output:
-            output.write(f"read_db {{{database}}}\nwrite_verilog {{{netlist_path}}}\n")
-        run(["openroad", "-no_init", "-no_splash", "-exit", script], os.path.join(out_dir, "write_netlist.log"))
-        if not os.path.isfile(netlist_path):
-            raise CheckError(f"openroad wrote no {netlist_path}")
+        netlist_path = write_netlist(database, os.path.join(out_dir, "final.v"))
         netlist = read_netlist(netlist_path)
         print(f"netlist      {len(netlist.instances)} instances")
 
@@ -135,7 +128,7 @@ def main():
             runs.append((name, plusargs.split() + [f"+period_ns={period}"], os.path.join(out_dir, f"{name}.log")))
 
         def simulate(entry):
-            name, args, log_path = entry
+            _, args, log_path = entry
             run_started = time.time()
             try:
                 run([os.path.join(build_dir, "lockstep_sim")] + args, log_path)
