@@ -395,8 +395,9 @@ age of the head block swings by about one gap (31 ns) every codeword, more
 than DELETE_MARGIN at its reset value. A transmitter therefore also
 deletes late idle blocks by rule 2 and inserts idle blocks by rule 3 where
 the two gaps do not line up. With every clock nominal and the registers
-at their reset values, each transmitter deletes and inserts about 0.19
-idle blocks per codeword in packet traffic, and more in idle traffic
+at their reset values, the rate depends on the traffic: each transmitter
+deletes and inserts from about 0.2 idle blocks per codeword with long
+frames to about five with short ones, and about seven in idle traffic
 (*repeater_pcs: Specification*, section 14.3). IDLE_INSERTED and IDLE_DELETED alone are
 therefore no measure of clock offset. Their difference over a long window
 is, because the queue is bounded: at 100 ppm it grows by one in about 200

@@ -360,7 +360,10 @@ arrival stamp.
      - Total
      - 529.62
 
-The total is the latency with FORWARD_DELAY at its lower bound. The limit
+The total is the latency of a block due 459 cycles after its stamp, with
+FORWARD_DELAY at its lower bound. Packet data there waits for the start
+block's floor of 466 cycles (section 10.2) and takes up to
+10.84 + 466 + 59.78 = 536.62 ns. The limit
 applies without replay and without solver contention. The solver has no
 contention by construction, so the latency is the same with both
 directions loaded. The transmit unit's testbench measures row 7 at 15.9 to
