@@ -443,13 +443,41 @@ deleting 50 idle blocks, which takes about 62 us at full load with
 1,518-byte frames.
 
 While the backlog is paid back, every head block is late and the queue is
-limited by supply: the correction unit releases a block every 3.25 to 5
-cycles, and a position can take a start block and delete two idle blocks
-ahead of it within 5.78 cycles. A start block that opened its packet alone
-would then find the queue empty at the next position, which can be decided
-three cycles later. A start block therefore waits until the block behind
-it has reached the transmit unit, except at position 49, which the
-transmitter's own OAM and parity gap follows.
+limited by supply. The correction unit makes a block every 3.25 cycles
+within a codeword, with bursts of one a cycle from the blocks held in its
+packer and the crossing, and makes none for several cycles between block
+49 and the next codeword's block 0 while its read-out engine moves to the
+next codeword. A position can take a start block and delete two idle
+blocks ahead of it within 5.78 cycles, and the positions of an open packet
+are decided every four to six cycles. A start block that opened its
+packet alone would find the queue empty at the next position, and a
+packet that starts at received block 47 or 48 with one block in hand
+would reach the pause with the queue empty. A start block therefore waits
+until the block behind it has reached the transmit unit, and once more
+than 503 cycles have passed since its stamp until two blocks behind it
+have, except at position 49, which the transmitter's own OAM and parity
+gap follows (*repeater_pcs: Interface and Rules*, section 7.3, rule 3).
+Every block reaches the transmit unit at most 459 cycles after its stamp
+while the correction unit keeps its own schedule (section 10.2), and the
+second block behind a start block is at most 42.5 cycles younger than it
+(block 48 and the next block 0), so outside a backlog a start block that
+old already has both blocks behind it and the wait costs nothing: the
+transmit unit bench's hold and boundary runs give the same lags as before
+the rule (run tb-07).
+
+The bench's pause test stands in for the correction unit with a source
+that makes a block every 3.25 cycles, holds up to four made blocks that
+the crossing has not taken (the packer holds two), and pauses before each
+block 0. With pauses of 9 and 11 cycles, start blocks at received blocks
+46 to 49 and a replay every 4 to 9 codewords, it passes at FORWARD_DELAY
+459, 476 and 489 (run tb-07). Before the rule it failed in 16 of 60 runs
+with pauses of 10 and 11 cycles, packets starting at received block 48
+failing at each of the three delays (run tb-08), while the rule passed all
+60. With a pause of 12 cycles one of 15 runs at FORWARD_DELAY 459 still
+ran dry, and with 16 cycles six of 15 did (run tb-09): the rule covers
+pauses of up to 11 cycles in these runs. In the top testbench's replay run
+the pause between block 49 and block 0 at the crossing input was 4 to 8
+cycles in the backlog (run pause-01).
 
 The requirement to replay any of the last 24 codewords is therefore met
 with the limit in the table below.

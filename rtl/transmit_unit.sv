@@ -140,6 +140,8 @@ module transmit_unit (
   logic        head_trailing_idle;
   logic [5:0]  head_index;
   logic        head_followed;
+  logic        head_backed;
+  logic        head_backlog;
 
   transmit_block_queue u_queue (
     .clk                (clk),
@@ -162,13 +164,15 @@ module transmit_unit (
     .head_due           (head_due),
     .head_past_hold     (head_past_hold),
     .head_late          (head_late),
+    .head_backlog       (head_backlog),
     .head_idle          (head_idle),
     .head_error         (head_error),
     .head_start         (head_start),
     .head_terminate     (head_terminate),
     .head_trailing_idle (head_trailing_idle),
     .head_index         (head_index),
-    .head_followed      (head_followed)
+    .head_followed      (head_followed),
+    .head_backed        (head_backed)
   );
 
   logic        block_wanted;
@@ -191,6 +195,7 @@ module transmit_unit (
     .head_due            (head_due),
     .head_past_hold      (head_past_hold),
     .head_late           (head_late),
+    .head_backlog        (head_backlog),
     .head_idle           (head_idle),
     .head_error          (head_error),
     .head_start          (head_start),
@@ -198,6 +203,7 @@ module transmit_unit (
     .head_trailing_idle  (head_trailing_idle),
     .head_index          (head_index),
     .head_followed       (head_followed),
+    .head_backed         (head_backed),
     .pop                 (queue_pop),
     .next_valid          (next_valid),
     .next_block          (next_block),

@@ -28,6 +28,14 @@ HOLD_PHASES := 40 100 160 190 250
 UNDERRUN_PHASES := 35 105 240 310
 UNDERRUN_DELAYS := 459 460 462 476 489
 
+# Catch-up with the correction unit's pause between block 49 and the next
+# block 0, packets starting at received block 46 to 49 (-1: one of them at
+# random)
+PAUSE_DELAYS    := 459 476 489
+PAUSE_CYCLES    := 9 11
+PAUSE_STARTS    := 46 47 48 49 -1
+PAUSE_CODEWORDS := 200
+
 # The same tests with the region on its real gate, and the gate's own
 GATE_RTL    := $(PATH_RTL) $(ROOT)/rtl/region_gate.sv
 GATE_TESTS  := gate_traffic gate_flush $(TESTS)
@@ -75,6 +83,9 @@ underrun_cases: $(BUILD)/tb_transmit_path/Vtb_transmit_path
 	  $< +test=catchup +forward_delay=$$delay || exit 1; \
 	  for phase in $(UNDERRUN_PHASES); do $< +test=boundary +forward_delay=$$delay +phase=$$phase || exit 1; done; \
 	done
+	for delay in $(PAUSE_DELAYS); do for pause in $(PAUSE_CYCLES); do for start in $(PAUSE_STARTS); do \
+	  $< +test=pause +forward_delay=$$delay +pause=$$pause +start_at=$$start +codewords=$(PAUSE_CODEWORDS) || exit 1; \
+	done; done; done
 
 $(BUILD)/encoder_vectors.hex: make_vectors.py $(ROOT)/model/rs_code.py
 	$(PYTHON) make_vectors.py $@

@@ -31,7 +31,7 @@ set unit_files {
   transmit_replay_control.sv transmit_encoder.sv transmit_scrambler.sv transmit_gearbox.sv
   transmit_unit.sv
 }
-set path_files [concat $unit_files {sram_256x64.sv retransmit_buffer.sv transmit_path.sv}]
+set path_files [concat $unit_files {clock_gate.sv sram_256x64.sv retransmit_buffer.sv transmit_path.sv}]
 
 # ----------------------------------------------------------------------------
 # One top: depth in two-input gates, then cells of the kit

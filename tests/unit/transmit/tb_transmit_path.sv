@@ -342,20 +342,52 @@ module tb_transmit_path;
   // a shut one, so closed offers enter the crossing in a cycle whose own and
   // next edges are paced, and the tests count the blocks that pacing
   // actually left shut.
+  //
+  // With engine_supply set, the source stands for the correction unit
+  // paying back a backlog: it makes a block every 3.25 cycles, and block 0
+  // of a codeword engine_pause cycles after block 49, but holds at most
+  // engine_depth blocks that the unit has not taken, which it then offers
+  // one a cycle. Times are kept in quarter cycles.
+  bit engine_supply = 1'b0;
+  int engine_pause  = 9;
+  int engine_depth  = 4;
+
   initial begin
     bit taken;
     int offer_cycle;
+    int engine_made;
+    int engine_next;
+    int engine_taken [$];
     offer_cycle = 0;
+    engine_made = 0;
+    engine_next = -1;
     forever begin
       @(posedge clk);
       taken = source_valid && source_ready && rst_n;
       @(negedge clk);
+      if (taken && engine_supply) begin
+        engine_taken.push_back(core_cycle);
+      end
+      if (engine_supply && source.size() > 0 && engine_next < 0) begin
+        engine_next = engine_made + (source[0].index == 0 ? 4 * engine_pause : 13);
+        if (engine_taken.size() >= engine_depth && 4 * engine_taken[engine_taken.size() - engine_depth] > engine_next) begin
+          engine_next = 4 * engine_taken[engine_taken.size() - engine_depth];
+        end
+        if (4 * source[0].not_before > engine_next) begin
+          engine_next = 4 * source[0].not_before;
+        end
+      end
       if (taken || !source_valid) begin
         source_valid = 1'b0;
         if (source.size() > 0 && core_cycle >= source[0].not_before && core_cycle >= offer_cycle + source[0].spacing &&
+            (!engine_supply || 4 * core_cycle >= engine_next) &&
             (!offer_closed || (u_dut.u_transmit.pace_ok && u_dut.u_transmit.pace_next))) begin
           source_entry_t entry;
           entry = source.pop_front();
+          if (engine_supply) begin
+            engine_made = engine_next;
+            engine_next = -1;
+          end
           offer_cycle  = core_cycle;
           source_valid = 1'b1;
           source_data  = entry.block;
@@ -1299,6 +1331,79 @@ module tb_transmit_path;
              replay_count, deleted_count, inserted_count, underrun_count);
   endtask
 
+  // Catch-up as in test_catchup, with the source standing for the
+  // correction unit (engine_supply): a block every 3.25 cycles, block 0 of
+  // the next codeword +pause cycles (9 unless set) after block 49 while the
+  // unit moves to the next codeword, and up to +depth blocks (4 unless set)
+  // held while the crossing is full. Each packet's start block is placed at
+  // received block +start_at, or at 46 to 49 at random, so that packets
+  // reach the end of their received codeword with few blocks in hand. A
+  // replay is asked for every 4 to 9 codewords.
+  task automatic test_pause(input int codewords);
+    block_t stream [$];
+    int     first;
+    int     request_at;
+    int     packet_blocks;
+    int     delay;
+    int     pause;
+    int     start_at;
+    int     target;
+    void'($value$plusargs("codewords=%d", codewords));
+    if (!$value$plusargs("forward_delay=%d", delay)) begin
+      delay = 476;
+    end
+    if (!$value$plusargs("pause=%d", pause)) begin
+      pause = 9;
+    end
+    if (!$value$plusargs("depth=%d", engine_depth)) begin
+      engine_depth = 4;
+    end
+    if (!$value$plusargs("start_at=%d", start_at)) begin
+      start_at = -1;
+    end
+    $timeformat(-9, 1, " ns", 0);
+    forward_delay = 12'(delay);
+    delete_margin = 8'd6;
+    while (stream.size() < 50 * codewords) begin
+      target = start_at >= 0 ? start_at : $urandom_range(46, 49);
+      while (stream.size() % 50 != target) begin
+        stream.push_back(IDLE_BLOCK);
+      end
+      append_packet(stream, $urandom_range(64, 200), $urandom_range(1, 8));
+    end
+    while (stream.size() % 50 != 0) begin
+      stream.push_back(IDLE_BLOCK);
+    end
+    packet_blocks = stream.size() - count_idles(stream);
+    first = 300;
+    for (int k = 0; k < stream.size() / 50; k++) begin
+      for (int j = 0; j < 50; j++) begin
+        push_stamped(stream[50 * k + j], first + 320 * k + 185 * j / 32, j, first + 320 * k + 456 + 13 * j / 4);
+      end
+    end
+    engine_pause  = pause;
+    engine_supply = 1'b1;
+    start();
+
+    request_at = $urandom_range(4, 9);
+    while (request_at < codewords - 10) begin
+      wait_codewords(request_at);
+      offer_request(int'(u_dut.u_retransmit.newest_seq) - $urandom_range(2, 11));
+      request_at += $urandom_range(4, 9);
+    end
+    wait_source_empty();
+    wait_core(3000);
+
+    report_underruns(5);
+    check(underrun_count == 0, $sformatf("no underrun, %0d counted", underrun_count));
+    check(compare_without_idles() == packet_blocks, $sformatf("all %0d packet blocks in order", packet_blocks));
+    check_packets();
+    check(orphan_count() == 0, $sformatf("every packet block inside its packet, %0d outside", orphan_count()));
+    check(replay_count > 0 && deleted_count > 0, "replays sent and idle blocks deleted");
+    $display("pause: FORWARD_DELAY %0d, pause %0d, depth %0d, start at %0d, %0d replays, %0d idle blocks deleted, %0d inserted, %0d underruns",
+             delay, pause, engine_depth, start_at, replay_count, deleted_count, inserted_count, underrun_count);
+  endtask
+
   // Received codewords at the line rate as in test_hold, with packets of 64
   // to 300 octets and FORWARD_DELAY at 459 or set by +forward_delay. Block 0
   // of each codeword enters the crossing 456 cycles after its stamp and is
@@ -1850,6 +1955,7 @@ module tb_transmit_path;
       "hold":     test_hold(300);
       "catchup":  test_catchup(1000);
       "boundary": test_boundary(300);
+      "pause":    test_pause(400);
       "start_alone": test_start_alone();
 `ifdef GATE_IN_LOOP
       "gate_traffic": test_gate_traffic(120);
