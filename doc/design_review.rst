@@ -704,11 +704,10 @@ were reasoned, not run.
 9. Open packets that run dry
 ============================
 
-Two legal inputs made a transmit unit close an open packet with an error
-block although every block of the packet had been decoded in time. Both
-were found in simulations of the RTL of commit 3ef4bc6 and are reproduced
-by the transmit unit bench. The fix is in the start rule of *repeater_pcs:
-Interface and Rules*, section 7.3, rule 3.
+Three legal inputs made a transmit unit close an open packet with an error
+block although every block of the packet had been decoded in time. Each is
+reproduced by the transmit unit bench. The fix of each is in the start
+rule of *repeater_pcs: Interface and Rules*, section 7.3, rule 3.
 
 .. list-table::
    :header-rows: 1
@@ -748,4 +747,21 @@ Interface and Rules*, section 7.3, rule 3.
        (runs tb-04 and tb-05); hold runs at 16 phases (run tb-03); the
        netlists of release 1.3 against the RTL in lockstep, with the
        config run at 459 (runs lockstep-03 and lockstep-04)
+   * - R37
+     - Catch-up after a replay, a packet that starts at received block 47
+       or 48. The correction unit makes no block for several cycles
+       between block 49 and the next block 0 while its read-out engine
+       moves to the next codeword, and the positions of an open packet are
+       decided every four to six cycles. With one block behind its start
+       block the packet reaches that pause with one block in hand, and
+       rule 1 sends an error block before block 0 arrives.
+     - Serious
+     - A start block whose received codeword ends before the
+       transmitter's OAM and parity gap waits until two blocks behind it
+       have reached the transmit unit (*repeater_pcs: Specification*,
+       section 12.1).
+     - Transmit unit bench, test pause at pauses of 9 and 11 cycles (runs
+       tb-07 and tb-08; 9 to 12 and 16 cycles in run tb-09) and hand
+       mutants of the new lines (run tb-10); the pause at the crossing
+       inputs under the top bench (run pause-01)
 

@@ -384,13 +384,12 @@ order.
    before the transmitter's own and run dry at the next received block 0.
    At every position but the last (49), a start block also waits until the
    block behind it has reached the transmit unit, so that the packet's
-   second block can follow at the next position. Once more than 503 cycles
-   have passed since its stamp, which outside the backlog that a replay
-   leaves happens only after the two blocks behind it have reached the
-   transmit unit, it waits until two blocks behind it have, so that a
-   packet that starts at received block 47 or 48 holds enough blocks to
-   bridge the pause in supply before the next received block 0. A block
-   offered by the crossing counts as having reached the transmit unit.
+   second block can follow at the next position. Where j is greater than
+   the block position being filled, it waits until two blocks behind it
+   have reached the transmit unit, so that a packet that starts at
+   received block 47 or 48 after a replay holds enough blocks to bridge
+   the pause in supply before the next received block 0. A block offered
+   by the crossing counts as having reached the transmit unit.
 4. Otherwise the head block is sent.
 
 While its direction is out of lock the queue receives nothing, so an open

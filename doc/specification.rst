@@ -453,17 +453,17 @@ are decided every four to six cycles. A start block that opened its
 packet alone would find the queue empty at the next position, and a
 packet that starts at received block 47 or 48 with one block in hand
 would reach the pause with the queue empty. A start block therefore waits
-until the block behind it has reached the transmit unit, and once more
-than 503 cycles have passed since its stamp until two blocks behind it
-have, except at position 49, which the transmitter's own OAM and parity
-gap follows (*repeater_pcs: Interface and Rules*, section 7.3, rule 3).
-Every block reaches the transmit unit at most 459 cycles after its stamp
-while the correction unit keeps its own schedule (section 10.2), and the
-second block behind a start block is at most 42.5 cycles younger than it
-(block 48 and the next block 0), so outside a backlog a start block that
-old already has both blocks behind it and the wait costs nothing: the
-transmit unit bench's hold and boundary runs give the same lags as before
-the rule (run tb-07).
+until the block behind it has reached the transmit unit, and where its
+position in the received codeword is greater than the block position being
+filled, so that the received codeword ends before the transmitter's own
+OAM and parity gap, until two blocks behind it have (*repeater_pcs:
+Interface and Rules*, section 7.3, rule 3). Where the transmitter's gap
+comes first, its 31 cycles give block 0 its time, and position 49, which
+the gap follows, takes a start block alone. Outside a backlog such a start
+block is held until 32 cycles past its due time by the same rule, by
+which time the blocks behind it have reached the transmit unit or are a
+few cycles away: the transmit unit bench's hold and boundary runs give the
+same lags as before the rule (run tb-07).
 
 The bench's pause test stands in for the correction unit with a source
 that makes a block every 3.25 cycles, holds up to four made blocks that
@@ -472,12 +472,12 @@ block 0. With pauses of 9 and 11 cycles, start blocks at received blocks
 46 to 49 and a replay every 4 to 9 codewords, it passes at FORWARD_DELAY
 459, 476 and 489 (run tb-07). Before the rule it failed in 16 of 60 runs
 with pauses of 10 and 11 cycles, packets starting at received block 48
-failing at each of the three delays (run tb-08), while the rule passed all
-60. With a pause of 12 cycles one of 15 runs at FORWARD_DELAY 459 still
-ran dry, and with 16 cycles six of 15 did (run tb-09): the rule covers
-pauses of up to 11 cycles in these runs. In the top testbench's replay run
-the pause between block 49 and block 0 at the crossing input was 4 to 8
-cycles in the backlog (run pause-01).
+failing at each of the three delays (run tb-08). With pauses of 9 to 12
+cycles and two seeds the rule passed all 120 runs, and with 16 cycles
+packets that start at received block 47 still ran dry (run tb-09): the
+rule covers pauses of at least 12 cycles in these runs. In the top
+testbench's replay run the pause between block 49 and block 0 at the
+crossing input was 4 to 8 cycles in the backlog (run pause-01).
 
 The requirement to replay any of the last 24 codewords is therefore met
 with the limit in the table below.

@@ -29,7 +29,6 @@ module transmit_block_queue (
   output logic        head_due,
   output logic        head_past_hold,
   output logic        head_late,
-  output logic        head_backlog,
   output logic        head_idle,
   output logic        head_error,
   output logic        head_start,
@@ -43,14 +42,6 @@ module transmit_block_queue (
   localparam logic [64:0] IDLE_BLOCK  = {56'd0, 8'h1E, 1'b1};
   localparam logic [64:0] ERROR_BLOCK = {{8{7'h1E}}, 8'h1E, 1'b1};
   localparam logic [11:0] HOLD_CYCLES = 12'd32;
-
-  // Every block reaches the queue, or is offered to it, at most 459 cycles
-  // after its stamp while the correction unit keeps its own schedule, and
-  // the second block behind a start block is at most 42.5 cycles younger
-  // (block 48 and the next block 0). A start block more than 503 cycles
-  // past its stamp whose two blocks behind have not come belongs to a
-  // backlog that a replay has left.
-  localparam logic [11:0] BACKLOG_AGE = 12'd504;
 
   // Block 0 of a codeword reaches the queue up to 459 cycles after its
   // stamp, and a packet can need a block up to four cycles before it is due.
@@ -108,9 +99,8 @@ module transmit_block_queue (
   // Flags for the cycle in which the time counter reads now. The end of the
   // hold is the due test made with the counter HOLD_CYCLES back, which is
   // exact because a block reaches the queue hundreds of cycles after its
-  // stamp. The age test is exact while a block waits less than 4096 cycles,
-  // which five outstanding replays do not come near.
-  function automatic logic [3:0] timing_flags(input limits_t limits, input logic [11:0] now,
+  // stamp.
+  function automatic logic [2:0] timing_flags(input limits_t limits, input logic [11:0] now,
                                               input logic [11:0] now_hold);
     logic after_stamp;
     logic before_due;
@@ -120,7 +110,6 @@ module transmit_block_queue (
     logic early;
     logic holding;
     logic timely;
-    logic backlog;
     after_stamp      = at_least(now, limits.stamp);
     before_due       = !at_least(now, limits.due_at);
     before_late      = !at_least(now, limits.late_at);
@@ -129,8 +118,7 @@ module transmit_block_queue (
     early            = limits.due_wrap ? (after_stamp || before_due) : (after_stamp && before_due);
     holding          = limits.due_wrap ? (hold_after_stamp || hold_before_due) : (hold_after_stamp && hold_before_due);
     timely           = limits.late_never || (limits.late_wrap ? (after_stamp || before_late) : (after_stamp && before_late));
-    backlog          = 12'(now - limits.stamp) >= BACKLOG_AGE;
-    return {!early, !holding, !timely, backlog};
+    return {!early, !holding, !timely};
   endfunction
 
   // Flags are registered, so they are worked out for the next cycle. These
@@ -169,7 +157,7 @@ module transmit_block_queue (
   logic        start_in;
   logic [12:0] late_sum;
   entry_t      arrival;
-  logic [3:0]  arrival_flags;
+  logic [2:0]  arrival_flags;
 
   assign due_sum       = add_split(block_stamp, forward_delay);
   assign start_due_sum = add_split(block_stamp, start_delay);
@@ -202,10 +190,10 @@ module transmit_block_queue (
   entry_t     next_head;
   entry_t     next_second;
   logic       staged_moves;
-  logic [3:0] head_flags;
-  logic [3:0] head_kept_flags;
-  logic [3:0] second_kept_flags;
-  logic [3:0] next_head_flags;
+  logic [2:0] head_flags;
+  logic [2:0] head_kept_flags;
+  logic [2:0] second_kept_flags;
+  logic [2:0] next_head_flags;
 
   // Flags of every candidate are worked out before pop selects among them
   assign head_kept_flags   = timing_flags(head.limits, soon, soon_hold);
@@ -284,10 +272,9 @@ module transmit_block_queue (
   assign arriving           = staged_valid;
   assign head_valid         = head.valid;
   assign head_data          = head.data;
-  assign head_due           = head_flags[3];
-  assign head_past_hold     = head_flags[2];
-  assign head_late          = head_flags[1];
-  assign head_backlog       = head_flags[0];
+  assign head_due           = head_flags[2];
+  assign head_past_hold     = head_flags[1];
+  assign head_late          = head_flags[0];
   assign head_idle          = head.idle;
   assign head_error         = head.error;
   assign head_start         = head.start;

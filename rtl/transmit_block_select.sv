@@ -19,7 +19,6 @@ module transmit_block_select (
   input  logic        head_due,
   input  logic        head_past_hold,
   input  logic        head_late,
-  input  logic        head_backlog,
   input  logic        head_idle,
   input  logic        head_error,
   input  logic        head_start,
@@ -74,16 +73,16 @@ module transmit_block_select (
   // A start block also waits for the block behind it. Late blocks reach the
   // queue only as fast as the correction unit releases them, and a packet
   // that opened on its start block alone would need the next block within
-  // one position. While a backlog is paid back after a replay (the head is
-  // more than 503 cycles past its stamp) a start block waits for two blocks
-  // behind it, since the correction unit
-  // releases nothing for several cycles between block 49 and the next
+  // one position. Where the received codeword ends before this codeword's
+  // OAM and parity gap, it waits for two blocks behind it: the correction
+  // unit releases nothing for several cycles between block 49 and the next
   // block 0, and a packet that starts at received block 47 or 48 would
-  // otherwise reach that pause with one block in hand. The last position is
-  // followed by the OAM and parity gap, which leaves time for it, and a
-  // start block left alone when its direction loses lock is sent there and
-  // closed by rule 1.
-  assign alone = head_start && !(head_backlog ? head_backed : head_followed) && position != LAST_POSITION;
+  // otherwise reach that pause with one block in hand. Where this
+  // codeword's gap comes first, the gap gives block 0 its time. The last
+  // position is followed by the gap as well, and a start block left alone
+  // when its direction loses lock is sent there and closed by rule 1.
+  assign alone = head_start && !(head_index > position ? head_backed : head_followed) &&
+                 position != LAST_POSITION;
 
   always_comb begin
     send_head   = 1'b0;

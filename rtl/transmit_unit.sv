@@ -141,7 +141,6 @@ module transmit_unit (
   logic [5:0]  head_index;
   logic        head_followed;
   logic        head_backed;
-  logic        head_backlog;
 
   transmit_block_queue u_queue (
     .clk                (clk),
@@ -164,7 +163,6 @@ module transmit_unit (
     .head_due           (head_due),
     .head_past_hold     (head_past_hold),
     .head_late          (head_late),
-    .head_backlog       (head_backlog),
     .head_idle          (head_idle),
     .head_error         (head_error),
     .head_start         (head_start),
@@ -195,7 +193,6 @@ module transmit_unit (
     .head_due            (head_due),
     .head_past_hold      (head_past_hold),
     .head_late           (head_late),
-    .head_backlog        (head_backlog),
     .head_idle           (head_idle),
     .head_error          (head_error),
     .head_start          (head_start),
