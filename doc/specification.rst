@@ -473,9 +473,10 @@ block 0. With pauses of 9 and 11 cycles, start blocks at received blocks
 459, 476 and 489 (run tb-07). Before the rule it failed in 16 of 60 runs
 with pauses of 10 and 11 cycles, packets starting at received block 48
 failing at each of the three delays (run tb-08). With pauses of 9 to 12
-cycles and two seeds the rule passed all 120 runs, and with 16 cycles
-packets that start at received block 47 still ran dry (run tb-09): the
-rule covers pauses of at least 12 cycles in these runs. In the top
+cycles and two seeds the rule passed all 120 runs, and with 16 cycles 10
+of 30 runs, those with packets that start at received block 47 or at
+random, still ran dry (run tb-09): the rule covers pauses of at least 12
+cycles in these runs. In the top
 testbench's replay run the pause between block 49 and block 0 at the
 crossing input was 4 to 8 cycles in the backlog (run pause-01).
 

@@ -10,8 +10,9 @@ module supply_pause_tb;
 
   repeater_pcs_tb u_bench ();
 
-  // A block 49 taken more than FORWARD_DELAY + DELETE_MARGIN + 32 cycles
-  // (reset values, 514) after its stamp belongs to a backlog
+  // A block 49 taken more than 514 cycles after its stamp, later than
+  // FORWARD_DELAY and DELETE_MARGIN at their reset values and a start
+  // block's hold of 32 cycles allow, belongs to a backlog
   localparam int BACKLOG_AGE = 514;
 
   int core_cycle = 0;

@@ -1338,7 +1338,10 @@ module tb_transmit_path;
   // held while the crossing is full. Each packet's start block is placed at
   // received block +start_at, or at 46 to 49 at random, so that packets
   // reach the end of their received codeword with few blocks in hand. A
-  // replay is asked for every 4 to 9 codewords.
+  // replay is asked for every 4 to 9 codewords. +spacing_low=N replaces
+  // the correction unit's model by a block every N to 5 cycles (random)
+  // with the pause before each block 0, a supply that can be faster than
+  // the correction unit's.
   task automatic test_pause(input int codewords);
     block_t stream [$];
     int     first;
@@ -1348,7 +1351,11 @@ module tb_transmit_path;
     int     pause;
     int     start_at;
     int     target;
+    int     spacing_low;
     void'($value$plusargs("codewords=%d", codewords));
+    if (!$value$plusargs("spacing_low=%d", spacing_low)) begin
+      spacing_low = 0;
+    end
     if (!$value$plusargs("forward_delay=%d", delay)) begin
       delay = 476;
     end
@@ -1378,11 +1385,16 @@ module tb_transmit_path;
     first = 300;
     for (int k = 0; k < stream.size() / 50; k++) begin
       for (int j = 0; j < 50; j++) begin
-        push_stamped(stream[50 * k + j], first + 320 * k + 185 * j / 32, j, first + 320 * k + 456 + 13 * j / 4);
+        if (spacing_low > 0) begin
+          push_spaced(stream[50 * k + j], first + 320 * k + 185 * j / 32, j, first + 320 * k + 456 + 13 * j / 4,
+                      j == 0 ? pause : $urandom_range(spacing_low, 5));
+        end else begin
+          push_stamped(stream[50 * k + j], first + 320 * k + 185 * j / 32, j, first + 320 * k + 456 + 13 * j / 4);
+        end
       end
     end
     engine_pause  = pause;
-    engine_supply = 1'b1;
+    engine_supply = spacing_low == 0;
     start();
 
     request_at = $urandom_range(4, 9);
