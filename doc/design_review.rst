@@ -761,7 +761,8 @@ rule of *repeater_pcs: Interface and Rules*, section 7.3, rule 3.
        have reached the transmit unit (*repeater_pcs: Specification*,
        section 12.1).
      - Transmit unit bench, test pause at pauses of 9 and 11 cycles (runs
-       tb-07 and tb-08; 9 to 12 and 16 cycles in run tb-09) and hand
-       mutants of the new lines (run tb-10); the pause at the crossing
-       inputs under the top bench (run pause-01)
+       tb-07 and tb-08; 9 to 12 and 16 cycles in run tb-09), the rule
+       checked at every decision (run tb-11) and hand mutants of the new
+       lines (run tb-10); the pause at the crossing inputs under the top
+       bench (run pause-01)
 

@@ -388,8 +388,9 @@ order.
    the block position being filled, it waits until two blocks behind it
    have reached the transmit unit, so that a packet that starts at
    received block 47 or 48 after a replay holds enough blocks to bridge
-   the pause in supply before the next received block 0. A block offered
-   by the crossing counts as having reached the transmit unit.
+   the pause in supply before the next received block 0. In this wait for
+   two blocks, a block offered by the crossing counts as having reached
+   the transmit unit.
 4. Otherwise the head block is sent.
 
 While its direction is out of lock the queue receives nothing, so an open

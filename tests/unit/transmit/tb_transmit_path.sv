@@ -1276,6 +1276,109 @@ module tb_transmit_path;
              hold_idles);
   endtask
 
+  // Start rule at each decision with a start block at the head, judged from
+  // the blocks that entered the crossing behind it (*repeater_pcs: Interface
+  // and Rules*, section 7.3, rule 3). A block has reached the unit once it
+  // was accepted on an earlier edge, and for the two-block wait also while
+  // the crossing offers it.
+  block_t first_behind [block_t];
+  block_t second_behind [block_t];
+  block_t starts_pending [$];
+  bit     start_watch    = 1'b0;
+  int     start_one      = 0;
+  int     start_two      = 0;
+  int     start_last     = 0;
+  int     start_sent     = 0;
+  int     start_inserted = 0;
+  int     start_early    = 0;
+
+  // Blocks behind each start block, in crossing order
+  always @(posedge clk) begin
+    if (rst_n && source_valid && source_ready) begin
+      foreach (starts_pending[i]) begin
+        if (!first_behind.exists(starts_pending[i])) begin
+          first_behind[starts_pending[i]] = source_data;
+        end else if (!second_behind.exists(starts_pending[i])) begin
+          second_behind[starts_pending[i]] = source_data;
+        end
+      end
+      while (starts_pending.size() > 0 && second_behind.exists(starts_pending[0])) begin
+        void'(starts_pending.pop_front());
+      end
+      if (is_start(source_data)) begin
+        starts_pending.push_back(source_data);
+      end
+    end
+  end
+
+  function automatic bit reached_unit(input block_t block, input bit offer_counts);
+    return (taken_cycle.exists(block) && taken_cycle[block] < core_cycle) ||
+           (offer_counts && block_valid && block_data == block);
+  endfunction
+
+  always @(posedge clk) begin
+    if (rst_n && start_watch && gate_open && u_dut.u_transmit.u_select.busy && u_dut.u_transmit.head_valid &&
+        is_start(u_dut.u_transmit.head_data)) begin
+      block_t head;
+      int     position;
+      int     index;
+      int     age;
+      int     delay;
+      int     needed;
+      int     arrived;
+      bit     due;
+      head     = u_dut.u_transmit.head_data;
+      position = int'(u_dut.u_transmit.decided);
+      if (!taken_cycle.exists(head)) begin
+        check(1'b0, "start block at the head accepted from the crossing");
+      end else begin
+        index = taken_index[head];
+        age   = taken_age[head] + core_cycle - taken_cycle[head];
+        delay = int'(forward_delay);
+        if (delay >= 459 && delay < 466) begin
+          delay = 466;
+        end
+        due    = age >= delay && (index <= position || age >= delay + 32);
+        needed = position == 49 ? 0 : index > position ? 2 : 1;
+
+        arrived = 0;
+        if (first_behind.exists(head) && reached_unit(first_behind[head], needed == 2)) begin
+          arrived = 1;
+          if (second_behind.exists(head) && reached_unit(second_behind[head], needed == 2)) begin
+            arrived = 2;
+          end
+        end
+
+        if (!due) begin
+          start_early++;
+          check(u_dut.u_transmit.u_select.send_idle,
+                $sformatf("idle block inserted at position %0d ahead of a start block not yet due, %0d cycles old",
+                          position, age));
+        end else begin
+          start_one  += int'(needed == 1);
+          start_two  += int'(needed == 2);
+          start_last += int'(needed == 0);
+          if (arrived >= needed) begin
+            start_sent++;
+            check(u_dut.u_transmit.u_select.send_head,
+                  $sformatf("start block of received block %0d sent at position %0d, %0d of %0d blocks behind it arrived",
+                            index, position, arrived, needed));
+          end else begin
+            start_inserted++;
+            check(u_dut.u_transmit.u_select.send_idle,
+                  $sformatf("idle block inserted at position %0d ahead of the start block of received block %0d, %0d of %0d blocks behind it arrived",
+                            position, index, arrived, needed));
+          end
+        end
+      end
+    end
+  end
+
+  function automatic void report_start_rule(input string name);
+    $display("%s: start rule decisions, %0d needing one block behind, %0d needing two, %0d at position 49, %0d sent, %0d idle blocks inserted, %0d before the due time",
+             name, start_one, start_two, start_last, start_sent, start_inserted, start_early);
+  endfunction
+
   // Received codewords at the line rate with the forwarded stream made late
   // by replay requests, for a codeword 2 to 11 behind the newest one every
   // 6 to 15 codewords. Blocks enter the crossing no faster than one every 4
@@ -1310,6 +1413,7 @@ module tb_transmit_path;
                     $urandom_range(4, 5));
       end
     end
+    start_watch = 1'b1;
     start();
 
     request_at = $urandom_range(6, 15);
@@ -1329,6 +1433,9 @@ module tb_transmit_path;
     check(replay_count > 0 && deleted_count > 0, "replays sent and idle blocks deleted");
     $display("catchup: FORWARD_DELAY %0d, %0d replays, %0d idle blocks deleted, %0d inserted, %0d underruns", delay,
              replay_count, deleted_count, inserted_count, underrun_count);
+    report_start_rule("catchup");
+    check(start_one > 0 && start_two > 0 && start_sent > 0 && start_inserted > 0,
+          "start rule decisions needing one and two blocks behind, with starts sent and waiting");
   endtask
 
   // Catch-up as in test_catchup, with the source standing for the
@@ -1395,6 +1502,7 @@ module tb_transmit_path;
     end
     engine_pause  = pause;
     engine_supply = spacing_low == 0;
+    start_watch   = 1'b1;
     start();
 
     request_at = $urandom_range(4, 9);
@@ -1414,6 +1522,12 @@ module tb_transmit_path;
     check(replay_count > 0 && deleted_count > 0, "replays sent and idle blocks deleted");
     $display("pause: FORWARD_DELAY %0d, pause %0d, depth %0d, start at %0d, %0d replays, %0d idle blocks deleted, %0d inserted, %0d underruns",
              delay, pause, engine_depth, start_at, replay_count, deleted_count, inserted_count, underrun_count);
+    report_start_rule("pause");
+    // Start blocks from received blocks 46 to 49 are chosen at a lower
+    // position in the underrun_cases runs, so none of them needs just one
+    // block behind it and that kind is not required here.
+    check(start_two > 0 && start_sent > 0 && start_inserted > 0,
+          "start rule decisions needing two blocks behind, with starts sent and waiting");
   endtask
 
   // Received codewords at the line rate as in test_hold, with packets of 64
