@@ -35,6 +35,15 @@ defines   = ["GATE_IN_LOOP"]
 timescale = "1ns/1fs"
 plusargs  = ["+test=gate_coming +ppm=100"]
 
+# Catch-up after replays with the correction unit's pause before each block
+# 0, every start decision checked against the start rule: the top bench has
+# no backlog, so this bench is what catches a fault in the two-block wait
+[[extra_bench]]
+top       = "tb_transmit_path"
+files     = ["tests/unit/transmit/tb_transmit_path.sv"]
+timescale = "1ns/1fs"
+plusargs  = ["+test=pause +forward_delay=459 +pause=9 +codewords=200"]
+
 # ============================================================================
 # Implementation results
 # ============================================================================
