@@ -19,28 +19,28 @@ the chip's PHY-to-PHY routes. The block runs its core at 1.0 GHz and its
 port clocks at 351.5625 MHz, as given in *repeater_pcs: Specification*,
 section 2.
 
-Every figure in this datasheet is taken from run release-1.3a unless
+Every figure in this datasheet is taken from run release-1.4a unless
 another run is named. That run is ``make signoff NUM_CORES=12
-SIGNOFF_ARGS=--record`` in a clean clone of commit cffdfa9, and the
+SIGNOFF_ARGS=--record`` in a clean clone of commit 1d6fd34, and the
 figures come from its ECO database, its sign-off run and ``make views``
 on that database. Tables marked as generated are copied unchanged from
 the output of scripts/integration_tables.py, which ``make views`` writes
 to build/views/integration_tables.rst.
 
-Release-1.3a gave SIGNOFF FAIL with 26 checks passed. Its one failed
+Release-1.4a gave SIGNOFF FAIL with 26 checks passed. Its one failed
 check was rebuilt, because the views committed at the time were still
-release 1.1's. The views in views/ were then committed from this run
-(commit cf37434), and run release-1.3b, a clean clone of that commit,
-rebuilt the same ECO database (SHA-1 94bb3c38 in both runs) and passed
-rebuilt 5 of 5. The rtl check is an open tool item. It also fails on the
-synthesized netlist of cffdfa9, while the lockstep simulation of that
-netlist and of the ECO netlist against the RTL finds no difference, so
-release 1.3 is not signed off (the README, section 3).
+release 1.3's. The views in views/ are committed from this run. The rtl
+check is an open tool item, so release 1.4 is not signed off (the README,
+section 3). The lockstep simulation of the ECO netlist against the RTL
+finds no difference in this run.
 
-The LEF of release 1.3 holds the same pins, supply straps and
-obstructions as that of release 1.1 (commit 2ffaabd, run release-1.1d)
-and release 1.0 (commit 3e4f4ba), with the two supply pins written in
-another order. Its Liberty views, clock figures and scan chains are new.
+The LEF of release 1.4 holds the same pins, supply straps and
+obstructions as that of release 1.3, with the two supply pins written
+after the signal pins instead of before them. It is the same file, byte
+for byte, as the LEF of release 1.1 (commit 2ffaabd, run release-1.1d)
+and release 1.0 (commit 3e4f4ba). Its Liberty views and clock figures are
+new. The scan chains keep the lengths and polarities of release 1.3,
+with their flops in a new order.
 
 2. Views
 ========
@@ -48,8 +48,8 @@ another order. Its Liberty views, clock figures and scan chains are new.
 ``make views`` writes the views in the table below from a routed database
 without rerunning any stage, each with its use at chip level. It reads the
 flow's database by default, and VIEWS_ODB and VIEWS_DIR point it at an ECO
-variant or a copy. In release-1.3a, where ``make signoff`` wrote them one
-at a time, the view files took about 10 minutes, and in run release-1.0
+variant or a copy. In release-1.4a, where ``make signoff`` wrote them one
+at a time, the view files took about 9 minutes, and in run release-1.0
 about 7 minutes at two jobs. The LEF and the Liberty files are also
 committed under views/, and so is the spare-cell table, which
 scripts/spare_table.py writes from the routed database.
@@ -87,11 +87,11 @@ high would be set to don't-care, as OpenSTA passes no clock through such a
 gate, but no enable is tied since the transmit gate change.
 
 write_timing_model gives the cell the sum of its instances' areas
-(28,872.2 um2) and no leakage. flow/views/timing_view.tcl puts in the
+(28,885.1 um2) and no leakage. flow/views/timing_view.tcl puts in the
 outline's area, 52,485.7 um2 as in the LEF, and a cell_leakage_power taken
 from OpenSTA's power report at the view's corner over every cell and
-memory (the memories' from their typical view): 2.509 mW in func SS,
-2.094 mW in func FF, 2.503 and 2.095 mW in shift. The FF figure is the
+memory (the memories' from their typical view): 2.511 mW in func SS,
+2.094 mW in func FF, 2.505 and 2.095 mW in shift. The FF figure is the
 lower one because the kit's FF libraries are at 0 C and its SS libraries
 at 100 C. The views carry no internal or switching power, which follow
 the chip's activity. The block's sign-off figure is 77.5 mW at TT on the
@@ -161,39 +161,39 @@ skew is the spread between the earliest and latest sink.
 ==========  ==========  ==============  ==========  ==============  ==========
 Clock       Period      Insertion, SS   Skew, SS    Insertion, FF   Skew, FF
 ==========  ==========  ==============  ==========  ==============  ==========
-core_clk    1.000 ns    324.4 ps        61.2 ps     209.4 ps        44.5 ps
-rxa_clk     2.844 ns    112.4 ps        6.5 ps      70.6 ps         5.5 ps
-rxb_clk     2.844 ns    113.8 ps        4.5 ps      71.3 ps         4.6 ps
-tx_clk      2.844 ns    176.4 ps        17.5 ps     120.4 ps        15.2 ps
+core_clk    1.000 ns    321.5 ps        59.3 ps     211.4 ps        46.9 ps
+rxa_clk     2.844 ns    113.0 ps        6.9 ps      71.5 ps         6.6 ps
+rxb_clk     2.844 ns    111.9 ps        5.2 ps      70.2 ps         5.2 ps
+tx_clk      2.844 ns    178.0 ps        28.4 ps     124.4 ps        25.4 ps
 ==========  ==========  ==============  ==========  ==============  ==========
 
 Behind the regional gates sit 22 leaf gates: one in front of each memory,
 enabled by its select, and the pair and result gates of the receive
 units (*repeater_pcs: Specification*, section 18). At SS their register
-leaves arrive at 280.0 to 321.0 ps and the memory clock pins at 278.6 to
-316.8 ps, and every leaf gate's enable meets setup by 307.5 ps (SS) and
-hold by 95.8 ps (FF) or more (scripts/clock_report.py).
+leaves arrive at 273.6 to 321.5 ps and the memory clock pins at 282.8 to
+306.9 ps, and every leaf gate's enable meets setup by 372.0 ps (SS) and
+hold by 95.7 ps (FF) or more (scripts/clock_report.py).
 
 The Liberty views give each clock port's clock tree path, from the port
 without a driver to the block's registers, as listed in the table below
 (generated). The chip's clock tree balances against these figures. For
-core_clk at SS the latest path, 286.4 ps, lies 38.0 ps below the trunk
-report's 324.4 ps, which is measured with the sign-off constraints' port
+core_clk at SS the latest path, 284.1 ps, lies 37.4 ps below the trunk
+report's 321.5 ps, which is measured with the sign-off constraints' port
 driver. In run release-1.0 that driver accounted for 20.3 ps of a 34.0 ps
 gap, and the gap has not been traced in a later run.
 
 ==========  =====  ===================  ===================
 Clock port  Mode   SS, ps (min to max)  FF, ps (min to max)
 ==========  =====  ===================  ===================
-core_clk    func   214.7 to 286.4       142.1 to 191.2
-rxa_clk     func   85.0 to 97.9         55.2 to 63.5
-rxb_clk     func   85.9 to 96.9         55.8 to 63.2
-scan_clk    shift  190.7 to 323.1       128.1 to 216.9
-tx_clk      func   129.1 to 153.4       90.2 to 108.8
+core_clk    func   213.6 to 284.1       141.1 to 193.0
+rxa_clk     func   84.6 to 97.9         54.9 to 64.1
+rxb_clk     func   84.2 to 95.4         54.6 to 62.2
+scan_clk    shift  206.6 to 327.9       141.4 to 221.5
+tx_clk      func   123.7 to 158.2       85.5 to 113.8
 ==========  =====  ===================  ===================
 
-The five gate outputs arrive within 12.0 ps of each other at SS and
-9.1 ps at FF, and 91.1% of the core_clk flops (16,090 of 17,665) are
+The five gate outputs arrive within 7.3 ps of each other at SS and
+11.8 ps at FF, and 91.1% of the core_clk flops (16,090 of 17,665) are
 behind a gate, 7,232 of them behind a leaf gate as well. Over the sign-off
 workload (test=workload) the gates were closed for the share of cycles in
 the table below.
@@ -338,8 +338,8 @@ grid down to the straps comes on top of these figures.
 ====  ==========  ==============  =================================
 Rail  Limit       Drop            Worst instance
 ====  ==========  ==============  =================================
-VDD   3% (21 mV)  0.61%, 4.27 mV  clkbuf_2_2_0_core_free_txa
-VSS   3% (21 mV)  0.49%, 3.42 mV  clkbuf_0_core_free_txa
+VDD   3% (21 mV)  0.36%, 2.53 mV  clkbuf_2_1__f_txb_gclk
+VSS   3% (21 mV)  0.44%, 3.07 mV  place11756
 ====  ==========  ==============  =================================
 
 8. Reserved M7 tracks
@@ -364,8 +364,8 @@ not a whole number of tracks wide.
 scripts/check_lef_reservation.py reads the LEF and the database and
 confirms that no obstruction or pin lies within the minimum spacing of a
 reserved track, and that every M7 shape of the block lies under an
-obstruction or a supply pin. On release-1.3a it found all 1,677 tracks
-open and all 3,532 M7 shapes covered. On the abstract as write_abstract_lef
+obstruction or a supply pin. On release-1.4a it found all 1,677 tracks
+open and all 3,489 M7 shapes covered. On the abstract as write_abstract_lef
 gives it, with the whole die obstructed on M7, it fails on every reserved
 track. scripts/check_m7_reservation.py confirms on the database itself
 that the block put no shape on a reserved track.
@@ -381,7 +381,7 @@ Figure                              Why it is an estimate
 ==================================  ===================================================================
 Memory timing                       fakeram_256x64 has only a typical Liberty view, timed at both
                                     corners with a cell derate of 0.90 and 1.10. No port's arc in
-                                    the views of release-1.3a starts or ends at a memory, as each
+                                    the views of release-1.4a starts or ends at a memory, as each
                                     view's comment attribute says, so the estimate lies in the
                                     block's internal slack.
 FF timing and SPEF                  ASAP7 has one set of extraction rules, so the SS and FF SPEF
@@ -395,8 +395,8 @@ IR drop                             Ideal supplies at every M7 strap (section 7)
 
 The open items are these:
 
-* Hold at FF is met by 5.2 ps in both modes, just above the 5 ps that the
-  ECO stage keeps for the chip's flat timing.
+* Hold at FF is met by 5.9 ps in both modes, above the 5 ps that the ECO
+  stage keeps for the chip's flat timing.
 * Part of the gap between the Liberty's core_clk tree path and the
   trunk report's insertion (section 4) is not traced to its cause.
 * Capture (test_mode 1, scan_en 0) is neither constrained nor modeled.
