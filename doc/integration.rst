@@ -29,7 +29,9 @@ to build/views/integration_tables.rst.
 
 Release-1.4a gave SIGNOFF FAIL with 26 checks passed. Its one failed
 check was rebuilt, because the views committed at the time were still
-release 1.3's. The views in views/ are committed from this run. The rtl
+release 1.3's. The views in views/ are committed from this run, and run
+release-1.4b, sign-off on the same ECO database with those views, passed
+rebuilt 5 of 5 and gave SIGNOFF OPEN with 27 checks passed. The rtl
 check is an open tool item, so release 1.4 is not signed off (the README,
 section 3). The lockstep simulation of the ECO netlist against the RTL
 finds no difference in this run.

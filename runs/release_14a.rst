@@ -200,8 +200,8 @@ The mutant check caught 26 of 30 and 20 of 20. One of its four survivors
 is the new rule with its condition held at 0, that is the rule of release
 1.3, which the top bench cannot tell apart because it has no backlog. The
 transmit unit bench's pause test with the decision check fails on that
-rule (run tb-11), so the sign-off configuration takes it as an extra
-bench from the next commit on (section 5).
+rule (run tb-11), so the sign-off configuration took it as an extra bench
+(section 5).
 
 The own checks (runs/reports/release_14a/own_checks.txt) passed but for
 the rtl stand-in, which fails as the check does (2,555 registers):
@@ -212,3 +212,35 @@ utilization 57.7%, SLVT 0.7%, scan shift through all 16 chains, shift
 exceptions, 1,120 spare cells, xcheck, and the lockstep stand-in (5,838,542
 samples in 12 runs, no mismatch). The views, the layout picture and
 runs/signoff.csv were committed from this run.
+
+5. Release-1.4b and ci-11
+=========================
+
+Commit 4ea20b3 holds the views, picture and runs/signoff.csv of
+release-1.4a and the pause test as an extra bench. In release-1.4a's
+clone, updated to that commit with nothing rebuilt, ``signoff run
+signoff/repeater_pcs.toml -j 12 --record --out build/signoff/full14b``
+judged the same ECO database (SHA-1 77c33532) from 08:26: SIGNOFF OPEN
+with 27 checks passed and rtl open under its tool row (2,542 of 18,347
+registers). rebuilt passed 5 of 5, so the committed views are this
+layout's, and every figure equals release-1.4a's (runs/signoff.csv was
+written again unchanged). Report:
+runs/reports/release_14a/release_14b_signoff_summary.txt.
+
+The extra bench did not change the mutant check: 26 of 30 and 20 of 20
+again, with the same four survivors. The check compiles an extra bench
+against the RTL files and a mutated copy of the flattened top
+(mutants.csv and the bench's build command), and the mutants live only in
+that top, which the transmit unit bench does not instantiate. The pause
+run passed under the mutant of the rule (mutant 10) because the mutant
+never reached it, and the gate_coming extra bench caught none either. So
+the survivor stays, listed in the README, and the unit bench's own runs
+are what catch it (tb-11 on the same change of the rule). The extra
+bench still runs in the mutant check and costs about 1 s a mutant.
+
+Run ci-11, ``.ci/run`` on a clean clone of d3723fc with an empty HOME at
+``CI_JOBS=4`` beside release-1.4b, passed 9 of 9 in 32 min 53 s; the
+mutant part alone took 20.6 min on three threads
+(runs/reports/release_14a/ci_11.txt). Its time is not comparable with
+ci-10's 14 min 58 s at 15 jobs on an idle machine, and CI was not run
+again on an idle machine.

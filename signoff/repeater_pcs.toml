@@ -36,8 +36,9 @@ timescale = "1ns/1fs"
 plusargs  = ["+test=gate_coming +ppm=100"]
 
 # Catch-up after replays with the correction unit's pause before each block
-# 0, every start decision checked against the start rule: the top bench has
-# no backlog, so this bench is what catches a fault in the two-block wait
+# 0, every start decision checked against the start rule. The mutant check
+# mutates only the flattened top, which this bench does not instantiate, so
+# it runs here without reaching a mutant
 [[extra_bench]]
 top       = "tb_transmit_path"
 files     = ["tests/unit/transmit/tb_transmit_path.sv"]
