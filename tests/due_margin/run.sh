@@ -14,18 +14,8 @@ fail() {
   exit 1
 }
 
-mapfile -t design < <(python3 -c "
-import json
-d = json.load(open('$root/design.json'))
-for f in d['files'] + d['bench']['files']:
-    print('$root/' + f)
-") || fail "design.json not read"
-[ ${#design[@]} -gt 0 ] || fail "design.json lists no files"
-verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -O1 --top-module due_margin_tb --Mdir "$build/obj" -o due_margin \
-  "$root/tb/fakeram_256x64.sv" "$root/tests/xcheck/kit_cells.sv" "${design[@]}" \
-  "$root/tests/due_margin/due_margin_tb.sv" > "$build/compile.log" 2>&1 \
-  || { tail -5 "$build/compile.log"; fail "Verilator did not build the bench"; }
+source "$root/tests/top_probe.sh"
+build_top_probe due_margin_tb "$root/tests/due_margin/due_margin_tb.sv" due_margin 2
 cd "$root"
 timeout 1800 "$build/obj/due_margin" +test="$test" +period_ns=1 > "$build/$test.log" 2>&1
 grep -q "^BENCH PASS" "$build/$test.log" || fail "the bench run $test did not pass"

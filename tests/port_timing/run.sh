@@ -34,18 +34,8 @@ commit_low=${COMMIT_LOW:-$(awk -v l=$line_period -v c=$core_period 'BEGIN { prin
 commit_high=${COMMIT_HIGH:-$(awk -v l=$line_period 'BEGIN { printf "%.3f", (int((208 + 60) / 32) + 1) * l }')}
 
 # Build
-mapfile -t design < <(python3 -c "
-import json
-d = json.load(open('$root/design.json'))
-for f in d['files'] + d['bench']['files']:
-    print('$root/' + f)
-") || fail "design.json not read"
-[ ${#design[@]} -gt 0 ] || fail "design.json lists no files"
-verilator --binary --timing -j "$threads" --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -O1 --top-module port_timing_tb --Mdir "$build/obj" -o port_timing \
-  "$root/tb/fakeram_256x64.sv" "$root/tests/xcheck/kit_cells.sv" "${design[@]}" \
-  "$root/tests/port_timing/port_timing_tb.sv" > "$build/compile.log" 2>&1 \
-  || { tail -5 "$build/compile.log"; fail "Verilator did not build the bench"; }
+source "$root/tests/top_probe.sh"
+build_top_probe port_timing_tb "$root/tests/port_timing/port_timing_tb.sv" port_timing "$threads"
 
 # Runs, one thread each
 cd "$root"

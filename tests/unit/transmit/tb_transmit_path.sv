@@ -1379,6 +1379,27 @@ module tb_transmit_path;
              name, start_one, start_two, start_last, start_sent, start_inserted, start_early);
   endfunction
 
+  // Replay requests every low to high codewords until the source is empty,
+  // then every packet block in order, inside its packet, with no underrun
+  task automatic replay_and_check(input int codewords, input int low, input int high, input int packet_blocks);
+    int request_at;
+    request_at = $urandom_range(low, high);
+    while (request_at < codewords - 10) begin
+      wait_codewords(request_at);
+      offer_request(int'(u_dut.u_retransmit.newest_seq) - $urandom_range(2, 11));
+      request_at += $urandom_range(low, high);
+    end
+    wait_source_empty();
+    wait_core(3000);
+
+    report_underruns(5);
+    check(underrun_count == 0, $sformatf("no underrun, %0d counted", underrun_count));
+    check(compare_without_idles() == packet_blocks, $sformatf("all %0d packet blocks in order", packet_blocks));
+    check_packets();
+    check(orphan_count() == 0, $sformatf("every packet block inside its packet, %0d outside", orphan_count()));
+    check(replay_count > 0 && deleted_count > 0, "replays sent and idle blocks deleted");
+  endtask
+
   // Received codewords at the line rate with the forwarded stream made late
   // by replay requests, for a codeword 2 to 11 behind the newest one every
   // 6 to 15 codewords. Blocks enter the crossing no faster than one every 4
@@ -1389,7 +1410,6 @@ module tb_transmit_path;
   task automatic test_catchup(input int codewords);
     block_t stream [$];
     int     first;
-    int     request_at;
     int     packet_blocks;
     int     delay;
     void'($value$plusargs("codewords=%d", codewords));
@@ -1416,21 +1436,7 @@ module tb_transmit_path;
     start_watch = 1'b1;
     start();
 
-    request_at = $urandom_range(6, 15);
-    while (request_at < codewords - 10) begin
-      wait_codewords(request_at);
-      offer_request(int'(u_dut.u_retransmit.newest_seq) - $urandom_range(2, 11));
-      request_at += $urandom_range(6, 15);
-    end
-    wait_source_empty();
-    wait_core(3000);
-
-    report_underruns(5);
-    check(underrun_count == 0, $sformatf("no underrun, %0d counted", underrun_count));
-    check(compare_without_idles() == packet_blocks, $sformatf("all %0d packet blocks in order", packet_blocks));
-    check_packets();
-    check(orphan_count() == 0, $sformatf("every packet block inside its packet, %0d outside", orphan_count()));
-    check(replay_count > 0 && deleted_count > 0, "replays sent and idle blocks deleted");
+    replay_and_check(codewords, 6, 15, packet_blocks);
     $display("catchup: FORWARD_DELAY %0d, %0d replays, %0d idle blocks deleted, %0d inserted, %0d underruns", delay,
              replay_count, deleted_count, inserted_count, underrun_count);
     report_start_rule("catchup");
@@ -1452,7 +1458,6 @@ module tb_transmit_path;
   task automatic test_pause(input int codewords);
     block_t stream [$];
     int     first;
-    int     request_at;
     int     packet_blocks;
     int     delay;
     int     pause;
@@ -1505,21 +1510,7 @@ module tb_transmit_path;
     start_watch   = 1'b1;
     start();
 
-    request_at = $urandom_range(4, 9);
-    while (request_at < codewords - 10) begin
-      wait_codewords(request_at);
-      offer_request(int'(u_dut.u_retransmit.newest_seq) - $urandom_range(2, 11));
-      request_at += $urandom_range(4, 9);
-    end
-    wait_source_empty();
-    wait_core(3000);
-
-    report_underruns(5);
-    check(underrun_count == 0, $sformatf("no underrun, %0d counted", underrun_count));
-    check(compare_without_idles() == packet_blocks, $sformatf("all %0d packet blocks in order", packet_blocks));
-    check_packets();
-    check(orphan_count() == 0, $sformatf("every packet block inside its packet, %0d outside", orphan_count()));
-    check(replay_count > 0 && deleted_count > 0, "replays sent and idle blocks deleted");
+    replay_and_check(codewords, 4, 9, packet_blocks);
     $display("pause: FORWARD_DELAY %0d, pause %0d, depth %0d, start at %0d, %0d replays, %0d idle blocks deleted, %0d inserted, %0d underruns",
              delay, pause, engine_depth, start_at, replay_count, deleted_count, inserted_count, underrun_count);
     report_start_rule("pause");
