@@ -52,7 +52,7 @@ random starts at 459 and 489), with 1 to 9 error blocks each. The first
 form of the rule (commit 0fa3275, two blocks behind a start block more
 than 503 cycles past its stamp) passed these 60, but at the default seed
 it failed at FORWARD_DELAY 459 with a pause of 11 cycles and a start at
-block 48 (in the first run of tb-07 on that commit), and with seed 3 at a
+block 48 (run tb-07a, the first run of the unit suite, on that commit), and with seed 3 at a
 pause of 10: in the tail of a backlog a start block there is younger than
 504 cycles. That form was replaced by the one of commit 1d6fd34 before
 the layout (below). Report: runs/reports/release_14a/tb_08_pause_before_after.txt,
@@ -158,7 +158,7 @@ README. Report: runs/reports/release_14a/gap_01.txt.
 A stopped run
 -------------
 
-``make signoff NUM_CORES=12 SIGNOFF_ARGS=--record`` on a clean clone of
+Run rel-1.4-0: ``make signoff NUM_CORES=12 SIGNOFF_ARGS=--record`` on a clean clone of
 0fa3275 was started at 05:05 and stopped in global placement at about
 05:15, when tb-07's first run showed the age form's miss; no figure of it
 was kept.

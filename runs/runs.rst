@@ -103,6 +103,8 @@ lockstep-03   release-1.3a synthesis          lockstep    \-       \-        \- 
 lockstep-04   release-1.3c ECO netlist        lockstep    \-       \-        \-      \-        \-     12 of 12 runs, no mismatch
 release-1.3c  commit 990aaf8, clean clone     signoff     +8.0     0.0       +5.2    0         0      SIGNOFF OPEN (rtl), 77.5 mW
 ci-10         commit d7cec90, clean clone     quick pl.   \-       \-        \-      \-        \-     .ci/run 9 of 9 in 15 min (15 jobs)
+tb-07a        commit 0fa3275 (age form)       unit bench  \-       \-        \-      \-        \-     FAIL: pause 459/11/48 runs dry
+rel-1.4-0     commit 0fa3275, clean clone     global pl.  \-       \-        \-      \-        \-     stopped, the rule was replaced
 tb-08         c4d64d6 and 0fa3275             unit bench  \-       \-        \-      \-        \-     pause 10, 11: 16 of 60 fail before
 tb-09         commit 1d6fd34                  unit bench  \-       \-        \-      \-        \-     pause 9 to 12: 120 of 120, 16 fails
 tb-07         commit 1d6fd34                  unit bench  \-       \-        \-      \-        \-     suite passes, 93 runs
@@ -131,8 +133,8 @@ replay-02, ci-09, patch-01 to patch-04, patch-04b and patch-04c),
 release_13a.rst (tb-03 to tb-06, rtl13-01 to rtl13-05, ports-01,
 release-1.3a and release-1.3b), release_13c.rst (rtl13-06 to rtl13-09,
 lockstep-01 to lockstep-04, release-1.3c and ci-10), release_14a.rst
-(tb-07 to tb-11, pause-01, gap-01, release-1.4a, release-1.4b and
-ci-11). Cts-01's
+(tb-07 to tb-11, tb-07a, rel-1.4-0, pause-01, gap-01, release-1.4a,
+release-1.4b and ci-11). Cts-01's
 slack is the clock tree stage's own log. Route-08's and release-1.1b's slack is sign-off's on the
 same ECO database; ci-05 ran at ``CI_JOBS=6`` beside route-08. The eco-09
 figures are the ECO stage's own sessions and its router's check, run on a
