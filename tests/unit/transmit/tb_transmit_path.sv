@@ -1497,12 +1497,8 @@ module tb_transmit_path;
     first = 300;
     for (int k = 0; k < stream.size() / 50; k++) begin
       for (int j = 0; j < 50; j++) begin
-        if (spacing_low > 0) begin
-          push_spaced(stream[50 * k + j], first + 320 * k + 185 * j / 32, j, first + 320 * k + 456 + 13 * j / 4,
-                      j == 0 ? pause : $urandom_range(spacing_low, 5));
-        end else begin
-          push_stamped(stream[50 * k + j], first + 320 * k + 185 * j / 32, j, first + 320 * k + 456 + 13 * j / 4);
-        end
+        push_spaced(stream[50 * k + j], first + 320 * k + 185 * j / 32, j, first + 320 * k + 456 + 13 * j / 4,
+                    spacing_low == 0 ? 0 : j == 0 ? pause : $urandom_range(spacing_low, 5));
       end
     end
     engine_pause  = pause;
