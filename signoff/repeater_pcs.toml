@@ -26,8 +26,9 @@ files    = ["tb/bench_line_pkg.sv", "tb/bench_board_pkg.sv", "tb/far_end.sv", "t
 plusargs = ["+test=replay_banks"]
 
 # Blocks entering the empty crossing output on edges that pacing leaves shut,
-# each taken on that edge: the top bench's dense traffic never needs the
-# block coming term, so this bench is what catches a fault in it
+# each taken on that edge, which the top bench's dense traffic never needs.
+# The mutant check mutates only the flattened top, which this bench does not
+# instantiate, so it reaches no mutant
 [[extra_bench]]
 top       = "tb_transmit_path"
 files     = ["tests/unit/transmit/tb_transmit_path.sv"]
@@ -44,6 +45,14 @@ top       = "tb_transmit_path"
 files     = ["tests/unit/transmit/tb_transmit_path.sv"]
 timescale = "1ns/1fs"
 plusargs  = ["+test=pause +forward_delay=459 +pause=9 +codewords=200"]
+
+# Replays asked of transmit A while port B's packets start at received blocks
+# 47 and 48: the catch-up needs the start rule's two-block wait, which the top
+# bench never reaches
+[[extra_bench]]
+top   = "catchup_top_tb"
+files = ["tb/bench_line_pkg.sv", "tb/bench_board_pkg.sv", "tb/line_monitor.sv",
+         "tests/catchup_top/catchup_top_tb.sv"]
 
 # ============================================================================
 # Implementation results
