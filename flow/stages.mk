@@ -16,6 +16,11 @@ export SKIP_REPORT_METRICS    = 1
 export SLEW_MARGIN            = 20
 export CAP_MARGIN             = 20
 
+# Timing repair swaps no commutative inputs. signoff's rtl check failed on a
+# netlist whose only change from one that passed was two NAND input swaps in
+# the key solver's multiplier, made by the repair after global route.
+export SKIP_PIN_SWAP          = 1
+
 # ============================================================================
 # Clock tree
 # ============================================================================
