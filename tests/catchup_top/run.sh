@@ -86,7 +86,9 @@ fi
 # Build
 # ============================================================================
 
+# The bench includes its shared part by a path from the root
 mkdir -p "$variant"
+cd "$root"
 verilator --binary --timing -j "$threads" --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
   -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -O1 --top-module catchup_top_tb --Mdir "$variant/obj" -o catchup \
   "$root/tb/fakeram_256x64.sv" "$root/tests/xcheck/kit_cells.sv" "${sources[@]}" \
@@ -98,7 +100,6 @@ verilator --binary --timing -j "$threads" --timescale 1ns/1ps -Wno-fatal -Wno-li
 # Run
 # ============================================================================
 
-cd "$root"
 start=$(date +%s)
 timeout 900 "$variant/obj/catchup" "$@" > "$variant/run.log" 2>&1
 code=$?

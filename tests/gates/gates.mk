@@ -27,7 +27,7 @@ MODEL   := tests/gates/fakeram_256x64.sv tests/xcheck/kit_cells.sv
 CHECKS  := tests/gates/gate_checks.sv
 BINDS   := tests/gates/unit_binds.sv tests/gates/top_binds.sv
 SOURCES := $(addprefix $(ROOT)/,$(DESIGN) $(BENCH) $(MODEL) $(CHECKS) $(BINDS)) $(HERE)/sram_256x64_bypass.sv \
-           $(wildcard $(HERE)/*_tb.sv) $(ROOT)/tb/far_end.sv
+           $(wildcard $(HERE)/*_tb.sv) $(ROOT)/tb/far_end.sv $(ROOT)/tests/top_bench/bring_up.svh
 
 SYNDROME_RTL   := rtl/gf_pkg.sv rtl/clock_gate.sv rtl/syndrome_unit.sv
 BUFFER_RTL     := rtl/clock_gate.sv rtl/sram_256x64.sv rtl/codeword_buffer.sv
