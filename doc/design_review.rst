@@ -764,5 +764,7 @@ rule of *repeater_pcs: Interface and Rules*, section 7.3, rule 3.
        tb-07 and tb-08; 9 to 12 and 16 cycles in run tb-09), the rule
        checked at every decision (run tb-11) and hand mutants of the new
        lines (run tb-10); the pause at the crossing inputs under the top
-       bench (run pause-01)
+       bench (run pause-01); the top-level bench catchup_top_tb, which
+       fails with the two-block wait removed from transmit A (run tb-12)
+       and catches that mutant in the mutant check (run mut-01)
 

@@ -19,30 +19,32 @@ the chip's PHY-to-PHY routes. The block runs its core at 1.0 GHz and its
 port clocks at 351.5625 MHz, as given in *repeater_pcs: Specification*,
 section 2.
 
-Every figure in this datasheet is taken from run release-1.4a unless
+Every figure in this datasheet is taken from run release-1.5a unless
 another run is named. That run is ``make signoff NUM_CORES=12
-SIGNOFF_ARGS=--record`` in a clean clone of commit 1d6fd34, and the
-figures come from its ECO database, its sign-off run and ``make views``
-on that database. Tables marked as generated are copied unchanged from
+SIGNOFF_ARGS=--record`` in a clean clone of commit beca54b, into which the
+build/flow folder of run release-1.4a was copied, so that the stages up
+to global placement were reused by their content keys. The figures come
+from its ECO database, its sign-off run and ``make views`` on that
+database. Tables marked as generated are copied unchanged from
 the output of scripts/integration_tables.py, which ``make views`` writes
 to build/views/integration_tables.rst.
 
-Release-1.4a gave SIGNOFF FAIL with 26 checks passed. Its one failed
+Release-1.5a gave SIGNOFF FAIL with 27 checks passed. Its one failed
 check was rebuilt, because the views committed at the time were still
-release 1.3's. The views in views/ are committed from this run, and run
-release-1.4b, sign-off on the same ECO database with those views, passed
-rebuilt 5 of 5 and gave SIGNOFF OPEN with 27 checks passed. The rtl
-check is an open tool item, so release 1.4 is not signed off (the README,
-section 3). The lockstep simulation of the ECO netlist against the RTL
+release 1.4's. The rtl check passed in this run, for the first time on a
+layout since release 1.0 (the README, section 3). The views in views/ are
+committed from this run (commit f2c66b2), and run release-1.5b, sign-off
+on the same ECO database with those views, gave SIGNOFF PASS with 30
+checks passed. The lockstep simulation of the ECO netlist against the RTL
 finds no difference in this run.
 
-The LEF of release 1.4 holds the same pins, supply straps and
+The LEF of release 1.5 is the same file, byte for byte, as the LEF of
+release 1.4, release 1.1 (commit 2ffaabd, run release-1.1d) and release
+1.0 (commit 3e4f4ba). It holds the same pins, supply straps and
 obstructions as that of release 1.3, with the two supply pins written
-after the signal pins instead of before them. It is the same file, byte
-for byte, as the LEF of release 1.1 (commit 2ffaabd, run release-1.1d)
-and release 1.0 (commit 3e4f4ba). Its Liberty views and clock figures are
-new. The scan chains keep the lengths and polarities of release 1.3,
-with their flops in a new order.
+after the signal pins instead of before them. Its Liberty views and clock
+figures are new. The scan chain table and the spare-cell table are those
+of release 1.4, line for line.
 
 2. Views
 ========
@@ -50,8 +52,8 @@ with their flops in a new order.
 ``make views`` writes the views in the table below from a routed database
 without rerunning any stage, each with its use at chip level. It reads the
 flow's database by default, and VIEWS_ODB and VIEWS_DIR point it at an ECO
-variant or a copy. In release-1.4a, where ``make signoff`` wrote them one
-at a time, the view files took about 9 minutes, and in run release-1.0
+variant or a copy. In release-1.5a, where ``make signoff`` wrote them one
+at a time, the view files took about 9.5 minutes, and in run release-1.0
 about 7 minutes at two jobs. The LEF and the Liberty files are also
 committed under views/, and so is the spare-cell table, which
 scripts/spare_table.py writes from the routed database.
@@ -89,7 +91,7 @@ high would be set to don't-care, as OpenSTA passes no clock through such a
 gate, but no enable is tied since the transmit gate change.
 
 write_timing_model gives the cell the sum of its instances' areas
-(28,885.1 um2) and no leakage. flow/views/timing_view.tcl puts in the
+(28,885.2 um2) and no leakage. flow/views/timing_view.tcl puts in the
 outline's area, 52,485.7 um2 as in the LEF, and a cell_leakage_power taken
 from OpenSTA's power report at the view's corner over every cell and
 memory (the memories' from their typical view): 2.511 mW in func SS,
@@ -163,39 +165,39 @@ skew is the spread between the earliest and latest sink.
 ==========  ==========  ==============  ==========  ==============  ==========
 Clock       Period      Insertion, SS   Skew, SS    Insertion, FF   Skew, FF
 ==========  ==========  ==============  ==========  ==============  ==========
-core_clk    1.000 ns    321.5 ps        59.3 ps     211.4 ps        46.9 ps
-rxa_clk     2.844 ns    113.0 ps        6.9 ps      71.5 ps         6.6 ps
-rxb_clk     2.844 ns    111.9 ps        5.2 ps      70.2 ps         5.2 ps
-tx_clk      2.844 ns    178.0 ps        28.4 ps     124.4 ps        25.4 ps
+core_clk    1.000 ns    321.7 ps        59.7 ps     211.8 ps        48.3 ps
+rxa_clk     2.844 ns    113.1 ps        6.9 ps      71.7 ps         6.8 ps
+rxb_clk     2.844 ns    111.7 ps        5.1 ps      70.1 ps         5.2 ps
+tx_clk      2.844 ns    178.2 ps        28.7 ps     124.8 ps        25.9 ps
 ==========  ==========  ==============  ==========  ==============  ==========
 
 Behind the regional gates sit 22 leaf gates: one in front of each memory,
 enabled by its select, and the pair and result gates of the receive
 units (*repeater_pcs: Specification*, section 18). At SS their register
-leaves arrive at 273.6 to 321.5 ps and the memory clock pins at 282.8 to
-306.9 ps, and every leaf gate's enable meets setup by 372.0 ps (SS) and
-hold by 95.7 ps (FF) or more (scripts/clock_report.py).
+leaves arrive at 273.7 to 321.7 ps and the memory clock pins at 282.9 to
+306.6 ps, and every leaf gate's enable meets setup by 376.0 ps (SS) and
+hold by 95.0 ps (FF) or more (scripts/clock_report.py).
 
 The Liberty views give each clock port's clock tree path, from the port
 without a driver to the block's registers, as listed in the table below
 (generated). The chip's clock tree balances against these figures. For
-core_clk at SS the latest path, 284.1 ps, lies 37.4 ps below the trunk
-report's 321.5 ps, which is measured with the sign-off constraints' port
+core_clk at SS the latest path, 284.3 ps, lies 37.4 ps below the trunk
+report's 321.7 ps, which is measured with the sign-off constraints' port
 driver. In run release-1.0 that driver accounted for 20.3 ps of a 34.0 ps
 gap, and the gap has not been traced in a later run.
 
 ==========  =====  ===================  ===================
 Clock port  Mode   SS, ps (min to max)  FF, ps (min to max)
 ==========  =====  ===================  ===================
-core_clk    func   213.6 to 284.1       141.1 to 193.0
-rxa_clk     func   84.6 to 97.9         54.9 to 64.1
-rxb_clk     func   84.2 to 95.4         54.6 to 62.2
-scan_clk    shift  206.6 to 327.9       141.4 to 221.5
-tx_clk      func   123.7 to 158.2       85.5 to 113.8
+core_clk    func   213.4 to 284.3       140.3 to 193.4
+rxa_clk     func   84.7 to 98.0         55.0 to 64.2
+rxb_clk     func   84.2 to 95.3         54.6 to 62.2
+scan_clk    shift  211.8 to 332.5       146.0 to 225.8
+tx_clk      func   123.7 to 158.4       85.5 to 114.2
 ==========  =====  ===================  ===================
 
-The five gate outputs arrive within 7.3 ps of each other at SS and
-11.8 ps at FF, and 91.1% of the core_clk flops (16,090 of 17,665) are
+The five gate outputs arrive within 8.2 ps of each other at SS and
+11.6 ps at FF, and 91.1% of the core_clk flops (16,090 of 17,665) are
 behind a gate, 7,232 of them behind a leaf gate as well. Over the sign-off
 workload (test=workload) the gates were closed for the share of cycles in
 the table below.
@@ -366,7 +368,7 @@ not a whole number of tracks wide.
 scripts/check_lef_reservation.py reads the LEF and the database and
 confirms that no obstruction or pin lies within the minimum spacing of a
 reserved track, and that every M7 shape of the block lies under an
-obstruction or a supply pin. On release-1.4a it found all 1,677 tracks
+obstruction or a supply pin. On release-1.5a it found all 1,677 tracks
 open and all 3,489 M7 shapes covered. On the abstract as write_abstract_lef
 gives it, with the whole die obstructed on M7, it fails on every reserved
 track. scripts/check_m7_reservation.py confirms on the database itself
@@ -383,7 +385,7 @@ Figure                              Why it is an estimate
 ==================================  ===================================================================
 Memory timing                       fakeram_256x64 has only a typical Liberty view, timed at both
                                     corners with a cell derate of 0.90 and 1.10. No port's arc in
-                                    the views of release-1.4a starts or ends at a memory, as each
+                                    the views of release-1.5a starts or ends at a memory, as each
                                     view's comment attribute says, so the estimate lies in the
                                     block's internal slack.
 FF timing and SPEF                  ASAP7 has one set of extraction rules, so the SS and FF SPEF
@@ -397,7 +399,7 @@ IR drop                             Ideal supplies at every M7 strap (section 7)
 
 The open items are these:
 
-* Hold at FF is met by 5.9 ps in both modes, above the 5 ps that the ECO
+* Hold at FF is met by 6.0 ps in both modes, above the 5 ps that the ECO
   stage keeps for the chip's flat timing.
 * Part of the gap between the Liberty's core_clk tree path and the
   trunk report's insertion (section 4) is not traced to its cause.

@@ -478,6 +478,15 @@ least 12 cycles. In the top testbench's replay run the pause between
 block 49 and block 0 at the crossing input was 4 to 8 cycles in the
 backlog (run pause-01).
 
+The top-level testbench catchup_top_tb drives the real correction unit.
+Port A's far end asks transmit A for a replay every 4 to 9 codewords,
+while 90% of port B's packets start at received block 47 or 48. In its
+run of 96 replays, 409 start blocks from those positions were sent in a
+backlog, while the replays raised the latency from port B to port A from
+540.4 ns to as much as 1,285.5 ns, and no underrun occurred. With the
+two-block wait removed from transmit A the same run sent three error
+blocks (run tb-12).
+
 The requirement to replay any of the last 24 codewords is therefore met
 with the limit in the table below.
 

@@ -115,6 +115,31 @@ gap-01        commit 1d6fd34                  unit bench  \-       \-        \- 
 release-1.4a  commit 1d6fd34, clean clone     signoff     +6.5     0.0       +5.9    0         0      SIGNOFF FAIL (rebuilt), 77.5 mW
 release-1.4b  release-1.4a database, 4ea20b3  signoff     +6.5     0.0       +5.9    0         0      SIGNOFF OPEN (rtl), rebuilt 5/5
 ci-11         commit d3723fc, clean clone     quick pl.   \-       \-        \-      \-        \-     .ci/run 9 of 9 in 33 min (4 jobs)
+rtl14-01      release-1.4a synthesis          rtl check   \-       \-        \-      \-        \-     PASS: synthesis is not the cause
+rtl14-02      the same, -nofsm                rtl check   \-       \-        \-      \-        \-     PASS
+rtl14-03      the same, -noshare              rtl check   \-       \-        \-      \-        \-     PASS
+rtl14-04      release-1.4a floorplan          stand-in    \-       \-        \-      \-        \-     PASS
+rtl14-05      release-1.4a placement          stand-in    \-       \-        \-      \-        \-     PASS
+rtl14-06      release-1.4a clock tree         stand-in    \-       \-        \-      \-        \-     PASS
+rtl14-07      release-1.4a global route       stand-in    \-       \-        \-      \-        \-     2,555 registers differ
+rtl14-08      release-1.4a detailed route     stand-in    \-       \-        \-      \-        \-     2,555 registers differ
+rtl14-09      release-1.4a final base         stand-in    \-       \-        \-      \-        \-     2,555 registers differ
+rtl14-10      release-1.4a ECO                stand-in    \-       \-        \-      \-        \-     2,555 registers differ
+rtl14-11      release-1.4a placement          rtl check   \-       \-        \-      \-        \-     PASS with scan flops
+rtl14-12      release-1.4a clock tree         rtl check   \-       \-        \-      \-        \-     PASS with scan flops
+rtl14-13      global route, sizes undone      stand-in    \-       \-        \-      \-        \-     2,555 registers differ
+rtl14-14      global route, buffers undone    stand-in    \-       \-        \-      \-        \-     2,555 registers differ
+rtl14-15      global route, swaps undone      stand-in    \-       \-        \-      \-        \-     PASS
+rtl14-16      clock tree, both swaps made     stand-in    \-       \-        \-      \-        \-     2,555 registers differ
+rtl14-17      clock tree, NAND3 swap          stand-in    \-       \-        \-      \-        \-     2,555 registers differ
+rtl14-18      clock tree, NAND2 swap          stand-in    \-       \-        \-      \-        \-     PASS
+rtl14-19      clock tree, NAND3 swap          rtl check   \-       \-        \-      \-        \-     2,542 registers differ
+tb-12         commit 53d9134                  top extra   \-       \-        \-      \-        \-     catch-up PASS, mutant fails
+mut-01        commit 53d9134 tree             mutants     \-       \-        \-      \-        \-     27/30, 20/20
+release-1.5a  commit beca54b, clean clone     signoff     +11.0    0.0       +6.0    0         0      SIGNOFF FAIL (rebuilt), rtl PASS
+rtl15-01      release-1.5a global route       rtl check   \-       \-        \-      \-        \-     PASS
+ci-12         commit f50a637, clean clone     quick pl.   \-       \-        \-      \-        \-     .ci/run 9 of 9 in 33 min (4 jobs)
+release-1.5b  release-1.5a database, f2c66b2  signoff     +11.0    0.0       +6.0    0         0      SIGNOFF PASS, 30 checks
 ============  ==============================  ==========  =======  ========  ======  ========  =====  ==============================
 
 The records of these runs are place_01.rst, place_02.rst, grt_01.rst,
@@ -134,7 +159,8 @@ release_13a.rst (tb-03 to tb-06, rtl13-01 to rtl13-05, ports-01,
 release-1.3a and release-1.3b), release_13c.rst (rtl13-06 to rtl13-09,
 lockstep-01 to lockstep-04, release-1.3c and ci-10), release_14a.rst
 (tb-07 to tb-11, tb-07a, rel-1.4-0, pause-01, gap-01, release-1.4a,
-release-1.4b and ci-11). Cts-01's
+release-1.4b and ci-11), release_15a.rst (rtl14-01 to rtl14-19,
+rtl15-01, tb-12, mut-01, release-1.5a, release-1.5b and ci-12). Cts-01's
 slack is the clock tree stage's own log. Route-08's and release-1.1b's slack is sign-off's on the
 same ECO database; ci-05 ran at ``CI_JOBS=6`` beside route-08. The eco-09
 figures are the ECO stage's own sessions and its router's check, run on a
