@@ -138,13 +138,13 @@ on commit 53d9134:
 
 With seeds 2 to 13 the RTL passed all 12 runs and the mutant failed all
 12, with 2 to 6 error blocks each (on a draft that differed only in the
-end checks). With the brief's first placement, starts right after 2 to 5
+end checks). With a first placement of starts right after 2 to 5
 idle blocks, the mutant failed only 20 to 30% of 300-codeword runs, so
 the bench places 6 to 9. Each error block comes right before block 0 of
 the next received codeword, as in the unit bench's pause test. FAULTS
 also shows one underrun of transmit B, which the bench does not check;
-it probably comes from the restart of port A's receiver during lock
-acquisition and was not traced. Report:
+it probably comes from the bench's restart of port A's receiver after
+lock, which places its requests in the codeword, and was not traced. Report:
 runs/reports/release_15a/tb_12_catchup.txt.
 
 mut-01
