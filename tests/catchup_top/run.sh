@@ -20,15 +20,8 @@ fail() {
 }
 
 # ============================================================================
-# Design files
+# Mutant copy
 # ============================================================================
-
-mapfile -t design < <(python3 -c "
-import json
-for f in json.load(open('$root/design.json'))['files']:
-    print(f)
-") || fail "design.json not read"
-[ ${#design[@]} -gt 0 ] || fail "design.json lists no files"
 
 if [ $mutant -eq 1 ]; then
   variant=$build/mutant
@@ -70,16 +63,10 @@ edit("transmit_path.sv", "transmit_unit u_transmit (",
 edit("repeater_pcs.sv", "transmit_path u_tx_path_a (",
      "transmit_path #(.RULE_HELD(1'b1)) u_tx_path_a (")
 EOF
-  sources=()
-  for file in "${design[@]}"; do
-    sources+=("$variant/$file")
-  done
+  rtl_root=$variant
 else
   variant=$build/rtl
-  sources=()
-  for file in "${design[@]}"; do
-    sources+=("$root/$file")
-  done
+  rtl_root=$root
 fi
 
 # ============================================================================
@@ -89,12 +76,9 @@ fi
 # The bench includes its shared part by a path from the root
 mkdir -p "$variant"
 cd "$root"
-verilator --binary --timing -j "$threads" --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -O1 --top-module catchup_top_tb --Mdir "$variant/obj" -o catchup \
-  "$root/tb/fakeram_256x64.sv" "$root/tests/xcheck/kit_cells.sv" "${sources[@]}" \
-  "$root/tb/bench_line_pkg.sv" "$root/tb/bench_board_pkg.sv" "$root/tb/line_monitor.sv" \
-  "$root/tests/catchup_top/catchup_top_tb.sv" > "$variant/compile.log" 2>&1 \
-  || { tail -5 "$variant/compile.log"; fail "Verilator did not build the bench"; }
+build=$variant
+source "$root/tests/top_probe.sh"
+build_top_probe catchup_top_tb "$root/tests/catchup_top/catchup_top_tb.sv" catchup "$threads" "$rtl_root"
 
 # ============================================================================
 # Run
