@@ -404,6 +404,15 @@ section 7.3, rule 3), and packet data leaves as it would at 466. From 466
 the forwarding delay alone gives the margin, so the floor costs nothing at
 the reset value or at the upper bound.
 
+These counts hold at the nominal core period. Row 2 is fixed in time, not
+in core cycles: it is 320 ns of the received line, which takes one core
+cycle more for every 3,125 ppm that core_clk runs faster than the line
+clocks. Block 0 then reaches the transmit unit that much later after its
+stamp, and the lower bound of 459 cycles and the floor of 466 rise with
+it. The floor's two cycles of margin cover 6,250 ppm, and each cycle of
+FORWARD_DELAY above 466 covers 3,125 ppm more. Section 12.3 gives the
+clock margin that follows.
+
 The reset value of FORWARD_DELAY is 476 cycles. It leaves 17 cycles above
 the lower bound and gives a derived worst-case latency of 546.6 ns, which
 is 13.4 ns under the limit. The testbench's workload run (``+test=workload``)
@@ -581,9 +590,21 @@ position. Only the pacing lead of 192 bits (PACE_LIMIT) covers such a run
 of positions. The shortest time from a FIFO write to its read falls from
 5.91 ns at 1.000 ns to 5.72 ns at 1.015 ns, against the 5.69 ns of the two
 tx_clk cycles of the pointer synchronizer, and the FIFO runs dry at
-1.020 ns. core_clk may therefore be at least 15,000 ppm slower than tx_clk
-and at least 20,000 ppm faster. The fast side fails at 0.970 ns
-in the runs without replay as well, so it is no replay limit.
+1.020 ns. core_clk may therefore be at least 15,000 ppm slower than tx_clk.
+
+The Smallest column gives what those benches reach; it is not the
+design's margin on the fast side. That margin is the forwarding delay's
+(section 10.2) and is smallest at the lower end of FORWARD_DELAY's range:
+from 459 to 466 cycles, a packet whose start block lies late in its
+received codeword keeps only the floor's two cycles, which a core_clk
+faster than the line clocks uses up at 6,250 ppm. The packet then runs
+dry, and the transmit unit closes it with an error block and counts it in
+UNDERRUN. Over the whole range of FORWARD_DELAY, core_clk may therefore
+be at least 5,000 ppm faster than the line clocks. The margin grows by
+3,125 ppm for each cycle of FORWARD_DELAY above 466. At the reset value,
+476, the benches of the table pass down to 0.980 ns, 20,000 ppm faster,
+and fail at 0.970 ns in the runs without replay as well, so that limit is
+no replay limit.
 
 replay_banks_tb fails from 1.005 ns with a replay sent one codeword later
 than its far end expects. The replay matches the codeword first sent. The
@@ -593,7 +614,8 @@ shows at the same time, but this was not traced to the end.
 
 No section gives a tolerance between the chip PLL and the transmit PLL.
 The cases of section 14.3 take tx_clk 100 ppm off core_clk, which the
-margin of 15,000 ppm covers 150 times, so the margin is not a miss.
+margins of 15,000 ppm slow and 5,000 ppm fast cover 150 and 50 times, so
+neither margin is a miss.
 
 13. Ordering
 ============

@@ -10,9 +10,9 @@
 # (runs/rtl_01.rst). Until that is mended, this stands in for it: the final
 # database with the scan swap undone (unswap_scan.py, which first proves that
 # every SE pin is on the scan_en tree) goes through signoff's rtl check, and
-# every item of that check must pass. The pending row that names the rtl
-# check fails there with "nothing fails under the pending row", and only
-# that item is left out. --mutate changes one gate as well, and must FAIL.
+# every item of that check must pass. Items about pending rows, which
+# signoff adds when tb/pending names the rtl check, are left out. --mutate
+# changes one gate as well, and must FAIL.
 set -uo pipefail
 
 if [ $# -lt 1 ] || [ $# -gt 2 ] || { [ $# -eq 2 ] && [ "$2" != "--mutate" ]; }; then
