@@ -140,6 +140,9 @@ release-1.5a  commit beca54b, clean clone     signoff     +11.0    0.0       +6.
 rtl15-01      release-1.5a global route       rtl check   \-       \-        \-      \-        \-     PASS
 ci-12         commit f50a637, clean clone     quick pl.   \-       \-        \-      \-        \-     .ci/run 9 of 9 in 33 min (4 jobs)
 release-1.5b  release-1.5a database, f2c66b2  signoff     +11.0    0.0       +6.0    0         0      SIGNOFF PASS, 30 checks
+release-1.5c  release-1.5a database, d011ba4  signoff     +11.0    0.0       +6.0    0         0      SIGNOFF PASS, 30 checks
+release-1.5d  release-1.5a database, d011ba4  --release   +11.0    0.0       +6.0    0         0      FAIL: mutants 25/30 top bench
+ci-13         commit d011ba4, clean clone     quick pl.   \-       \-        \-      \-        \-     .ci/run 9 of 9 in 30 min (4 jobs)
 ============  ==============================  ==========  =======  ========  ======  ========  =====  ==============================
 
 The records of these runs are place_01.rst, place_02.rst, grt_01.rst,
@@ -160,7 +163,8 @@ release-1.3a and release-1.3b), release_13c.rst (rtl13-06 to rtl13-09,
 lockstep-01 to lockstep-04, release-1.3c and ci-10), release_14a.rst
 (tb-07 to tb-11, tb-07a, rel-1.4-0, pause-01, gap-01, release-1.4a,
 release-1.4b and ci-11), release_15a.rst (rtl14-01 to rtl14-19,
-rtl15-01, tb-12, mut-01, release-1.5a, release-1.5b and ci-12). Cts-01's
+rtl15-01, tb-12, mut-01, release-1.5a, release-1.5b and ci-12),
+release_15c.rst (release-1.5c, release-1.5d and ci-13). Cts-01's
 slack is the clock tree stage's own log. Route-08's and release-1.1b's slack is sign-off's on the
 same ECO database; ci-05 ran at ``CI_JOBS=6`` beside route-08. The eco-09
 figures are the ECO stage's own sessions and its router's check, run on a
