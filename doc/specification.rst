@@ -408,8 +408,9 @@ These counts hold at the nominal core period. Row 2 is fixed in time, not
 in core cycles: it is 320 ns of the received line, which takes one core
 cycle more for every 3,125 ppm that core_clk runs faster than the line
 clocks. Block 0 then reaches the transmit unit that much later after its
-stamp, and the lower bound of 459 cycles and the floor of 466 rise with
-it. The floor's two cycles of margin cover 6,250 ppm, and each cycle of
+stamp, and the lower bound of 459 cycles rises with it, while the start
+block's floor stays at 466 cycles. The floor's two cycles of margin cover
+6,250 ppm, and each cycle of
 FORWARD_DELAY above 466 covers 3,125 ppm more. Section 12.3 gives the
 clock margin that follows.
 
@@ -600,7 +601,8 @@ received codeword keeps only the floor's two cycles, which a core_clk
 faster than the line clocks uses up at 6,250 ppm. The packet then runs
 dry, and the transmit unit closes it with an error block and counts it in
 UNDERRUN. Over the whole range of FORWARD_DELAY, core_clk may therefore
-be at least 5,000 ppm faster than the line clocks. The margin grows by
+be at least 5,000 ppm faster than the line clocks; this figure is derived,
+and no bench of this repository measures it. The margin grows by
 3,125 ppm for each cycle of FORWARD_DELAY above 466. At the reset value,
 476, the benches of the table pass down to 0.980 ns, 20,000 ppm faster,
 and fail at 0.970 ns in the runs without replay as well, so that limit is
